@@ -1,0 +1,488 @@
+Bushlark-SCU interface
+======================
+
+This manual gives what is seen at the ports and registers of Bushlark-SCU and of its two hardened partitions, fully enough to
+build a testbench from. Arithmetic, operation order and the floorplan are in the Bushlark-SCU plan. Every figure below is
+exact unless it is marked as a bound.
+
+Conventions
+-----------
+
+Every data word is an IEEE 754 binary32 value (FP32). A vector of words is packed little end first, so word ``i`` of a bus
+lies in bits ``32*i+31 : 32*i``. Every valid/ready interface transfers a beat in each cycle in which both are high at the
+rising edge of its clock. Once valid is high it stays high, with its data unchanged, until the beat is taken. Ready may
+depend on valid. Bits marked reserved are written as zero and ignored when read.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 900 MHz; the scan clock in shift mode
+   * - ``ctrl_clk``
+     - 1
+     - in
+     -
+     - control clock, ``clk`` divided by two outside the block, rising edges aligned with those of ``clk``
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``ctrl_rst_n``
+     - 1
+     - in
+     - async
+     - control reset, active low
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in every scan mode; 0 in functional operation
+   * - ``scan_en``
+     - 1
+     - in
+     - ``clk``
+     - shift enable of every chain and test enable of every clock gate
+   * - ``scan_in``
+     - 24
+     - in
+     - ``clk``
+     - chain inputs: bits 3:0 top, 7:4 point engine, 11:8 tile 0, 15:12 tile 1, 19:16 tile 2, 23:20 tile 3
+   * - ``scan_out``
+     - 24
+     - out
+     - ``clk``
+     - chain outputs, numbered as ``scan_in``
+   * - ``obs_valid``, ``obs_ready``
+     - 1, 1
+     - in, out
+     - ``clk``
+     - observation handshake
+   * - ``obs_data``
+     - 256
+     - in
+     - ``clk``
+     - observation beat
+   * - ``readout_valid``, ``readout_ready``
+     - 1, 1
+     - out, in
+     - ``clk``
+     - readout handshake
+   * - ``readout_data``
+     - 192
+     - out
+     - ``clk``
+     - one block row of S
+   * - ``readout_last``
+     - 1
+     - out
+     - ``clk``
+     - high on the 816th and final beat of a readout
+   * - ``map_in``
+     - 288
+     - in
+     - ``clk``
+     - map-update bus of the tracking block, south edge
+   * - ``map_out``
+     - 288
+     - out
+     - ``clk``
+     - ``map_in`` delayed by exactly three ``clk`` cycles, north edge
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     -
+     -
+     - ``ctrl_clk``
+     - AXI4-Lite slave, listed below
+
+.. list-table:: AXI4-Lite ports
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - 1, 1, 12
+     - in, out, in
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - 1, 1, 32, 4
+     - in, out, in, in
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - 1, 1, 2
+     - out, in, out
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - 1, 1, 12
+     - in, out, in
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - 1, 1, 32, 2
+     - out, in, out, out
+
+The protection signals of AXI4-Lite are not used and have no ports. Every response is OKAY (``2'b00``).
+
+Observation beats
+-----------------
+
+An observation is three beats on ``obs_data``. Word 7 of every beat is its control word.
+
+.. list-table:: Beat contents
+   :header-rows: 1
+
+   * - beat
+     - words 5:0
+     - word 6
+     - word 7
+   * - 0
+     - A row 0, columns 0 to 5
+     - residual 0
+     - control
+   * - 1
+     - A row 1, columns 0 to 5
+     - residual 1
+     - control
+   * - 2
+     - B row 0 columns 0 to 2 in words 2:0, B row 1 columns 0 to 2 in words 5:3
+     - reserved
+     - control
+
+.. list-table:: Control word (bits 255:224 of each beat)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``beat``
+     - position of the beat in its observation: 0, 1 or 2
+   * - 2
+     - ``first``
+     - the observation is the first of its landmark
+   * - 3
+     - ``last``
+     - the observation is the last of its landmark
+   * - 7:4
+     - reserved
+     -
+   * - 15:8
+     - ``camera``
+     - camera index of the observation; 0 to 15 lie in the window
+   * - 31:16
+     - reserved
+     -
+
+The fields ``first``, ``last`` and ``camera`` are read from beat 0; in beats 1 and 2 only ``beat`` is read. A landmark is
+the observations from one with ``first`` set up to the next with ``last`` set. An observation can have both flags set.
+
+Framing. The block keeps the position of the next expected beat. A beat whose ``beat`` field differs from it is accepted and
+dropped, the observation it belonged to is dropped, FRAME_ERRORS counts one, and the block then drops every beat until it
+accepts a beat 0 with ``first`` set. The same search for a first beat follows every core reset, so a source that was not
+reset may continue its transfer: the rest of its landmark is dropped (without a count) and framing is regained at the next
+landmark. A beat 0 with ``first`` set while a landmark is open closes that landmark as truncated. The truncated landmark is discarded
+and counted in ERRORS bits 7:0, and the new landmark starts.
+
+Landmark checks. A landmark is discarded whole, and S is left unchanged by it, when it has more than 16 observations, when two
+of its observations have the same camera index, when a camera index is 16 or more, when its landmark is truncated, or when the
+determinant of its damped point block is zero, not finite, or of magnitude 2^126 or more. Each discarded landmark adds one to
+exactly one field of ERRORS, chosen in the priority order of the table under ERRORS.
+
+Readout beats
+-------------
+
+A readout sends the 136 blocks S(i, j), i <= j, in packed order (p = 0 for S(0,0), then S(0,1) to S(0,15), S(1,1) and so
+on to p = 135 for S(15,15)). Each block is six beats, rows 0 to 5, and word j of a beat is element (row, j) of the block.
+``readout_last`` is high on the final beat only. Each row is set to +0 once it has been sent, so S is zero after a complete
+readout.
+
+Map-update pass-through
+-----------------------
+
+``map_out`` equals ``map_in`` as sampled three rising edges of ``clk`` earlier. The stages have no reset and no enable, and
+no reset or mode other than scan shift affects them.
+
+Registers
+---------
+
+The registers are in the ``ctrl_clk`` domain and are reset by ``ctrl_rst_n`` unless the table says otherwise. Addresses are
+byte addresses, word aligned; bits 1:0 of an address are ignored. A read of an address not listed returns zero, and a write
+to one is ignored. ``axi_wstrb`` selects the bytes that a write changes in a read-write register. In CTRL a write acts on
+bits 0 and 1 only if byte 0 is enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x42534355
+     - constant
+   * - 0x004
+     - CTRL
+     - RW1S
+     - 0
+     - bit 0 CLEAR and bit 1 READOUT: writing 1 requests the operation; a bit reads 1 while its request is pending
+       and falls when the operation has ended
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - bit 0 S_VALID, bit 1 IDLE, bit 2 CORE_RESET, bit 3 INPUT_CLOSED
+   * - 0x00C
+     - DAMPING
+     - RW
+     - 0
+     - FP32 damping value lambda
+   * - 0x010
+     - HUBER_THRESHOLD
+     - RW
+     - 0x7F800000
+     - FP32 threshold of the Huber weight (final revision; stored but unused in the base revision)
+   * - 0x014
+     - OBS_COUNT
+     - RO
+     - core reset: 0
+     - observations accepted (all three beats taken, not dropped by framing), modulo 2^32
+   * - 0x018
+     - LMK_COUNT
+     - RO
+     - core reset: 0
+     - landmarks accepted by the landmark checks, modulo 2^32
+   * - 0x01C
+     - ERRORS
+     - RO
+     - core reset: 0
+     - discarded landmarks, four counters that stop at 255: bits 7:0 too many observations or truncated, 15:8 repeated
+       camera, 23:16 camera outside the window, 31:24 singular or non-finite point block
+   * - 0x020
+     - FRAME_ERRORS
+     - RO
+     - core reset: 0
+     - bits 15:0: misaligned beats, stopping at 65535
+   * - 0x024
+     - REVISION
+     - RO
+     - 0 base, 1 final
+     - constant
+
+STATUS bits are sampled from the core domain. S_VALID is 0 after a core reset, is set when a clear ends and stays set until
+the next core reset; a complete readout keeps it. IDLE is 1 when every accepted observation has been applied to S or
+discarded and no clear or readout is running; it rises at most 64 ``clk`` cycles after the last write of the last update to
+the tile SRAMs. CORE_RESET is 1 while the core domain is in reset. INPUT_CLOSED is 1 while ``obs_ready`` is held low for a
+pending or running clear or readout.
+
+The priority of the landmark checks, highest first: more than 16 observations or truncated, camera outside the window,
+repeated camera, singular or non-finite point block. A landmark whose 17th observation arrives is discarded when its last
+observation (or a truncating first beat) arrives, and all its observations are still accepted.
+
+Operation
+---------
+
+Normal sequence. Software writes CTRL.CLEAR and waits for it to read 0, writes DAMPING (and, in the final revision,
+HUBER_THRESHOLD), streams landmarks on ``obs_data``, and then writes CTRL.READOUT and takes 816 beats from the readout port.
+
+Clear and readout. A request written to CTRL is held until the input is at a landmark boundary: if a landmark is open,
+``obs_ready`` stays high until the beats of its last observation have been accepted, and then falls. With the input closed,
+the operation waits until every accepted observation has been applied to S or discarded, runs, and then releases the input.
+``obs_ready`` is low from the close of the input until the operation ends. A clear writes +0 to every element of S. A
+readout sends the blocks as above. If CLEAR and READOUT are both pending when the input closes, the clear runs first and the
+readout follows it, so the readout sends zeros. A request written while the same operation is pending or running is merged
+with it. A request written while the core is in reset is held and runs after the core reset ends.
+
+Configuration. DAMPING and HUBER_THRESHOLD are sampled when beat 0 of the first observation of a landmark is accepted and
+hold for that landmark. A write that meets that cycle is taken by the landmark if the write's ``ctrl_clk`` edge came first,
+else by the next one; software that needs a known value writes it while the input is closed or idle.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - clear or readout written while a landmark is open
+     - the landmark's remaining beats are accepted, then the input closes; the landmark is applied before the operation
+   * - clear written while accepted observations are still being reduced
+     - the clear waits until all of them have been applied, so S is zero afterwards
+   * - update to a block row still in flight in a tile (in its lane's pipeline or write-back)
+     - the later update uses the in-flight value; S equals the result of applying every update in issue order
+   * - two updates of one landmark to one block (camera term and pair on a diagonal block)
+     - the camera term is applied first
+   * - DAMPING or HUBER_THRESHOLD written during a landmark
+     - the landmark keeps the value sampled at its first beat
+   * - AXI4-Lite read and write in the same cycle
+     - both are served; the read returns the value before the write
+   * - AXI4-Lite write address and write data
+     - taken together, in the first cycle in which both are valid and no write response is waiting
+   * - core reset during an observation transfer
+     - the transfer is dropped; the input searches for a first beat (Framing)
+   * - core reset during a readout
+     - the readout stops, ``readout_valid`` falls, the request is ended and S_VALID falls
+   * - core reset during a clear
+     - the clear stops and the request is ended; S_VALID is 0
+   * - control reset during a landmark
+     - the landmark keeps its sampled DAMPING; later landmarks use the reset value
+   * - control reset with a request pending
+     - a request not yet taken by the core is lost; one already taken completes
+   * - control reset during an AXI4-Lite transfer
+     - the transfer is lost; no response is given for it
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - every register of the core domain, the tiles and the point engine
+     - S and the operand store (their contents become undefined for software: S_VALID falls), every register of the control
+       domain
+   * - ``ctrl_rst_n``
+     - 4 cycles of ``ctrl_clk``
+     - every register of the control domain
+     - the core domain, which runs on with the values it has sampled
+
+Both resets are asserted asynchronously and released synchronously. During a core reset, and for 4 ``clk`` cycles after its
+release at the port, ``obs_ready`` and ``readout_valid`` are low. During a control reset, and for 2 ``ctrl_clk`` cycles after
+its release, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low and no response is sent. An access in the first
+cycle after those windows is served normally.
+
+Partition ports
+---------------
+
+Both partitions take ``clk``, a reset ``rst_n`` that is already synchronized (active low, sampled on ``clk``), ``scan_en``,
+``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``. Each registers its reset once before use.
+
+.. list-table:: Point engine ``point_engine``
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - function
+   * - ``obs_valid``, ``obs_ready``, ``obs_data``
+     - 1, 1, 256
+     - in, out, in
+     - observation beats, already framed: the top passes only beats that belong to whole observations and that follow a
+       first beat
+   * - ``cfg_damping``, ``cfg_huber_threshold``
+     - 32, 32
+     - in
+     - register values from the control domain
+   * - ``lmk_valid``, ``lmk_ready``
+     - 1, 1
+     - out, in
+     - descriptor of a landmark that passed its checks and whose Y are all stored
+   * - ``lmk_count``
+     - 5
+     - out
+     - observations n, 1 to 16
+   * - ``lmk_slot``
+     - 5
+     - out
+     - ring slot of the first observation; observation k is in slot (lmk_slot + k) mod 32
+   * - ``lmk_cameras``
+     - 64
+     - out
+     - camera index of observation k in bits 4k+3 : 4k, for k < n
+   * - ``opr_req_valid``, ``opr_req_ready``
+     - 1, 1
+     - in, out
+     - operand request
+   * - ``opr_req_kind``
+     - 1
+     - in
+     - 0: pair (a, b); 1: camera term of observation a
+   * - ``opr_req_slot_a``, ``opr_req_slot_b``
+     - 5, 5
+     - in
+     - ring slots of observations a and b (b unused for a camera term)
+   * - ``opr_req_tag``
+     - 2
+     - in
+     - returned with the answer (the tile number)
+   * - ``opr_valid``, ``opr_ready``
+     - 1, 1
+     - out, in
+     - answer beats
+   * - ``opr_data``, ``opr_tag``, ``opr_last``
+     - 192, 2, 1
+     - out
+     - six beats for each request, in order, not interleaved with another request's; ``opr_last`` on the sixth
+   * - ``opr_release``
+     - 1
+     - in
+     - one-cycle pulse: the slots of the oldest landmark whose descriptor was taken are free
+   * - ``status_idle``
+     - 1
+     - out
+     - no observation, landmark, request or answer held or in progress
+   * - ``status_landmarks``
+     - 32
+     - out
+     - LMK_COUNT
+   * - ``status_errors``
+     - 32
+     - out
+     - ERRORS, as in the register
+
+Answers to a pair request are y0 (column 0 of Y_a), w0 (column 0 of W_b), y1, w1, y2, w2; answers to a camera-term request are
+rows 0 to 5 of U_a. Word i of a column beat is row i of the column; word j of a row beat is element (row, j). Answers to
+different requests may be returned in any order. A request names only slots of landmarks whose descriptors have been taken
+and not released.
+
+.. list-table:: Scatter tile ``scatter_tile``
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - function
+   * - ``link_valid``, ``link_ready``
+     - 1, 1
+     - in, out
+     - link handshake
+   * - ``link_op``
+     - 2
+     - in
+     - 0 camera-term beat, 1 pair beat, 2 clear, 3 read
+   * - ``link_slot``
+     - 6
+     - in
+     - block slot in the tile, 0 to 33
+   * - ``link_data``
+     - 192
+     - in
+     - operand beat
+   * - ``rdo_valid``, ``rdo_ready``, ``rdo_data``
+     - 1, 1, 192
+     - out, in, out
+     - block rows of a read
+   * - ``status_idle``
+     - 1
+     - out
+     - no beat, update, clear or read held or in progress
+
+A camera term is six consecutive beats (op 0) with one slot, rows 0 to 5 of U, and adds U to the block. A pair is six
+consecutive beats (op 1) with one slot, in the order of the point engine's answer, and subtracts Y_a W_b^T. A clear (op 2) is
+one beat, whose slot and data are ignored; it writes +0 to all 204 rows. A read (op 3) is one beat; the tile sends the six
+rows of the slot's block on ``rdo_`` in row order and writes +0 to each row once it is sent. Every operation takes effect in
+the order its first beat was accepted, and a read returns every update accepted before it.

@@ -1,0 +1,192 @@
+Bushlark-SCU plan
+=================
+
+Bushlark-SCU reduces the bundle-adjustment Hessian of a 16-keyframe window to its camera part. For each landmark it
+accumulates the 3x3 point block V and the 6x3 cross blocks W_k of the landmark's observations, damps and inverts V, forms
+Y_k = W_k V^-1, and subtracts every product Y_a W_b^T from the reduced camera matrix S, to which it also adds the camera terms
+U_k = A_k^T A_k. S is held in four scatter tiles and is streamed to the solver on request. The block is built in ASAP7 for
+900 MHz at the slow corner (SS, 0.63 V, 100 C) as a top level with two hardened partitions, the point engine and the scatter
+tile, which is placed four times. The ports and registers are specified in the Bushlark-SCU interface manual.
+
+Arithmetic
+----------
+
+Every operation is a fused multiply-add ``fma(a, b, c) = round(a * b + c)`` in FP32, with these rules:
+
+* The exact value of a * b + c is rounded once, to nearest with ties to even, with an unbounded exponent range.
+* An input that is zero or subnormal is taken as zero. A result whose rounded magnitude is below 2^-126 is zero. Every zero
+  result, exact or flushed, is +0.
+* A rounded magnitude of 2^128 or more gives an infinity of the result's sign.
+* A NaN input, an infinity times zero, or a sum of opposite infinities gives the quiet NaN 0x7FC00000. Other infinities follow
+  IEEE 754.
+* Negating an operand (written -x below) flips its sign bit and is exact.
+
+For a landmark with observations k = 0 .. n-1, each with camera index c(k), camera Jacobian A_k (2x6, rows A_k[0] and
+A_k[1]) and point Jacobian B_k (2x3), the operations and their order are fixed as follows, so that the reference model and the
+RTL agree bit for bit. Indices i and j run over the stored elements named; the order among independent operations is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - operations
+     - FMAs
+   * - V, for each observation k in order, each (i, j) in {00, 01, 02, 11, 12, 22}
+     - ``V[i][j] = fma(B_k[0][i], B_k[0][j], V[i][j])``, then ``V[i][j] = fma(B_k[1][i], B_k[1][j], V[i][j])``;
+       V starts at +0
+     - 12 an observation
+   * - W_k, for i = 0..5, j = 0..2
+     - ``t = fma(A_k[0][i], B_k[0][j], +0)``, ``W_k[i][j] = fma(A_k[1][i], B_k[1][j], t)``
+     - 36
+   * - damping, i = 0..2
+     - ``v[i][i] = fma(V[i][i], 1.0, lambda)``; the other v equal V
+     - 3
+   * - adjugate
+     - ``adj[i][j] = fma(x, y, -fma(p, q, +0))`` with (x, y, p, q) per element: 00 (v11, v22, v12, v12), 01 (v02, v12, v01,
+       v22), 02 (v01, v12, v02, v11), 11 (v00, v22, v02, v02), 12 (v01, v02, v00, v12), 22 (v00, v11, v01, v01)
+     - 12
+   * - determinant
+     - ``d = fma(v00, adj00, +0)``, ``d = fma(v01, adj01, d)``, ``d = fma(v02, adj02, d)``
+     - 3
+   * - check
+     - the landmark is discarded if d is zero, infinite or NaN, or if its exponent field is 253 or more
+     -
+   * - reciprocal seed
+     - ``r = {sign(d), 253 - E, t(m), 15'b0}``, E the exponent field of d and m bits 22:17 of its fraction
+     - 0
+   * - Newton-Raphson, twice
+     - ``e = fma(-d, r, 1.0)``, ``r = fma(r, e, r)``
+     - 4
+   * - scale
+     - ``P[i][j] = fma(adj[i][j], r, +0)`` for the six stored elements; P is the symmetric V^-1
+     - 6
+   * - Y_k, for i = 0..5, m = 0..2
+     - ``y = fma(W_k[i][0], P[0][m], +0)``, ``y = fma(W_k[i][1], P[1][m], y)``, ``Y_k[i][m] = fma(W_k[i][2], P[2][m], y)``
+     - 54
+   * - U_k, for i <= j
+     - ``t = fma(A_k[0][i], A_k[0][j], +0)``, ``U_k[i][j] = fma(A_k[1][i], A_k[1][j], t)``; U_k[j][i] = U_k[i][j]
+     - 42
+   * - camera term, in the tile owning S(c(k), c(k)), each row r and element j
+     - ``S[r][j] = fma(U_k[r][j], 1.0, S[r][j])``
+     - 36
+   * - pair (a, b), c(a) <= c(b), in the tile owning S(c(a), c(b)), each row r and element j, m = 0, 1, 2 in order
+     - ``S[r][j] = fma(-Y_a[r][m], W_b[j][m], S[r][j])``
+     - 108
+
+P[i][j] for i > j is P[j][i]. The seed table is ``t(m) = floor((512 * (127 - 2m) + 129 + 2m) / (258 + 4m))`` for m = 0..63, an
+8-bit estimate of the fraction of 2 / (1 + (2m + 1) / 128). The two Newton-Raphson steps bring the relative error of r from
+about 2^-8 to a few units in the last place; the inverse is therefore not correctly rounded.
+
+Order across the window. Landmarks are applied in the order of their first beats. Within a landmark every camera term k
+(k = 0 .. n-1) comes first, then every pair (a, b) with c(a) <= c(b), taken with a from 0 to n-1 and, for each a, b from
+0 to n-1. Each block receives its updates in that order, which fixes S bit for bit. A clear sets every element of S to +0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - module
+     - function
+   * - point engine
+     - partition ``u_point_engine``
+     - ``point_engine``
+     - two FMA lanes; V, W, U and Y; damping, inverse and landmark checks; the operand store
+   * - scatter tile
+     - partitions ``u_tile0`` to ``u_tile3``
+     - ``scatter_tile``
+     - ``TILE_LANES`` FMA lanes; 34 blocks of S; read-modify-write with in-flight forwarding
+   * - observation input
+     - top
+     - ``obs_input``
+     - input register stage and framing
+   * - pair scheduler
+     - top
+     - ``pair_scheduler``
+     - one issue pointer per tile over the landmarks in flight; operand requests; slot release
+   * - tile link
+     - top, four
+     - ``tile_link``
+     - register stages of the 192-bit link to a tile, and the path of clear and read operations
+   * - readout
+     - top
+     - ``readout``
+     - clear and readout sequencing, input close, the readout port
+   * - control registers
+     - top
+     - ``control_regs``
+     - AXI4-Lite slave and registers in the control domain
+   * - map pass-through
+     - top
+     - ``map_pipe``
+     - 288 bits, three register stages
+   * - wrappers
+     - top and partitions
+     - ``clock_gate``, ``clock_mux``, ``reset_sync``, ``sram_64x256``, ``sram_256x64``
+     - kit cells and macros
+
+The sizing parameter ``TILE_LANES`` (1 to 3) is held in the package ``scu_pkg`` and no instance overrides a parameter. The
+revision package ``scu_revision_pkg`` (files ``rtl/revision_base_pkg.sv`` and ``rtl/revision_final_pkg.sv``) sets
+``HUBER_ENABLE``.
+
+FMA lane
+~~~~~~~~
+
+Both partitions use the lane ``fp32_fma``. It accepts one operation a cycle. The multiplicands enter in cycle 0 and the
+addend in cycle 2, and the result is available in cycle 8: the lane latency is 8 cycles, and a result can be the addend of an
+operation issued 6 cycles after the one that made it. The multiplier (cycles 0 to 2) lies outside that loop; the loop is the
+addend select (cycle 2), alignment and addition, leading-zero count, normalization and rounding (cycles 3 to 7).
+
+Point engine
+~~~~~~~~~~~~
+
+Per observation the lanes issue 144 FMAs (V 12, W 36, U 42, Y 54), 72 cycles on two lanes, and per landmark 28 more for
+damping and the inverse. The inverse has a dependence depth of 11 FMAs (damping, two for the adjugate, three for the
+determinant, four for the Newton-Raphson steps, the scale) and one seed cycle, so about 100 cycles from the last V
+accumulation to P. Several landmarks are in flight, each with its own V and P registers, so the lanes fill the inverse's
+gaps with the next landmark's work.
+
+The operand store is three ``fakeram7_64x256`` macros behind ``sram_64x256``, 32 observation slots of six words. Slot s holds
+in macro m, address 2s, W column m (bits 191:0) and in address 2s + 1 Y column m; bits 255:192 of the six words hold the 12
+words of A_k, two a word (A_k[0][0..5] then A_k[1][0..5], across macro 0 address 2s, macro 0 address 2s+1, macro 1 ...). The
+macros have no bit mask, so the A half beside Y is written with A at arrival and rewritten with Y. The slots form a ring:
+each landmark takes the next n slots, and they are released in order when the pair scheduler has taken the landmark's last
+operand. A landmark of more than 16 observations is discarded, so it holds at most 16 slots.
+
+U_k is formed from the stored A_k when the pair scheduler requests the camera term, which it does only for a landmark whose
+descriptor has been issued (after the checks and once its Y are stored), so a discarded landmark leaves S unchanged.
+
+Pair scheduler
+~~~~~~~~~~~~~~
+
+The scheduler keeps the descriptors of up to eight landmarks in flight. Each tile has its own pointer that walks the
+landmarks in order and, within each, the camera terms and then the pairs in the order given under Arithmetic, skipping the
+items that other tiles own. A pointer has at most one request outstanding. The answer beats pass through the tile's link,
+whose registers and the tile's own double operand buffer let the next item arrive while the tile computes. When all four
+pointers have passed a landmark, its slots are released.
+
+Block ownership is a fixed table of 136 entries (tile, slot) with 34 blocks in each tile, written by ``model/ownership.py``
+into ``rtl/block_owner.sv``. The script searches for a table in which, for every set of one to six keyframes repeated without
+end, the busiest tile needs at most 90 cycles per observation, counting 54 cycles for a pair and 18 for a camera term, and
+checks the table over all 14,892 sets.
+
+Scatter tile
+~~~~~~~~~~~~
+
+A block row of 6 FP32 words is one address across the three ``fakeram_256x64`` macros (behind ``sram_256x64``), two words in
+each: address 6s + r for slot s and row r, 204 of 256 used. Row r of an update goes to lane r mod ``TILE_LANES``. A lane reads
+the row, issues the six elements for m = 0, then m = 1 and m = 2, and writes the row back: 18 FMAs for a pair row, 6 for a
+camera-term row. Dependent updates of an element are therefore six cycles apart, which the lane's loop meets. A row read
+whose address matches a row still in the lane's pipeline or write-back takes the newest in-flight value. Row r always goes to
+the same lane, so no other lane can hold it. A pair costs
+108 FMAs, 54 cycles on two lanes, and a camera term 18.
+
+Throughput
+~~~~~~~~~~
+
+The target is one observation per 96 cycles for landmarks seen by one to six keyframes. For six keyframes the point engine
+needs about 75 cycles per observation and the busiest tile at most 90 (the ownership table). One-observation landmarks need
+86 cycles of point-engine lane time per observation.

@@ -1,0 +1,6 @@
+package scu_revision_pkg;
+
+  localparam bit HUBER_ENABLE = 1'b0;
+  localparam logic [31:0] REVISION = 32'd0;
+
+endpackage
