@@ -183,16 +183,17 @@ The fields ``first``, ``last`` and ``camera`` are read from beat 0; in beats 1 a
 the observations from one with ``first`` set up to the next with ``last`` set. An observation can have both flags set.
 
 Framing. The block keeps the position of the next expected beat. A beat whose ``beat`` field differs from it is accepted and
-dropped, the observation it belonged to is dropped, FRAME_ERRORS counts one, and the block then drops every beat until it
-accepts a beat 0 with ``first`` set. The same search for a first beat follows every core reset, so a source that was not
-reset may continue its transfer: the rest of its landmark is dropped (without a count) and framing is regained at the next
-landmark. A beat 0 with ``first`` set while a landmark is open closes that landmark as truncated. The truncated landmark is discarded
-and counted in ERRORS bits 7:0, and the new landmark starts.
+dropped, the observation it belonged to is dropped, and FRAME_ERRORS counts one. A landmark that is open at that point is
+closed as truncated. The block then drops every beat until it accepts a beat 0 with ``first`` set. The same search for a
+first beat follows every core reset, so a source that was not reset may continue its transfer: the rest of its landmark is dropped (without a count) and framing is regained at the next landmark, and an
+observation whose beat 0 has ``first`` clear outside a landmark is dropped without a count. A beat 0 with ``first`` set while
+a landmark is open closes that landmark as truncated once the new observation has been accepted whole, and the new landmark
+starts. A truncated landmark is discarded and counted in ERRORS bits 7:0.
 
 Landmark checks. A landmark is discarded whole, and S is left unchanged by it, when it has more than 16 observations, when two
 of its observations have the same camera index, when a camera index is 16 or more, when its landmark is truncated, or when the
 determinant of its damped point block is zero, not finite, or of magnitude 2^126 or more. Each discarded landmark adds one to
-exactly one field of ERRORS, chosen in the priority order of the table under ERRORS.
+exactly one field of ERRORS, chosen by the priority given below the register table.
 
 Readout beats
 -------------
@@ -299,7 +300,9 @@ the operation waits until every accepted observation has been applied to S or di
 ``obs_ready`` is low from the close of the input until the operation ends. A clear writes +0 to every element of S. A
 readout sends the blocks as above. If CLEAR and READOUT are both pending when the input closes, the clear runs first and the
 readout follows it, so the readout sends zeros. A request written while the same operation is pending or running is merged
-with it. A request written while the core is in reset is held and runs after the core reset ends.
+with it. The core takes a request within 4 ``ctrl_clk`` cycles of its write, even while it waits for a landmark
+boundary, unless the core is in reset. A request written while the core is in reset is held and is taken when the core
+reset ends.
 
 Configuration. DAMPING and HUBER_THRESHOLD are sampled when beat 0 of the first observation of a landmark is accepted and
 hold for that landmark. A write that meets that cycle is taken by the landmark if the write's ``ctrl_clk`` edge came first,
@@ -330,13 +333,15 @@ Requests that meet
    * - core reset during an observation transfer
      - the transfer is dropped; the input searches for a first beat (Framing)
    * - core reset during a readout
-     - the readout stops, ``readout_valid`` falls, the request is ended and S_VALID falls
-   * - core reset during a clear
-     - the clear stops and the request is ended; S_VALID is 0
+     - the readout stops and ``readout_valid`` falls; the request stays pending in CTRL and the readout starts again from
+       its first beat after the core reset (S_VALID is 0, so the data are undefined)
+   * - core reset during a clear, or with a request pending
+     - the operation stops; the request stays pending and runs from its start after the core reset
    * - control reset during a landmark
      - the landmark keeps its sampled DAMPING; later landmarks use the reset value
    * - control reset with a request pending
-     - a request not yet taken by the core is lost; one already taken completes
+     - a request that the core has taken completes (CTRL then reads 0); one written in the last 4 ``ctrl_clk`` cycles
+       before the reset may be lost
    * - control reset during an AXI4-Lite transfer
      - the transfer is lost; no response is given for it
 
@@ -381,8 +386,9 @@ Both partitions take ``clk``, a reset ``rst_n`` that is already synchronized (ac
    * - ``obs_valid``, ``obs_ready``, ``obs_data``
      - 1, 1, 256
      - in, out, in
-     - observation beats, already framed: the top passes only beats that belong to whole observations and that follow a
-       first beat
+     - observation beats, already framed: the top passes only beats that belong to whole observations of a landmark that
+       began with a first beat; a single beat whose ``beat`` field is 3 closes the open landmark as truncated (sent after a
+       misaligned beat)
    * - ``cfg_damping``, ``cfg_huber_threshold``
      - 32, 32
      - in
@@ -398,11 +404,13 @@ Both partitions take ``clk``, a reset ``rst_n`` that is already synchronized (ac
    * - ``lmk_slot``
      - 5
      - out
-     - ring slot of the first observation; observation k is in slot (lmk_slot + k) mod 32
+     - ring slot of the first observation; observation k is in slot (lmk_slot + k) mod 32. The first landmark after a
+       core reset starts at slot 0, and each landmark starts where the previous accepted one ended (a discarded landmark
+       frees its slots at once)
    * - ``lmk_cameras``
      - 64
      - out
-     - camera index of observation k in bits 4k+3 : 4k, for k < n
+     - camera index of observation k in bits 4k+3 : 4k, for k < n; bits for k >= n are zero
    * - ``opr_req_valid``, ``opr_req_ready``
      - 1, 1
      - in, out

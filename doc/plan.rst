@@ -129,7 +129,8 @@ Units
      - kit cells and macros
 
 The sizing parameter ``TILE_LANES`` (1 to 3) is held in the package ``scu_pkg`` and no instance overrides a parameter. The
-revision package ``scu_revision_pkg`` (files ``rtl/revision_base_pkg.sv`` and ``rtl/revision_final_pkg.sv``) sets
+revision package ``scu_revision_pkg`` (files ``rtl/revision/base/scu_revision_pkg.sv`` and
+``rtl/revision/final/scu_revision_pkg.sv``) sets
 ``HUBER_ENABLE``.
 
 FMA lane
@@ -164,12 +165,13 @@ Pair scheduler
 
 The scheduler keeps the descriptors of up to eight landmarks in flight. Each tile has its own pointer that walks the
 landmarks in order and, within each, the camera terms and then the pairs in the order given under Arithmetic, skipping the
-items that other tiles own. A pointer has at most one request outstanding. The answer beats pass through the tile's link,
+items that other tiles own. A pointer has at most two requests outstanding, because a camera term's round trip (U formed on the lanes) is longer
+than the 18 cycles that the tile spends on it. The answer beats pass through the tile's link,
 whose registers and the tile's own double operand buffer let the next item arrive while the tile computes. When all four
 pointers have passed a landmark, its slots are released.
 
 Block ownership is a fixed table of 136 entries (tile, slot) with 34 blocks in each tile, written by ``model/ownership.py``
-into ``rtl/block_owner.sv``. The script searches for a table in which, for every set of one to six keyframes repeated without
+into ``rtl/top/block_owner.sv``. The script searches for a table in which, for every set of one to six keyframes repeated without
 end, the busiest tile needs at most 90 cycles per observation, counting 54 cycles for a pair and 18 for a camera term, and
 checks the table over all 14,892 sets.
 
@@ -190,3 +192,107 @@ Throughput
 The target is one observation per 96 cycles for landmarks seen by one to six keyframes. For six keyframes the point engine
 needs about 75 cycles per observation and the busiest tile at most 90 (the ownership table). One-observation landmarks need
 86 cycles of point-engine lane time per observation.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+     - registers
+   * - ``core_clk``
+     - port ``clk``
+     - 1.111 ns
+     - func
+     - every register but the control registers
+   * - ``ctrl_clk``
+     - port ``ctrl_clk``, the chip's divide-by-two of the core clock
+     - 2.222 ns
+     - func
+     - AXI4-Lite slave and control registers
+   * - ``scan_clk``
+     - port ``clk``
+     - 10 ns
+     - shift
+     - every scan register
+
+The control clock arrives on its own port with each rising edge aligned with a rising edge of ``clk`` within 25 ps. Both
+clocks are created on their ports and timed together, so paths between them are ordinary synchronous paths, and the 25 ps is
+added to their setup and hold uncertainty in both directions. The block holds no divider, so neither reset can stop or
+shift the control clock. In test mode a clock mux passes ``clk`` to the control registers, so every register shifts on
+``scan_clk``.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain. The core reset is
+then registered once at the top and once more at each partition's input, and acts synchronously everywhere behind it, so the
+minimum length of 8 ``clk`` cycles covers the synchronizer (2 cycles), the two distribution stages and a full cycle of reset
+at every register. The control reset of 4 ``ctrl_clk`` cycles covers its synchronizer and the slave's registers. The
+synchronizers are the only registers with an asynchronous reset, and they are not scanned.
+
+The modes are ``func`` and ``shift``. Full scan uses the ASAP7 scan flip-flop SDFH, whose output is QN, so the chains
+invert at each stage. Each partition has four chains and the top four, 24 in all (``scan_in[23:0]``, ``scan_out[23:0]``),
+stitched by placement, and no chain ends on a synchronizer's first stage. Clock gates are ICG cells behind ``clock_gate``,
+with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Data flows from west to east: observations enter on the west edge, the point engine lies beside them, the four tiles fill
+the middle, and the readout leaves on the east edge. The first outline below rests on 0.12 um2 a cell and the utilization
+targets (tiles 54%, point engine 47% in the base revision and 56% in the final one, in one outline). It is re-derived from
+the measured cell area of the first synthesis in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - die
+     - 0 to 316
+     - 0 to 162
+     - about 2:1, long edges north and south
+   * - west strip
+     - 0 to 20
+     - 0 to 162
+     - observation input, pair scheduler, first link stages, control at the north end, clock and reset at the south end
+   * - point engine
+     - 20 to 84
+     - 4 to 158
+     - SRAM column on its east side, pins facing west; every pin on its west edge
+   * - tile 2, tile 0
+     - 94 to 190
+     - 4 to 76, 86 to 158
+     - 96 x 72 each; SRAMs along the outer edge
+   * - tile 3, tile 1
+     - 200 to 296
+     - 4 to 76, 86 to 158
+     -
+   * - channels
+     - 84 to 94, 190 to 200; 94 to 296
+     - ; 76 to 86
+     - plain, 10 um; the second link stages of the far tiles, the map bus's second stage
+   * - readout strip
+     - 296 to 316
+     - 0 to 162
+     - readout
+   * - south and north strips
+     -
+     - 0 to 4, 158 to 162
+     - map stages 1 and 3
+
+The south tiles are mirrored copies (MX) of the north ones, so every tile's SRAMs line the die's outer edge with their pins
+facing the lane logic. Partitions route on M1 to M5 and carry their supply pins on M5. The top routes signals on M1 to M7,
+over the partitions on M6 and M7, and the map bus runs straight from south to north on M7 above the vertical channel.
+
+Power
+-----
+
+M8 and M9 carry the top's power mesh. The bumps stand on a 36 um grid, at x = 22 + 36i (i = 0..8) and y = 9 + 36j
+(j = 0..4), VDD where i + j is even and VSS where it is odd, each feeding the M9 straps beneath its 16 um pad. The 3% static
+IR-drop limit is shared as 2% for the top and 1% for each partition, since their drops add, with 2.5 mW counted for every
+SRAM macro.
