@@ -374,7 +374,9 @@ Partition ports
 ---------------
 
 Both partitions take ``clk``, a reset ``rst_n`` that is already synchronized (active low, sampled on ``clk``), ``scan_en``,
-``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``. Each registers its reset once before use.
+``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``. Each registers its reset once before use, so its ports follow
+``rst_n`` one cycle late: a transfer in the cycle in which ``rst_n`` falls may be lost, and none is accepted from the next
+cycle until the first cycle after the registered release.
 
 .. list-table:: Point engine ``point_engine``
    :header-rows: 1

@@ -181,9 +181,13 @@ Scatter tile
 A block row of 6 FP32 words is one address across the three ``fakeram_256x64`` macros (behind ``sram_256x64``), two words in
 each: address 6s + r for slot s and row r, 204 of 256 used. Row r of an update goes to lane r mod ``TILE_LANES``. A lane reads
 the row, issues the six elements for m = 0, then m = 1 and m = 2, and writes the row back: 18 FMAs for a pair row, 6 for a
-camera-term row. Dependent updates of an element are therefore six cycles apart, which the lane's loop meets. A row read
-whose address matches a row still in the lane's pipeline or write-back takes the newest in-flight value. Row r always goes to
-the same lane, so no other lane can hold it. A pair costs
+camera-term row. Dependent updates of an element are therefore six cycles apart, which the lane's loop meets. Within a row the
+element's m = 1 and m = 2 updates take the lane's own in-flight result of the update before, selected at the addend input, so
+the loop from result to addend select is closed in six cycles. Row r always goes to the same lane, and the lanes run two
+cycles apart with row reads on odd cycles and write-backs on even ones, so the macros' single ports are never contended. A
+row comes back to its lane at least 12 cycles after its previous operation started, when that operation's write-back has
+reached the SRAM, so a row read never meets the same row in flight. An assertion in the lane (``stale_read``) checks this,
+and no forwarding path across row operations is built. A pair costs
 108 FMAs, 54 cycles on two lanes, and a camera term 18.
 
 Throughput

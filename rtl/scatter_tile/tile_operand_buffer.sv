@@ -1,0 +1,30 @@
+module tile_operand_buffer (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic [11:0]  load,
+  input  logic [191:0] data,
+  output logic [191:0] beats [2][6]
+);
+
+  // two entries of six beats, each beat behind its own gate
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    for (genvar beat = 0; beat < 6; beat++) begin : g_beat
+      logic         beat_clk;
+      logic [191:0] held;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(load[6 * entry + beat]),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        held <= data;
+      end
+
+      assign beats[entry][beat] = held;
+    end
+  end
+
+endmodule
