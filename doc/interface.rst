@@ -329,7 +329,7 @@ Requests that meet
    * - AXI4-Lite read and write in the same cycle
      - both are served; the read returns the value before the write
    * - AXI4-Lite write address and write data
-     - taken together, in the first cycle in which both are valid and no write response is waiting
+     - taken together, in the cycle after the first cycle in which both are valid and no write response is waiting
    * - core reset during an observation transfer
      - the transfer is dropped; the input searches for a first beat (Framing)
    * - core reset during a readout
@@ -394,7 +394,9 @@ cycle until the first cycle after the registered release.
    * - ``cfg_damping``, ``cfg_huber_threshold``
      - 32, 32
      - in
-     - register values from the control domain
+     - the register values sampled when the top accepted beat 0 of the landmark's first observation; they change only
+       when the next such beat is accepted, after the point engine has taken this one, and the point engine samples them
+       when it takes that beat
    * - ``lmk_valid``, ``lmk_ready``
      - 1, 1
      - out, in
