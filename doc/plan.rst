@@ -238,16 +238,39 @@ synchronizers are the only registers with an asynchronous reset, and they are no
 
 The modes are ``func`` and ``shift``. Full scan uses the ASAP7 scan flip-flop SDFH, whose output is QN, so the chains
 invert at each stage. Each partition has four chains and the top four, 24 in all (``scan_in[23:0]``, ``scan_out[23:0]``),
-stitched by placement, and no chain ends on a synchronizer's first stage. Clock gates are ICG cells behind ``clock_gate``,
+stitched by placement, and no chain ends on a synchronizer's first stage. The point engine's chains hold up to about
+2,100 registers each, so a full shift at 100 MHz takes 21 us. Clock gates are ICG cells behind ``clock_gate``,
 with their test enable on ``scan_en``.
 
 Floorplan
 ---------
 
 Data flows from west to east: observations enter on the west edge, the point engine lies beside them, the four tiles fill
-the middle, and the readout leaves on the east edge. The first outline below rests on 0.12 um2 a cell and the utilization
-targets (tiles 54%, point engine 47% in the base revision and 56% in the final one, in one outline). It is re-derived from
-the measured cell area of the first synthesis in runs/.
+the middle, and the readout leaves on the east edge. The outlines are derived from the cell area of the first synthesis,
+after the scan swap, at the utilization targets (standard-cell area over the core less its macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - cells (um2)
+     - macros (um2)
+     - target
+     - core (um)
+   * - scatter tile
+     - 3,042
+     - 2,107
+     - 54%
+     - 101.7 x 76.1 (1,883 sites by 282 rows)
+   * - point engine
+     - 5,035 base, about 5,800 final
+     - 4,668
+     - 47% base, 56% final
+     - 94.2 x 163.4 (1,744 sites by 605 rows)
+
+The point engine's height is that of two tiles and the channel between them, and its width gives 47% in the base revision.
+The final revision's weighting stage (about 4,000 cells) is to fill the same outline to 56%. Each outline adds a 0.54 um
+margin on every side for the partition's rails and pins.
 
 .. list-table::
    :header-rows: 1
@@ -257,46 +280,51 @@ the measured cell area of the first synthesis in runs/.
      - y (um)
      - contents
    * - die
-     - 0 to 316
-     - 0 to 162
-     - about 2:1, long edges north and south
+     - 0 to 360.8
+     - 0 to 172.5
+     - 2.1:1, long edges north and south
    * - west strip
      - 0 to 20
-     - 0 to 162
-     - observation input, pair scheduler, first link stages, control at the north end, clock and reset at the south end
+     - all
+     - observation input, pair scheduler, link head, control at the north end, clock and reset at the south end
    * - point engine
-     - 20 to 84
-     - 4 to 158
+     - 20 to 115.3
+     - 4 to 168.4
      - SRAM column on its east side, pins facing west; every pin on its west edge
    * - tile 2, tile 0
-     - 94 to 190
-     - 4 to 76, 86 to 158
-     - 96 x 72 each; SRAMs along the outer edge
+     - 125.3 to 228.1
+     - 4 to 81.2, 91.2 to 168.4
+     - SRAMs along the die's outer edge (tile 2 mirrored, MX)
    * - tile 3, tile 1
-     - 200 to 296
-     - 4 to 76, 86 to 158
-     -
+     - 238.1 to 340.9
+     - 4 to 81.2, 91.2 to 168.4
+     - the same (tile 3 mirrored)
    * - channels
-     - 84 to 94, 190 to 200; 94 to 296
-     - ; 76 to 86
-     - plain, 10 um; the second link stages of the far tiles, the map bus's second stage
-   * - readout strip
-     - 296 to 316
-     - 0 to 162
+     - 115.3 to 125.3, 228.1 to 238.1; 125.3 to 340.9
+     - all; 81.2 to 91.2
+     - plain, 10 um
+   * - east strip
+     - 340.9 to 360.8
+     - all
      - readout
    * - south and north strips
-     -
-     - 0 to 4, 158 to 162
+     - all
+     - 0 to 4, 168.4 to 172.5
      - map stages 1 and 3
 
-The south tiles are mirrored copies (MX) of the north ones, so every tile's SRAMs line the die's outer edge with their pins
-facing the lane logic. Partitions route on M1 to M5 and carry their supply pins on M5. The top routes signals on M1 to M7,
-over the partitions on M6 and M7, and the map bus runs straight from south to north on M7 above the vertical channel.
+In each tile the three SRAMs stand in a row along the north edge in R0 (south tiles mirrored, so along the die's outer edge),
+pins west, each with a 3 um channel without rows to its west, where its pin wires turn on M3 and M5, and a 4 um strip of
+soft blockage along the pin side for the hold buffers. Cells in the channels doubled the overflow at their mouths in a trial
+route. The point engine's SRAMs stand in a column on its east edge. Partitions route on M1 to M5 and carry their supply pins
+on M5. The top routes signals on M1 to M7, over the partitions on M6 and M7. The map bus's pins lie over a 70 um span
+centred on the channel between the tile columns, on the south and north edges.
 
 Power
 -----
 
-M8 and M9 carry the top's power mesh. The bumps stand on a 36 um grid, at x = 22 + 36i (i = 0..8) and y = 9 + 36j
-(j = 0..4), VDD where i + j is even and VSS where it is odd, each feeding the M9 straps beneath its 16 um pad. The 3% static
-IR-drop limit is shared as 2% for the top and 1% for each partition, since their drops add, with 2.5 mW counted for every
-SRAM macro.
+M8 and M9 carry the top's power mesh: straps 1.6 um wide, a VSS and a VDD strap in every 10.8 um, with the VSS straps'
+centres at x = 2.54 + 10.8k um and the VDD straps' at x = 5.74 + 10.8k um. The bumps stand in columns that alternate
+between the nets every 21.6 um, VDD at x = 5.74 + 43.2i um (i = 0..8) and VSS at x = 24.14 + 43.2i um (i = 0..7), each
+over a strap of its own net, in five rows at y = 17.25 + 34.5j um (j = 0..4). Each bump feeds its strap over its 16 um pad,
+taken as three points 6 um apart. The 3% static IR-drop limit is shared as 2% for the top and 1% for each partition, since
+their drops add, with 2.5 mW counted for every SRAM macro.

@@ -1,0 +1,17 @@
+TOP = bushlark_scu
+RTL_FILES = rtl/pkg/scu_pkg.sv rtl/revision/$(REVISION)/scu_revision_pkg.sv \
+  $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/point_engine/*.sv)) \
+  $(sort $(wildcard rtl/scatter_tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+MACROS =
+CLOCK_PORTS = clk ctrl_clk
+BLACKBOXES = point_engine scatter_tile
+
+# The reset synchronizers keep their flops with an asynchronous clear, which stay out of the chains.
+DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
+
+# The partitions enter layout as the views of their own placed layouts.
+PARTITIONS = point_engine scatter_tile
+VIEW_LEFS = $(foreach partition,$(PARTITIONS),build/$(partition)/$(REVISION)/views/$(partition).lef)
+VIEW_LIBS = $(foreach partition,$(PARTITIONS),build/$(partition)/$(REVISION)/views/$(partition)_slow.lib)
+$(VIEW_LEFS) $(VIEW_LIBS):
+	$(MAKE) views LEVEL=$(word 2,$(subst /, ,$@)) REVISION=$(REVISION)

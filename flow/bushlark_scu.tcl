@@ -1,0 +1,53 @@
+# outline
+# The point engine (95.3 by 164.4 um) and the 2 by 2 tiles (102.8 by 77.2 um each) stand between strips
+# for the top's own logic: 20 um on the west (observation input, pair scheduler, link drivers, control,
+# clock and reset) and on the east (readout), and 4 um on the south and north (first and last map
+# stages). Plain 10 um channels part the partitions. That gives a die of 360.8 by 172.5 um, 2.1:1.
+set core_margin {0.54 0.54}
+set core_sites 6662
+set core_rows 635
+set strip_west 20.0
+set strip_south 4.0
+set partition_channel 10.0
+
+# partitions
+set macro_masters {point_engine scatter_tile}
+set macro_orient {u_point_engine R0 u_tile0 R0 u_tile1 R0 u_tile2 MX u_tile3 MX}
+set macro_channel 0
+set macro_arrangement partitions
+set row_halo {0.54 0.54}
+set buffer_strip 0
+
+# pins
+# The map bus crosses the die over a 70 um span centred on the channel between the tile columns
+# (228.0 to 238.0 um).
+set pin_edges {
+  left {obs_*}
+  right {readout_*}
+  bottom:0-60 {clk rst_n ctrl_rst_n scan_en test_mode scan_in* scan_out*}
+  top:0-100 {ctrl_clk axi_*}
+  bottom:198-268 {map_in*}
+  top:198-268 {map_out*}
+}
+set pin_layers {M4 M5}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+# M5 straps in the strips and channels take the rails up to a mesh of M8 and M9, which also joins the
+# M5 supply pins of the partitions. The cut pitches keep the vias of the upper layers apart.
+set supply_layer M9
+set straps {
+  M5 0.12 0.072 2.88 1.0
+  M8 1.6 1.6 10.8 2.0
+  M9 1.6 1.6 10.8 2.0
+}
+set strap_connects {{M1 M2} {M2 M5} {M5 M8 0.078} {M8 M9 0.114}}
+set macro_connects {{M5 M8 0.078}}
+
+# placement
+set place_density 0.60
+set scan_chains 4
+set unscanned_cells {DFFASRHQN*}

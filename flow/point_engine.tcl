@@ -1,0 +1,44 @@
+# outline
+# Sized for the final revision, whose weighting stage adds about 4,000 cells. The base revision's cells
+# after the scan swap (5,035 um2) fill 47% of the area outside the three macros (4,668 um2), and the final
+# revision's are to fill 56%. The height, 605 rows, is that of two tiles and the channel between them at
+# the top, which leaves 1,744 sites across: 94.2 by 163.4 um.
+set core_margin {0.54 0.54}
+set core_sites 1744
+set core_rows 605
+
+# macros
+# Three SRAMs in a column along the east edge in R0, so that their pins face west into the logic.
+set macro_masters fakeram7_64x256
+set macro_orient R0
+set macro_channel 0
+set macro_arrangement column
+set row_halo {0.54 0.54}
+set buffer_strip 4.0
+
+# pins
+set pin_edges {
+  left {*}
+}
+set pin_layers {M4 M5}
+
+# routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# power grid
+# Vertical M5 straps, 0.12 um wide in pairs every 2.88 um, cross the rails and the SRAMs' horizontal M4
+# supply stripes, and are the supply pins that the top joins from above.
+set supply_layer M5
+set straps {M5 0.12 0.072 2.88 1.0}
+set strap_connects {{M1 M2} {M2 M5}}
+set macro_connects {{M4 M5}}
+
+# placement
+set place_density 0.68
+set scan_chains 4
+set unscanned_cells {}
+
+# targets
+set utilization_target {base 47 final 56}
+set utilization_tolerance 2

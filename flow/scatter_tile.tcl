@@ -1,0 +1,45 @@
+# outline
+# The core holds the synthesized cells after the scan swap (3,042 um2) at 54% of the area outside the
+# three macros (2,107 um2), in the 4:3 outline of the plan: 1,883 sites by 282 rows, 101.7 by 76.1 um.
+set core_margin {0.54 0.54}
+set core_sites 1883
+set core_rows 282
+
+# macros
+# Three SRAMs in a row along the north edge in R0, pins on their west side. Each keeps a 3 um channel
+# to its west without rows, where its pin wires turn south on M3 and M5. Cells in the channels doubled
+# the overflow at their mouths in a trial route.
+set macro_masters fakeram_256x64
+set macro_orient R0
+set macro_channel 3.0
+set macro_arrangement row
+set row_halo {3.0 0.54}
+set buffer_strip 4.0
+
+# pins
+set pin_edges {
+  left {link_* clk rst_n scan_en test_mode scan_in* scan_out*}
+  right {rdo_* status_idle}
+}
+set pin_layers {M4 M5}
+
+# routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# power grid
+# Vertical M5 straps, 0.12 um wide in pairs every 2.88 um, cross the rails and the SRAMs' horizontal M4
+# supply stripes, and are the supply pins that the top joins from above.
+set supply_layer M5
+set straps {M5 0.12 0.072 2.88 1.0}
+set strap_connects {{M1 M2} {M2 M5}}
+set macro_connects {{M4 M5}}
+
+# placement
+set place_density 0.68
+set scan_chains 4
+set unscanned_cells {}
+
+# targets
+set utilization_target {base 54 final 54}
+set utilization_tolerance 2

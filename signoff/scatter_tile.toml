@@ -1,0 +1,45 @@
+include = "signoff/scatter_tile.limits.toml"
+name = "scatter_tile-$variant"
+design = "designs/scatter_tile.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/scatter_tile/$variant/synth/netlist.v"
+def = "build/scatter_tile/$variant/final/final.def"
+gds = "build/scatter_tile/$variant/final/final.gds"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scatter_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scatter_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
