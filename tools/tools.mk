@@ -1,0 +1,19 @@
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through a symbolic link and inputs in its working folder, so it runs in the real
+# build folder with its inputs one folder below. Only exit 0 is a pass. With two clocks the control rule
+# is off, and glitches and crossings are then left to the timing and crossing checks.
+equivalence: $(RESULTS)/place/place.odb
+	@set -e; real=$$(readlink -f $(RESULTS)); rm -rf $$real/equiv; mkdir -p $$real/equiv/in; \
+	EQUIV_NETLIST=$$real/equiv/in/net.v $(LAYOUT) flow/netlist.tcl > $$real/equiv/netlist.log 2>&1; \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
+	  --remove-port scan_out --findings $$real/equiv/in/ref.found -o $$real/equiv/in/ref.v $(RTL_FILES) \
+	  > $$real/equiv/ref.log 2>&1; \
+	libs=$$(for lib in $(KIT_LIBS); do printf "'%s', " $$lib; done); \
+	clocks=$$(for clock in $(CLOCK_PORTS); do printf "'%s', " $$clock; done); \
+	rule=$$(test $(words $(CLOCK_PORTS)) -gt 1 && printf '\\ncontrol_rule: off' || true); \
+	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" -e "s|@RULE@|$$rule|" \
+	  tools/equivalence.yaml > $$real/equiv/job.yaml; \
+	cd $$real/equiv; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; tail -1 run.log; exit $$status
