@@ -400,7 +400,8 @@ cycle until the first cycle after the registered release.
    * - ``lmk_valid``, ``lmk_ready``
      - 1, 1
      - out, in
-     - descriptor of a landmark that passed its checks and whose Y are all stored
+     - descriptor of a landmark that passed its checks and whose Y are all stored; at most eight landmarks are taken and
+       not released, and ``lmk_valid`` stays low while eight are
    * - ``lmk_count``
      - 5
      - out
@@ -408,9 +409,9 @@ cycle until the first cycle after the registered release.
    * - ``lmk_slot``
      - 5
      - out
-     - ring slot of the first observation; observation k is in slot (lmk_slot + k) mod 32. The first landmark after a
-       core reset starts at slot 0, and each landmark starts where the previous accepted one ended (a discarded landmark
-       frees its slots at once)
+     - ring slot of the first observation, chosen by the point engine; observation k is in slot (lmk_slot + k) mod 32.
+       Slots are taken in arrival order, so a landmark discarded at its determinant check may leave a gap; a testbench
+       takes the slot from the descriptor and does not predict it
    * - ``lmk_cameras``
      - 64
      - out

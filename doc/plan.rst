@@ -147,8 +147,11 @@ Point engine
 Per observation the lanes issue 144 FMAs (V 12, W 36, U 42, Y 54), 72 cycles on two lanes, and per landmark 28 more for
 damping and the inverse. The inverse has a dependence depth of 11 FMAs (damping, two for the adjugate, three for the
 determinant, four for the Newton-Raphson steps, the scale) and one seed cycle, so about 100 cycles from the last V
-accumulation to P. Several landmarks are in flight, each with its own V and P registers, so the lanes fill the inverse's
-gaps with the next landmark's work.
+accumulation to P. Three landmark contexts (``LANDMARK_CONTEXTS``) are in flight, each with its own V and P registers, so the lanes fill
+the inverse's gaps with the next landmark's work. Each kind of work (accumulation, Y, camera terms, the inverse) has a
+fixed operand route and its own sequencer, and a small issue selector per lane gives priority to the inverse, then camera
+terms, then Y, then accumulation. A fourth context would gain 1.8 cycles per observation on one-observation landmarks for
+about 1,100 cells.
 
 The operand store is three ``fakeram7_64x256`` macros behind ``sram_64x256``, 32 observation slots of six words. Slot s holds
 in macro m, address 2s, W column m (bits 191:0) and in address 2s + 1 Y column m; bits 255:192 of the six words hold the 12

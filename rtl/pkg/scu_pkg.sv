@@ -12,6 +12,7 @@ package scu_pkg;
   localparam int RING_SLOTS = 32;
   localparam int MAX_OBSERVATIONS = 16;
   localparam int LANDMARKS_IN_FLIGHT = 8;
+  localparam int LANDMARK_CONTEXTS = 3;
 
   // fma lane timing, in cycles after the multiplicands are sampled
   localparam int FMA_ADDEND_CYCLE = 2;

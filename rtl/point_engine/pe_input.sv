@@ -1,0 +1,77 @@
+module pe_input (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         obs_valid,
+  output logic         obs_ready,
+  input  logic [255:0] obs_data,
+  input  logic [31:0]  cfg_damping,
+  input  logic         take,
+  output logic         assembled,
+  output logic         assembled_first,
+  output logic         assembled_last,
+  output logic [3:0]   assembled_camera,
+  output logic         assembled_outside,
+  output logic [15:0]  assembled_camera_select,
+  output logic [31:0]  assembled_damping,
+  output logic [383:0] assembled_camera_rows,
+  output logic [191:0] assembled_point_rows
+);
+
+  logic       accept;
+  logic [1:0] beat;
+  logic       full;
+
+  assign beat = obs_data[225:224];
+  assign accept = obs_valid & ~full & rst_n;
+  assign obs_ready = ~full & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= 1'b0;
+    end else if (accept && beat == 2'd2) begin
+      full <= 1'b1;
+    end else if (take) begin
+      full <= 1'b0;
+    end
+  end
+
+  assign assembled = full;
+
+  // beat registers
+  logic [2:0] beat_clk;
+
+  for (genvar index = 0; index < 3; index++) begin : g_beat
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(accept & (beat == 2'(index))),
+      .test_enable(scan_en),
+      .gated_clk(beat_clk[index])
+    );
+  end
+
+  // The damping value is taken with every beat 0 and used only for a first observation.
+  logic [191:0] camera_row_0;
+  logic [191:0] camera_row_1;
+
+  always_ff @(posedge beat_clk[0]) begin
+    camera_row_0 <= obs_data[191:0];
+    assembled_first <= obs_data[226];
+    assembled_last <= obs_data[227];
+    assembled_camera <= obs_data[235:232];
+    assembled_outside <= obs_data[239:236] != 4'd0;
+    assembled_camera_select <= 16'(1) << obs_data[235:232];
+    assembled_damping <= cfg_damping;
+  end
+
+  always_ff @(posedge beat_clk[1]) begin
+    camera_row_1 <= obs_data[191:0];
+  end
+
+  assign assembled_camera_rows = {camera_row_1, camera_row_0};
+
+  always_ff @(posedge beat_clk[2]) begin
+    assembled_point_rows <= obs_data[191:0];
+  end
+
+endmodule
