@@ -47,8 +47,25 @@ Test
 ----
 
 ``test_mode`` is 1 for every scan mode and 0 in operation. ``scan_en`` enables shifting on all 24 chains and the test enable
-of every clock gate. Chains invert at each stage (SDFH has a QN output). Chain inputs and outputs are numbered in the
-interface manual.
+of every clock gate. Chains invert at each stage (SDFH has a QN output), so chain k gives ``scan_in[k]`` back on
+``scan_out[k]`` after L rising edges of ``clk``, complemented when L is odd, L being the number of registers in the chain.
+Chain inputs and outputs are numbered in the interface manual.
+
+.. list-table:: Chain lengths (placed netlists, ``make scan-check``)
+   :header-rows: 1
+
+   * - chains
+     - level
+     - registers a chain
+   * - 3:0
+     - top
+     - 1,131 to 1,132
+   * - 7:4
+     - point engine
+     - 2,054 to 2,055
+   * - 11:8, 15:12, 19:16, 23:20
+     - tiles 0 to 3
+     - 1,126
 
 Ports by edge
 -------------

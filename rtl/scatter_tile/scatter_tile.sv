@@ -279,7 +279,7 @@ module scatter_tile (
     end
     assign requesters[LANES] = command_ce;
 
-    port_conflict : assert property (@(posedge clk) disable iff (!reset_n) $onehot0(requesters));
+    port_conflict : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(requesters));
   end
 
 endmodule
