@@ -183,8 +183,10 @@ The fields ``first``, ``last`` and ``camera`` are read from beat 0; in beats 1 a
 the observations from one with ``first`` set up to the next with ``last`` set. An observation can have both flags set.
 
 Framing. The block keeps the position of the next expected beat. A beat whose ``beat`` field differs from it is accepted and
-dropped, the observation it belonged to is dropped, and FRAME_ERRORS counts one. A landmark that is open at that point is
-closed as truncated. The block then drops every beat until it accepts a beat 0 with ``first`` set. The same search for a
+dropped, the observation it belonged to is dropped, and FRAME_ERRORS counts one. The block then drops every beat until it
+accepts a beat 0 with ``first`` set. A landmark with an accepted observation stays open through this, and the next first
+observation closes it as truncated, so a clear or readout requested meanwhile waits for that observation and for the end of
+its landmark. The same search for a
 first beat follows every core reset, so a source that was not reset may continue its transfer: the rest of its landmark is dropped (without a count) and framing is regained at the next landmark, and an
 observation whose beat 0 has ``first`` clear outside a landmark is dropped without a count. A beat 0 with ``first`` set while
 a landmark is open closes that landmark as truncated once the new observation has been accepted whole, and the new landmark
@@ -388,9 +390,8 @@ cycle until the first cycle after the registered release.
    * - ``obs_valid``, ``obs_ready``, ``obs_data``
      - 1, 1, 256
      - in, out, in
-     - observation beats, already framed: the top passes only beats that belong to whole observations of a landmark that
-       began with a first beat; a single beat whose ``beat`` field is 3 closes the open landmark as truncated (sent after a
-       misaligned beat)
+     - observation beats, already framed: the top passes only whole observations of a landmark that began with a first
+       beat
    * - ``cfg_damping``, ``cfg_huber_threshold``
      - 32, 32
      - in
@@ -447,7 +448,8 @@ cycle until the first cycle after the registered release.
    * - ``status_idle``
      - 1
      - out
-     - no observation, landmark, request or answer held or in progress
+     - no observation, landmark, request or answer held or in progress; low from the cycle after a beat is accepted until
+       its work has ended
    * - ``status_landmarks``
      - 32
      - out

@@ -578,8 +578,6 @@ class ScuModel:
             self.partial = []
             self.sampled = None
             self.searching = True
-            if self.open_landmark is not None:
-                self._close(self.open_landmark, truncated=True)
             self.position = 0
             self._run_pending()
             return

@@ -262,11 +262,9 @@ def test_misaligned_beat():
     registers = model.registers()
     assert registers["FRAME_ERRORS"] == 1
     assert registers["OBS_COUNT"] == 1
-    assert model.landmarks[0].status == "discarded"
-    assert model.landmarks[0].reason == scu.TRUNCATED
-    assert registers["ERRORS"] == 1
+    assert model.landmarks[0].status == "open"
 
-    # the next first beat regains framing
+    # the next first beat regains framing and truncates the open landmark
     model.send_landmark([observation(5, [1, 0, 0, 0, 0, 0], [0, 1, 0, 0, 0, 0])])
     registers = model.registers()
     assert registers["ERRORS"] == 1

@@ -8,6 +8,7 @@ module pe_input (
   input  logic [31:0]  cfg_damping,
   input  logic         take,
   output logic         assembled,
+  output logic         receiving,
   output logic         assembled_first,
   output logic         assembled_last,
   output logic [3:0]   assembled_camera,
@@ -37,6 +38,15 @@ module pe_input (
   end
 
   assign assembled = full;
+
+  // an observation whose first beats are held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving <= 1'b0;
+    end else if (accept) begin
+      receiving <= beat != 2'd2;
+    end
+  end
 
   // beat registers
   logic [2:0] beat_clk;

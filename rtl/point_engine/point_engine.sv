@@ -50,6 +50,7 @@ module point_engine (
 
   // input buffer
   logic         assembled;
+  logic         receiving;
   logic         assembled_first;
   logic         assembled_last;
   logic [3:0]   assembled_camera;
@@ -70,6 +71,7 @@ module point_engine (
     .cfg_damping(cfg_damping),
     .take(assembled_take),
     .assembled(assembled),
+    .receiving(receiving),
     .assembled_first(assembled_first),
     .assembled_last(assembled_last),
     .assembled_camera(assembled_camera),
@@ -622,6 +624,6 @@ module point_engine (
     .writeback_tag(writeback_tag_1)
   );
 
-  assign status_idle = ~assembled & ~observation_occupied & landmark_idle & ring_idle & product_free & product_writer_idle & camera_idle & answer_idle;
+  assign status_idle = ~receiving & ~assembled & ~observation_occupied & landmark_idle & ring_idle & product_free & product_writer_idle & camera_idle & answer_idle;
 
 endmodule

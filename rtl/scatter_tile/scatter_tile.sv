@@ -25,6 +25,12 @@ module scatter_tile (
 
   logic reset_n;
 
+  // assertions wait until the port reset and its register are both released, since a random start can
+  // hold any state before the reset has reached the registers
+  logic checks_enabled;
+
+  assign checks_enabled = rst_n & reset_n;
+
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -183,6 +189,7 @@ module scatter_tile (
     tile_lane u_lane (
       .clk(clk),
       .reset_n(reset_n),
+      .checks_enabled(checks_enabled),
       .valid(line_valid[TAP +: WRITE_STAGE + 1]),
       .position(line_element[TAP +: WRITE_STAGE + 1]),
       .first(line_first[TAP +: FMA_ADDEND_CYCLE + 1]),
@@ -279,7 +286,7 @@ module scatter_tile (
     end
     assign requesters[LANES] = command_ce;
 
-    port_conflict : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(requesters));
+    port_conflict : assert property (@(posedge clk) disable iff (checks_enabled !== 1'b1) $onehot0(requesters));
   end
 
 endmodule

@@ -3,6 +3,7 @@ module tile_lane
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          checks_enabled,
   input  logic [FMA_LATENCY + 1:0]      valid,
   input  logic [FMA_LATENCY + 1:0][2:0] position,
   input  logic [FMA_ADDEND_CYCLE:0]     first,
@@ -169,7 +170,7 @@ module tile_lane
   // already reached the macros, so no in-flight value is ever forwarded. the assertion checks this.
   for (genvar macro = 0; macro < 3; macro++) begin : g_order_check
     for (genvar stage = 2; stage < WRITE_STAGE; stage++) begin : g_stage
-      stale_read : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      stale_read : assert property (@(posedge clk) disable iff (checks_enabled !== 1'b1)
         !(read_request[macro] & valid[stage] & last_pass[stage] & (position[stage] == 3'(2 * macro + 1)) & (address[stage] == address[1])));
     end
   end

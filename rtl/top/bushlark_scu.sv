@@ -67,6 +67,12 @@ module bushlark_scu (
     core_reset_n <= core_reset_sync_n;
   end
 
+  // the partitions' reset also falls with the synchronizer's output, so that their own reset register
+  // is low from the second edge of a reset on, whatever state they started in
+  logic partition_reset_n;
+
+  assign partition_reset_n = core_reset_n & core_reset_sync_n;
+
   // scan chains, of which the top's own on bits 3:0 are stitched after synthesis
   logic [3:0] point_engine_scan_out;
   logic [3:0] tile_scan_out [TILES];
@@ -189,7 +195,7 @@ module bushlark_scu (
 
   point_engine u_point_engine (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(partition_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:4]),
@@ -433,7 +439,7 @@ module bushlark_scu (
 
   scatter_tile u_tile0 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(partition_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[11:8]),
@@ -451,7 +457,7 @@ module bushlark_scu (
 
   scatter_tile u_tile1 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(partition_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[15:12]),
@@ -469,7 +475,7 @@ module bushlark_scu (
 
   scatter_tile u_tile2 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(partition_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[19:16]),
@@ -487,7 +493,7 @@ module bushlark_scu (
 
   scatter_tile u_tile3 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(partition_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[23:20]),

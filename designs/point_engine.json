@@ -1,0 +1,55 @@
+{
+  "top": "point_engine",
+  "files": [
+    "rtl/pkg/scu_pkg.sv",
+    "rtl/revision/base/scu_revision_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/point_engine/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "bench": {
+    "top": "point_engine_tb",
+    "files": [
+      "tb/point_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+case=stream",
+      "+case=stream +obs_gaps=20 +lmk_stalls=80 +opr_stalls=60 +release_lag=300 +seed=2",
+      "+case=discards +lmk_stalls=30 +opr_stalls=30 +seed=3",
+      "+case=long +lmk_stalls=90 +opr_stalls=20 +seed=4"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/scu_model.py",
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/point_engine.mk",
+    "sdc": [
+      "constraints/point_engine/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
