@@ -88,9 +88,10 @@ CHECK_DB ?= $(RESULTS)/place/place.odb
 check-%:
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/$*.tcl
 
-# what CI runs on every landing: the tile through placement, its own checks and its equivalence
+# what CI runs on every landing: the model's checks, the sign-off command's function checks at every level,
+# the tile through placement with its own checks and its equivalence, and every level's early sign-off
 ci:
-	$(MAKE) place checks equivalence LEVEL=scatter_tile
+	scripts/ci.sh
 
 clean:
 	rm -rf $(RESULTS)
