@@ -56,7 +56,7 @@
       "+test=repeat_worst",
       "+test=errors",
       "+test=requests",
-      "+test=backpressure +obs_gaps=30 +readout_stalls=50",
+      "+test=backpressure +obs_gaps=30 +readout_stalls=50 +readout_holds=12",
       "+test=registers",
       "+test=core_reset",
       "+test=control_reset",

@@ -25,7 +25,7 @@ status column gives the state at the commit named in the README.
        falls, the tiles drain and the operation runs (interface manual, Operation).
      - top bench run ``requests``: a clear and a readout written in every beat of a landmark and between landmarks, checked
        against the model
-     - bench written
+     - bench passes
    * - R2
      - Camera terms U_k had no storage: formed during accumulation, they would change S for a landmark discarded later, and
        U of one landmark could reach block (c, c) ahead of the pairs of the landmark before it. Flops for U would cost about
@@ -36,7 +36,7 @@ status column gives the state at the commit named in the README.
      - top bench run ``errors``: a 17-observation landmark, a repeated camera at the last observation, a camera index of 16,
        a singular and a non-finite point block, a truncated landmark, each leaving S unchanged; back-to-back landmarks that
        share a camera, bit-exact
-     - bench written
+     - bench passes
    * - R3
      - Ownership by packed index mod 4 overloads one tile: keyframes {0, 8} put blocks (0,0), (0,8) and (8,8) in tile 0
        (99 cycles per observation), and {0, 1, 6, 9, 10, 14} put 11 pairs in tile 1 (105).
@@ -45,7 +45,7 @@ status column gives the state at the commit named in the README.
        six keyframes at 90 cycles per observation or fewer in the busiest tile.
      - ``model/ownership.py`` (exhaustive check, seen to fail on the mod-4 table); top bench runs repeating {i, i + 8},
        consecutive keyframes and the table's worst six-keyframe set
-     - model written
+     - model check and bench pass
    * - R4
      - Two fixed landmark buffers put the inverse latency on the rate for short landmarks: 102 to 106 cycles per observation
        for two-observation landmarks and at least 102 for one-observation landmarks.
@@ -55,7 +55,7 @@ status column gives the state at the commit named in the README.
        keyframes.
      - top bench run ``workload`` (sustained, including one-observation landmarks) and the repeated one- and two-keyframe
        runs, each at 96 cycles or fewer
-     - bench written
+     - bench passes
    * - R5
      - A divided control clock without a port and a fixed phase: a master on ``clk`` cannot tell a control edge, so the
        AXI4-Lite budget fails by over 140 ps on the wrong phase, and a divider reset by either reset stops a domain that
@@ -63,9 +63,10 @@ status column gives the state at the commit named in the README.
      - high
      - ``ctrl_clk`` arrives on its own port from the chip's divider, with rising edges aligned with ``clk``; the block holds
        no divider, and a test-mode clock mux passes ``clk`` for shift.
-     - top bench run ``resets``: each reset alone in mid-traffic and an AXI4-Lite access in the first cycle allowed after it;
-       sign-off timing of every path between ``core_clk`` and ``ctrl_clk`` at both corners
-     - bench written; timing open
+     - top bench runs ``core_reset`` and ``control_reset`` (each reset alone in mid-traffic, an AXI4-Lite access in the
+       first cycle allowed after it) and ``cold`` (both resets at their minimum lengths from a random start); sign-off
+       timing of every path between ``core_clk`` and ``ctrl_clk`` at both corners
+     - bench passes; timing open
    * - R6
      - Rotated tile SRAMs turn their M4 supply stripes parallel to the partition's M5 straps, and abutted SRAMs face their
        pins into a neighbour's obstruction.
@@ -74,7 +75,7 @@ status column gives the state at the commit named in the README.
        channel of about 3 um west of each, and room for about five hold buffers an SRAM input.
      - the first tile floorplan and placement run (runs/), with its congestion and the check of macro orientation in the
        floorplan script
-     - floorplan written
+     - placed; routing open
    * - S1
      - A clear held only to the landmark boundary does not wait for accepted landmarks: with 32 observations in the ring,
        their camera terms and pairs land on rows that the clear has already zeroed.
@@ -82,7 +83,7 @@ status column gives the state at the commit named in the README.
      - A clear, like a readout, starts only when every accepted observation has been applied or discarded, and ``obs_ready``
        stays low until it ends (interface manual, Operation).
      - top bench run ``requests``: a clear written with the ring full of accepted observations, S compared with zero
-     - bench written
+     - bench passes
    * - S2
      - The skew between the ``clk`` and ``ctrl_clk`` ports was taken as zero. A chip that delivers ``ctrl_clk`` 30 ps late
        breaks a core-to-control hold path signed off with 5 ps of slack by 17 ps.
@@ -97,6 +98,6 @@ status column gives the state at the commit named in the README.
      - high
      - Every beat carries its position (control word bits 1:0) and the first-observation flag. After a core reset, and after
        any misaligned beat, the input drops beats until a beat 0 with ``first`` set (interface manual, Framing).
-     - top bench run ``resets``: a core reset after each beat of an observation, with the source holding its beat, then a
-       new landmark checked against the model
-     - bench written
+     - top bench run ``core_reset``: a core reset after each beat of an observation, with the source holding its beat, then
+       a new landmark checked against the model
+     - bench passes

@@ -283,7 +283,7 @@ bits 0 and 1 only if byte 0 is enabled.
 STATUS bits are sampled from the core domain. S_VALID is 0 after a core reset, is set when a clear ends and stays set until
 the next core reset; a complete readout keeps it. IDLE is 1 when every accepted observation has been applied to S or
 discarded and no clear or readout is running; it rises at most 64 ``clk`` cycles after the last write of the last update to
-the tile SRAMs. CORE_RESET is 1 while the core domain is in reset. INPUT_CLOSED is 1 while ``obs_ready`` is held low for a
+the tile SRAMs, which precedes the first beat of any readout requested after that update. CORE_RESET is 1 while the core domain is in reset. INPUT_CLOSED is 1 while ``obs_ready`` is held low for a
 pending or running clear or readout.
 
 The priority of the landmark checks, highest first: more than 16 observations or truncated, camera outside the window,
@@ -307,8 +307,9 @@ boundary, unless the core is in reset. A request written while the core is in re
 reset ends.
 
 Configuration. DAMPING and HUBER_THRESHOLD are sampled when beat 0 of the first observation of a landmark is accepted and
-hold for that landmark. A write that meets that cycle is taken by the landmark if the write's ``ctrl_clk`` edge came first,
-else by the next one; software that needs a known value writes it while the input is closed or idle.
+hold for that landmark. A write takes effect for a landmark whose beat 0 is accepted at a later rising edge of ``clk``
+than the write's; a write taken at the same rising edge as beat 0 is taken by the next landmark. Software that needs a
+known value writes it while the input is closed or idle.
 
 Requests that meet
 ------------------
@@ -342,8 +343,8 @@ Requests that meet
    * - control reset during a landmark
      - the landmark keeps its sampled DAMPING; later landmarks use the reset value
    * - control reset with a request pending
-     - a request that the core has taken completes (CTRL then reads 0); one written in the last 4 ``ctrl_clk`` cycles
-       before the reset may be lost
+     - a request that the core has taken completes, and CTRL reads 0 from the end of the control reset on; one written
+       in the last 4 ``ctrl_clk`` cycles before the reset may be lost
    * - control reset during an AXI4-Lite transfer
      - the transfer is lost; no response is given for it
 

@@ -10,6 +10,7 @@ module bushlark_scu_tb;
   localparam int WATCHDOG_CYCLES = 800000;
   localparam int WAIT_CYCLES = 60000;
   localparam real CYCLES_PER_OBSERVATION_LIMIT = 96.0;
+  localparam int IDLE_RISE_CYCLES = 64;
 
   // action kinds and flags, as tests/gen_cases.py writes them
   localparam int WRITE = 1;
@@ -27,11 +28,17 @@ module bushlark_scu_tb;
   localparam int WAIT = 13;
   localparam int POLL = 14;
   localparam int READ_HELD = 15;
+  localparam int FLOOD = 16;
+  localparam int DAMPING_RACE = 17;
+  localparam int IDLE_WATCH = 18;
+  localparam int READOUT_LATENCY = 19;
 
   localparam int NEW_READOUT = 8'h01;
   localparam int HOLD_BEAT = 8'h01;
   localparam int CLEAR_IN_RESET = 8'h02;
   localparam int STATUS_IN_RESET = 8'h04;
+  localparam int READOUT_IN_RESET = 8'h08;
+  localparam int READOUT_RESUMES = 8'h10;
   localparam int READ_LEFT_WAITING = 8'h01;
   localparam int WRITE_DATA_FIRST = 8'h01;
 
@@ -122,6 +129,7 @@ module bushlark_scu_tb;
   string test_name = "workload";
   int obs_gaps = 0;
   int readout_stalls = 0;
+  int readout_holds = 0;
   int seed = 1;
   real period_ns = 1.111;
 
@@ -210,20 +218,35 @@ module bushlark_scu_tb;
   longint measure_start = -1;
   longint last_taken_cycle = 0;
 
+  // flood beats, a first beat 0 and then a beat 2 where beat 1 is due, not counted as beats of the case
+  int flood_left = 0;
+  bit flood_second = 1'b0;
+  bit presenting_flood = 1'b0;
+
   always @(posedge clk) begin
     if (obs_valid && obs_ready) begin
-      if (taken_count == measure_beat) measure_start = cycle;
-      taken_count = taken_count + 1;
-      last_taken_cycle = cycle;
+      if (!presenting_flood) begin
+        if (taken_count == measure_beat) measure_start = cycle;
+        taken_count = taken_count + 1;
+        last_taken_cycle = cycle;
+      end
       presenting = 1'b0;
     end
     stall_cycles = (obs_valid && !obs_ready) ? stall_cycles + 1 : 0;
     if (!presenting) begin
-      if (next_beat < send_limit && !(obs_gaps > 0 && chance(obs_gaps))) begin
+      if (flood_left > 0) begin
+        obs_valid <= 1'b1;
+        obs_data <= {flood_second ? 32'h0000_0002 : 32'h0000_0004, 224'd0};
+        if (flood_second) flood_left = flood_left - 1;
+        flood_second = !flood_second;
+        presenting = 1'b1;
+        presenting_flood = 1'b1;
+      end else if (next_beat < send_limit && !(obs_gaps > 0 && chance(obs_gaps))) begin
         obs_valid <= 1'b1;
         obs_data <= beats[next_beat];
         next_beat = next_beat + 1;
         presenting = 1'b1;
+        presenting_flood = 1'b0;
       end else begin
         obs_valid <= 1'b0;
       end
@@ -242,6 +265,10 @@ module bushlark_scu_tb;
   int measure_observations = 0;
   bit measure_armed = 1'b0;
   int readout_mismatches = 0;
+  bit latency_armed = 1'b0;
+  bit readout_undefined = 1'b0;
+  int hold_left = 0;
+  longint readout_delay = -1;
 
   task automatic expect_readout(int number);
     int entry;
@@ -251,7 +278,8 @@ module bushlark_scu_tb;
       return;
     end
     entry = readout_offset[number];
-    while (rows[entry][207:192] != 16'hFFFF) begin
+    readout_undefined = rows[entry][207:192] == 16'hFFFE;
+    while (rows[entry][207:192] < 16'hFFFE) begin
       expected_rows[rows[entry][207:192]] = rows[entry][191:0];
       entry++;
     end
@@ -290,18 +318,28 @@ module bushlark_scu_tb;
         readout_beat = 0;
         readout_mismatches = 0;
         if (measure_armed) report_figure();
+        if (latency_armed) begin
+          readout_delay = cycle - last_taken_cycle;
+          latency_armed = 1'b0;
+          $display("readout %0d starts %0d cycles after the last beat", readouts_started - 1, readout_delay);
+        end
       end
       if (readout_valid && readout_active) begin
         if (readout_last !== (readout_beat == READOUT_BEATS - 1))
           fail($sformatf("readout_last is %b on beat %0d", readout_last, readout_beat));
         if (readout_ready) begin
-          if (readout_data !== expected_rows[readout_beat]) begin
+          if (!readout_undefined && readout_data !== expected_rows[readout_beat]) begin
             readout_mismatches++;
             if (readout_mismatches <= 4)
               fail($sformatf("readout %0d beat %0d (block %0d row %0d): expected %h, seen %h", readouts_started - 1,
                              readout_beat, readout_beat / 6, readout_beat % 6, expected_rows[readout_beat], readout_data));
           end
           readout_beat++;
+
+          // Hold ready low at row 3 of every block, for four lengths in turn, so that a tile waits in the send of
+          // its last row for odd and even numbers of cycles.
+          if (readout_holds > 0 && readout_beat % 6 == 3)
+            hold_left = readout_holds + (readout_beat / 6 + readouts_started) % 4;
           if (readout_beat == READOUT_BEATS) begin
             readout_active = 1'b0;
             readouts_done++;
@@ -315,7 +353,12 @@ module bushlark_scu_tb;
       readout_held = readout_valid && !readout_ready;
       readout_held_beat = {readout_last, readout_data};
     end
-    readout_ready <= (readout_stalls == 0) ? 1'b1 : !chance(readout_stalls);
+    if (hold_left > 0) begin
+      readout_ready <= 1'b0;
+      hold_left--;
+    end else begin
+      readout_ready <= (readout_stalls == 0) ? 1'b1 : !chance(readout_stalls);
+    end
   end
 
   // axi4-lite monitor
@@ -326,12 +369,16 @@ module bushlark_scu_tb;
   bit write_due = 1'b0;
   logic [1:0] held_bresp = 2'd0;
   logic [33:0] held_read = '0;
+  longint write_taken_cycle = -1;
+  longint read_taken_cycle = -1;
 
   always @(posedge ctrl_clk) begin
     bit address_taken;
     bit data_taken;
     bit in_window;
     in_window = !ctrl_rst_n || ctrl_window > 0;
+    if (ctrl_rst_n && axi_awvalid && axi_awready && axi_wvalid && axi_wready) write_taken_cycle = cycle;
+    if (ctrl_rst_n && axi_arvalid && axi_arready) read_taken_cycle = cycle;
     if (!ctrl_rst_n) ctrl_window <= 2;
     else if (ctrl_window > 0) ctrl_window <= ctrl_window - 1;
     address_taken = axi_awvalid && axi_awready;
@@ -543,12 +590,19 @@ module bushlark_scu_tb;
   endtask
 
   task automatic core_reset(int length, int flags);
+    logic [31:0] request;
+    request = {30'd0, (flags & READOUT_IN_RESET) != 0, (flags & CLEAR_IN_RESET) != 0};
+    if (flags & READOUT_IN_RESET) readouts_expected++;
+    if (flags & READOUT_RESUMES) readouts_expected++;
     @(negedge clk);
     rst_n = 1'b0;
     fork
       repeat (length) @(posedge clk);
       begin
-        if (flags & CLEAR_IN_RESET) axi_write(ADDRESS_CTRL, 32'h1, 4'hF);
+        if (request != 0) begin
+          axi_write(ADDRESS_CTRL, request, 4'hF);
+          check_register(ADDRESS_CTRL, request, 32'h3);
+        end
         if (flags & STATUS_IN_RESET) begin
           repeat (4) @(posedge clk);
           check_register(ADDRESS_STATUS, 32'h4, 32'h4);
@@ -633,6 +687,72 @@ module bushlark_scu_tb;
     axi_busy = 1'b0;
   endtask
 
+  task automatic flood(int pairs);
+    longint start;
+    start = cycle;
+    flood_second = 1'b0;
+    flood_left = pairs;
+    while ((flood_left > 0 || presenting) && cycle - start < 4 * pairs + WAIT_CYCLES) @(posedge clk);
+    if (flood_left > 0 || presenting) fail($sformatf("%0d misaligned pairs of the flood were not taken", flood_left));
+  endtask
+
+  // The write is presented for a rising edge of ctrl_clk, so it is taken two edges of clk after the fourth falling
+  // edge. Beat 0 is released to be taken offset edges of clk away from that one.
+  task automatic damping_race(logic [11:0] address, logic [31:0] data, int offset, int beat);
+    axi_acquire();
+    if (ctrl_clk) @(negedge clk);
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        axi_awaddr = address;
+        axi_wdata = data;
+        axi_wstrb = 4'hF;
+        axi_take_write(1'b0, 1'b0, 0);
+        axi_take_response();
+      end
+      begin
+        repeat (5 + offset) @(negedge clk);
+        allow_beats(beat + 1);
+      end
+    join
+    axi_busy = 1'b0;
+    wait_taken(beat + 1);
+    if (last_taken_cycle - write_taken_cycle != offset)
+      fail($sformatf("the first beat was taken %0d edges of clk from the write of %h, the case plans %0d",
+                     last_taken_cycle - write_taken_cycle, data, offset));
+  endtask
+
+  // STATUS is read back to back from the last beat. IDLE must stay 0 for the least work the landmark needs and rise
+  // within 64 cycles of the first readout beat measured earlier on the same landmark, which follows its last write.
+  task automatic idle_watch(int lower_bound);
+    logic [31:0] seen;
+    longint origin;
+    longint delay;
+    longint low_delay;
+    origin = last_taken_cycle;
+    low_delay = -1;
+    forever begin
+      axi_read(ADDRESS_STATUS, seen);
+      delay = read_taken_cycle - origin;
+      if (seen[1]) break;
+      low_delay = delay;
+      if (delay > WAIT_CYCLES) begin
+        fail("STATUS.IDLE did not rise after the landmark");
+        return;
+      end
+    end
+    $display("STATUS.IDLE read 0 at %0d and 1 at %0d cycles after the last beat, least work %0d cycles, readout at %0d",
+             low_delay, delay, lower_bound, readout_delay);
+    if (delay < lower_bound)
+      fail($sformatf("STATUS.IDLE read 1 %0d cycles after the last beat, before the %0d cycles the landmark needs",
+                     delay, lower_bound));
+    if (readout_delay < 0)
+      fail("no readout was measured for the IDLE bound");
+    else if (low_delay >= readout_delay + IDLE_RISE_CYCLES)
+      fail($sformatf("STATUS.IDLE read 0 %0d cycles after the last beat, %0d after the readout of the same work began",
+                     low_delay, low_delay - readout_delay));
+  endtask
+
   task automatic run_action(int index);
     int beat;
     int kind;
@@ -708,6 +828,10 @@ module bushlark_scu_tb;
         axi_read(address, seen, argument);
         if (seen !== data) fail($sformatf("held read of %h returned %h, expected %h", address, seen, data));
       end
+      FLOOD: flood(argument);
+      DAMPING_RACE: damping_race(address, data, argument, beat);
+      IDLE_WATCH: idle_watch(argument);
+      READOUT_LATENCY: latency_armed = 1'b1;
       default: fail($sformatf("action %0d has the unknown kind %0d", index, kind));
     endcase
   endtask
@@ -746,6 +870,7 @@ module bushlark_scu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("obs_gaps=%d", obs_gaps));
     void'($value$plusargs("readout_stalls=%d", readout_stalls));
+    void'($value$plusargs("readout_holds=%d", readout_holds));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     trace = $test$plusargs("trace");

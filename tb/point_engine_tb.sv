@@ -231,6 +231,10 @@ module point_engine_tb;
             if (lmk_cameras[4 * k +: 4] !== expected[64 + 4 * k +: 4])
               fail($sformatf("descriptor %0d: camera of observation %0d is %0d, expected %0d", number, k,
                              lmk_cameras[4 * k +: 4], expected[64 + 4 * k +: 4]));
+          for (int k = count; k < 16; k++)
+            if (lmk_cameras[4 * k +: 4] !== 4'd0)
+              fail($sformatf("descriptor %0d of %0d observations: camera bits of observation %0d are %0d, not zero",
+                             number, count, k, lmk_cameras[4 * k +: 4]));
           if (number > 0 && !expected[48] && int'(lmk_slot) != (ring_slot[number - 1] + ring_count[number - 1]) % 32)
             fail($sformatf("descriptor %0d: lmk_slot %0d does not follow the previous landmark", number, lmk_slot));
           for (int k = 0; k < count; k++)

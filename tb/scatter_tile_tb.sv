@@ -199,8 +199,10 @@ module scatter_tile_tb;
     while ((rows_seen < row_count || !status_idle) && cycle - start < 20000) @(posedge clk);
     if (rows_seen != row_count) fail($sformatf("%0d rows read, %0d expected", rows_seen, row_count));
     if (!status_idle) fail("status_idle did not rise after the last operation");
-    repeat (64) @(posedge clk);
-    if (!status_idle) fail("status_idle fell with nothing to do");
+    repeat (64) begin
+      @(posedge clk);
+      if (!status_idle) fail("status_idle fell with nothing to do");
+    end
 
     $display("%0d beats sent, %0d rows checked in %0d cycles", sent_beats, rows_seen, cycle);
     if (errors == 0) $display("BENCH PASS");

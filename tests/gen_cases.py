@@ -38,12 +38,18 @@ RESPONSE_HELD = 12
 WAIT = 13
 POLL = 14
 READ_HELD = 15
+FLOOD = 16
+DAMPING_RACE = 17
+IDLE_WATCH = 18
+READOUT_LATENCY = 19
 
 # action flags
 NEW_READOUT = 0x01
 HOLD_BEAT = 0x01
 CLEAR_IN_RESET = 0x02
 STATUS_IN_RESET = 0x04
+READOUT_IN_RESET = 0x08
+READOUT_RESUMES = 0x10
 READ_LEFT_WAITING = 0x01
 WRITE_DATA_FIRST = 0x01
 
@@ -56,6 +62,13 @@ STATUS_INPUT_CLOSED = 8
 
 DAMPING = fp32.from_float(0.25)
 OTHER_DAMPING = fp32.from_float(1.5)
+
+# lane issue cycles of a tile item, at TILE_LANES = 2
+PAIR_CYCLES = 54
+CAMERA_TERM_CYCLES = 18
+
+# flood beats, as the bench makes them
+FLOOD_BEATS = (model.control_word(0, first=True) << 224, model.control_word(2) << 224)
 
 
 # values
@@ -187,12 +200,33 @@ class Script:
         self.clear()
         self.write(model.ADDRESS_DAMPING, damping)
 
+    def flood(self, pairs):
+        """Pairs of a first beat 0 and a misaligned beat 2, made by the bench."""
+        self.action(FLOOD, argument=pairs)
+        for _ in range(pairs):
+            for data in FLOOD_BEATS:
+                self.model.beat(data)
+
+    def damping_race(self, observations, value, offset):
+        """A DAMPING write taken offset edges of clk before (negative) or after beat 0 of the landmark."""
+        beats = model.landmark_beats(observations)
+        self.action(DAMPING_RACE, model.ADDRESS_DAMPING, value, argument=offset)
+        if offset > 0:
+            self.model.write_register(model.ADDRESS_DAMPING, value)
+            self.send_beats(beats)
+        else:
+            self.send_beats(beats[:1])
+            self.model.write_register(model.ADDRESS_DAMPING, value)
+            self.send_beats(beats[1:])
+
     # output
 
     def write_files(self):
         rows = []
         for number, readout in enumerate(self.model.readouts):
-            if any(row is None for row in readout):
+            if all(row is None for row in readout):
+                rows.append(0xFFFE << 192)
+            elif any(row is None for row in readout):
                 raise ValueError(f"{self.name}: readout {number} holds rows that the model calls undefined")
             for index, row in enumerate(readout):
                 if row:
@@ -204,6 +238,20 @@ class Script:
         write_lines(f"scu_{self.name}.rows.hex", 208, rows, len(self.model.readouts))
         return f"scu_{self.name}: {len(self.beats)} beats, {len(self.actions)} actions, " \
                f"{len(self.model.readouts)} readouts, {self.model.obs_count} observations"
+
+
+def work_lower_bound(cameras, ownership):
+    """Cycles from a landmark's last beat that its work needs at the least, from the lane rules.
+
+    The last V accumulation, damping, adjugate, determinant, seed, both Newton-Raphson steps and the scale form a
+    chain of at least 88 cycles to P (8 a multiplicand, 6 an addend), the first Y issues 8 cycles later, and all Y
+    take 27 cycles an observation on two lanes before the descriptor. The busiest tile then issues its own items.
+    """
+    busy = [0] * model.TILES
+    for kind, a, b in model.block_updates(cameras):
+        tile = ownership[(cameras[a], cameras[b])][0]
+        busy[tile] += CAMERA_TERM_CYCLES if kind == "camera_term" else PAIR_CYCLES
+    return 96 + 27 * len(cameras) + max(busy)
 
 
 def stream_with_readout(script, landmark_cameras):
@@ -392,6 +440,18 @@ def errors():
     for _ in range(256):
         script.send_random([WINDOW + rng.randrange(240)])
     script.settle()
+
+    # the frame-error counter stops at 65535
+    script.flood(0xFFFE - script.model.frame_errors)
+    script.check(model.ADDRESS_FRAME_ERRORS)
+    script.flood(1)
+    script.check(model.ADDRESS_FRAME_ERRORS)
+    script.flood(3)
+    script.check(model.ADDRESS_FRAME_ERRORS)
+    script.check(model.ADDRESS_OBS_COUNT)
+    script.send_random([4, 9, 13])
+    script.settle()
+    script.readout()
     return script
 
 
@@ -411,6 +471,7 @@ def requests():
             script.send_beats(beats[:position])
             script.write(model.ADDRESS_CTRL, kind)
             if 0 < position < 6:
+                script.check(model.ADDRESS_CTRL)
                 script.send_beats(beats[position:])
             script.check_status(STATUS_INPUT_CLOSED, STATUS_INPUT_CLOSED)
             if position in (0, 6):
@@ -495,6 +556,15 @@ def requests():
     script.send_random([9, 5])
     script.settle()
     script.readout()
+
+    # damping written in the edges around a landmark's first beat, but not in the same edge, which is left open
+    for offset in (-3, -2, -1, 1, 2, 3):
+        value = DAMPING if script.model.damping == OTHER_DAMPING else OTHER_DAMPING
+        script.idle()
+        script.damping_race(landmark(rng, rng.sample(range(WINDOW), 3)), value, offset)
+        script.send_random(rng.sample(range(WINDOW), 2))
+        script.settle()
+        script.readout()
     return script
 
 
@@ -593,6 +663,25 @@ def registers():
     for address in addresses:
         if address != model.ADDRESS_STATUS:
             script.check(address)
+
+    # the IDLE bound: a landmark of sixteen with a readout waiting, then the same landmark under STATUS reads
+    cameras = list(range(WINDOW))
+    rng.shuffle(cameras)
+    beats = model.landmark_beats(landmark(rng, cameras))
+    script.clear()
+    script.idle()
+    script.action(READOUT_LATENCY)
+    script.send_beats(beats[:1])
+    script.write(model.ADDRESS_CTRL, CTRL_READOUT, pause=0)
+    script.send_beats(beats[1:])
+    script.action(READOUT_DONE)
+    script.settle()
+    script.clear()
+    script.idle()
+    script.send_beats(beats)
+    script.action(IDLE_WATCH, argument=work_lower_bound(cameras, script.model.ownership))
+    script.readout()
+    script.settle()
     return script
 
 
@@ -633,24 +722,45 @@ def core_reset():
     script.settle()
     script.readout()
 
-    # reset during a readout
+    # reset during a readout: the readout starts again from its first beat, on undefined data
     script.send_random([0, 3, 15])
     script.idle()
     script.write(model.ADDRESS_CTRL, CTRL_READOUT, pause=0)
     script.action(AT_READOUT_BEAT, argument=300)
-    script.action(CORE_RESET, argument=8)
+    script.action(CORE_RESET, flags=READOUT_RESUMES, argument=8)
     script.model.core_reset()
+    script.model.request_readout()
+    script.action(READOUT_DONE)
     script.settle()
     script.clear()
 
-    # reset during a clear
+    # reset during a clear: the clear runs again from its start
     script.send_random([3, 4])
     script.idle()
     script.write(model.ADDRESS_CTRL, CTRL_CLEAR, pause=40)
     script.action(CORE_RESET, argument=8)
     script.model.core_reset()
+    script.model.request_clear()
     script.settle()
     script.clear()
+
+    # reset with a readout pending at an open landmark: it runs after the reset, on undefined data
+    script.send_random([6, 7])
+    beats = model.landmark_beats(landmark(rng, [1, 2, 3]))
+    script.send_beats(beats[:4])
+    script.write(model.ADDRESS_CTRL, CTRL_READOUT)
+    script.check(model.ADDRESS_CTRL)
+    script.action(CORE_RESET, argument=8)
+    script.model.core_reset()
+    script.action(READOUT_DONE)
+    script.settle()
+
+    # clear and readout written during a reset: both are held, and the readout sends zeros
+    script.action(CORE_RESET, flags=CLEAR_IN_RESET | READOUT_IN_RESET, argument=24)
+    script.model.core_reset()
+    script.model.request(clear=True, readout=True)
+    script.action(READOUT_DONE)
+    script.settle()
     script.write(model.ADDRESS_DAMPING, DAMPING)
     script.send_random([3, 4, 8])
     script.settle()
@@ -694,6 +804,24 @@ def control_reset():
     script.send_random([0, 15, 7])
     script.settle()
     script.readout()
+
+    # reset with a clear, then a readout, that the core has taken while a landmark is open: each completes
+    for kind in (CTRL_CLEAR, CTRL_READOUT):
+        script.send_random([3, 8])
+        beats = model.landmark_beats(landmark(rng, [5, 11, 12]))
+        script.send_beats(beats[:4])
+        script.write(model.ADDRESS_CTRL, kind)
+        script.check(model.ADDRESS_CTRL)
+        script.action(CONTROL_RESET, argument=4)
+        script.model.control_reset()
+        script.send_beats(beats[4:])
+        if kind == CTRL_READOUT:
+            script.action(READOUT_DONE)
+        script.settle()
+        script.write(model.ADDRESS_DAMPING, DAMPING)
+        script.send_random([0, 15, 7])
+        script.settle()
+        script.readout()
     return script
 
 
@@ -803,7 +931,57 @@ def point_engine_cases():
             point_engine_case("long", 9103, long)]
 
 
-def scatter_tile_case(name, seed, slots, operations, read_every):
+def cancellation_sweep(rng, slot):
+    """Updates whose sums cancel to a single bit at every position below the product's top, in both lanes.
+
+    Two camera terms that differ by 2^t units in the last place leave a one in the upper half of the product, and a
+    pair whose product (1 + 2^-a)(1 + 2^-b) is taken from its truncation leaves one in the lower half.
+    """
+    link = [(model.LINK_READ, slot, 0)]
+
+    def scaled(value, exponent):
+        return fp32.from_float(value * 2.0 ** exponent)
+
+    # upper half: shifts 0 to 22, each lane's 18 elements twice
+    for round_number in range(2):
+        first = [[0] * 6 for _ in range(6)]
+        second = [[0] * 6 for _ in range(6)]
+        for r in range(6):
+            for j in range(6):
+                shift = ((r // 2) * 6 + j + 18 * round_number) % 23
+                exponent = rng.randint(-12, 12)
+                sign = rng.choice([-1.0, 1.0])
+                fraction = 0.25 + rng.getrandbits(21) * 2.0 ** -23
+                step = (rng.choice([-1, 1]) if shift < 22 else 1) * 2.0 ** (shift - 23)
+                first[r][j] = scaled(sign * (1.0 + fraction), exponent)
+                second[r][j] = scaled(-sign * (1.0 + fraction + step), exponent)
+        link += model.link_operation("camera_term", slot, model.camera_term_beats(first))
+        link += model.link_operation("camera_term", slot, model.camera_term_beats(second))
+        link.append((model.LINK_READ, slot, 0))
+
+    # lower half: a + b from 24 to 46
+    for row_shifts, column_shifts in (([12, 18, 23], [12, 13, 14, 15, 16, 17]),
+                                      ([18, 21, 23], [18, 19, 20, 21, 22, 23])):
+        y_exponent = rng.randint(-8, 8)
+        w_exponent = rng.randint(-8, 8)
+        Y = [[fp32.POSITIVE_ZERO] * 3 for _ in range(6)]
+        W = [[fp32.POSITIVE_ZERO] * 3 for _ in range(6)]
+        U = [[0] * 6 for _ in range(6)]
+        for r in range(6):
+            Y[r][0] = scaled(1.0 + 2.0 ** -row_shifts[r // 2], y_exponent)
+        for j in range(6):
+            W[j][0] = scaled(1.0 + 2.0 ** -column_shifts[j], w_exponent)
+        for r in range(6):
+            for j in range(6):
+                a, b = row_shifts[r // 2], column_shifts[j]
+                U[r][j] = scaled(1.0 + 2.0 ** -a + 2.0 ** -b, y_exponent + w_exponent)
+        link += model.link_operation("camera_term", slot, model.camera_term_beats(U))
+        link += model.link_operation("pair", slot, model.pair_beats(Y, W))
+        link.append((model.LINK_READ, slot, 0))
+    return link
+
+
+def scatter_tile_case(name, seed, slots, operations, read_every, sweep_slot=None):
     """Link beats and the rows that the reads return, from the model's block arithmetic."""
     rng = random.Random(seed)
     tile = model.ScatterTileModel()
@@ -825,6 +1003,8 @@ def scatter_tile_case(name, seed, slots, operations, read_every):
             link.append((model.LINK_READ, rng.choice(slots), 0))
     for slot in sorted(set(slots)) + [rng.choice(slots)]:
         link.append((model.LINK_READ, slot, 0))
+    if sweep_slot is not None:
+        link += cancellation_sweep(random.Random(seed + 1), sweep_slot)
     rows = tile.link_beats(link)
     if any(row is None for row in rows):
         raise ValueError(f"{name}: a read returns an undefined row")
@@ -873,7 +1053,7 @@ def scatter_tile_cases():
     return [
         scatter_tile_commands("commands", 9204, 80),
         scatter_tile_case("forward", 9201, [5], 60, 7),
-        scatter_tile_case("pairs", 9202, [0, 33], 120, 5),
+        scatter_tile_case("pairs", 9202, [0, 33], 120, 5, sweep_slot=33),
         scatter_tile_case("spread", 9203, list(range(model.TILE_SLOTS)), 200, 9),
     ]
 

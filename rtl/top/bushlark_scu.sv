@@ -89,9 +89,7 @@ module bushlark_scu (
   logic [31:0] huber_threshold;
   logic clear_request;
   logic readout_request;
-  logic clear_taken;
   logic clear_ack;
-  logic readout_taken;
   logic readout_ack;
   logic s_valid;
   logic core_idle;
@@ -125,9 +123,7 @@ module bushlark_scu (
     .huber_threshold(huber_threshold),
     .clear_request(clear_request),
     .readout_request(readout_request),
-    .clear_taken(clear_taken),
     .clear_ack(clear_ack),
-    .readout_taken(readout_taken),
     .readout_ack(readout_ack),
     .s_valid(s_valid),
     .idle(core_idle),
@@ -284,9 +280,7 @@ module bushlark_scu (
     .scan_en(scan_en),
     .clear_request(clear_request),
     .readout_request(readout_request),
-    .clear_taken(clear_taken),
     .clear_ack(clear_ack),
-    .readout_taken(readout_taken),
     .readout_ack(readout_ack),
     .close_request(close_request),
     .input_closed(input_closed),

@@ -22,9 +22,7 @@ module control_regs (
   output logic [31:0] huber_threshold,
   output logic        clear_request,
   output logic        readout_request,
-  input  logic        clear_taken,
   input  logic        clear_ack,
-  input  logic        readout_taken,
   input  logic        readout_ack,
   input  logic        s_valid,
   input  logic        idle,
@@ -114,7 +112,6 @@ module control_regs (
     .clk(clk),
     .rst_n(rst_n),
     .write_one(ctrl_write & axi_wdata[0]),
-    .taken(clear_taken),
     .ack(clear_ack),
     .request(clear_request),
     .pending(clear_pending)
@@ -124,7 +121,6 @@ module control_regs (
     .clk(clk),
     .rst_n(rst_n),
     .write_one(ctrl_write & axi_wdata[1]),
-    .taken(readout_taken),
     .ack(readout_ack),
     .request(readout_request),
     .pending(readout_pending)

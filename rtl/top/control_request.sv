@@ -2,28 +2,24 @@ module control_request (
   input  logic clk,
   input  logic rst_n,
   input  logic write_one,
-  input  logic taken,
   input  logic ack,
   output logic request,
   output logic pending
 );
 
   logic waiting;
-  logic seen_taken;
   logic ended;
 
-  // a request that the core took and then lost to a core reset shows as taken falling with no ack
-  assign ended = request & (ack | (seen_taken & ~taken));
+  // a request stays up through a core reset, so the core takes it again and runs it from its start
+  assign ended = request & ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
       waiting <= 1'b0;
-      seen_taken <= 1'b0;
     end else begin
       request <= request ? ~ended : (waiting | write_one) & ~ack;
       waiting <= waiting ? ack : write_one & (request ? ended : ack);
-      seen_taken <= request & ~ended & (seen_taken | taken);
     end
   end
 

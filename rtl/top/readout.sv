@@ -4,9 +4,7 @@ module readout (
   input  logic         scan_en,
   input  logic         clear_request,
   input  logic         readout_request,
-  output logic         clear_taken,
   output logic         clear_ack,
-  output logic         readout_taken,
   output logic         readout_ack,
   output logic         close_request,
   input  logic         input_closed,
@@ -31,6 +29,9 @@ module readout (
   output logic         s_valid,
   output logic         idle
 );
+
+  logic clear_taken;
+  logic readout_taken;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
