@@ -17,3 +17,7 @@ equivalence: $(RESULTS)/place/place.odb
 	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" -e "s|@RULE@|$$rule|" \
 	  tools/equivalence.yaml > $$real/equiv/job.yaml; \
 	cd $$real/equiv; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; tail -1 run.log; exit $$status
+
+# four-state simulation of a file list, as in $(call SIMULATE,TOP,SEED,FILE_LIST)
+# Poppy starts every register at X and exits 1 on $error or a failed assertion.
+SIMULATE = poppy sim --top $(1) --seed $(2) -f $(3)
