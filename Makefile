@@ -25,15 +25,19 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 LIB_FILES = $(KIT_LIBS) $(VIEW_LIBS)
 LEF_FILES = $(KIT_LEFS) $(VIEW_LEFS)
+# From the clock tree on, layout times the fast corner beside the slow one.
+FAST_LIB_FILES = $(subst _SS_,_FF_,$(KIT_LIBS)) $(subst _slow.lib,_fast.lib,$(VIEW_LIBS))
+PYTHON_EXE ?= python3
+KIT_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 SDC_FUNC = constraints/$(LEVEL)/func.sdc
 SDC_SHIFT = constraints/$(LEVEL)/shift.sdc
 
-export LEVEL REVISION THREADS TOP RESULTS PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS SDC_FUNC SDC_SHIFT
+export LEVEL REVISION THREADS TOP RESULTS PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS SDC_FUNC SDC_SHIFT
 export FLOW_DIR = flow
 export LEVEL_SETTINGS = flow/$(LEVEL).tcl
 
-.PHONY: synth floorplan pdn place views picture congestion checks equivalence ci clean
+.PHONY: synth floorplan pdn place cts route final views picture congestion checks equivalence ci clean
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
@@ -43,6 +47,9 @@ synth: $(RESULTS)/synth/netlist.v
 floorplan: $(RESULTS)/floorplan/floorplan.odb
 pdn: $(RESULTS)/pdn/pdn.odb
 place: $(RESULTS)/place/place.odb
+cts: $(RESULTS)/cts/cts.odb
+route: $(RESULTS)/route/route.odb
+final: $(RESULTS)/final/final.gds
 views: $(RESULTS)/views/$(TOP).lef
 
 $(RESULTS)/synth/netlist.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
@@ -57,20 +64,32 @@ $(RESULTS)/synth/netlist.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 $(RESULTS)/floorplan/floorplan.odb: $(RESULTS)/synth/netlist.v $(VIEW_LEFS) $(VIEW_LIBS) flow/floorplan.tcl flow/scan_swap.tcl flow/load.tcl $(LEVEL_SETTINGS)
 $(RESULTS)/pdn/pdn.odb: $(RESULTS)/floorplan/floorplan.odb flow/pdn.tcl
 $(RESULTS)/place/place.odb: $(RESULTS)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FUNC)
-# The kit's typical and fast views have the names of the slow ones with TT and FF for SS.
-$(RESULTS)/views/$(TOP).lef: $(RESULTS)/place/place.odb flow/views.tcl
+$(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/corners.tcl flow/report.tcl $(SDC_SHIFT) $(LEVEL_SETTINGS)
+$(RESULTS)/route/route.odb: $(RESULTS)/cts/cts.odb flow/route.tcl
+$(RESULTS)/final/final.odb: $(RESULTS)/route/route.odb flow/final.tcl
+# The GDS takes every cell's drawing from the kit and the partitions. Macros without one stay empty cells.
+$(RESULTS)/final/final.gds: $(RESULTS)/final/final.odb flow/gds.py $(VIEW_GDS)
+	$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(RESULTS)/final/final.def --top $(TOP) \
+	  --lef $(LEF_FILES) --gds $(KIT_GDS) $(VIEW_GDS) --empty 'fakeram.*' $@ 2>&1 | tee $(@D)/gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+# The kit's typical and fast views have the names of the slow ones with TT and FF for SS, the partitions'
+# views the corner's name for slow.
+$(RESULTS)/views/$(TOP).lef: $(RESULTS)/final/final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	@for corner in slow:SS typical:TT fast:FF; do \
-	  LIB_FILES="$(subst _SS_,_$${corner#*:}_,$(LIB_FILES))" VIEW_CORNER=$${corner%:*} \
+	  LIB_FILES="$(subst _SS_,_$${corner#*:}_,$(subst _slow.lib,_$${corner%:*}.lib,$(LIB_FILES)))" VIEW_CORNER=$${corner%:*} \
 	  $(LAYOUT) flow/views.tcl > $(@D)/views_$${corner%:*}.log 2>&1 || exit 1; \
 	done
 $(RESULTS)/%.odb:
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$(notdir $*).tcl 2>&1 | tee $(@D)/$(notdir $*).log; test $${PIPESTATUS[0]} -eq 0
 
-# a picture of the placed design, drawn by OpenROAD from the DEF
-picture: $(RESULTS)/place/place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(RESULTS)/place/picture.log 2>&1
+# a picture of the final layout on the lower metals, drawn from its GDS by KLayout
+PICTURE_LAYERS = M1 drawing,M2 drawing,M3 drawing,M4 drawing,V1 drawing
+picture: $(RESULTS)/final/final.gds flow/picture.py
+	@mkdir -p doc/images
+	$(PYTHON_EXE) flow/picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp doc/images/$(TOP).png \
+	  $(if $(filter bushlark_scu,$(LEVEL)),720,400) "$(PICTURE_LAYERS)"
 
 # a trial global route of the placed design, for congestion
 congestion: $(RESULTS)/place/place.odb
@@ -95,3 +114,93 @@ ci:
 
 clean:
 	rm -rf $(RESULTS)
+
+# own netlist checks
+# The netlists are simulated with the kit cells' Liberty functions. Tap cells have no function and no pins,
+# and the clock gate's latch is not read from Liberty, so both get models of their own.
+NETSIM = build/netsim
+NETSIM_LIBS = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))
+NETSIM_MODELS = $(NETSIM)/cells/cells.v $(NETSIM)/cells/taps.v models/ICGx1_ASAP7_75t_L.v models/fakeram_256x64.v \
+  models/fakeram7_64x256.v
+NETSIM_LEVELS = scatter_tile point_engine bushlark_scu
+
+.PHONY: scan-check reset-check flat-timing
+
+$(NETSIM)/cells/cells.v: $(NETSIM_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/cells.log -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+$(NETSIM)/cells/taps.v:
+	@mkdir -p $(@D)
+	printf 'module %s;\nendmodule\n' TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R > $@
+
+# a known pattern through every chain of each level's placed netlist, the top's with its partitions
+scan-check: $(NETSIM_MODELS)
+	@status=0; for level in $(NETSIM_LEVELS); do \
+	  out=$(NETSIM)/scan/$$level; mkdir -p $$out; code=0; \
+	  { python3 scripts/scan_shift.py --level $$level --revision $(REVISION) $(addprefix --model ,$(NETSIM_MODELS)) \
+	    --out $$out && timeout 900 $(call SIMULATE,scan_shift_tb,1,$$out/files.f); } > $$out/run.log 2>&1 || code=$$?; \
+	  grep -E '^(netlist|chain|SCAN)' $$out/run.log | sed "s/^/$$level: /"; \
+	  if [ $$code -ne 0 ] || ! grep -q '^SCAN PASS' $$out/run.log; then \
+	    echo "$$level: scan check failed, exit $$code ($$out/run.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# both resets at their minimum lengths from an unknown state, on the RTL and on each stage's netlists
+RESET_SEEDS = 1 2 3 4
+RESET_RTL = rtl/pkg/scu_pkg.sv rtl/revision/$(REVISION)/scu_revision_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+  $(sort $(wildcard rtl/point_engine/*.sv)) $(sort $(wildcard rtl/scatter_tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  models/ICGx1_ASAP7_75t_L.v models/fakeram_256x64.v models/fakeram7_64x256.v
+RESET_SYNTH = $(NETSIM_MODELS) $(foreach level,$(NETSIM_LEVELS),build/$(level)/$(REVISION)/synth/netlist.v)
+RESET_PLACE = $(NETSIM_MODELS) $(foreach level,$(NETSIM_LEVELS),build/$(level)/$(REVISION)/place/place.v)
+
+reset-check: $(NETSIM_MODELS)
+	@mkdir -p $(NETSIM)/reset; status=0; \
+	printf '%s\n' $(RESET_RTL) tests/reset/reset_tb.sv > $(NETSIM)/reset/rtl.f; \
+	printf '%s\n' $(RESET_SYNTH) tests/reset/reset_tb.sv > $(NETSIM)/reset/synth.f; \
+	printf '%s\n' $(RESET_PLACE) tests/reset/reset_tb.sv > $(NETSIM)/reset/place.f; \
+	for view in rtl synth place; do for seed in $(RESET_SEEDS); do \
+	  log=$(NETSIM)/reset/$${view}_$$seed.log; code=0; \
+	  timeout 900 $(call SIMULATE,reset_tb,$$seed,$(NETSIM)/reset/$$view.f) > $$log 2>&1 || code=$$?; \
+	  verdict=$$(grep -E '^RESET (PASS|FAIL)' $$log || echo 'no verdict'); \
+	  echo "$$view seed $$seed: $$verdict, exit $$code ($$log)"; \
+	  if [ $$code -ne 0 ] || [ "$$verdict" != "RESET PASS" ]; then status=1; fi; \
+	done; done; exit $$status
+
+# setup and hold across the hierarchy, each mode at each corner in a session of its own
+FLAT_LIBS = $(NETSIM_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+flat-timing:
+	@mkdir -p $(NETSIM)/flat; status=0; for mode in func shift; do for corner in slow:SS fast:FF; do \
+	  log=$(NETSIM)/flat/$${mode}_$${corner%:*}.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$${corner%:*} FLAT_RESULTS=$(NETSIM)/flat \
+	  FLAT_LIBS="$(subst _SS_,_$${corner#*:}_,$(FLAT_LIBS))" $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(flat|PASS|FAIL|Error)' $$log; \
+	done; done; exit $$status
+
+# every level from its sources to GDS, the sign-off command on each, and the project's own checks
+SIGNOFF_LEVELS = scatter_tile point_engine bushlark_scu
+
+.PHONY: signoff handoff
+signoff:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) final views checks LEVEL=$$level || exit 1; \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) reset-check || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
+
+# the hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode
+HANDOFF = build/handoff
+handoff:
+	$(MAKE) final views LEVEL=bushlark_scu
+	@mkdir -p $(HANDOFF)
+	cp build/bushlark_scu/$(REVISION)/final/final.gds $(HANDOFF)/bushlark_scu.gds
+	cp build/bushlark_scu/$(REVISION)/final/final.v $(HANDOFF)/bushlark_scu.v
+	cp build/bushlark_scu/$(REVISION)/final/final.spef $(HANDOFF)/bushlark_scu.spef
+	cp build/bushlark_scu/$(REVISION)/views/bushlark_scu.lef $(HANDOFF)/
+	cp build/bushlark_scu/$(REVISION)/views/bushlark_scu_*.lib $(HANDOFF)/
+	cp constraints/bushlark_scu/func.sdc $(HANDOFF)/bushlark_scu_func.sdc
+	cp constraints/bushlark_scu/shift.sdc $(HANDOFF)/bushlark_scu_shift.sdc

@@ -9,9 +9,10 @@ BLACKBOXES = point_engine scatter_tile
 # The reset synchronizers keep their flops with an asynchronous clear, which stay out of the chains.
 DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 
-# The partitions enter layout as the views of their own placed layouts.
+# The partitions enter layout as the views of their own routed layouts, and the GDS takes their drawings.
 PARTITIONS = point_engine scatter_tile
 VIEW_LEFS = $(foreach partition,$(PARTITIONS),build/$(partition)/$(REVISION)/views/$(partition).lef)
 VIEW_LIBS = $(foreach partition,$(PARTITIONS),build/$(partition)/$(REVISION)/views/$(partition)_slow.lib)
-$(VIEW_LEFS) $(VIEW_LIBS):
-	$(MAKE) views LEVEL=$(word 2,$(subst /, ,$@)) REVISION=$(REVISION)
+VIEW_GDS = $(foreach partition,$(PARTITIONS),build/$(partition)/$(REVISION)/final/final.gds)
+$(VIEW_LEFS) $(VIEW_LIBS) $(VIEW_GDS):
+	$(MAKE) views final LEVEL=$(word 2,$(subst /, ,$@)) REVISION=$(REVISION)

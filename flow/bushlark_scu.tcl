@@ -37,17 +37,39 @@ set clock_layers M4-M7
 
 # power grid
 # M5 straps in the strips and channels take the rails up to a mesh of M8 and M9, which also joins the
-# M5 supply pins of the partitions. The cut pitches keep the vias of the upper layers apart.
+# M5 supply pins of the partitions. The mesh steps down through M6 and M7 straps of their own: a stack
+# from M5 straight to M8 takes the size of the crossing, which leaves an M6 piece taller than the 640 nm
+# that the horizontal layer allows and V7 cuts outside M7. The M7 straps lie under the M9 straps, and both
+# widths are odd multiples of the layers' 32 nm minimum. The cut pitches keep the vias of the upper layers
+# apart.
 set supply_layer M9
 set straps {
   M5 0.12 0.072 2.88 1.0
+  M6 0.288 5.112 10.8 1.0
+  M7 0.544 2.656 10.8 2.528
   M8 1.6 1.6 10.8 2.0
   M9 1.6 1.6 10.8 2.0
 }
-set strap_connects {{M1 M2} {M2 M5} {M5 M8 0.078} {M8 M9 0.114}}
-set macro_connects {{M5 M8 0.078}}
+set strap_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8 0.078} {M8 M9 0.114}}
+set macro_connects {{M5 M6}}
 
 # placement
 set place_density 0.60
 set scan_chains 4
 set unscanned_cells {DFFASRHQN*}
+
+# clock tree and repair
+# The control registers sit behind the test clock mux in the north of the west strip and are reached about
+# 300 ps before the core registers, whose tree waits for the partitions' own latency. The control clock is
+# delayed to the core clock's mean arrival in steps of one BUFx2. As in the partitions, repair keeps 20 ps
+# of setup and 10 ps of hold in hand.
+set cts_options {}
+set clock_balance {ctrl_clk core_clk}
+set balance_cell BUFx2_ASAP7_75t_R
+set balance_step 10
+set setup_margin 20
+set hold_margin 10
+
+# routing and fill
+set layer_adjustments {M2-M7 0.3}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

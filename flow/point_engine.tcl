@@ -39,6 +39,17 @@ set place_density 0.68
 set scan_chains 4
 set unscanned_cells {}
 
+# clock tree and repair
+# As in the tile, repair keeps 20 ps of setup and 10 ps of hold in hand.
+set cts_options {}
+set clock_balance {}
+set setup_margin 20
+set hold_margin 10
+
+# routing and fill
+set layer_adjustments {M2-M5 0.3}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # targets
 set utilization_target {base 47 final 56}
 set utilization_tolerance 2

@@ -40,6 +40,18 @@ set place_density 0.68
 set scan_chains 4
 set unscanned_cells {}
 
+# clock tree and repair
+# Repair keeps 20 ps of setup in hand for the routed wires and 10 ps of hold, which flat timing at the
+# top reads a few picoseconds worse than the tile alone.
+set cts_options {}
+set clock_balance {}
+set setup_margin 20
+set hold_margin 10
+
+# routing and fill
+set layer_adjustments {M2-M5 0.3}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # targets
 set utilization_target {base 54 final 54}
 set utilization_tolerance 2

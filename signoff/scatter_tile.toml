@@ -43,3 +43,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition carries test_mode for the top's test logic, and nothing inside it depends on the mode"
+
+[[retimed]]
+registers = ["g_lane[0].u_lane.u_fma.rows_1", "g_lane[0].u_lane.u_fma.product_2"]
+reason = "synthesis finds bit 46 of the last partial-product row of lane 0 constant and ties the register's input low, which the proof cannot pair; the placed netlist is proved equal to the RTL by the equivalence check of the flow, and the final one to the synthesized one by equiv"

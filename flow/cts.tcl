@@ -1,0 +1,82 @@
+set stage_input $::env(RESULTS)/place/place.odb
+source $::env(FLOW_DIR)/corners.tcl
+set results $::env(RESULTS)/cts
+set_dont_use $::env(DONT_USE_CELLS)
+
+# dead cells
+# The scan stitch leaves the buffers that tied the scan outputs low, on nets that now reach nothing but keep
+# the ports' names. Such cells, and then their ties, go with their nets.
+set block [ord::get_db_block]
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential]} {
+      continue
+    }
+    set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+    set loads 0
+    foreach term $outputs {
+      set net [$term getNet]
+      if {$net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {[llength $outputs] && $loads == 0} {
+      set nets [lmap term $outputs { $term getNet }]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "dead cells: $removed removed"
+
+# clock tree
+set_wire_rc -clock -layer M5
+clock_tree_synthesis {*}$cts_options
+
+# constraints against the tree
+# Port delays count from the mean arrival at the registers, which the constraints find once the tree
+# stands, so both modes are read again.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+
+# clock balance
+# A clock that is timed together with another but reaches its registers much earlier gets buffers in series
+# behind its port, until its mean arrival at the slow corner is within a buffer of the other's. Hold repair
+# would otherwise pad every path between the two clocks, the scan paths among them.
+estimate_parasitics -placement
+foreach {early late} $clock_balance {
+  set root [get_nets -of_objects [get_property [get_clocks $early] sources]]
+  set inserted 0
+  while {[mean_clock_arrival $late func_slow] - [mean_clock_arrival $early func_slow] > $balance_step} {
+    insert_buffer -buffer_cell $balance_cell -net $root -buffer_name ${early}_balance -net_name ${early}_balance
+    estimate_parasitics -placement
+    incr inserted
+  }
+  puts "clock balance: $inserted buffers behind $early, mean arrival [format %.1f [mean_clock_arrival $early func_slow]] against [format %.1f [mean_clock_arrival $late func_slow]]"
+}
+
+# repair after the tree
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report.tcl
+report_clock_skew -scenes func_slow > $results/skew.rpt
+
+write_db $results/cts.odb
+write_def $results/cts.def
