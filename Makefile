@@ -172,8 +172,8 @@ FLAT_LIBS = $(NETSIM_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x
 
 flat-timing:
 	@mkdir -p $(NETSIM)/flat; status=0; for mode in func shift; do for corner in slow:SS fast:FF; do \
-	  log=$(NETSIM)/flat/$${mode}_$${corner%:*}.log; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$${corner%:*} FLAT_RESULTS=$(NETSIM)/flat \
+	  log=$(NETSIM)/flat/$${mode}_$${corner#*:}.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$${corner#*:} FLAT_RESULTS=$(NETSIM)/flat \
 	  FLAT_LIBS="$(subst _SS_,_$${corner#*:}_,$(FLAT_LIBS))" $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(flat|PASS|FAIL|Error)' $$log; \
 	done; done; exit $$status

@@ -66,7 +66,7 @@ status column gives the state at the commit named in the README.
      - top bench runs ``core_reset`` and ``control_reset`` (each reset alone in mid-traffic, an AXI4-Lite access in the
        first cycle allowed after it) and ``cold`` (both resets at their minimum lengths from a random start); sign-off
        timing of every path between ``core_clk`` and ``ctrl_clk`` at both corners
-     - bench passes; timing open
+     - bench and sign-off timing pass
    * - R6
      - Rotated tile SRAMs turn their M4 supply stripes parallel to the partition's M5 straps, and abutted SRAMs face their
        pins into a neighbour's obstruction.
@@ -75,7 +75,7 @@ status column gives the state at the commit named in the README.
        channel of about 3 um west of each, and room for about five hold buffers an SRAM input.
      - the first tile floorplan and placement run (runs/), with its congestion and the check of macro orientation in the
        floorplan script
-     - placed; routing open
+     - routed and signed off
    * - S1
      - A clear held only to the landmark boundary does not wait for accepted landmarks: with 32 observations in the ring,
        their camera terms and pairs land on rows that the clear has already zeroed.
@@ -91,7 +91,7 @@ status column gives the state at the commit named in the README.
      - The integration notes give the chip a limit of 25 ps of skew between the two ports in either direction, and the
        top's constraints add it to the setup and hold uncertainty between the two clocks in both directions.
      - sign-off timing of the paths between ``core_clk`` and ``ctrl_clk`` with the added uncertainty, at both corners
-     - constraints written; timing open
+     - sign-off timing passes
    * - S3
      - A core reset inside an observation leaves the input one beat out of step: a source that holds beat 1 through the
        reset has it taken as beat 0, and every later observation is assembled from the wrong beats.

@@ -93,13 +93,13 @@ standard-cell area, without fill and taps.
    * - 7
      - bushlark_scu
      - GDS
-     -
-     -
-     -
+     - +87.4
      - 0
-     -
-     -
-     -
+     - +9.7
+     - 0
+     - 0
+     - 3,647
+     - PASS
 
 The records of the runs that decided something:
 

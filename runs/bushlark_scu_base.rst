@@ -24,8 +24,8 @@ path between a control and a core register, since the scan inputs are timed in f
 
 The clock-tree stage now delays a clock that is timed with another behind its port, one BUFx2 at a time,
 until its mean arrival at the slow corner is within 10 ps of the other's. The table compares two trial runs
-on the same placement. In the final run ten buffers behind ``ctrl_clk`` brought the control registers to
-463 ps against 452 ps by the placement's estimates, and sign-off reads 474 ps against 412 ps on the routed
+on the same placement. In the last layout twelve buffers behind ``ctrl_clk`` brought the control registers to
+462 ps against 456 ps by the placement's estimates, and sign-off reads 466 ps against 418 ps on the routed
 wires.
 
 .. list-table::
@@ -55,12 +55,12 @@ hold buffers that remain are on the inputs. ``obs_data``, ``map_in`` and ``axi_w
 input delay of 0 against the mean arrival, whose register is timed early while the capturing register is
 timed late. With 5% derates on a 250 ps tree at the fast corner and no common-path credit for an input
 delay, every input needs about 45 ps of delay, three BUFx4 cells. The global-route repair adds another
-1,479 buffers.
+1,300 to 1,500 buffers.
 
 Route
 -----
 
-The global route leaves 36 tracks above the 30% reserve on M2 to M7, all at the east strip, and none short
+The global route leaves 28 to 36 tracks above the 30% reserve on M2 to M7, at the east strip, and none short
 of real tracks. The detailed route and the router check end clean.
 
 Sign-off
@@ -126,14 +126,59 @@ A trial of the new grid on the same placement, ``--only drc,lvs,grid,ir,routing`
 with no marker beyond the stock rules and an IR drop of 1.29%, against 1.08% before. The M6 and M7 straps
 take about 6% and 11% of those layers' tracks, which the top used at 17% and 10%.
 
+Second whole run
+----------------
+
+The top was laid out again on the new grid and on the top's RTL of that time, in which the readout's
+restart after a core reset had been mended. ``signoff run signoff/bushlark_scu.toml --record`` then gave
+``SIGNOFF PASS bushlark_scu-base: 29 passed`` in 33 minutes with four cores, the levels check reading the
+passing runs of both partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - setup slack, func, SS (ps)
+     - +61.8
+     - +87.4
+   * - hold slack, FF (ps)
+     - +6.4
+     - +9.7
+   * - DRC markers beyond stock
+     - 932
+     - 0
+   * - IR drop (%)
+     - 1.08
+     - 1.29
+   * - mean arrival, core and control clock, SS (ps)
+     - 412, 474
+     - 418, 466
+   * - clock skew of the top's registers (ps)
+     - 32.7
+     - 34.0
+   * - port registers off the mean arrival (ps)
+     - 17.2
+     - 13.0
+   * - placed cells, cell area (um2)
+     - 26,035, 3,639
+     - 25,950, 3,647
+   * - cells of all levels
+     - 109,369
+     - 109,441
+   * - cycles an observation (bound 96)
+     - 83.6
+     - 83.6
+
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` was run on the netlists and SPEF files of the three sign-off runs, each mode and
-corner in a session of its own, with the results in the back end's scratch folder. It reads a level's
-parasitics as ``CORNER.spef``, so it was given the corners as ``SS`` and ``FF``, the names under which
-sign-off writes them. The Makefile's ``flat-timing`` target passes ``slow`` and ``fast``, for which no file
-exists, and then times the partitions without their wires.
+``scripts/flat_timing.tcl`` was run on the netlists and SPEF files of the three passing sign-off runs, each
+mode and corner in a session of its own, with the results in the back end's scratch folder. It reads a
+level's parasitics as ``CORNER.spef``, so it was given the corners as ``SS`` and ``FF``, the names under
+which sign-off writes them. The Makefile's ``flat-timing`` target passes ``slow`` and ``fast``, for which no
+file exists, and then times the partitions without their wires.
 
 .. list-table::
    :header-rows: 1
@@ -142,14 +187,17 @@ exists, and then times the partitions without their wires.
      - setup (ps)
      - hold (ps)
    * - func, SS
-     - +58.3
-     - +7.3
+     - +50.8
+     - +26.5
    * - func, FF
-     - +276.2
-     - +4.0
+     - +267.2
+     - +8.6
+   * - shift, SS
+     - +5,280.2
+     - +26.5
    * - shift, FF
-     - +5,660.6
-     - +4.0
+     - +5,617.2
+     - +7.7
 
-The worst flat hold is on scan inputs of the point engine, 2.4 ps below the 6.4 ps that the top reads from
-the views. It rests on the grid before the M6 and M7 straps.
+Not checked: the hand-off views of the top were written but are read by nothing here. The SRAM paths rest
+on the macros' typical-only views, so their slacks are estimates.
