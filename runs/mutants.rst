@@ -23,8 +23,8 @@ reset, CTRL read back).
      - ``u_sequencer.phase`` inverted; an entry-op bit stuck at 0 in ``next_update``
      - items start one cycle later; the top sends clears and reads only after all work has drained, so an update never
        waits beside a command, and cycle timing inside the tile is not defined at the ports
-   * - point_engine, top
-     - 21, 98, 100
+   * - point_engine; top
+     - 21, 98; 98
      - extra loads of camera and product registers
      - the extra loads happen before the observation is stored, or in landmarks too short to use them, and the
        descriptor blanks unused camera fields
@@ -37,6 +37,6 @@ reset, CTRL read back).
      - a reset constant of ``read_pending`` inverted
      - a stray operand-store read after reset loads data that every camera-term request reloads before use
    * - top
-     - 109
-     - the determinant write-back compare stuck at 1
-     - open: no case was found that shows it at the ports; a better test is still to be written
+     - 100, 109
+     - the reset value of ``u_camera.camera_start[0]`` inverted; the determinant write-back compare stuck at 1
+     - open: not yet analysed, and no case yet shows them at the ports; each still needs a better test
