@@ -32,7 +32,7 @@ step ownership python3 model/ownership.py --check model/ownership_table.json
 
 # specification checks, benches and mutants at every level
 for level in scatter_tile point_engine bushlark_scu; do
-  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/signoff/ci_$level"
+  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/signoff/ci_$level"
 done
 
 # the tile through placement, with the flow's own checks, then the netlist against the RTL
