@@ -329,5 +329,7 @@ M8 and M9 carry the top's power mesh: straps 1.6 um wide, a VSS and a VDD strap 
 centres at x = 2.54 + 10.8k um and the VDD straps' at x = 5.74 + 10.8k um. The bumps stand in columns that alternate
 between the nets every 21.6 um, VDD at x = 5.74 + 43.2i um (i = 0..8) and VSS at x = 24.14 + 43.2i um (i = 0..7), each
 over a strap of its own net, in five rows at y = 17.25 + 34.5j um (j = 0..4). Each bump feeds its strap over its 16 um pad,
-taken as three points 6 um apart. The 3% static IR-drop limit is shared as 2% for the top and 1% for each partition, since
+taken as three points 6 um apart. Between the partitions' M5 straps and the mesh, M6 straps 0.288 um wide and M7 straps
+0.544 um wide, a VSS and a VDD strap in every 10.8 um, carry the supply, since a via stack from M5 straight to M8 breaks
+the M6 width and V7 enclosure rules. The 3% static IR-drop limit is shared as 2% for the top and 1% for each partition, since
 their drops add, with 2.5 mW counted for every SRAM macro.

@@ -175,7 +175,7 @@ Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` was run on the netlists and SPEF files of the three passing sign-off runs, each
-mode and corner in a session of its own, with the results in the back end's scratch folder. It reads a
+mode and corner in a run of its own, with the results in the back end's scratch folder. It reads a
 level's parasitics as ``CORNER.spef``, so it was given the corners as ``SS`` and ``FF``, the names under
 which sign-off writes them. The Makefile's ``flat-timing`` target passes ``slow`` and ``fast``, for which no
 file exists, and then times the partitions without their wires.
