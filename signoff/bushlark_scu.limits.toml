@@ -81,3 +81,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_observation"
 max = 96
+
+[[goal]]
+figure = "die_area_um2"
+min = 62000
+max = 62300

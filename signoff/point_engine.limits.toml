@@ -23,3 +23,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram7_64x256 = 2.5
+
+[[goal]]
+figure = "die_area_um2"
+min = 15600
+max = 15700
