@@ -108,7 +108,8 @@ check-%:
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/$*.tcl
 
 # what CI runs on every landing: the model's checks, the sign-off command's function checks at every level,
-# the tile through placement with its own checks and its equivalence, and every level's early sign-off
+# the point engine and the tile through placement with their own checks and equivalence, and every level's
+# early sign-off
 ci:
 	scripts/ci.sh
 
@@ -168,13 +169,16 @@ reset-check: $(NETSIM_MODELS)
 	done; done; exit $$status
 
 # setup and hold across the hierarchy, each mode at each corner in a session of its own
+# Every copy comes from its level's sign-off run. FLAT_RUN_<level> replaces a level's run folder, as in
+# make flat-timing FLAT_RUN_scatter_tile=build/signoff/scatter_tile-base.
 FLAT_LIBS = $(NETSIM_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+FLAT_RESULTS = $(NETSIM)/flat
+FLAT_SESSION = FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(subst _SS_,_$${corner}_,$(FLAT_LIBS))"
 
 flat-timing:
-	@mkdir -p $(NETSIM)/flat; status=0; for mode in func shift; do for corner in slow:SS fast:FF; do \
-	  log=$(NETSIM)/flat/$${mode}_$${corner#*:}.log; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$${corner#*:} FLAT_RESULTS=$(NETSIM)/flat \
-	  FLAT_LIBS="$(subst _SS_,_$${corner#*:}_,$(FLAT_LIBS))" $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	@mkdir -p $(FLAT_RESULTS); status=0; for mode in func shift; do for corner in SS FF; do \
+	  log=$(FLAT_RESULTS)/$${mode}_$$corner.log; \
+	  $(FLAT_SESSION) FLAT_RESULTS=$(FLAT_RESULTS) $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(flat|PASS|FAIL|Error)' $$log; \
 	done; done; exit $$status
 

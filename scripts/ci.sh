@@ -35,12 +35,14 @@ for level in scatter_tile point_engine bushlark_scu; do
   step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/signoff/ci_$level"
 done
 
-# the tile through placement, with the flow's own checks, then the netlist against the RTL
+# the point engine and the tile through placement, with the flow's own checks, then each placed netlist
+# against its RTL
+step flow_point_engine make place checks LEVEL=point_engine
+step equivalence_point_engine make equivalence LEVEL=point_engine
 step flow_scatter_tile make place checks LEVEL=scatter_tile
 step equivalence_scatter_tile make equivalence LEVEL=scatter_tile
 
 # constraints and taps of every level before routing
-step flow_point_engine make place LEVEL=point_engine
 step synth_bushlark_scu make synth LEVEL=bushlark_scu
 step early_scatter_tile signoff run signoff/scatter_tile.toml --early build/scatter_tile/base/place/place.def --out build/signoff/ci_early_scatter_tile
 step early_point_engine signoff run signoff/point_engine.toml --early build/point_engine/base/place/place.def --out build/signoff/ci_early_point_engine
