@@ -84,12 +84,13 @@ $(RESULTS)/%.odb:
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$(notdir $*).tcl 2>&1 | tee $(@D)/$(notdir $*).log; test $${PIPESTATUS[0]} -eq 0
 
-# a picture of the final layout on the lower metals, drawn from its GDS by KLayout
-PICTURE_LAYERS = M1 drawing,M2 drawing,M3 drawing,M4 drawing,V1 drawing
+# a picture of the final layout, drawn from its GDS by KLayout
+# The straps drawn are those of M8 and M9 at the top and of M5 in a partition, as GDS layer and datatype.
+PICTURE_LAYERS = $(if $(filter bushlark_scu,$(LEVEL)),80/0 90/0,50/0)
 picture: $(RESULTS)/final/final.gds flow/picture.py
 	@mkdir -p doc/images
-	$(PYTHON_EXE) flow/picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp doc/images/$(TOP).png \
-	  $(if $(filter bushlark_scu,$(LEVEL)),720,400) "$(PICTURE_LAYERS)"
+	$(PYTHON_EXE) flow/picture.py $< doc/images/$(TOP).png --width $(if $(filter bushlark_scu,$(LEVEL)),720,400) \
+	  --macro-lefs $(PLATFORM_DIR)/lef --straps $(PICTURE_LAYERS) $(if $(filter bushlark_scu,$(LEVEL)),--mark 'u_map_pipe\.')
 
 # a trial global route of the placed design, for congestion
 congestion: $(RESULTS)/place/place.odb
