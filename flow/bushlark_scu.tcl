@@ -59,11 +59,16 @@ set scan_chains 4
 set unscanned_cells {DFFASRHQN*}
 
 # clock tree and repair
-# The control registers sit behind the test clock mux in the north of the west strip and are reached about
-# 300 ps before the core registers, whose tree waits for the partitions' own latency. The control clock is
-# delayed to the core clock's mean arrival in steps of one BUFx2. As in the partitions, repair keeps 20 ps
-# of setup and 10 ps of hold in hand.
-set cts_options {}
+# The top's registers are balanced against each partition's clock pin plus the latency that its view
+# gives, and every clock net above the registers' own nets gets the double-spaced rule. The control
+# registers sit behind the test clock mux in the north of the west strip and are reached about 300 ps
+# before the core registers. The control clock is delayed to the core clock's mean arrival in steps of
+# one BUFx2. As in the partitions, repair keeps 20 ps of setup and 10 ps of hold in hand.
+set clock_buffers {
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L
+}
+set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full]
 set clock_balance {ctrl_clk core_clk}
 set balance_cell BUFx2_ASAP7_75t_R
 set balance_step 10

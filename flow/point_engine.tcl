@@ -40,8 +40,13 @@ set scan_chains 4
 set unscanned_cells {}
 
 # clock tree and repair
-# As in the tile, repair keeps 20 ps of setup and 10 ps of hold in hand.
-set cts_options {}
+# As in the tile, the tree is built of LVT buffers, and repair keeps 20 ps of setup and 10 ps of hold in
+# hand.
+set clock_buffers {
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L
+}
+set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr half]
 set clock_balance {}
 set setup_margin 20
 set hold_margin 10

@@ -41,9 +41,15 @@ set scan_chains 4
 set unscanned_cells {}
 
 # clock tree and repair
-# Repair keeps 20 ps of setup in hand for the routed wires and 10 ps of hold, which flat timing at the
-# top reads a few picoseconds worse than the tile alone.
-set cts_options {}
+# The tree is built of LVT buffers, which reach the registers about 45 ps sooner than the RVT ones that
+# the builder would pick, and every picosecond of latency here is repeated at the top. Repair keeps 20 ps
+# of setup in hand for the routed wires and 10 ps of hold, which flat timing at the top reads a few
+# picoseconds worse than the tile alone.
+set clock_buffers {
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L
+}
+set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr half]
 set clock_balance {}
 set setup_margin 20
 set hold_margin 10
