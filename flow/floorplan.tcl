@@ -147,7 +147,11 @@ foreach {edge patterns} $pin_edges {
   set_io_pin_constraint -pin_names $names -region [expr {[string match *:* $edge] ? $edge : "$edge:*"}]
 }
 lassign $pin_layers horizontal vertical
-place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks {*}$excluded
+if {[info exists ::env(FROZEN_START)] && $::env(FROZEN_START) ne ""} {
+  source $::env(FLOW_DIR)/frozen_pins.tcl
+} else {
+  place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks {*}$excluded
+}
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 

@@ -223,6 +223,53 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $registers registers, $scan_chains chains, the longest $longest"
 
+# outline and macros of the frozen layout
+# A later revision keeps the base's die and, at the top, the partitions' places, which are read from the
+# base's DEF.
+if {[info exists ::env(FROZEN_START)] && $::env(FROZEN_START) ne ""} {
+  set file [open $::env(FROZEN_START)]
+  set text [read $file]
+  close $file
+  if {![regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> def_units] ||
+      ![regexp {\nDIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \) ;} $text -> x1 y1 x2 y2]} {
+    error "floorplan targets: no units or die area in $::env(FROZEN_START)"
+  }
+  set scale [expr {double($dbu) / $def_units}]
+  set frozen_die [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $scale)} }]
+  if {$frozen_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+    lappend faults "die differs from the frozen layout's"
+  }
+  set frozen_macros 0
+  if {$macro_arrangement eq "partitions"} {
+    set first [string first "\nCOMPONENTS " $text]
+    set last [string first "\nEND COMPONENTS" $text]
+    set places {}
+    foreach line [split [string range $text $first $last] "\n"] {
+      if {[regexp {^\s*- (\S+) \S+ \+ (?:FIXED|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} $line -> name x y orient]} {
+        dict set places $name [list $x $y $orient]
+      }
+    }
+    foreach macro $macros {
+      set name [$macro getName]
+      if {![dict exists $places $name]} {
+        lappend faults "partition $name is not in the frozen layout"
+        continue
+      }
+      lassign [dict get $places $name] x y orient
+      set location [$macro getLocation]
+      if {round($x * $scale) != [lindex $location 0] || round($y * $scale) != [lindex $location 1]} {
+        lappend faults "partition $name has moved from the frozen layout's place"
+      }
+      set orient [dict get {N R0 S R180 FN MY FS MX W R90 E R270 FW MX90 FE MY90} $orient]
+      if {$orient ne [$macro getOrient]} {
+        lappend faults "partition $name is in [$macro getOrient], not the frozen layout's $orient"
+      }
+      incr frozen_macros
+    }
+  }
+  puts "frozen: die and $frozen_macros partitions compared with $::env(FROZEN_START)"
+}
+
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts "FAIL floorplan targets: $fault"
