@@ -182,6 +182,9 @@ An observation is three beats on ``obs_data``. Word 7 of every beat is its contr
 The fields ``first``, ``last`` and ``camera`` are read from beat 0; in beats 1 and 2 only ``beat`` is read. A landmark is
 the observations from one with ``first`` set up to the next with ``last`` set. An observation can have both flags set.
 
+The residuals in word 6 of beats 0 and 1 are used only by the final revision's Huber weighting. The base revision
+ignores them.
+
 Framing. The block keeps the position of the next expected beat. A beat whose ``beat`` field differs from it is accepted and
 dropped, the observation it belonged to is dropped, and FRAME_ERRORS counts one. The block then drops every beat until it
 accepts a beat 0 with ``first`` set. A landmark with an accepted observation stays open through this, and the next first
@@ -196,6 +199,8 @@ Landmark checks. A landmark is discarded whole, and S is left unchanged by it, w
 of its observations have the same camera index, when a camera index is 16 or more, when its landmark is truncated, or when the
 determinant of its damped point block is zero, not finite, or of magnitude 2^126 or more. Each discarded landmark adds one to
 exactly one field of ERRORS, chosen by the priority given below the register table.
+In the final revision a NaN threshold, or a NaN residual word under a finite threshold, makes every row of the
+observation NaN, so its landmark is discarded under the last of these checks.
 
 Readout beats
 -------------
@@ -252,7 +257,8 @@ bits 0 and 1 only if byte 0 is enabled.
      - HUBER_THRESHOLD
      - RW
      - 0x7F800000
-     - FP32 threshold of the Huber weight (final revision; stored but unused in the base revision)
+     - FP32 threshold k of the Huber weight in the final revision; the reset value, +infinity, turns the weighting off.
+       The base revision stores it and does not use it
    * - 0x014
      - OBS_COUNT
      - RO
@@ -311,6 +317,42 @@ hold for that landmark. A write takes effect for a landmark whose beat 0 is acce
 than the write's; a write taken at the same rising edge as beat 0 is taken by the next landmark. Software that needs a
 known value writes it while the input is closed or idle.
 
+Huber weighting. In the final revision each observation's two Jacobian rows are scaled by c = sqrt(\|k\| / \|r\|) before
+any other step when its residual norm \|r\| = sqrt(r0^2 + r1^2) is above \|k\|, and are left as they are otherwise. V,
+W, U and Y, and so S and the operand answers, then carry the Huber weight c^2 = \|k\| / \|r\|. The sign of k is ignored.
+c is formed from FP32 FMAs as the plan's Arithmetic section gives, and lies within 3.31e-5 below and 5e-7 above the
+exact factor when \|k\| and the nonzero residual words lie between 2^-63 and 2^62. With HUBER_THRESHOLD at its reset
+value the final revision gives the base revision's results bit for bit.
+
+.. list-table:: Outcome of the weighting, final revision
+   :header-rows: 1
+
+   * - threshold k
+     - residual
+     - outcome
+   * - +infinity (reset value), -infinity, or \|k\| from about 2^64
+     - any, NaN included
+     - no weighting; the same results as the base revision
+   * - NaN
+     - any
+     - the landmark is discarded (ERRORS bits 31:24)
+   * - finite
+     - a NaN word
+     - the landmark is discarded (ERRORS bits 31:24)
+   * - finite
+     - \|r\| <= \|k\| as the rounded squares compare, or \|r\| below about 2^-63, zero and subnormal words
+       (taken as zero) included
+     - no weighting of the observation
+   * - zero, subnormal, or \|k\| below 2^-63
+     - \|r\| from about 2^-63
+     - the observation adds nothing to S, and a landmark of such observations has the damping alone as its point block
+   * - finite
+     - an infinite word, or \|r\| from about 2^64
+     - the observation adds nothing to S, unless one of its Jacobian words is infinite or NaN, which discards the landmark
+   * - other finite values
+     - \|r\| > \|k\|
+     - the rows are scaled by c
+
 Requests that meet
 ------------------
 
@@ -341,7 +383,7 @@ Requests that meet
    * - core reset during a clear, or with a request pending
      - the operation stops; the request stays pending and runs from its start after the core reset
    * - control reset during a landmark
-     - the landmark keeps its sampled DAMPING; later landmarks use the reset value
+     - the landmark keeps its sampled DAMPING and HUBER_THRESHOLD; later landmarks use the reset values
    * - control reset with a request pending
      - a request that the core has taken completes, and CTRL reads 0 from the end of the control reset on; one written
        in the last 4 ``ctrl_clk`` cycles before the reset may be lost

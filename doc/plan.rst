@@ -19,7 +19,8 @@ Every operation is a fused multiply-add ``fma(a, b, c) = round(a * b + c)`` in F
 * A rounded magnitude of 2^128 or more gives an infinity of the result's sign.
 * A NaN input, an infinity times zero, or a sum of opposite infinities gives the quiet NaN 0x7FC00000. Other infinities follow
   IEEE 754.
-* Negating an operand (written -x below) flips its sign bit and is exact.
+* Negating an operand (written -x below) flips its sign bit and is exact. Clearing the sign bit (written \|x\|) is exact
+  too.
 
 For a landmark with observations k = 0 .. n-1, each with camera index c(k), camera Jacobian A_k (2x6, rows A_k[0] and
 A_k[1]) and point Jacobian B_k (2x3), the operations and their order are fixed as follows, so that the reference model and the
@@ -81,6 +82,108 @@ Order across the window. Landmarks are applied in the order of their first beats
 (k = 0 .. n-1) comes first, then every pair (a, b) with c(a) <= c(b), taken with a from 0 to n-1 and, for each a, b from
 0 to n-1. Each block receives its updates in that order, which fixes S bit for bit. A clear sets every element of S to +0.
 
+Huber weighting
+~~~~~~~~~~~~~~~
+
+In the final revision every observation is weighted before any step above sees it. Its residual r = (r0, r1) is word 6
+of beats 0 and 1, and the threshold k is the value of HUBER_THRESHOLD sampled with DAMPING. The factor is c = 1 when
+\|r\| <= \|k\| and c = sqrt(\|k\| / \|r\|) above it, so that c^2 is the Huber weight \|k\| / \|r\|. Both rows of A_k and
+of B_k are multiplied by c before any lane reads them, so V, W_k, U_k and Y_k all carry c^2, and the A_k kept in the
+operand store is the weighted one. The base revision ignores the residuals and the threshold.
+
+c is formed by one Newton-Raphson step of an inverse fourth root from a seed table. The step R(x, a) estimates a *
+x^(-1/4) for a positive x and a scale a. It is used once a landmark on k^2, giving rho, an estimate of sqrt(\|k\|), and
+once an observation on the squared residual norm s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - operations
+     - FMAs
+   * - threshold terms, at a landmark's first observation
+     - ``k2 = fma(k, k, +0)``, ``rho = R(k2, |k|)``
+     - 5
+   * - residual norm, each observation
+     - ``s = fma(r0, r0, +0)``, then ``s = fma(r1, r1, s)``
+     - 2
+   * - factor
+     - c by the rules below, with ``R(s, rho)`` where they need it
+     - 4
+   * - rows
+     - ``A_k[i][j] = fma(A_k[i][j], c, +0)`` for i = 0, 1 and j = 0..5, and ``B_k[i][j] = fma(B_k[i][j], c, +0)`` for
+       i = 0, 1 and j = 0..2
+     - 18
+   * - seed of R(x, a)
+     - ``g = {1'b0, 158 - floor((E + 1) / 4), u(b, m), 14'b0}``, E the exponent field of x, b = (E + 1) mod 4 and m bits
+       22:17 of its fraction; ``h = fma(g, g, +0)`` and ``hq = fma(h, 0.25, +0)``, both exact
+     - 0
+   * - Newton-Raphson step of R(x, a)
+     - ``t = fma(x, h, +0)``, ``e = fma(-t, hq, 0.25)``, ``y = fma(a, g, +0)``, ``R = fma(y, e, y)``
+     - 4, counted in the rows above
+
+c is chosen by the first of these rules that applies. s and k2 are never negative, so they compare as their bit patterns
+do.
+
+#. k2 is +infinity: c = 1.
+#. s or k2 is a NaN: c = 0x7FC00000.
+#. s <= k2: c = 1.
+#. k2 is +0 or s is +infinity: c = +0.
+#. Otherwise c = R(s, rho), or 1 if that is larger.
+
+The seed table is ``u(b, m)``, the largest integer u with (2u + 1023)^4 * 2^b * (129 + 2m) <= 2^51, for b = 0..3 and m =
+0..63. It is the 9-bit fraction of 2z^(-1/4), rounded to nearest, at the centre z = 2^b (1 + (2m + 1) / 128) of its
+interval, and runs from u(0, 0) = 510 to u(3, 63) = 1. The seed is within 2.6e-3 of x^(-1/4), relative. g has 10
+significant bits, so h and hq are exact and are formed from the seed in logic rather than on a lane.
+
+R(x, 1) lies between 1.642e-5 below and 6.7e-8 above x^(-1/4), relative, and rho between 1.641e-5 below and 1.3e-7 above
+sqrt(\|k\|). These figures come from ``python3 model/test_model.py --accuracy``, which runs the step over every x in [1,
+16) and every k in [1, 4), since the relative errors repeat in every fourth binade of x and every second binade of k.
+Adding the two and three roundings (rho g, the last FMA of R(s, rho), and s), c lies between 3.31e-5 below and 5e-7
+above the exact factor, relative, when \|k\| and every nonzero residual word lie between 2^-63 and 2^62 in magnitude.
+The same run checks this on 300,000 sampled residuals and thresholds through the reference model, which gave 3.27e-5
+below and 1.8e-7 above. The error is almost all one-sided, so a weighted observation's terms, which carry c^2, are low
+by at most 6.6e-5. A second step would bring c to a few units in the last place, but would lengthen the stage by 32
+cycles an observation, which the rate does not allow (Throughput).
+
+.. list-table:: Outcome of the weighting
+   :header-rows: 1
+
+   * - case
+     - c
+     - outcome
+   * - k = +infinity (the reset value), -infinity, or \|k\| so large that k2 overflows (from about 2^64)
+     - 1, whatever the residual
+     - every row word keeps its value as the lanes see it (``fma(x, 1, +0)`` changes only -0 and subnormals to +0 and
+       any NaN to 0x7FC00000), so S, the answers and the counters equal the base revision's bit for bit
+   * - k a NaN
+     - NaN, even for a zero residual
+     - every row is NaN, so d is NaN and the landmark is discarded as singular or non-finite
+   * - k negative
+     - as for \|k\|
+     - only k2 and \|k\| enter
+   * - k zero, subnormal, or so small that k2 flushes to +0 (below 2^-63)
+     - 1 where s is +0, else +0
+     - the observation adds nothing, and a landmark of such observations has v = lambda I
+   * - r zero, subnormal words (taken as zero), or so small that s flushes to +0
+     - 1
+     -
+   * - a residual word NaN, k finite
+     - NaN
+     - the landmark is discarded as singular or non-finite
+   * - a residual word infinite, or \|r\| so large that s overflows (from about 2^64), k finite
+     - +0
+     - the observation adds nothing, unless one of its row words is infinite or NaN, which gives a NaN row
+   * - s equal to k2, such as r = (3, 4) and k = 5
+     - 1
+     - the comparison is on the rounded squares, so an \|r\| within about an ulp of \|k\| may fall on either side
+   * - s just above k2, such as r = (3, 0x40800001) and k = 5 (s = 0x41C80002, k2 = 0x41C80000)
+     - 0x3F7FFFB0
+     - c drops from 1 by the step's error, here 4.8e-6, and not by the exact 4e-8
+   * - k2 < s < +infinity otherwise
+     - R(s, rho), at most 1
+     - within the bound above
+
 Units
 -----
 
@@ -94,7 +197,8 @@ Units
    * - point engine
      - partition ``u_point_engine``
      - ``point_engine``
-     - two FMA lanes; V, W, U and Y; damping, inverse and landmark checks; the operand store
+     - two FMA lanes; V, W, U and Y; damping, inverse and landmark checks; the operand store; in the final revision, the
+       weighting stage
    * - scatter tile
      - partitions ``u_tile0`` to ``u_tile3``
      - ``scatter_tile``
@@ -163,6 +267,154 @@ operand. A landmark of more than 16 observations is discarded, so it holds at mo
 U_k is formed from the stored A_k when the pair scheduler requests the camera term, which it does only for a landmark whose
 descriptor has been issued (after the checks and once its Y are stored), so a discarded landmark leaves S unchanged.
 
+Weighting stage
+^^^^^^^^^^^^^^^
+
+The final revision weights each observation in the input registers, between the assembly of its beats and the landmark
+checks. The stage has an ``fp32_fma`` of its own, shared with neither lane. It adds no observation buffer: the input
+registers keep the observation while the stage rewrites its 18 words with their weighted values in place, and only then
+is the observation offered to the landmark checks, which take it into the observation registers as in the base revision.
+``obs_ready`` stays low meanwhile, as it does in the base revision while the input registers are full.
+
+.. list-table:: Registers of the weighting stage
+   :header-rows: 1
+
+   * - register
+     - bits
+     - contents
+     - written
+   * - ``R0``, ``R1``
+     - 32, 32
+     - residual words r0 and r1
+     - with beats 0 and 1
+   * - ``K``
+     - 32
+     - threshold k
+     - with beat 0 of a landmark's first observation
+   * - ``K2``, ``RHO``
+     - 32, 32
+     - k2 and rho of the current landmark
+     - from the lane, in a first observation
+   * - ``S``
+     - 32
+     - s
+     - from the lane
+   * - ``G``
+     - 32
+     - y of the step in progress, \|k\| g and then rho g
+     - from the lane
+   * - ``C``
+     - 32
+     - c
+     - by the rules, from the lane's R(s, rho) and the registers S and K2
+   * - ``SEED``
+     - 44
+     - exponent and 9-bit fraction of g, exponent and 19-bit fraction of h; hq is h with its exponent less 2
+     - by the seed logic, from the lane's k2 or s in the cycle it appears
+   * - template state
+     - about 14
+     - position, first-observation flag, row phase
+     -
+
+A fixed template runs the stage from cycle T, the cycle after beat 1 is accepted. It names the cycle in which each
+operation issues, so every operand and every destination follows from the position and no tag travels with an operation.
+A result named as an operand is taken from the lane's output in the cycle it appears, 8 cycles after its issue, as a
+multiplicand, or 6 cycles after its issue as the addend of a dependent operation. Every other operand is a register.
+
+.. list-table:: Template for an observation other than a landmark's first
+   :header-rows: 1
+
+   * - issue
+     - operation
+     - result
+   * - T
+     - ``fma(R0, R0, +0)``
+     - addend of the next
+   * - T+6
+     - ``s = fma(R1, R1, result)``
+     - ``S`` and ``SEED`` at the end of T+14
+   * - T+15
+     - ``t = fma(S, h, +0)``
+     - multiplicand at T+23
+   * - T+16
+     - ``y = fma(RHO, g, +0)``
+     - ``G`` at the end of T+24
+   * - T+23
+     - ``e = fma(-result, hq, 0.25)``
+     - multiplicand at T+31
+   * - T+31
+     - ``fma(G, result, G)``, which is R(s, rho)
+     - ``C`` by the rules at the end of T+39
+   * - T+40 to T+57
+     - the 18 row words, ``fma(word, C, +0)``
+     - written back from T+48 to T+65
+
+.. list-table:: Template for a landmark's first observation
+   :header-rows: 1
+
+   * - issue
+     - operation
+     - result
+   * - T
+     - ``k2 = fma(K, K, +0)``
+     - ``K2`` and ``SEED`` at the end of T+8
+   * - T+5
+     - ``fma(R0, R0, +0)``
+     - addend of s
+   * - T+9
+     - ``t = fma(K2, h, +0)``
+     - multiplicand at T+17
+   * - T+10
+     - ``y = fma(|K|, g, +0)``
+     - ``G`` at the end of T+18
+   * - T+11
+     - ``s = fma(R1, R1, result)``
+     - ``S`` and ``SEED`` at the end of T+19
+   * - T+17
+     - ``e = fma(-result, hq, 0.25)``
+     - multiplicand at T+25
+   * - T+25
+     - ``rho = fma(G, result, G)``
+     - ``RHO`` at the end of T+33, and multiplicand at T+33
+   * - T+26
+     - ``t = fma(S, h, +0)``
+     - multiplicand at T+34
+   * - T+33
+     - ``y = fma(result, g, +0)``
+     - ``G`` at the end of T+41
+   * - T+34
+     - ``e = fma(-result, hq, 0.25)``
+     - multiplicand at T+42
+   * - T+42
+     - ``fma(G, result, G)``, which is R(s, rho)
+     - ``C`` by the rules at the end of T+50
+   * - T+51 to T+68
+     - the 18 row words, ``fma(word, C, +0)``
+     - written back from T+59 to T+76
+
+The seed of k2 is used at T+9, T+10 and T+17, before the seed of s replaces it at the end of T+19, so one ``SEED``
+register serves both. The seed logic is the 256-entry table of u(b, m) and a 10-bit squarer for h. It lies between the
+lane's output register and ``SEED``, so it has the whole cycle.
+
+The row phase treats the 18 words as a ring in row order: A_k[0] from beat 0, A_k[1] from beat 1, then B_k[0] and B_k[1]
+from beat 2. In each of its 26 cycles the ring moves one word towards its head. In the first 18 the head word is the
+multiplicand of the row operation, and from the ninth on the tail takes the lane's result, so after the 26th every word
+is back in its place with its weighted value. The row phase needs beat 2, and starts in the cycle after beat 2 is
+accepted if that is later than the template's cycle. The observation is offered to the landmark checks at T+66, or T+77
+for a landmark's first, and the stage counts as busy for ``status_idle`` from beat 0 until it is taken. The template
+state is reset with the point engine, and the other registers are not.
+
+With beats back to back T is two cycles after beat 0, and the next beat 0 is accepted in the cycle after the observation
+is taken, so the stage accepts an observation every 69 cycles, or 80 for a landmark's first. Its lane issues 24 FMAs an
+observation, 29 for a first, in about a third of its issue slots. A landmark of n observations therefore spends 69n + 11
+cycles in the stage.
+
+The lane is 4,704 cells and 644 um2 when ``fp32_fma`` is synthesized alone at the slow corner. The seed logic takes
+about 660 cells when synthesized the same way, the registers about 320, the ring's selects 576, and the operand selects,
+rules and template about 700, so the stage comes to about 7,000 cells and 950 um2, or about 1,040 um2 after the scan
+swap of its 1,080 registers. This is more than the 4,000 cells allowed for in the Floorplan section, and with the base's
+5,035 um2 it would fill the point engine's outline to about 57% rather than 56%.
+
 Pair scheduler
 ~~~~~~~~~~~~~~
 
@@ -199,6 +451,15 @@ Throughput
 The target is one observation per 96 cycles for landmarks seen by one to six keyframes. For six keyframes the point engine
 needs about 75 cycles per observation and the busiest tile at most 90 (the ownership table). One-observation landmarks need
 86 cycles of point-engine lane time per observation.
+
+In the final revision the weighting stage lies ahead of the lanes and has a lane of its own, so the work above is
+unchanged. A landmark of n observations takes 72n + 14 cycles on the lanes and 69n + 11 in the stage, which is faster by
+3n + 3 cycles for every n, so the lanes still set the rate: 80 cycles per observation in the stage against 86 on the
+lanes for one-observation landmarks, and about 71 against 75 for six. The stage's latency of 66 to 77 cycles after beat 1
+falls before the landmark checks take the observation, so it holds no ring slot, landmark context or descriptor.
+``python3 model/rate.py --revision final`` counts the larger of the two for each landmark and gives the base revision's
+figures unchanged, the highest being 86.09 cycles per observation for one keyframe, with the stage's own figure beside
+each.
 
 Clocks, resets and modes
 ------------------------

@@ -14,9 +14,23 @@ LANDMARKS_IN_FLIGHT = 8
 DESCRIPTOR_LATENCY = 100
 TARGET = 96
 
+# the final revision's weighting stage, beats back to back: a landmark's first observation, and each other one
+WEIGHTING_FIRST = 80
+WEIGHTING_OTHER = 69
 
-def point_engine_cycles(count):
+
+def lane_cycles(count):
     return (FMAS_PER_OBSERVATION * count + FMAS_PER_LANDMARK) / POINT_ENGINE_LANES
+
+
+def weighting_cycles(count):
+    return WEIGHTING_FIRST + WEIGHTING_OTHER * (count - 1)
+
+
+def point_engine_cycles(count, revision="base"):
+    if revision == "final":
+        return max(lane_cycles(count), weighting_cycles(count))
+    return lane_cycles(count)
 
 
 def tile_items(cameras, ownership, lanes=TILE_LANES):
@@ -46,7 +60,7 @@ class TilePointer:
         self.compute_done = start + cycles
 
 
-def estimate(landmarks, ownership, round_trip):
+def estimate(landmarks, ownership, round_trip, revision="base"):
     """(point engine bound, busiest tile bound, flow estimate), all in cycles per observation."""
     observations = sum(len(cameras) for cameras in landmarks)
     point_engine_total = 0.0
@@ -57,7 +71,7 @@ def estimate(landmarks, ownership, round_trip):
     tiles = [TilePointer(round_trip) for _ in range(scu.TILES)]
     releases = []
     for index, cameras in enumerate(landmarks):
-        work = point_engine_cycles(len(cameras))
+        work = point_engine_cycles(len(cameras), revision)
         items = tile_items(cameras, ownership)
         point_engine_total += work
         for tile in range(scu.TILES):
@@ -104,6 +118,9 @@ def main():
                         help="cycles from a pair request to its last operand beat in the tile")
     parser.add_argument("--camera-term-round-trip", type=float, default=0.0,
                         help="cycles from a camera-term request to its last operand beat in the tile")
+    parser.add_argument("--revision", choices=["base", "final"], default="base",
+                        help="final adds the weighting stage, which the point engine column then counts where it "
+                             "takes longer than the lanes; the weighting column is its own figure")
     arguments = parser.parse_args()
     ownership = scu.load_ownership()
     round_trip = {"pair": arguments.pair_round_trip, "camera_term": arguments.camera_term_round_trip}
@@ -119,14 +136,19 @@ def main():
     groups.append(("worst six-keyframe set of the table", [repeated(worst_six, arguments.landmarks)]))
 
     # the member with the highest flow figure stands for its group
-    print(f"{'workload':38} {'set':20} {'point engine':>12} {'busiest tile':>12} {'flow':>8}")
+    final = arguments.revision == "final"
+    extra = f" {'weighting':>10}" if final else ""
+    print(f"{'workload':38} {'set':20} {'point engine':>12} {'busiest tile':>12} {'flow':>8}" + extra)
     worst = 0.0
     for name, members in groups:
-        figures = [(estimate(landmarks, ownership, round_trip), landmarks) for landmarks in members]
+        figures = [(estimate(landmarks, ownership, round_trip, arguments.revision), landmarks) for landmarks in members]
         (point_engine, tile, flow), landmarks = max(figures, key=lambda item: item[0][2])
         label = "random" if len(members) == 1 and name.startswith("sustained") else str(landmarks[0])
         worst = max(worst, point_engine, tile, flow)
-        print(f"{name:38} {label:20} {point_engine:12.2f} {tile:12.2f} {flow:8.2f}")
+        if final:
+            weighting = sum(weighting_cycles(len(cameras)) for cameras in landmarks)
+            extra = f" {weighting / sum(len(cameras) for cameras in landmarks):10.2f}"
+        print(f"{name:38} {label:20} {point_engine:12.2f} {tile:12.2f} {flow:8.2f}" + extra)
     print(f"highest estimate {worst:.2f} cycles per observation (target {TARGET})")
     return 0 if worst <= TARGET else 1
 

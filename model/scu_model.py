@@ -1,7 +1,7 @@
 import json
 import os
 
-from fp32 import ONE, POSITIVE_ZERO, exponent_field, fma, fraction_field, neg
+from fp32 import INFINITY, ONE, POSITIVE_ZERO, QUIET_NAN, exponent_field, fma, fraction_field, neg
 
 WINDOW = 16
 BLOCKS = 136
@@ -13,6 +13,10 @@ READOUT_BEATS = BLOCKS * 6
 
 ID_VALUE = 0x42534355
 HUBER_RESET = 0x7F800000
+QUARTER = 0x3E800000
+
+REVISION_BASE = 0
+REVISION_FINAL = 1
 
 ADDRESS_ID = 0x000
 ADDRESS_CTRL = 0x004
@@ -257,6 +261,91 @@ def reduce_landmark(observations, damping):
     return result
 
 
+# Huber weighting (final revision)
+
+def root_seed_fraction(residue, m):
+    """u(b, m): the largest u with (2u + 1023)^4 * 2^b * (129 + 2m) <= 2^51."""
+    low, high = 0, 511
+    while low < high:
+        middle = (low + high + 1) // 2
+        if (2 * middle + 1023) ** 4 * (1 << residue) * (129 + 2 * m) <= 1 << 51:
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
+ROOT_SEED_TABLE = [[root_seed_fraction(residue, m) for m in range(64)] for residue in range(4)]
+
+
+def root_seed(x):
+    """An estimate of x^(-1/4) with nine fraction bits, from the exponent field and fraction bits 22:17 of x."""
+    exponent = exponent_field(x)
+    m = fraction_field(x) >> 17
+    return (158 - ((exponent + 1) >> 2)) << 23 | ROOT_SEED_TABLE[(exponent + 1) & 3][m] << 14
+
+
+def scaled_root(x, scale):
+    """scale * x^(-1/4) by one Newton-Raphson step from the seed. Returns the result and (g, h, t, e, y)."""
+    g = root_seed(x)
+    h = fma(g, g, POSITIVE_ZERO)
+    h_quarter = fma(h, QUARTER, POSITIVE_ZERO)
+    t = fma(x, h, POSITIVE_ZERO)
+    e = fma(neg(t), h_quarter, QUARTER)
+    y = fma(scale, g, POSITIVE_ZERO)
+    return fma(y, e, y), (g, h, t, e, y)
+
+
+def is_nan(bits):
+    return exponent_field(bits) == 0xFF and fraction_field(bits) != 0
+
+
+def residual_square(residual):
+    return fma(residual[1], residual[1], fma(residual[0], residual[0], POSITIVE_ZERO))
+
+
+def huber_factor(square, threshold_square, threshold_root):
+    """The factor c applied to an observation's rows, from s, k^2 and sqrt|k| (all non-negative or NaN)."""
+    if threshold_square == INFINITY:
+        return ONE
+    if is_nan(square) or is_nan(threshold_square):
+        return QUIET_NAN
+    if square <= threshold_square:
+        return ONE
+    if threshold_square == POSITIVE_ZERO or square == INFINITY:
+        return POSITIVE_ZERO
+    factor, _ = scaled_root(square, threshold_root)
+    return min(factor, ONE)
+
+
+class Weighting:
+    """Huber weighting of one landmark: the threshold terms, and s, c and the weighted rows of each observation."""
+
+    def __init__(self, threshold):
+        self.threshold = threshold
+        self.threshold_square = fma(threshold, threshold, POSITIVE_ZERO)
+        self.threshold_root, _ = scaled_root(self.threshold_square, threshold & 0x7FFFFFFF)
+        self.squares = []
+        self.factors = []
+        self.observations = []
+
+    def weigh(self, observation):
+        square = residual_square(observation.residual)
+        factor = huber_factor(square, self.threshold_square, self.threshold_root)
+        a = [[fma(word, factor, POSITIVE_ZERO) for word in row] for row in observation.a]
+        b = [[fma(word, factor, POSITIVE_ZERO) for word in row] for row in observation.b]
+        self.squares.append(square)
+        self.factors.append(factor)
+        self.observations.append(Observation(a, b, observation.camera, observation.residual))
+
+
+def weigh_landmark(observations, threshold):
+    weighting = Weighting(threshold)
+    for observation in observations:
+        weighting.weigh(observation)
+    return weighting
+
+
 # updates of one block
 
 def zero_block():
@@ -379,6 +468,7 @@ class LandmarkRecord:
         self.reason = None
         self.ring_slot = None
         self.values = None
+        self.weighting = None
 
     @property
     def cameras(self):
@@ -430,7 +520,8 @@ class LandmarkRecord:
 
 
 class ScuModel:
-    """Bushlark-SCU (base revision) at its ports, one event at a time, without cycle timing.
+    """Bushlark-SCU at its ports, one event at a time, without cycle timing. revision is REVISION_BASE or
+    REVISION_FINAL (Huber weighting).
 
     Events: beat(data), write_register(address, value, strobe), read_register(address), core_reset(),
     control_reset(). A clear or readout requested through CTRL runs at once if the input is at a
@@ -438,10 +529,9 @@ class ScuModel:
     for a row that is undefined), landmarks in self.landmarks, descriptors in self.descriptors.
     """
 
-    def __init__(self, ownership=None, revision=0):
-        # the weighting arithmetic of the final revision is not specified yet
-        if revision != 0:
-            raise ValueError("only the base revision is modelled")
+    def __init__(self, ownership=None, revision=REVISION_BASE):
+        if revision not in (REVISION_BASE, REVISION_FINAL):
+            raise ValueError(f"unknown revision {revision}")
         self.ownership = ownership if ownership is not None else load_ownership()
         self.revision = revision
         self.S = {block: [None] * 6 for block in packed_blocks()}
@@ -636,7 +726,11 @@ class ScuModel:
             return self._discard(record, CAMERA_OUTSIDE_WINDOW)
         if len(set(cameras)) != len(cameras):
             return self._discard(record, REPEATED_CAMERA)
-        record.values = reduce_landmark(record.observations, record.damping)
+        observations = record.observations
+        if self.revision == REVISION_FINAL:
+            record.weighting = weigh_landmark(observations, record.huber_threshold)
+            observations = record.weighting.observations
+        record.values = reduce_landmark(observations, record.damping)
         if record.values.singular:
             return self._discard(record, SINGULAR_POINT_BLOCK)
 
@@ -666,13 +760,13 @@ class ScuModel:
         raise KeyError((tile, slot))
 
 
-def run_events(events, ownership=None):
+def run_events(events, ownership=None, revision=REVISION_BASE):
     """Run a list of events and return the outcome.
 
     Each event is a tuple: ("beat", data), ("landmark", [Observation, ...]),
     ("write", address, value[, strobe]), ("clear",), ("readout",), ("core_reset",), ("control_reset",).
     """
-    model = ScuModel(ownership)
+    model = ScuModel(ownership, revision)
     for event in events:
         kind = event[0]
         if kind == "beat":

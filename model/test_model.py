@@ -1,3 +1,4 @@
+import math
 import random
 import sys
 import traceback
@@ -6,9 +7,18 @@ from fractions import Fraction
 import numpy
 
 import scu_model as scu
-from fp32 import from_float, to_float
+from fp32 import INFINITY, QUIET_NAN, SIGN_BIT, fma, from_float, to_float
 
 ONE = from_float(1.0)
+FINAL = scu.REVISION_FINAL
+
+# c against the exact Huber factor, relative: the plan's bound
+FACTOR_BELOW = 3.31e-5
+FACTOR_ABOVE = 5e-7
+
+# each inverse fourth root, relative, over every input (the --accuracy sweep)
+ROOT_BELOW = 1.642e-5
+ROOT_ABOVE = 1.3e-7
 
 
 def floats(values):
@@ -457,6 +467,350 @@ def test_ownership_table_shape():
         assert sorted(slot for owner, slot in table.values() if owner == tile) == list(range(scu.TILE_SLOTS))
 
 
+# Huber weighting (final revision)
+
+def residual_observation(camera, residual, a0=(1, 0, 2, 0, 0, 1), a1=(0, 3, 0, 1, 0, 0), b0=(1, 0.5, 0),
+                         b1=(0, 1, 0.25)):
+    return scu.Observation([floats(a0), floats(a1)], [floats(b0), floats(b1)], camera, residual)
+
+
+def final_model(damping=1.0, threshold=None):
+    model = scu.ScuModel(revision=FINAL)
+    model.request_clear()
+    model.write_register(scu.ADDRESS_DAMPING, from_float(damping))
+    if threshold is not None:
+        model.write_register(scu.ADDRESS_HUBER_THRESHOLD, threshold)
+    return model
+
+
+def exact_factor(residual, threshold):
+    """sqrt(|k| / |r|) above the threshold, else 1, in float64 from the words as the lanes take them."""
+    r0, r1, k = (0.0 if (word >> 23) & 0xFF == 0 else to_float(word) for word in (*residual, threshold))
+    norm = math.hypot(r0, r1)
+    return 1.0 if norm <= abs(k) else math.sqrt(abs(k) / norm)
+
+
+def factor_of(residual, threshold):
+    weighting = scu.Weighting(threshold)
+    return scu.huber_factor(scu.residual_square(residual), weighting.threshold_square, weighting.threshold_root)
+
+
+def outcome(model):
+    """Everything seen at the ports: S, counters, readouts, descriptors and every operand answer."""
+    records = []
+    for record in model.landmarks:
+        answers = None
+        if record.status == "applied":
+            count = len(record.cameras)
+            answers = [record.camera_term_answer(a) for a in range(count)]
+            answers += [record.pair_answer(a, b) for a in range(count) for b in range(count)]
+        records.append((record.status, record.reason, answers))
+    return snapshot(model), model.registers(), model.readouts, model.descriptors, records
+
+
+def special_word(rng):
+    return rng.choice([0, SIGN_BIT, 0x00000001, 0x807FFFFF, INFINITY, INFINITY | SIGN_BIT, QUIET_NAN, 0x7F800001,
+                       0xFFC00000, from_float(2.0 ** 70), from_float(-2.0 ** -70), from_float(3.0), from_float(-0.5)])
+
+
+def mixed_landmarks(rng, count):
+    """Landmarks with ordinary and special residuals, and a few special row words."""
+    landmarks = []
+    for index in range(count):
+        cameras = rng.sample(range(16), rng.randint(1, 6))
+        if index % 9 == 4:
+            cameras.append(cameras[0])
+        landmark = []
+        for camera in cameras:
+            residual = tuple(special_word(rng) if rng.random() < 0.4 else from_float(rng.uniform(-30, 30))
+                             for _ in range(2))
+            rows = [[from_float(rng.uniform(-1, 1)) for _ in range(width)] for width in (6, 6, 3, 3)]
+            if index % 7 == 3:
+                rows[rng.randrange(4)][0] = special_word(rng)
+            landmark.append(scu.Observation(rows[:2], rows[2:], camera, residual))
+        landmarks.append(landmark)
+    return landmarks
+
+
+def run_both(landmarks, threshold=None, damping=0.5):
+    models = [scu.ScuModel(), scu.ScuModel(revision=FINAL)]
+    for model in models:
+        model.request_clear()
+        model.write_register(scu.ADDRESS_DAMPING, from_float(damping))
+        if threshold is not None:
+            model.write_register(scu.ADDRESS_HUBER_THRESHOLD, threshold)
+        for landmark in landmarks:
+            model.send_landmark(landmark)
+        model.request_readout()
+    return models
+
+
+def test_root_seed_table():
+    table = scu.ROOT_SEED_TABLE
+    assert table[0][0] == 510 and table[3][63] == 1
+    assert all(1 <= value <= 510 for row in table for value in row)
+    for residue in range(4):
+        for m in range(64):
+            seed = 0.5 * (1 + table[residue][m] / 512)
+            for z in (2 ** residue * (1 + m / 64), 2 ** residue * (1 + (m + 1) / 64)):
+                assert abs(seed * z ** 0.25 - 1) < 2.57e-3, (residue, m)
+
+
+def test_huber_reset_threshold_is_base():
+    rng = random.Random(31)
+    landmarks = mixed_landmarks(rng, 60)
+    base, final = run_both(landmarks)
+    assert outcome(final) == outcome(base)
+    assert any(record.status == "applied" for record in final.landmarks)
+    assert any(record.reason == scu.SINGULAR_POINT_BLOCK for record in final.landmarks)
+    assert all(factor == ONE for record in final.landmarks if record.weighting for factor in record.weighting.factors)
+
+    # thresholds whose square is infinite act as the reset value
+    for threshold in (INFINITY | SIGN_BIT, from_float(2.0 ** 64), from_float(-3e38)):
+        base, final = run_both(landmarks[:20], threshold)
+        assert outcome(final) == outcome(base), hex(threshold)
+
+
+def test_huber_below_at_and_above_threshold():
+    k = from_float(5.0)
+    cases = [
+        ((from_float(1.0), from_float(2.0)), ONE),
+        ((from_float(3.0), from_float(4.0)), ONE),
+        ((from_float(-4.0), from_float(3.0)), ONE),
+        ((from_float(3.0), 0x40800001), None),
+        ((from_float(5.0), 0), ONE),
+        ((0x40A00001, 0), None),
+        ((from_float(30.0), from_float(-40.0)), None),
+        ((from_float(5e6), 0), None),
+    ]
+    for residual, expected in cases:
+        c = factor_of(residual, k)
+        if expected is not None:
+            assert c == expected, (residual, hex(c))
+        else:
+            error = to_float(c) / exact_factor(residual, k) - 1
+            assert -FACTOR_BELOW <= error <= FACTOR_ABOVE, (residual, error)
+            assert c < ONE
+    assert abs(to_float(factor_of((from_float(30.0), from_float(40.0)), k)) - math.sqrt(0.1)) < 1e-5
+    assert factor_of((from_float(3.0), 0x40800001), k) > 0x3F7FFF00
+
+    # the weighted rows reach V, W, U and Y
+    observations = [residual_observation(2, (from_float(30.0), from_float(40.0))),
+                    residual_observation(9, (from_float(1.0), 0), b0=(0, 1, 0), b1=(0, 0, 1))]
+    model = final_model(damping=1.0, threshold=k)
+    model.send_landmark(observations)
+    record = model.landmarks[0]
+    c = record.weighting.factors[0]
+    assert record.weighting.factors[1] == ONE
+    weighted = record.weighting.observations[0]
+    assert weighted.a == [[fma(word, c, 0) for word in row] for row in observations[0].a]
+    assert weighted.b == [[fma(word, c, 0) for word in row] for row in observations[0].b]
+    assert record.values.U[0] == scu.camera_term(weighted)
+    assert record.values.W[0] == scu.cross_block(weighted)
+    reference = [scu.Observation([[word for word in row] for row in weighted.a], weighted.b, 2),
+                 observations[1]]
+    expected = cleared_model(damping=1.0)
+    expected.send_landmark(reference)
+    assert snapshot(model) == snapshot(expected)
+
+    # against float64 with the exact weight on both rows
+    scale = exact_factor((from_float(30.0), from_float(40.0)), k)
+    scaled = [scu.Observation([floats([to_float(w) * scale for w in row]) for row in observations[0].a],
+                              [floats([to_float(w) * scale for w in row]) for row in observations[0].b], 2),
+              observations[1]]
+    for block, term in closed_form(scaled, 1.0).items():
+        difference = numpy.abs(numpy.array(block_floats(model.block(*block))) - term).max()
+        assert difference <= 1e-4 * max(1.0, numpy.abs(term).max()), (block, difference)
+
+
+def test_huber_special_residuals():
+    k = from_float(2.0)
+    assert factor_of((0, 0), k) == ONE
+    assert factor_of((SIGN_BIT, 0x00000001), k) == ONE
+    assert factor_of((0x007FFFFF, from_float(1.0)), k) == ONE
+    assert factor_of((INFINITY, 0), k) == 0
+    assert factor_of((from_float(1.0), INFINITY | SIGN_BIT), k) == 0
+    assert factor_of((from_float(2.0 ** 70), 0), k) == 0
+    assert factor_of((from_float(1.5 * 2.0 ** 63), from_float(1.5 * 2.0 ** 63)), k) == 0
+    assert factor_of((QUIET_NAN, 0), k) == QUIET_NAN
+    assert factor_of((0, 0xFF800001), k) == QUIET_NAN
+
+    # an infinite residual removes the observation, a NaN discards the landmark
+    model = final_model(damping=1.0, threshold=k)
+    model.send_landmark([residual_observation(4, (INFINITY, 0))])
+    assert model.landmarks[0].status == "applied"
+    assert nonzero_blocks(model) == []
+    assert block_floats(model.landmarks[0].values.v) == numpy.eye(3).tolist()
+    model.send_landmark([residual_observation(5, (from_float(1.0), 0)), residual_observation(6, (0, QUIET_NAN))])
+    assert model.landmarks[1].reason == scu.SINGULAR_POINT_BLOCK
+    assert model.registers()["ERRORS"] == 1 << 24
+    assert nonzero_blocks(model) == []
+
+
+def test_huber_special_thresholds():
+    residual = (from_float(3.0), from_float(4.0))
+    assert factor_of(residual, 0) == 0
+    assert factor_of(residual, SIGN_BIT) == 0
+    assert factor_of(residual, 0x00400000) == 0
+    assert factor_of(residual, from_float(2.0 ** -70)) == 0
+    assert factor_of((0, 0), 0) == ONE
+    assert factor_of(residual, QUIET_NAN) == QUIET_NAN
+    assert factor_of((0, 0), 0xFF800001) == QUIET_NAN
+    assert factor_of(residual, from_float(-2.0)) == factor_of(residual, from_float(2.0)) < ONE
+    assert factor_of(residual, from_float(-5.0)) == ONE
+
+    # a negative threshold weighs exactly as its magnitude
+    landmark = [residual_observation(c, (from_float(0.5 * c), from_float(-1.0))) for c in (1, 6, 12)]
+    results = []
+    for threshold in (from_float(2.5), from_float(-2.5), INFINITY):
+        model = final_model(threshold=threshold)
+        model.send_landmark(landmark)
+        results.append(snapshot(model))
+    assert results[0] == results[1] != results[2]
+
+    # a zero threshold leaves only the damping; a NaN threshold discards every landmark
+    model = final_model(damping=2.0, threshold=0)
+    model.send_landmark(landmark)
+    assert model.landmarks[0].status == "applied" and nonzero_blocks(model) == []
+    model = final_model(threshold=QUIET_NAN)
+    model.send_landmark([residual_observation(3, (0, 0))])
+    assert model.landmarks[0].reason == scu.SINGULAR_POINT_BLOCK
+
+
+def random_word(rng, low, high):
+    """A word of either sign with an exponent field from low to high and a random fraction."""
+    return rng.getrandbits(1) << 31 | rng.randint(max(low, 64), min(high, 188)) << 23 | rng.getrandbits(23)
+
+
+def sampled_case(rng, index):
+    """(residual, k) with |k| and every nonzero residual word between 2^-63 and 2^62, often near the threshold."""
+    k = random_word(rng, 64, 188)
+    exponent = (k >> 23) & 0xFF
+    kind = index % 4
+    if kind == 0:
+        residual = (random_word(rng, 64, 188), random_word(rng, 64, 188) if rng.random() < 0.8 else 0)
+    elif kind == 1:
+        residual = (random_word(rng, exponent - 4, exponent + 6), random_word(rng, exponent - 4, exponent + 6))
+    elif kind == 2:
+        residual = ((k & 0x7FFFFFFF) + rng.randint(-16, 16), 0)
+    else:
+        residual = (0, random_word(rng, exponent - 1, exponent))
+    return residual, k
+
+
+def test_huber_sampled_accuracy():
+    rng = random.Random(57)
+    for index in range(4000):
+        residual, k = sampled_case(rng, index)
+        error = to_float(factor_of(residual, k)) / exact_factor(residual, k) - 1
+        assert -FACTOR_BELOW <= error <= FACTOR_ABOVE, ([hex(word) for word in residual], hex(k), error)
+
+
+def test_huber_threshold_sampled_at_first_beat():
+    landmark = [residual_observation(0, (from_float(4.0), 0)), residual_observation(3, (from_float(4.0), 0))]
+    beats = scu.landmark_beats(landmark)
+    model = final_model(threshold=from_float(1.0))
+    model.beat(beats[0])
+    model.write_register(scu.ADDRESS_HUBER_THRESHOLD, from_float(16.0))
+    model.beats(beats[1:4])
+    model.control_reset()
+    model.beats(beats[4:])
+    record = model.landmarks[0]
+    assert record.huber_threshold == from_float(1.0)
+    assert record.weighting.factors[0] == record.weighting.factors[1] < ONE
+    assert model.read_register(scu.ADDRESS_HUBER_THRESHOLD) == INFINITY
+    assert model.read_register(scu.ADDRESS_REVISION) == 1
+
+
+# exhaustive sweep of the two inverse fourth roots
+
+def vector_root(x, scale):
+    """scaled_root for arrays of FP32 bit patterns, in 64-bit-significand arithmetic where every step but the
+    rounding to FP32 is exact, for inputs whose intermediate values are all normal."""
+    table = numpy.array(scu.ROOT_SEED_TABLE, dtype=numpy.uint32)
+    exponent = (x >> 23) & 0xFF
+    seed = (158 - ((exponent + 1) >> 2)) << 23 | table[(exponent + 1) & 3, (x >> 17) & 63] << 14
+    wide = numpy.longdouble
+
+    def rounded(value):
+        return value.astype(numpy.float32).astype(wide)
+
+    g = seed.view(numpy.float32).astype(wide)
+    h = g * g
+    t = rounded(x.view(numpy.float32).astype(wide) * h)
+    e = rounded(0.25 - t * (h / 4))
+    y = rounded(scale.view(numpy.float32).astype(wide) * g)
+
+    # y + y e can need more than 64 bits: round the wide sum, then settle FP32 ties by the part it lost
+    product = y * e
+    total = y + product
+    lost = product - (total - y)
+    result = total.astype(numpy.float32)
+    gap = total - result.astype(wide)
+    toward = numpy.where(gap > 0, numpy.float32(numpy.inf), numpy.float32(-numpy.inf))
+    neighbour = numpy.nextafter(result, toward)
+    spacing = numpy.abs(neighbour.astype(wide) - result.astype(wide))
+    tie = (gap != 0) & (numpy.abs(gap) * 2 == spacing) & (lost != 0) & (numpy.sign(lost) == numpy.sign(gap))
+    result[tie] = neighbour[tie]
+    return result.view(numpy.uint32)
+
+
+def root_sweep(first, last, scale_of, exact_of, chunk=1 << 22):
+    low, high = 0.0, 0.0
+    for start in range(first, last, chunk):
+        x = numpy.arange(start, min(start + chunk, last), dtype=numpy.uint32)
+        argument, scale = scale_of(x)
+        errors = vector_root(argument, scale).view(numpy.float32).astype(numpy.longdouble) / exact_of(x) - 1
+        low, high = min(low, float(errors.min())), max(high, float(errors.max()))
+    return low, high
+
+
+def accuracy():
+    """Every input of each inverse fourth root, and a sample of whole cases. Returns 0 if within the bounds."""
+    failed = 0
+
+    def threshold_square(k):
+        square = (k.view(numpy.float32).astype(numpy.float64) ** 2).astype(numpy.float32).view(numpy.uint32)
+        return square, k
+
+    # the vector form against the model, with scale 1 and as for the threshold
+    rng = numpy.random.default_rng(5)
+    x = rng.integers(1, 254, 20000, dtype=numpy.uint32) << 23 | rng.integers(0, 1 << 23, 20000, dtype=numpy.uint32)
+    cases = [(x, numpy.full(20000, ONE, dtype=numpy.uint32))]
+    cases.append(threshold_square(rng.integers(0x20000000, 0x5F000000, 20000, dtype=numpy.uint32)))
+    differ = 0
+    for argument, scale in cases:
+        vector = vector_root(argument, scale)
+        differ += sum(int(v) != scu.scaled_root(int(word), int(a))[0] for word, a, v in zip(argument, scale, vector))
+    print(f"vector form against the model: {differ} of 40000 differ")
+    failed += differ != 0
+
+    # s: every x in [1, 16), where the error repeats every fourth binade
+    low, high = root_sweep(0x3F800000, 0x41800000, lambda x: (x, numpy.full(len(x), ONE, dtype=numpy.uint32)),
+                           lambda x: x.view(numpy.float32).astype(numpy.longdouble) ** numpy.longdouble(-0.25))
+    print(f"root of s, every x in [1, 16): {low:.4e} to {high:.4e}")
+    failed += not (-ROOT_BELOW <= low and high <= ROOT_ABOVE)
+
+    # sqrt|k| from k^2: every k in [1, 4), where the error repeats every second binade of k
+    low, high = root_sweep(0x3F800000, 0x40800000, threshold_square,
+                           lambda k: numpy.sqrt(k.view(numpy.float32).astype(numpy.longdouble)))
+    print(f"root of k, every k in [1, 4): {low:.4e} to {high:.4e}")
+    failed += not (-ROOT_BELOW <= low and high <= ROOT_ABOVE)
+
+    # whole cases through the model
+    sample = random.Random(71)
+    low, high = 0.0, 0.0
+    count = 300000
+    for index in range(count):
+        residual, k = sampled_case(sample, index)
+        error = to_float(factor_of(residual, k)) / exact_factor(residual, k) - 1
+        low, high = min(low, error), max(high, error)
+    print(f"c, {count} sampled cases: {low:.4e} to {high:.4e}")
+    failed += not (-FACTOR_BELOW <= low and high <= FACTOR_ABOVE)
+    print("accuracy within the bounds" if not failed else "FAIL accuracy")
+    return 1 if failed else 0
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
     passed = 0
@@ -474,4 +828,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(accuracy() if sys.argv[1:] == ["--accuracy"] else main())
