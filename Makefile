@@ -30,9 +30,16 @@ FAST_LIB_FILES = $(subst _SS_,_FF_,$(KIT_LIBS)) $(subst _slow.lib,_fast.lib,$(VI
 PYTHON_EXE ?= python3
 KIT_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# A later revision keeps the base revision's outline and pins, which its floorplan copies from the base's
+# layout of the same level.
+ifneq ($(REVISION),base)
+FROZEN_START = build/$(LEVEL)/base/final/final.def
+endif
+
 SDC_FUNC = constraints/$(LEVEL)/func.sdc
 SDC_SHIFT = constraints/$(LEVEL)/shift.sdc
 
+export FROZEN_START
 export LEVEL REVISION THREADS TOP RESULTS PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS SDC_FUNC SDC_SHIFT
 export FLOW_DIR = flow
 export LEVEL_SETTINGS = flow/$(LEVEL).tcl
@@ -61,7 +68,8 @@ $(RESULTS)/synth/netlist.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	$(SYNTHESIS) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Each layout stage reads the database of the stage before and writes its own, with a DEF beside it.
-$(RESULTS)/floorplan/floorplan.odb: $(RESULTS)/synth/netlist.v $(VIEW_LEFS) $(VIEW_LIBS) flow/floorplan.tcl flow/scan_swap.tcl flow/load.tcl $(LEVEL_SETTINGS)
+$(RESULTS)/floorplan/floorplan.odb: $(RESULTS)/synth/netlist.v $(VIEW_LEFS) $(VIEW_LIBS) flow/floorplan.tcl flow/scan_swap.tcl flow/load.tcl $(LEVEL_SETTINGS) \
+  $(FROZEN_START) flow/frozen_pins.tcl
 $(RESULTS)/pdn/pdn.odb: $(RESULTS)/floorplan/floorplan.odb flow/pdn.tcl
 $(RESULTS)/place/place.odb: $(RESULTS)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FUNC)
 $(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/corners.tcl flow/report.tcl $(SDC_SHIFT) $(LEVEL_SETTINGS)
@@ -80,6 +88,10 @@ $(RESULTS)/views/$(TOP).lef: $(RESULTS)/final/final.odb flow/views.tcl
 	  LIB_FILES="$(subst _SS_,_$${corner#*:}_,$(subst _slow.lib,_$${corner%:*}.lib,$(LIB_FILES)))" VIEW_CORNER=$${corner%:*} \
 	  $(LAYOUT) flow/views.tcl > $(@D)/views_$${corner%:*}.log 2>&1 || exit 1; \
 	done
+ifneq ($(REVISION),base)
+$(FROZEN_START):
+	$(MAKE) final LEVEL=$(LEVEL) REVISION=base
+endif
 $(RESULTS)/%.odb:
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$(notdir $*).tcl 2>&1 | tee $(@D)/$(notdir $*).log; test $${PIPESTATUS[0]} -eq 0
@@ -124,7 +136,15 @@ NETSIM = build/netsim
 NETSIM_LIBS = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))
 NETSIM_MODELS = $(NETSIM)/cells/cells.v $(NETSIM)/cells/taps.v models/ICGx1_ASAP7_75t_L.v models/fakeram_256x64.v \
   models/fakeram7_64x256.v
-NETSIM_LEVELS = scatter_tile point_engine bushlark_scu
+# The tile's RTL is the same in both revisions, so a later revision has no tile of its own and takes the base's.
+level_revision = $(if $(filter scatter_tile,$(1)),base,$(REVISION))
+REVISION_LEVELS = $(if $(filter base,$(REVISION)),scatter_tile) point_engine bushlark_scu
+NETSIM_LEVELS = $(REVISION_LEVELS)
+NETSIM_RUN = $(NETSIM)/$(REVISION)
+ifneq ($(REVISION),base)
+export FLAT_RUN_scatter_tile ?= build/signoff/scatter_tile-base
+export CELL_DB_scatter_tile ?= build/scatter_tile/base/final/final.odb
+endif
 
 .PHONY: scan-check reset-check flat-timing
 
@@ -139,8 +159,9 @@ $(NETSIM)/cells/taps.v:
 # a known pattern through every chain of each level's placed netlist, the top's with its partitions
 scan-check: $(NETSIM_MODELS)
 	@status=0; for level in $(NETSIM_LEVELS); do \
-	  out=$(NETSIM)/scan/$$level; mkdir -p $$out; code=0; \
-	  { python3 scripts/scan_shift.py --level $$level --revision $(REVISION) $(addprefix --model ,$(NETSIM_MODELS)) \
+	  out=$(NETSIM_RUN)/scan/$$level; mkdir -p $$out; code=0; \
+	  tile=$$(test $$level = point_engine || echo --netlist scatter_tile=build/scatter_tile/base/place/place.v); \
+	  { python3 scripts/scan_shift.py --level $$level --revision $(REVISION) $$tile $(addprefix --model ,$(NETSIM_MODELS)) \
 	    --out $$out && timeout 900 $(call SIMULATE,scan_shift_tb,1,$$out/files.f); } > $$out/run.log 2>&1 || code=$$?; \
 	  grep -E '^(netlist|chain|SCAN)' $$out/run.log | sed "s/^/$$level: /"; \
 	  if [ $$code -ne 0 ] || ! grep -q '^SCAN PASS' $$out/run.log; then \
@@ -153,17 +174,18 @@ RESET_SEEDS = 1 2 3 4
 RESET_RTL = rtl/pkg/scu_pkg.sv rtl/revision/$(REVISION)/scu_revision_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
   $(sort $(wildcard rtl/point_engine/*.sv)) $(sort $(wildcard rtl/scatter_tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
   models/ICGx1_ASAP7_75t_L.v models/fakeram_256x64.v models/fakeram7_64x256.v
-RESET_SYNTH = $(NETSIM_MODELS) $(foreach level,$(NETSIM_LEVELS),build/$(level)/$(REVISION)/synth/netlist.v)
-RESET_PLACE = $(NETSIM_MODELS) $(foreach level,$(NETSIM_LEVELS),build/$(level)/$(REVISION)/place/place.v)
+RESET_LEVELS = scatter_tile point_engine bushlark_scu
+RESET_SYNTH = $(NETSIM_MODELS) $(foreach level,$(RESET_LEVELS),build/$(level)/$(call level_revision,$(level))/synth/netlist.v)
+RESET_PLACE = $(NETSIM_MODELS) $(foreach level,$(RESET_LEVELS),build/$(level)/$(call level_revision,$(level))/place/place.v)
 
 reset-check: $(NETSIM_MODELS)
-	@mkdir -p $(NETSIM)/reset; status=0; \
-	printf '%s\n' $(RESET_RTL) tests/reset/reset_tb.sv > $(NETSIM)/reset/rtl.f; \
-	printf '%s\n' $(RESET_SYNTH) tests/reset/reset_tb.sv > $(NETSIM)/reset/synth.f; \
-	printf '%s\n' $(RESET_PLACE) tests/reset/reset_tb.sv > $(NETSIM)/reset/place.f; \
+	@mkdir -p $(NETSIM_RUN)/reset; status=0; \
+	printf '%s\n' $(RESET_RTL) tests/reset/reset_tb.sv > $(NETSIM_RUN)/reset/rtl.f; \
+	printf '%s\n' $(RESET_SYNTH) tests/reset/reset_tb.sv > $(NETSIM_RUN)/reset/synth.f; \
+	printf '%s\n' $(RESET_PLACE) tests/reset/reset_tb.sv > $(NETSIM_RUN)/reset/place.f; \
 	for view in rtl synth place; do for seed in $(RESET_SEEDS); do \
-	  log=$(NETSIM)/reset/$${view}_$$seed.log; code=0; \
-	  timeout 900 $(call SIMULATE,reset_tb,$$seed,$(NETSIM)/reset/$$view.f) > $$log 2>&1 || code=$$?; \
+	  log=$(NETSIM_RUN)/reset/$${view}_$$seed.log; code=0; \
+	  timeout 900 $(call SIMULATE,reset_tb,$$seed,$(NETSIM_RUN)/reset/$$view.f) > $$log 2>&1 || code=$$?; \
 	  verdict=$$(grep -E '^RESET (PASS|FAIL)' $$log || echo 'no verdict'); \
 	  echo "$$view seed $$seed: $$verdict, exit $$code ($$log)"; \
 	  if [ $$code -ne 0 ] || [ "$$verdict" != "RESET PASS" ]; then status=1; fi; \
@@ -173,7 +195,7 @@ reset-check: $(NETSIM_MODELS)
 # Every copy comes from its level's sign-off run. FLAT_RUN_<level> replaces a level's run folder, as in
 # make flat-timing FLAT_RUN_scatter_tile=build/signoff/scatter_tile-base.
 FLAT_LIBS = $(NETSIM_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
-FLAT_RESULTS = $(NETSIM)/flat
+FLAT_RESULTS = $(NETSIM_RUN)/flat
 FLAT_SESSION = FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(subst _SS_,_$${corner}_,$(FLAT_LIBS))"
 
 flat-timing:
@@ -183,29 +205,78 @@ flat-timing:
 	  grep -E '^(flat|PASS|FAIL|Error)' $$log; \
 	done; done; exit $$status
 
-# every level from its sources to GDS, the sign-off command on each, and the project's own checks
-SIGNOFF_LEVELS = scatter_tile point_engine bushlark_scu
+# clock insertion delay and skew of every register group on the same flat design, against
+# scripts/clock_targets.tcl (CLOCK_TARGETS replaces the file for a trial)
+CLOCK_RESULTS = $(NETSIM_RUN)/clock
 
-.PHONY: signoff handoff
+clock-tree:
+	@mkdir -p $(CLOCK_RESULTS); status=0; for mode in func shift; do for corner in SS FF; do \
+	  log=$(CLOCK_RESULTS)/$${mode}_$$corner.log; \
+	  $(FLAT_SESSION) FLAT_RESULTS=$(CLOCK_RESULTS) $(LAYOUT) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(clock|PASS|FAIL|Error)' $$log; \
+	done; done; exit $$status
+
+# placed cells of each level by kind, from each level's final database (CELL_DB_<level> replaces one)
+CELL_LEVELS = scatter_tile point_engine bushlark_scu
+CELL_RESULTS = $(NETSIM_RUN)/cells
+
+cell-kinds:
+	@mkdir -p $(CELL_RESULTS); CELL_LEVELS="$(CELL_LEVELS)" CELL_RESULTS=$(CELL_RESULTS) \
+	  $(LAYOUT) scripts/cell_kinds.tcl > $(CELL_RESULTS)/cell_kinds.log 2>&1; status=$$?; \
+	  grep -E '^(cells|PASS|FAIL|Error)' $(CELL_RESULTS)/cell_kinds.log; exit $$status
+
+.PHONY: clock-tree cell-kinds
+
+# every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
+# checks; the base revision first, since a later one starts from the base's layouts
+SIGNOFF_REVISIONS = base final
+SIGNOFF_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
+
+.PHONY: signoff signoff-revision handoff handoff-revision compare-views
 signoff:
-	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	@status=0; for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) signoff-revision REVISION=$$revision || status=1; \
+	done; exit $$status
+
+signoff-revision:
+	@status=0; for level in $(REVISION_LEVELS); do \
 	  $(MAKE) final views checks LEVEL=$$level || exit 1; \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$${level}$(SIGNOFF_SUFFIX).toml || status=1; \
 	done; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) clock-tree || status=1; \
 	exit $$status
 
-# the hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode
+# the hand-off views of each revision, from its signed-off layouts: GDS, LEF, Liberty at each corner, netlist,
+# SPEF at each sign-off corner and the SDC of each mode
 HANDOFF = build/handoff
+HANDOFF_RUN = build/signoff/bushlark_scu-$(REVISION)
 handoff:
+	@status=0; for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) handoff-revision REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) compare-views || status=1; \
+	exit $$status
+
+handoff-revision:
 	$(MAKE) final views LEVEL=bushlark_scu
-	@mkdir -p $(HANDOFF)
-	cp build/bushlark_scu/$(REVISION)/final/final.gds $(HANDOFF)/bushlark_scu.gds
-	cp build/bushlark_scu/$(REVISION)/final/final.v $(HANDOFF)/bushlark_scu.v
-	cp build/bushlark_scu/$(REVISION)/final/final.spef $(HANDOFF)/bushlark_scu.spef
-	cp build/bushlark_scu/$(REVISION)/views/bushlark_scu.lef $(HANDOFF)/
-	cp build/bushlark_scu/$(REVISION)/views/bushlark_scu_*.lib $(HANDOFF)/
-	cp constraints/bushlark_scu/func.sdc $(HANDOFF)/bushlark_scu_func.sdc
-	cp constraints/bushlark_scu/shift.sdc $(HANDOFF)/bushlark_scu_shift.sdc
+	@test -f $(HANDOFF_RUN)/report.json || { echo "no sign-off run of bushlark_scu-$(REVISION) in $(HANDOFF_RUN)"; exit 1; }
+	@grep -q '"verdict": *"PASS"' $(HANDOFF_RUN)/report.json || echo "note: bushlark_scu-$(REVISION) is not signed off"
+	@rm -rf $(HANDOFF)/$(REVISION); mkdir -p $(HANDOFF)/$(REVISION)
+	cp build/bushlark_scu/$(REVISION)/final/final.gds $(HANDOFF)/$(REVISION)/bushlark_scu.gds
+	cp build/bushlark_scu/$(REVISION)/final/final.v $(HANDOFF)/$(REVISION)/bushlark_scu.v
+	cp build/bushlark_scu/$(REVISION)/views/bushlark_scu.lef $(HANDOFF)/$(REVISION)/
+	for corner in slow typical fast; do \
+	  cp build/bushlark_scu/$(REVISION)/views/bushlark_scu_$$corner.lib $(HANDOFF)/$(REVISION)/ || exit 1; \
+	done
+	for corner in SS FF; do \
+	  cp $(HANDOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/$(REVISION)/bushlark_scu_$$corner.spef || exit 1; \
+	done
+	cp constraints/bushlark_scu/func.sdc $(HANDOFF)/$(REVISION)/bushlark_scu_func.sdc
+	cp constraints/bushlark_scu/shift.sdc $(HANDOFF)/$(REVISION)/bushlark_scu_shift.sdc
+
+# the pins and outline of both revisions' LEF views must be the same
+compare-views:
+	python3 scripts/compare_lef.py $(HANDOFF)/base/bushlark_scu.lef $(HANDOFF)/final/bushlark_scu.lef

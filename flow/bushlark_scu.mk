@@ -10,9 +10,11 @@ BLACKBOXES = point_engine scatter_tile
 DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 
 # The partitions enter layout as the views of their own routed layouts, and the GDS takes their drawings.
-PARTITIONS = point_engine scatter_tile
-VIEW_LEFS = $(foreach partition,$(PARTITIONS),build/$(partition)/$(REVISION)/views/$(partition).lef)
-VIEW_LIBS = $(foreach partition,$(PARTITIONS),build/$(partition)/$(REVISION)/views/$(partition)_slow.lib)
-VIEW_GDS = $(foreach partition,$(PARTITIONS),build/$(partition)/$(REVISION)/final/final.gds)
+# The tile's RTL is the same in both revisions, so every revision's top takes the base revision's tile.
+PARTITIONS = point_engine:$(REVISION) scatter_tile:base
+partition_views = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/$(1))
+VIEW_LEFS = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/views/$(firstword $(subst :, ,$(partition))).lef)
+VIEW_LIBS = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/views/$(firstword $(subst :, ,$(partition)))_slow.lib)
+VIEW_GDS = $(call partition_views,final/final.gds)
 $(VIEW_LEFS) $(VIEW_LIBS) $(VIEW_GDS):
-	$(MAKE) views final LEVEL=$(word 2,$(subst /, ,$@)) REVISION=$(REVISION)
+	$(MAKE) views final LEVEL=$(word 2,$(subst /, ,$@)) REVISION=$(word 3,$(subst /, ,$@))

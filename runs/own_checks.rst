@@ -2,7 +2,9 @@ Own checks on the signed-off layouts
 ====================================
 
 The checks that the sign-off command does not make were run on the base revision's layouts of commit 356c755, after the
-three sign-off runs had passed.
+three sign-off runs had passed. The flat timing, clock tree and cell checks were run again later, with the scripts that
+stand beside this record, on the same layouts and the same sign-off runs (``build/signoff/bushlark_scu-base``,
+``point_engine-base`` and ``scatter_tile-base``).
 
 .. list-table::
    :header-rows: 1
@@ -16,16 +18,338 @@ three sign-off runs had passed.
    * - four-state reset, both resets at their minimum lengths from an unknown state
      - ``make reset-check``
      - RESET PASS on the RTL, the synthesized and the placed netlists, four seeds each
-   * - flat timing across the hierarchy, each copy with its own parasitics
+   * - flat timing across the hierarchy, every copy from its level's sign-off run
      - ``make flat-timing``
-     - func SS setup +50.8 ps, hold +26.5 ps; func FF hold +8.6 ps; shift FF hold +7.7 ps; shift SS hold +26.5 ps
+     - PASS in both modes at both corners; worst setup +50.8 ps (func, SS), worst hold +7.7 ps (shift, FF)
+   * - clock insertion delay and skew of each register group
+     - ``make clock-tree``
+     - PASS against the provisional limits; core clock 358.6 to 439.2 ps over all 30,672 sinks at SS, skew 80.6 ps
+   * - placed cells by kind
+     - ``make cell-kinds``
+     - PASS; every instance of the three final databases classified, each total equal to the timing network's count
    * - utilization, Vt mix, floorplan and scan targets
      - ``make checks LEVEL=NAME``
      - tile 54.5%, point engine 47.4% of synthesized cells; SLVT 0% at every level; pin sides, macro orientation,
        keep-outs, chains and layers as the settings give
 
-The first flat run of ``make flat-timing`` read no parasitics, because the target passed the corner's role (slow, fast)
-where the script looks for sign-off's parasitics by corner name (SS, FF). It then showed a hold miss of 11.9 ps at the fast
-corner on unannotated wires. The target now passes the corner name, every copy is annotated, and the figures above are from
-that run. The flat setup slack (+50.8 ps) is below the top's own (+87.4 ps), which times the partitions by their views, so
-the partitions keep the margin that they have.
+Flat timing
+-----------
+
+Each mode is timed at each corner in a session of its own. The top, the point engine and the four tiles are read from the
+routed netlists of their levels' sign-off runs, and each copy gets the parasitics of its own run at the session's corner,
+the partitions' under their instance names. A run must be of the level it stands for and must have passed as a whole
+(verdict PASS). ``FLAT_RUN_<level>`` names another run folder for a level, for instance the base revision's tile under the
+final revision's top. Clocks are propagated. The top's constraints of the mode time every register, and the SRAM macros
+then get the 10% cell derate (early 0.90, late 1.10) that the partitions' constraints give them, because the top's
+constraints cannot name the macros. On the read path of ``u_tile0/u_sram0.u_macro`` (func, SS) the macro's delay to
+``rd_out[31]`` is 239.80 ps with the derate and 228.90 ps under the top's 5% alone.
+
+A session fails when a level's run, routed netlist or parasitics of the corner are missing, when a driver whose net
+reaches a pin or port has no parasitics, when either side of a partition pin lacks parasitics in its own file, when a
+clock of the mode reaches no timed setup or hold endpoint, when the worst slack is not a number, and when a report line
+cannot be read. The parasitic annotation report alone misses a partition pin whose far side lacks parasitics. With 30
+port nets taken out of the tile's file it still counted every driver as annotated, and the wire capacitance of the net into
+``u_tile0/link_data[18]`` fell from 0.425 to 0.326 fF. The script therefore looks up both sides of each of the 2,324
+partition pins in the files themselves. The 164 drivers without parasitics in the passing run are on nets that reach
+nothing (56 unused bits of ``obs_data``, ``axi_araddr`` and ``axi_awaddr``, and 108 unloaded carry outputs of full
+adders), and are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+     - total negative slack (ps)
+   * - func
+     - SS
+     - +50.8
+     - +26.5
+     - 0
+   * - func
+     - FF
+     - +267.2
+     - +8.6
+     - 0
+   * - shift
+     - SS
+     - +5,280.2
+     - +26.5
+     - 0
+   * - shift
+     - FF
+     - +5,617.2
+     - +7.7
+     - 0
+
+The worst slacks are those of the earlier run, whose paths do not pass through an SRAM. The flat setup slack (+50.8 ps)
+is below the top's own (+87.4 ps), which times the partitions by their views, so the partitions keep the margin that they
+have. The first flat run of ``make flat-timing`` had read no parasitics, because the target passed the corner's role (slow,
+fast) where the script looks for sign-off's parasitics by corner name (SS, FF), and showed a hold miss of 11.9 ps at the
+fast corner on unannotated wires. That script fell back to placed netlists and ideal clocks and passed an infinite slack,
+which the present one refuses.
+
+Clock insertion delay and skew
+------------------------------
+
+``make clock-tree`` loads the same flat design, by the same script, in each mode at each corner. The sinks are the clock
+pins of the flip-flops and SRAM macros. Clock gates and the control clock mux pass the clock on and are not sinks, and
+the design has no latches. The latency of a sink is taken midway between the early and late arrival of the edge that
+triggers it, less that edge's time at the source, and counts from the clock port with the BUFx2 driving cell that the
+constraints set there. The skew of a group is its largest less its smallest latency. The limits of each clock, group and
+corner stand in ``scripts/clock_targets.tcl``. They are provisional, 10% above the figures below and rounded up to the
+picosecond, and ``CLOCK_TARGETS`` names another file for a trial.
+
+.. list-table:: Core clock (func), latency in ps
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - SS min
+     - SS max
+     - SS mean
+     - SS skew
+     - FF min
+     - FF max
+     - FF mean
+     - FF skew
+   * - top
+     - 4,423
+     - 405.2
+     - 439.2
+     - 418.1
+     - 34.0
+     - 226.6
+     - 254.9
+     - 234.2
+     - 28.3
+   * - u_point_engine
+     - 8,221
+     - 388.9
+     - 428.8
+     - 407.9
+     - 39.9
+     - 219.1
+     - 244.3
+     - 227.9
+     - 25.1
+   * - u_tile0
+     - 4,507
+     - 389.4
+     - 413.6
+     - 402.1
+     - 24.2
+     - 215.1
+     - 234.9
+     - 221.1
+     - 19.9
+   * - u_tile1
+     - 4,507
+     - 411.8
+     - 436.1
+     - 424.6
+     - 24.2
+     - 234.0
+     - 253.9
+     - 240.0
+     - 19.9
+   * - u_tile2
+     - 4,507
+     - 358.6
+     - 382.8
+     - 371.3
+     - 24.2
+     - 199.3
+     - 219.2
+     - 205.3
+     - 19.9
+   * - u_tile3
+     - 4,507
+     - 412.1
+     - 436.3
+     - 424.8
+     - 24.2
+     - 234.3
+     - 254.1
+     - 240.3
+     - 19.9
+   * - all
+     - 30,672
+     - 358.6
+     - 439.2
+     - 408.1
+     - 80.6
+     - 199.3
+     - 254.9
+     - 228.1
+     - 55.6
+
+The control clock reaches the 105 control registers at 458.1 to 468.4 ps at SS (skew 10.3 ps) and at 231.8 to 237.6 ps at
+FF (skew 5.8 ps). In shift mode the scan clock gives the core clock's figures in every group. Its top group holds the
+control registers too, 4,528 sinks, with the same least and largest latency (mean 418.2 ps at SS, 234.3 ps at FF), and all
+30,777 sinks together.
+
+.. list-table:: Arrival at the partitions' clock pins, in ps
+   :header-rows: 1
+
+   * - pin
+     - SS
+     - FF
+   * - ``u_point_engine/clk``
+     - 162.8
+     - 96.6
+   * - ``u_tile0/clk``
+     - 189.6
+     - 106.6
+   * - ``u_tile1/clk``
+     - 208.1
+     - 123.3
+   * - ``u_tile2/clk``
+     - 155.4
+     - 88.9
+   * - ``u_tile3/clk``
+     - 208.3
+     - 123.5
+
+The tiles' trees are alike, so their groups differ by the arrival at their clock pins alone, and tile 2, closest to the
+clock port, spreads the whole hierarchy by about 50 ps at SS.
+
+Placed cells by kind
+--------------------
+
+``make cell-kinds`` reads each level's final database and classifies every instance by its name and master. The cells
+that the flow adds carry a prefix and a serial number (``hold``, ``rebuffer`` and ``remap`` for the logic that setup
+repair rebuilds, ``load_slew``, ``max_length`` and ``wire`` for repeaters, ``input`` and ``output``, ``clkbuf_`` and
+``ctrl_clk_balance``), fill and taps carry those of their rows, and synthesis names its cells ``_N_`` or after the RTL
+register and hierarchy. Tie cells are classified by their master, since repair names each copy after the instance that it
+feeds. The script prints every name prefix with its kind and count, and fails on an instance that no rule classifies, on
+an unplaced instance, and on a total that differs from the timing network's count of instances. The table is written to
+``build/netsim/cells/cell_kinds.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - scatter_tile
+     - point_engine
+     - bushlark_scu
+   * - synthesized logic
+     - 17,176
+     - 26,646
+     - 13,052
+   * - hold buffers
+     - 1,496
+     - 2,845
+     - 3,723
+   * - setup repair
+     - 1,117
+     - 1,939
+     - 4,584
+   * - repeaters and slew repair
+     - 38
+     - 6
+     - 3,379
+   * - port buffers
+     - 405
+     - 601
+     - 885
+   * - clock tree
+     - 199
+     - 603
+     - 271
+   * - tie cells
+     - 112
+     - 112
+     - 56
+   * - macros and partitions
+     - 3
+     - 3
+     - 5
+   * - taps and endcaps
+     - 896
+     - 1,861
+     - 5,154
+   * - fill
+     - 65,866
+     - 170,555
+     - 321,288
+   * - all instances
+     - 87,308
+     - 205,171
+     - 352,397
+
+Checks seen to fail
+-------------------
+
+Each check was run once on a bad input, through its make target. TRIAL stands for the trial's run folder or file. A trial
+run folder holds links to the real run's files with one left out, or a copy of its parasitics with nets cut out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - command
+     - result (each session exits 1)
+   * - point engine run without its parasitics
+     - ``make flat-timing FLAT_RUN_point_engine=TRIAL``
+     - ``flat func SS: point_engine: no SS parasitics TRIAL/parasitics/SS.spef``
+   * - point engine run without its routed netlist
+     - ``make flat-timing FLAT_RUN_point_engine=TRIAL``
+     - ``flat func SS: point_engine: no routed netlist TRIAL/layout/final.v``
+   * - the point engine's early run (verdict PARTIAL)
+     - ``make flat-timing FLAT_RUN_point_engine=build/signoff/point_engine-base.early``
+     - ``... is not a passed sign-off run of point_engine (top point_engine, verdict PARTIAL ...)``
+   * - tile parasitics without 30 inner nets
+     - ``make flat-timing FLAT_RUN_scatter_tile=TRIAL``
+     - ``flat func SS: 120 drivers lack parasitics, among them u_tile0/u_sram1.u_macro/rd_out[24], ...``
+   * - tile parasitics without 30 port nets
+     - ``make flat-timing FLAT_RUN_scatter_tile=TRIAL``
+     - ``flat func SS: 120 sides of partition pins lack parasitics, among them u_tile0/link_data[191] in ...``
+   * - top parasitics without the nets of ``u_tile0/rdo_data[10]`` to ``[19]``
+     - ``make flat-timing FLAT_RUN_bushlark_scu=TRIAL``
+     - ``flat func SS: 10 sides of partition pins lack parasitics, among them u_tile0/rdo_data[19] in ...``
+   * - constraints that make every path false
+     - ``make flat-timing FLAT_SDC=TRIAL.sdc``
+     - ``flat func SS: no setup path is timed (worst slack INF)``
+   * - constraints that make the control clock's paths false
+     - ``make flat-timing FLAT_SDC=TRIAL.sdc``
+     - ``flat func SS: no setup endpoint of ctrl_clk``
+   * - limits of 380 ps on tile 2 and of 35 ps skew on the point engine at SS
+     - ``make clock-tree CLOCK_TARGETS=TRIAL.tcl``
+     - ``FAIL clock func SS: core_clk u_point_engine, core_clk u_tile2 over the limits`` (and shift at SS)
+   * - limits without the control clock
+     - ``make clock-tree CLOCK_TARGETS=TRIAL.tcl``
+     - ``clock func SS: no target for ctrl_clk top at SS in TRIAL.tcl``
+   * - the core clock alone, stopped at the control registers
+     - ``make clock-tree FLAT_SDC=TRIAL.sdc``
+     - ``clock func SS: 103 of 30777 register clock pins see no clock, among them u_control_regs.axi_rdata[0]...``
+   * - tile database with a hold buffer renamed and a repair buffer unplaced
+     - ``make cell-kinds CELL_DB_scatter_tile=TRIAL.odb``
+     - ``FAIL cells: scatter_tile: 1 instances match no rule, among them spare_cell_1 (CORE BUFx4_ASAP7_75t_R);
+       scatter_tile: 1 instances are not placed, among them rebuffer1; scatter_tile: the kinds add up to 87307 cells,
+       the network holds 87308``
+   * - the top's placed database held against a copy of the base DEF with ``u_tile1`` moved by 1,000 um in x
+     - ``make check-floorplan_targets LEVEL=bushlark_scu FROZEN_START=TRIAL.def``
+     - ``FAIL floorplan targets: partition u_tile1 has moved from the frozen layout's place`` (the unaltered DEF:
+       ``frozen: die and 5 partitions compared``, PASS)
+   * - the top's LEF view against a copy with the pin ``obs_data[5]`` moved by one track, and against one with the
+       width changed to 360.9 um
+     - ``python3 scripts/compare_lef.py BASE.lef TRIAL.lef``
+     - ``FAIL compare views: pin obs_data[5] differs in direction, use, layer or shape`` and ``FAIL compare views:
+       outline (('360.828', '172.53'), ...) against (('360.9', '172.53'), ...)``, exit 1 (the LEF against itself: PASS,
+       1,191 pins)
+
+Open points
+-----------
+
+* The SS, TT and FF parasitics of each sign-off run are one extraction written under each corner's name, so the flat run
+  and the clock figures at FF differ from those at SS in the cells' Liberty alone. The flat run notes this in its log.
+* The SRAM macros have one Liberty view, which serves both corners.
+* The top's constraints refer the port delays to the register nearest the mean clock arrival. In the flat design that
+  mean is taken over every register of the hierarchy, and the core clock's reference at SS is
+  ``u_point_engine/u_input.camera_row_1[162]`` at 408.1 ps, where the top's sign-off took
+  ``u_obs_input.slot0_camera[3]``, which the flat design reaches at 418.1 ps. The flat slacks of the core clock's port
+  paths are therefore 10 ps off those of sign-off. The control clock's reference is the same in both.
+* No trial produced a report line that the scripts cannot read, so that failure was not seen.
+* No database holds a clone of a clock gate, so the rule for them matched nothing.

@@ -1,85 +1,4 @@
-set revision $::env(REVISION)
-set mode $::env(FLAT_MODE)
-set corner $::env(FLAT_CORNER)
-set results $::env(FLAT_RESULTS)
-set_thread_count $::env(THREADS)
-file mkdir $results
-
-# libraries of the corner
-# The partitions are read as netlists, so only kit cells and SRAMs come from Liberty.
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-
-# netlists and parasitics of each level
-# A level's signed-off layout gives its final netlist and the parasitics extracted at each corner, and the
-# flow's final stage gives the same with one extraction for both corners. Until either exists the placed
-# netlist stands in, without parasitics and with ideal clocks. FLAT_VIEWS names another folder, holding
-# LEVEL.v and LEVEL_CORNER.spef, for views made elsewhere.
-set copies {
-  bushlark_scu {""}
-  point_engine {u_point_engine}
-  scatter_tile {u_tile0 u_tile1 u_tile2 u_tile3}
-}
-set parasitics {}
-set missing {}
-set routed 0
-foreach {level instances} $copies {
-  if {[info exists ::env(FLAT_VIEWS)] && $::env(FLAT_VIEWS) ne ""} {
-    set netlist $::env(FLAT_VIEWS)/$level.v
-    set spef $::env(FLAT_VIEWS)/${level}_$corner.spef
-  } elseif {[file exists build/signoff/$level-$revision/layout/final.v]} {
-    set netlist build/signoff/$level-$revision/layout/final.v
-    set spef build/signoff/$level-$revision/parasitics/$corner.spef
-    incr routed
-  } elseif {[file exists build/$level/$revision/final/final.v]} {
-    set netlist build/$level/$revision/final/final.v
-    set spef build/$level/$revision/final/final.spef
-    incr routed
-  } else {
-    set netlist build/$level/$revision/place/place.v
-    set spef ""
-  }
-  if {![file exists $netlist]} {
-    error "flat timing: no netlist of $level at $netlist"
-  }
-  read_verilog $netlist
-  puts "flat netlist $level: $netlist"
-  if {$spef ne "" && [file exists $spef]} {
-    foreach instance $instances {
-      lappend parasitics $instance $spef
-    }
-  } else {
-    lappend missing $level
-  }
-}
-link_design bushlark_scu
-
-foreach {instance spef} $parasitics {
-  if {$instance eq ""} {
-    read_spef $spef
-    puts "flat parasitics top: $spef"
-  } else {
-    read_spef -path $instance $spef
-    puts "flat parasitics $instance: $spef"
-  }
-}
-foreach level $missing {
-  puts "flat parasitics $level: none read, so its wires are not counted"
-}
-report_parasitic_annotation -report_unannotated > $results/${mode}_${corner}_annotation.rpt
-
-# constraints of the mode
-# The top's constraints time every register of the hierarchy, so the port budgets and uncertainties are
-# the top's own. Clocks propagate once every level is routed, since placed levels have no tree.
-# FLAT_CLOCKS (ideal or propagated) overrides that.
-set clocks [expr {$routed == [llength [dict keys $copies]] ? "propagated" : "ideal"}]
-if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) ne ""} {
-  set clocks $::env(FLAT_CLOCKS)
-}
-set ::clock_tree_built [expr {$clocks eq "propagated"}]
-read_sdc constraints/bushlark_scu/$mode.sdc
-puts "flat clocks: $clocks"
+source scripts/flat_load.tcl
 
 # reports
 set prefix $results/${mode}_$corner
@@ -87,18 +6,65 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} > ${prefix}_hold.rpt
 report_checks -path_delay max -group_path_count 200 -format end > ${prefix}_setup_ends.rpt
 report_checks -path_delay min -group_path_count 200 -format end > ${prefix}_hold_ends.rpt
-with_output_to_variable setup_worst { report_worst_slack -max -digits 1 }
-with_output_to_variable setup_total { report_tns -max -digits 1 }
-with_output_to_variable hold_worst { report_worst_slack -min -digits 1 }
-with_output_to_variable hold_total { report_tns -min -digits 1 }
+with_output_to_variable worst(setup) { report_worst_slack -max -digits 1 }
+with_output_to_variable total(setup) { report_tns -max -digits 1 }
+with_output_to_variable worst(hold) { report_worst_slack -min -digits 1 }
+with_output_to_variable total(hold) { report_tns -min -digits 1 }
 
+# verdict
+# Each clock of the mode must reach timed setup and hold endpoints, and the endpoint reports must agree
+# with the worst slack.
 set failed {}
-foreach {check worst total} [list setup $setup_worst $setup_total hold $hold_worst $hold_total] {
-  if {![regexp {(-?[0-9.]+|INF)\s*$} $worst -> worst] || ![regexp {(-?[0-9.]+)\s*$} $total -> total]} {
-    error "flat timing: no $check slack in the reports"
+foreach {check side report} {setup max setup_ends hold min hold_ends} {
+  if {![regexp "^worst slack $side (\\S+)\\s*$" $worst($check) -> worst_slack]
+      || ![regexp "^tns $side (-?\[0-9.\]+)\\s*$" $total($check) -> total_slack]} {
+    error "flat $mode $corner: unexpected $check summary: [string trim $worst($check)] / [string trim $total($check)]"
   }
-  puts "flat $mode $corner $check: worst slack $worst ps, total negative slack $total ps"
-  if {$worst ne "INF" && $worst < 0} {
+  if {![regexp {^-?[0-9]+(\.[0-9]+)?$} $worst_slack]} {
+    error "flat $mode $corner: no $check path is timed (worst slack $worst_slack)"
+  }
+
+  set file [open ${prefix}_$report.rpt]
+  set lines [split [read $file] \n]
+  close $file
+  set groups {}
+  set least ""
+  set violated 0
+  foreach line $lines {
+    if {[regexp "^${side}_delay/$check group (\\S+)$" $line -> group]} {
+      dict set groups $group 0
+    } elseif {[regexp {^(\S+) \(\S+\) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> endpoint required arrival slack state]} {
+      if {![info exists group]} {
+        error "flat $mode $corner: endpoint outside a path group in ${prefix}_$report.rpt"
+      }
+      dict incr groups $group
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+      }
+      if {$state eq "VIOLATED"} {
+        incr violated
+      }
+    } elseif {[string trim $line] ne "" && ![regexp {^ +Required +Actual$|^Endpoint +Delay +Delay +Slack$|^-+$} $line]} {
+      error "flat $mode $corner: unexpected line in ${prefix}_$report.rpt: $line"
+    }
+  }
+  unset -nocomplain group
+  if {$least eq "" || abs($least - $worst_slack) > 0.1} {
+    error "flat $mode $corner: the $check endpoints (worst [expr {$least eq "" ? "none" : $least}]) disagree with the worst slack $worst_slack"
+  }
+  set untimed {}
+  foreach clock $clocks {
+    set name [get_name $clock]
+    if {![dict exists $groups $name] || [dict get $groups $name] == 0} {
+      lappend untimed $name
+    }
+  }
+  if {[llength $untimed]} {
+    error "flat $mode $corner: no $check endpoint of [join $untimed { or }]"
+  }
+
+  puts "flat $mode $corner $check: worst slack $worst_slack ps, total negative slack $total_slack ps, groups [dict keys $groups]"
+  if {$worst_slack < 0 || $violated} {
     lappend failed $check
   }
 }
