@@ -43,8 +43,11 @@ module scatter_tile_tb;
   // case data
   logic [255:0] beats [0:MAX_BEATS];
   logic [191:0] rows [0:MAX_ROWS];
+  logic [31:0] hold_list [0:MAX_BEATS];
+  int holds [0:MAX_BEATS];
   int beat_count = 0;
   int row_count = 0;
+  int hold_count = 0;
 
   string case_name = "forward";
   int link_gaps = 0;
@@ -103,18 +106,22 @@ module scatter_tile_tb;
   int sent_beats = 0;
   int reads_sent = 0;
   longint last_update = -100;
+  longint last_sent = 0;
   bit presenting = 1'b0;
   bit source_on = 1'b0;
 
+  // a held beat is offered no earlier than its hold after the beat before it was taken
   always @(posedge clk) begin
     if (link_valid && link_ready) begin
       sent_beats = sent_beats + 1;
       if (link_op == 2'd3) reads_sent = reads_sent + 1;
       if (link_op == 2'd0 || link_op == 2'd1) last_update = cycle;
+      last_sent = cycle;
       presenting = 1'b0;
     end
     if (!presenting) begin
-      if (source_on && next_index <= beat_count && !(link_gaps > 0 && chance(link_gaps))) begin
+      if (source_on && next_index <= beat_count && cycle - last_sent >= holds[next_index]
+          && !(link_gaps > 0 && chance(link_gaps))) begin
         link_valid <= 1'b1;
         link_op <= beats[next_index][199:198];
         link_slot <= beats[next_index][197:192];
@@ -178,12 +185,29 @@ module scatter_tile_tb;
     random_state = 32'h9E37_79B9 ^ seed;
     void'(next_random());
 
+    // a file that does not load leaves its count line at all ones, which no case writes
+    beats[0] = '1;
+    rows[0] = '1;
+    hold_list[0] = '1;
     $readmemh({"tests/cases/scatter_tile_", case_name, ".link.hex"}, beats);
     $readmemh({"tests/cases/scatter_tile_", case_name, ".rows.hex"}, rows);
-    beat_count = int'(beats[0]);
-    row_count = int'(rows[0]);
-    $display("case %s: %0d link beats, %0d rows to read, link gaps %0d%%, readout stalls %0d%%", case_name, beat_count,
-             row_count, link_gaps, rdo_stalls);
+    $readmemh({"tests/cases/scatter_tile_", case_name, ".holds.hex"}, hold_list);
+    for (int index = 0; index <= MAX_BEATS; index++) holds[index] = 0;
+    if (beats[0] === '1 || rows[0] === '1 || hold_list[0] === '1 || hold_list[0] > MAX_BEATS) begin
+      $display("BENCH FAIL: the files of case %s did not load, or list too many holds", case_name);
+      $finish;
+    end else begin
+      beat_count = int'(beats[0]);
+      row_count = int'(rows[0]);
+      hold_count = int'(hold_list[0]);
+    end
+    for (int entry = 1; entry <= hold_count; entry++) begin
+      if (int'(hold_list[entry][31:16]) > beat_count) fail($sformatf("hold %0d names beat %0d of %0d", entry,
+                                                                     hold_list[entry][31:16], beat_count));
+      else holds[hold_list[entry][31:16]] = int'(hold_list[entry][15:0]);
+    end
+    $display("case %s: %0d link beats, %0d held, %0d rows to read, link gaps %0d%%, readout stalls %0d%%", case_name,
+             beat_count, hold_count, row_count, link_gaps, rdo_stalls);
 
     // reset
     repeat (8) @(posedge clk);

@@ -981,7 +981,40 @@ def cancellation_sweep(rng, slot):
     return link
 
 
-def scatter_tile_case(name, seed, slots, operations, read_every, sweep_slot=None):
+def start_parity_sweep(rng, first_slot, second_slot, largest_hold=24, pause=60):
+    """Two updates, the sixth beat of the second held back 0 to largest_hold cycles, then reads of both slots.
+
+    Some holds make the second update start after a gap, on either parity of the cycle, while the first one's
+    write-backs are still due. The first beat of each pair waits pause cycles for the reads before it, when the readout
+    port is never stalled. Returns the link beats and the holds as (index in the list, cycles).
+    """
+    link, holds = [], []
+
+    def camera_term(slot):
+        U = [[value(rng, -4, 4) for _ in range(6)] for _ in range(6)]
+        return model.link_operation("camera_term", slot, model.camera_term_beats(U))
+
+    def pair(slot):
+        Y = [[value(rng, -4, 4) for _ in range(3)] for _ in range(6)]
+        W = [[value(rng, -4, 4) for _ in range(3)] for _ in range(6)]
+        return model.link_operation("pair", slot, model.pair_beats(Y, W))
+
+    for hold in range(largest_hold + 1):
+        holds.append((len(link), pause))
+        link += camera_term(first_slot)
+        holds.append((len(link) + 5, hold))
+        link += pair(second_slot) if hold % 2 else camera_term(second_slot)
+        link.append((model.LINK_READ, first_slot, 0))
+        link.append((model.LINK_READ, second_slot, 0))
+    return link, holds
+
+
+def write_holds(name, holds):
+    """Cycles that the bench waits, after the beat before, to offer a link beat (index counted from 1 in the file)."""
+    write_lines(f"scatter_tile_{name}.holds.hex", 32, [(index + 1) << 16 | cycles for index, cycles in holds])
+
+
+def scatter_tile_case(name, seed, slots, operations, read_every, sweep_slot=None, parity_slots=None):
     """Link beats and the rows that the reads return, from the model's block arithmetic."""
     rng = random.Random(seed)
     tile = model.ScatterTileModel()
@@ -1005,13 +1038,19 @@ def scatter_tile_case(name, seed, slots, operations, read_every, sweep_slot=None
         link.append((model.LINK_READ, slot, 0))
     if sweep_slot is not None:
         link += cancellation_sweep(random.Random(seed + 1), sweep_slot)
+    holds = []
+    if parity_slots is not None:
+        sweep, sweep_holds = start_parity_sweep(random.Random(seed + 2), *parity_slots)
+        holds = [(len(link) + index, cycles) for index, cycles in sweep_holds]
+        link += sweep
     rows = tile.link_beats(link)
     if any(row is None for row in rows):
         raise ValueError(f"{name}: a read returns an undefined row")
     beats = [op << 198 | slot << 192 | data for op, slot, data in link]
     write_lines(f"scatter_tile_{name}.link.hex", 200, beats)
     write_lines(f"scatter_tile_{name}.rows.hex", 192, rows)
-    return f"scatter_tile_{name}: {len(beats)} link beats, {len(rows)} rows read"
+    write_holds(name, holds)
+    return f"scatter_tile_{name}: {len(beats)} link beats, {len(rows)} rows read, {len(holds)} beats held"
 
 
 def scatter_tile_commands(name, seed, rounds):
@@ -1046,13 +1085,14 @@ def scatter_tile_commands(name, seed, rounds):
     beats = [op << 198 | slot << 192 | data for op, slot, data in link]
     write_lines(f"scatter_tile_{name}.link.hex", 200, beats)
     write_lines(f"scatter_tile_{name}.rows.hex", 192, rows)
+    write_holds(name, [])
     return f"scatter_tile_{name}: {len(beats)} link beats, {len(rows)} rows read"
 
 
 def scatter_tile_cases():
     return [
         scatter_tile_commands("commands", 9204, 80),
-        scatter_tile_case("forward", 9201, [5], 60, 7),
+        scatter_tile_case("forward", 9201, [5], 60, 7, parity_slots=(3, 20)),
         scatter_tile_case("pairs", 9202, [0, 33], 120, 5, sweep_slot=33),
         scatter_tile_case("spread", 9203, list(range(model.TILE_SLOTS)), 200, 9),
     ]
