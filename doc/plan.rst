@@ -506,6 +506,92 @@ stitched by placement, and no chain ends on a synchronizer's first stage. The po
 2,100 registers each, so a full shift at 100 MHz takes 21 us. Clock gates are ICG cells behind ``clock_gate``,
 with their test enable on ``scan_en``.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds the tree of ``core_clk`` in its own layout, from its ``clk`` pin, and the top builds its tree from the
+``clk`` port to its own registers and to the partitions' ``clk`` pins. ``scan_clk`` uses the same port and the same trees.
+A partition's timing view gives its clock pin the insertion delay of its own tree, and the top's tree balances its registers
+against each partition's pin arrival plus that delay, so that every register of the hierarchy sees ``core_clk`` at about the
+same time. The latency of the partitions' trees therefore sets the top's, and every picosecond saved inside a partition is
+saved again at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - buffers
+     - clock layers
+     - non-default rule
+   * - scatter tile
+     - LVT BUFx4f to BUFx24, BUFx24 at the root
+     - M4, M5
+     - double spacing on the upper half of the levels
+   * - point engine
+     - as the tile
+     - M4, M5
+     - as the tile
+   * - top
+     - as the tile
+     - M4 to M7
+     - double spacing on every level above the registers' own nets
+
+The targets below hold at every register clock pin of the hierarchy, measured flat on the signed-off layouts of all levels
+with their parasitics, midway between the early and late arrivals, and including the port's driving cell (about 18 ps at
+SS). ``make clock-tree`` measures them in both modes at both corners and fails above them (``scripts/clock_targets.tcl``).
+``scan_clk`` has the targets of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - insertion delay, SS / FF (ps)
+     - skew, SS / FF (ps)
+   * - top, ``core_clk``
+     - 4,423
+     - 380 / 240
+     - 35 / 30
+   * - point engine
+     - 8,221
+     - 390 / 250
+     - 40 / 30
+   * - each tile
+     - 4,507
+     - 400 / 255
+     - 20 / 20
+   * - every ``core_clk`` register
+     - 30,672
+     - 400 / 255
+     - 55 / 45
+   * - control registers, ``ctrl_clk``
+     - 105
+     - 410 / 225
+     - 15 / 10
+
+The buffers are LVT, whose delay at SS is about a quarter below that of the RVT buffers that the tree builder picks on its
+own. In trial trees on the same placements this cut the insertion delay by 45 ps in the tile, 40 ps in the point engine and
+110 ps at the top, and the hold buffers by about a third at the top and a fifth in the tile. Clock buffers are about 1% of
+the cells, and LVT has no limit in the specification's Vt mix. The clock gates are ``ICGx1`` LVT cells, placed by synthesis
+behind ``clock_gate``, and the tree builder drives them like registers. Trees are estimated with the resistance and
+capacitance of M5 while they are built. The tree builder's own clustering of sinks (up to 32 a leaf buffer, at a slew of
+about 38 ps at the registers) is kept: smaller clusters of 20 sinks within 30 um raised the tile's latency by 19 ps, and a
+skew bound of 20 ps added a level and 30 ps, each with more hold buffers.
+
+In the partitions the upper half of the levels is routed at double spacing, which is the tree builder's rule for a block
+and enough for trunks of at most 100 um on M4 and M5. At the top, where the trunks cross up to 300 um to the far tiles
+on M6 and M7, every level above the registers' own nets is routed at double spacing.
+
+The top reaches its own registers through 4 to 11 levels. Registers near the port would be reached in about 100 ps, but
+the tree delays them to the partitions' pin arrival plus their own insertion delay, so that paths between the top and a
+partition see no more skew than paths inside the top. The control registers sit behind the test clock mux, whose
+``ctrl_clk`` input is reached within about 60 ps of the port, while ``clk`` reaches the control registers through the
+balanced tree. The flow therefore delays ``ctrl_clk`` behind its port by a chain of ``BUFx2`` RVT cells until its mean
+arrival at the control registers is within 10 ps of the core registers' on the placement's estimate, so that paths
+between the two clocks need no hold repair. The chain is about eight cells. On the routed trial layouts the control
+registers' mean arrival at SS came 19 ps after that of every ``core_clk`` register of the hierarchy, inside the setup and
+hold uncertainty of 58 and 33 ps that the constraints give paths between the two clocks.
+
 Floorplan
 ---------
 
