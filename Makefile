@@ -231,6 +231,10 @@ cell-kinds:
 # checks; the base revision first, since a later one starts from the base's layouts
 SIGNOFF_REVISIONS = base final
 SIGNOFF_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
+# The sign-off command's cores, pinned so that runs repeat; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the figures.
+SIGNOFF_CORES = 6
+SIGNOFF_FLAGS =
 
 .PHONY: signoff signoff-revision handoff handoff-revision compare-views
 signoff:
@@ -241,7 +245,7 @@ signoff:
 signoff-revision:
 	@status=0; for level in $(REVISION_LEVELS); do \
 	  $(MAKE) final views checks LEVEL=$$level || exit 1; \
-	  signoff run signoff/$${level}$(SIGNOFF_SUFFIX).toml || status=1; \
+	  signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$${level}$(SIGNOFF_SUFFIX).toml || status=1; \
 	done; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) reset-check || status=1; \
