@@ -101,3 +101,81 @@ status column gives the state at the commit named in the README.
      - top bench run ``core_reset``: a core reset after each beat of an observation, with the source holding its beat, then
        a new landmark checked against the model
      - bench passes
+
+Huber weighting
+---------------
+
+The final revision's weighting was reviewed before its RTL was written, by an engineer who had no part in it and who had
+only the requirements and the plan. The status column gives what had been run when the fixes were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - H1
+     - The final point engine overfills its frozen outline. Its core less the macros is 10,716 um2, and the base's
+       5,035 um2 with the stage's 1,040 um2 after the scan swap give 6,075 um2, or 56.7% against the target of 56%. The
+       Floorplan table gave about 5,800 um2 (54.1%), and the plan elsewhere about 4,000 cells for 56%.
+     - medium
+     - One estimate throughout. ``S`` is held in ``R0``, ``G`` and then ``C`` in ``R1`` and ``RHO`` in ``K``, and
+       s <= k2 is formed by one comparator. This saves 128 scan flip-flops and brings the stage to about 6,900 cells and
+       1,005 um2 (plan, Weighting stage), and the point engine to about 6,040 um2 and 56.4% (plan, Floorplan).
+     - the final point engine's utilization check, ``make checks LEVEL=point_engine REVISION=final``, which holds the
+       placed cells to 56% within 2 points
+     - miss, estimated 0.4 points over 56%, and 56.2% in a trial floorplan of the stage's first RTL, not yet placed
+   * - H2
+     - The interface said that an infinite or NaN Jacobian word under c = +0 discards the landmark, which is false for a
+       word in A. With lambda = 1, k = 5, r = (+inf, 0), A_k[0][0] = +inf and B rows (1, 0, 0) and (0, 1, 0), A_k[0][0]
+       becomes fma(inf, +0, +0) = NaN and every word of B_k +0, so v = I, d = 1 and the landmark passes (LMK_COUNT +1,
+       ERRORS unchanged) with NaN in S(c, c). The k = 0 rows of both tables left out the same case (k = 0, r = (1, 0)).
+     - medium
+     - Both outcome tables separate the two. An infinite or NaN word in B discards the landmark (ERRORS bits 31:24), and
+       one in A lets it pass with NaN in the camera's diagonal block and its pair blocks, as in the base revision. The
+       k = 0 rows refer to the same rule.
+     - top bench run ``final_errors`` (k = 5 with an infinite word in A and then in B, k = 0 with one in A) and
+       point-engine bench run ``final_special`` (the same three cases)
+     - cases written, not yet run
+   * - H3
+     - c is not monotone. For k = 1, r = (0x401460BD, 0) gives s = 0x40ABFFFE and c = 0x3F28205D, and the next residual,
+       r = (0x401460BE, 0), gives s = 0x40AC0000 and the larger c = 0x3F2820D2. s over a 64-fold range gives 187 such
+       reversals, all at the seed table's interval edges. With r = (100, 0), k from 0x3FB504F3 to 0x3FB504F4 lowers c by
+       1.17e-5.
+     - low
+     - The plan and the interface state that c is monotone only to within 1.2e-5, with reversals at the seed table's
+       interval edges. A slope term in the seed would remove them, and is not used.
+     - model test ``test_huber_factor_at_seed_interval_edge``, which holds s and c of the two residuals to the words
+       above
+     - model test passes
+   * - H4
+     - The plan gave a fourth landmark context a gain of 1.8 cycles per observation on one-observation landmarks. Their
+       144 + 28 FMAs take 86.00 cycles on two lanes and the rate model gives 86.09, so that gain would go below the
+       lanes' floor.
+     - low
+     - The gain is at most 0.09 cycles per observation (plan, Point engine).
+     - ``python3 model/rate.py``: 86.09 cycles per observation for one keyframe, against 86.00 of lane work
+     - model run gives 86.09
+   * - H5
+     - The interface said that with a clear or readout pending, ``obs_ready`` stays high until the open landmark's last
+       beats are accepted. In the final revision, with CLEAR written after observation 0 of a three-observation landmark
+       and observation 1 accepted in cycles t to t + 2, the stage holds the input registers, so beat 0 of observation 2
+       cannot be accepted before t + 69 and ``obs_ready`` is low for about 66 cycles.
+     - low
+     - The interface says that the input does not close before the last observation's beats, and that ``obs_ready`` can
+       still fall for flow control meanwhile, with INPUT_CLOSED at 0.
+     - top bench run ``final_requests``: a clear and a readout each written inside a landmark, INPUT_CLOSED read as 0
+       while a beat is held for 16 cycles and as 1 after the last beats
+     - case written, not yet run
+
+The review found the rest sound. A landmark of n observations takes 69n + 11 cycles in the stage against 72n + 14 on the
+lanes, or 80 against 86 cycles per observation for one-observation landmarks and 70.8 against 74.3 for six. That the
+lanes never wait for the stage was not shown, and needs the sustained bench run of the final revision. The seed logic
+met 500 ps in a trial synthesis, and the stage's other paths are like those of the inverse. No port or status field is
+added. The seed table, the bounds on R and rho and every case of the outcome table follow from the plan, c stayed within
+its bound over 3 million sampled cases (the lowest -3.280e-5), and the reset threshold gives the base revision's results
+bit for bit.

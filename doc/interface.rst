@@ -302,9 +302,11 @@ Operation
 Normal sequence. Software writes CTRL.CLEAR and waits for it to read 0, writes DAMPING (and, in the final revision,
 HUBER_THRESHOLD), streams landmarks on ``obs_data``, and then writes CTRL.READOUT and takes 816 beats from the readout port.
 
-Clear and readout. A request written to CTRL is held until the input is at a landmark boundary: if a landmark is open,
-``obs_ready`` stays high until the beats of its last observation have been accepted, and then falls. With the input closed,
-the operation waits until every accepted observation has been applied to S or discarded, runs, and then releases the input.
+Clear and readout. A request written to CTRL is held until the input is at a landmark boundary. If a landmark is open,
+the input does not close until the beats of its last observation have been accepted, and closes after them. Meanwhile
+``obs_ready`` can still fall for flow control, as at any time. In the final revision it is low for most of each
+observation while the observation is weighted, and INPUT_CLOSED stays 0 through these cycles. With the input closed, the
+operation waits until every accepted observation has been applied to S or discarded, runs, and then releases the input.
 ``obs_ready`` is low from the close of the input until the operation ends. A clear writes +0 to every element of S. A
 readout sends the blocks as above. If CLEAR and READOUT are both pending when the input closes, the clear runs first and the
 readout follows it, so the readout sends zeros. A request written while the same operation is pending or running is merged
@@ -321,8 +323,10 @@ Huber weighting. In the final revision each observation's two Jacobian rows are 
 any other step when its residual norm \|r\| = sqrt(r0^2 + r1^2) is above \|k\|, and are left as they are otherwise. V,
 W, U and Y, and so S and the operand answers, then carry the Huber weight c^2 = \|k\| / \|r\|. The sign of k is ignored.
 c is formed from FP32 FMAs as the plan's Arithmetic section gives, and lies within 3.31e-5 below and 5e-7 above the
-exact factor when \|k\| and the nonzero residual words lie between 2^-63 and 2^62. With HUBER_THRESHOLD at its reset
-value the final revision gives the base revision's results bit for bit.
+exact factor when \|k\| and the nonzero residual words lie between 2^-63 and 2^62. c is monotone in \|r\| and \|k\|
+only to within 1.2e-5, relative. At the edges of the seed table's intervals a larger residual can get a larger c, or a
+larger threshold a smaller one, by up to that much. With HUBER_THRESHOLD at its reset value the final revision gives the
+base revision's results bit for bit.
 
 .. list-table:: Outcome of the weighting, final revision
    :header-rows: 1
@@ -345,10 +349,14 @@ value the final revision gives the base revision's results bit for bit.
      - no weighting of the observation
    * - zero, subnormal, or \|k\| below 2^-63
      - \|r\| from about 2^-63
-     - the observation adds nothing to S, and a landmark of such observations has the damping alone as its point block
+     - the observation adds nothing to S, and a landmark of such observations has the damping alone as its point block.
+       An infinite or NaN Jacobian word acts as in the next row
    * - finite
      - an infinite word, or \|r\| from about 2^64
-     - the observation adds nothing to S, unless one of its Jacobian words is infinite or NaN, which discards the landmark
+     - the observation adds nothing to S. An infinite or NaN word in B discards the landmark (ERRORS bits 31:24). One in
+       A lets the landmark pass (LMK_COUNT counts it) and puts NaN into the diagonal block of the observation's camera
+       and into every block that pairs it with the landmark's other observations, as such a word does in the base
+       revision
    * - other finite values
      - \|r\| > \|k\|
      - the rows are scaled by c

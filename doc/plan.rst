@@ -146,6 +146,13 @@ below and 1.8e-7 above. The error is almost all one-sided, so a weighted observa
 by at most 6.6e-5. A second step would bring c to a few units in the last place, but would lengthen the stage by 32
 cycles an observation, which the rate does not allow (Throughput).
 
+c is monotone in \|r\| and \|k\| only to within 1.2e-5, relative. Each interval of the seed table has one seed, so the
+step's error jumps where x crosses from one interval to the next, and c can rise with \|r\| or fall as \|k\| grows at
+those edges. For k = 1, r = (0x401460BD, 0) gives s = 0x40ABFFFE and c = 0x3F28205D, while the next residual, r =
+(0x401460BE, 0), gives s = 0x40AC0000 and the larger c = 0x3F2820D2, 1.06e-5 higher. Away from the edges, rounding
+alone can lower c by a few units in the last place as \|k\| grows. The reversals lie within the error bound above. A
+slope term in the seed would remove them, and is not used.
+
 .. list-table:: Outcome of the weighting
    :header-rows: 1
 
@@ -164,7 +171,8 @@ cycles an observation, which the rate does not allow (Throughput).
      - only k2 and \|k\| enter
    * - k zero, subnormal, or so small that k2 flushes to +0 (below 2^-63)
      - 1 where s is +0, else +0
-     - the observation adds nothing, and a landmark of such observations has v = lambda I
+     - the observation adds nothing, and a landmark of such observations has v = lambda I, unless a row word is
+       infinite or NaN, which acts as under an infinite residual
    * - r zero, subnormal words (taken as zero), or so small that s flushes to +0
      - 1
      -
@@ -173,7 +181,10 @@ cycles an observation, which the rate does not allow (Throughput).
      - the landmark is discarded as singular or non-finite
    * - a residual word infinite, or \|r\| so large that s overflows (from about 2^64), k finite
      - +0
-     - the observation adds nothing, unless one of its row words is infinite or NaN, which gives a NaN row
+     - the observation adds nothing, but an infinite or NaN row word becomes NaN (``fma(inf, +0, +0)``). In B_k it makes
+       V and d NaN, so the landmark is discarded as singular or non-finite. In A_k it leaves V finite, so the landmark
+       passes, and the word's row and column of U_k and its rows of W_k and Y_k put NaN into S(c(k), c(k)) and every
+       pair block of observation k, as such a word does in the base revision
    * - s equal to k2, such as r = (3, 4) and k = 5
      - 1
      - the comparison is on the rounded squares, so an \|r\| within about an ulp of \|k\| may fall on either side
@@ -254,8 +265,10 @@ determinant, four for the Newton-Raphson steps, the scale) and one seed cycle, s
 accumulation to P. Three landmark contexts (``LANDMARK_CONTEXTS``) are in flight, each with its own V and P registers, so the lanes fill
 the inverse's gaps with the next landmark's work. Each kind of work (accumulation, Y, camera terms, the inverse) has a
 fixed operand route and its own sequencer, and a small issue selector per lane gives priority to the inverse, then camera
-terms, then Y, then accumulation. A fourth context would gain 1.8 cycles per observation on one-observation landmarks for
-about 1,100 cells.
+terms, then Y, then accumulation. A fourth context would cost about 1,100 cells and gain at most 0.09 cycles per
+observation on one-observation landmarks. Their 172 FMAs hold the two lanes for 86.00 cycles whatever the number of
+contexts, and ``python3 model/rate.py``, which counts lane work and takes the contexts as filling the inverse's gaps,
+gives 86.09 for one keyframe, the difference being the drain at the end of its 2,000 landmarks.
 
 The operand store is three ``fakeram7_64x256`` macros behind ``sram_64x256``, 32 observation slots of six words. Slot s holds
 in macro m, address 2s, W column m (bits 191:0) and in address 2s + 1 Y column m; bits 255:192 of the six words hold the 12
@@ -306,7 +319,7 @@ is the observation offered to the landmark checks, which take it into the observ
    * - ``C``
      - 32
      - c
-     - by the rules, from the lane's R(s, rho) and the registers S and K2
+     - by the rules, from the lane's R(s, rho), the register S and the outcome of s <= k2
    * - ``SEED``
      - 44
      - exponent and 9-bit fraction of g, exponent and 19-bit fraction of h; hq is h with its exponent less 2
@@ -396,6 +409,14 @@ The seed of k2 is used at T+9, T+10 and T+17, before the seed of s replaces it a
 register serves both. The seed logic is the 256-entry table of u(b, m) and a 10-bit squarer for h. It lies between the
 lane's output register and ``SEED``, so it has the whole cycle.
 
+Like ``SEED``, the registers ``S``, ``G``, ``C`` and ``RHO`` share flip-flops with values that are dead by the time
+they are written. ``S`` is held in ``R0``, since r0 is last read at T (T+5 in a first observation) and s is written at
+the end of T+14 (T+19). ``G`` and then ``C`` are held in ``R1``, since r1 is last read at T+6 (T+11) and y is written at
+the end of T+24 (T+18), and y is last read as the addend of R(s, rho) at T+33 (T+44) before c is written at the end of
+T+39 (T+50). ``RHO`` is held in ``K``, since k is last read at T+10 of a first observation and rho is written at the
+end of T+33. rho is last read at T+16 of the landmark's last observation, before beat 0 of the next landmark can be
+accepted. s <= k2 is formed by one comparator and registered as a bit for the rules.
+
 The row phase treats the 18 words as a ring in row order: A_k[0] from beat 0, A_k[1] from beat 1, then B_k[0] and B_k[1]
 from beat 2. In each of its 26 cycles the ring moves one word towards its head. In the first 18 the head word is the
 multiplicand of the row operation, and from the ninth on the tail takes the lane's result, so after the 26th every word
@@ -410,10 +431,11 @@ observation, 29 for a first, in about a third of its issue slots. A landmark of 
 cycles in the stage.
 
 The lane is 4,704 cells and 644 um2 when ``fp32_fma`` is synthesized alone at the slow corner. The seed logic takes
-about 660 cells when synthesized the same way, the registers about 320, the ring's selects 576, and the operand selects,
-rules and template about 700, so the stage comes to about 7,000 cells and 950 um2, or about 1,040 um2 after the scan
-swap of its 1,080 registers. This is more than the 4,000 cells allowed for in the Floorplan section, and with the base's
-5,035 um2 it would fill the point engine's outline to about 57% rather than 56%.
+about 660 cells when synthesized the same way, the registers about 190 with the sharing above, the ring's selects 576,
+and the operand selects, rules and template about 800, including the selects that the shared registers gain. The stage
+therefore comes to about 6,900 cells and 925 um2, or about 1,005 um2 after the scan swap of its 953 registers. The
+sharing saves 128 scan flip-flops, about 34 um2 net of the added selects. Without it the stage would take 1,040 um2 and
+the point engine 56.7%, and with it the point engine's outline is filled to about 56.4% (Floorplan).
 
 Pair scheduler
 ~~~~~~~~~~~~~~
@@ -613,13 +635,16 @@ after the scan swap, at the utilization targets (standard-cell area over the cor
      - 54%
      - 101.7 x 76.1 (1,883 sites by 282 rows)
    * - point engine
-     - 5,035 base, about 5,800 final
+     - 5,035 base, about 6,040 final
      - 4,668
      - 47% base, 56% final
      - 94.2 x 163.4 (1,744 sites by 605 rows)
 
-The point engine's height is that of two tiles and the channel between them, and its width gives 47% in the base revision.
-The final revision's weighting stage (about 4,000 cells) is to fill the same outline to 56%. Each outline adds a 0.54 um
+The point engine's height is that of two tiles and the channel between them, and its width gives 47% in the base
+revision. The final revision keeps the outline, whose core less its macros is 10,716 um2, and adds the weighting stage,
+estimated at about 1,005 um2 after the scan swap with its registers shared (Weighting stage). Its 6,040 um2 of cells
+give 56.4%, 0.4 points above the target. The placed utilization is measured by ``scripts/utilization.tcl``
+(``make checks``), which fails when it lies more than 2 points from the revision's target. Each outline adds a 0.54 um
 margin on every side for the partition's rails and pins.
 
 .. list-table::

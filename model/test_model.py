@@ -706,6 +706,16 @@ def test_huber_sampled_accuracy():
         assert -FACTOR_BELOW <= error <= FACTOR_ABOVE, ([hex(word) for word in residual], hex(k), error)
 
 
+def test_huber_factor_at_seed_interval_edge():
+    # s crosses into the next seed interval here, so the larger residual gets the larger factor. Any change to
+    # the seed table or the step moves these words.
+    below, above = (0x401460BD, 0), (0x401460BE, 0)
+    assert scu.residual_square(below) == 0x40ABFFFE
+    assert scu.residual_square(above) == 0x40AC0000
+    assert factor_of(below, ONE) == 0x3F28205D
+    assert factor_of(above, ONE) == 0x3F2820D2
+
+
 def test_huber_threshold_sampled_at_first_beat():
     landmark = [residual_observation(0, (from_float(4.0), 0)), residual_observation(3, (from_float(4.0), 0))]
     beats = scu.landmark_beats(landmark)
