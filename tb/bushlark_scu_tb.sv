@@ -29,9 +29,10 @@ module bushlark_scu_tb;
   localparam int POLL = 14;
   localparam int READ_HELD = 15;
   localparam int FLOOD = 16;
-  localparam int DAMPING_RACE = 17;
+  localparam int SAMPLING_RACE = 17;
   localparam int IDLE_WATCH = 18;
   localparam int READOUT_LATENCY = 19;
+  localparam int CHECK_STALLED = 20;
 
   localparam int NEW_READOUT = 8'h01;
   localparam int HOLD_BEAT = 8'h01;
@@ -698,7 +699,7 @@ module bushlark_scu_tb;
 
   // The write is presented for a rising edge of ctrl_clk, so it is taken two edges of clk after the fourth falling
   // edge. Beat 0 is released to be taken offset edges of clk away from that one.
-  task automatic damping_race(logic [11:0] address, logic [31:0] data, int offset, int beat);
+  task automatic sampling_race(logic [11:0] address, logic [31:0] data, int offset, int beat);
     axi_acquire();
     if (ctrl_clk) @(negedge clk);
     fork
@@ -771,7 +772,7 @@ module bushlark_scu_tb;
     data = actions[index][95:64];
     argument = int'(actions[index][127:96]);
 
-    if (kind == WRITE_STALLED) begin
+    if (kind == WRITE_STALLED || kind == CHECK_STALLED) begin
       allow_beats(beat + argument[31:16]);
       wait_taken(beat);
     end else if (kind == CORE_RESET && (flags & HOLD_BEAT)) begin
@@ -828,8 +829,18 @@ module bushlark_scu_tb;
         axi_read(address, seen, argument);
         if (seen !== data) fail($sformatf("held read of %h returned %h, expected %h", address, seen, data));
       end
+      CHECK_STALLED: begin
+        start = cycle;
+        while (stall_cycles < argument[15:0] && taken_count < beat + argument[31:16] && cycle - start < WAIT_CYCLES)
+          @(posedge clk);
+        if (stall_cycles < argument[15:0])
+          fail($sformatf("beats %0d to %0d were taken and the input never stalled for %0d cycles", beat,
+                         beat + argument[31:16] - 1, argument[15:0]));
+        else
+          check_register(address, data, 32'(flags));
+      end
       FLOOD: flood(argument);
-      DAMPING_RACE: damping_race(address, data, argument, beat);
+      SAMPLING_RACE: sampling_race(address, data, argument, beat);
       IDLE_WATCH: idle_watch(argument);
       READOUT_LATENCY: latency_armed = 1'b1;
       default: fail($sformatf("action %0d has the unknown kind %0d", index, kind));
@@ -846,20 +857,48 @@ module bushlark_scu_tb;
     if (seen !== 32'h4253_4355) fail($sformatf("ID read in the first allowed cycle returned %h", seen));
   endtask
 
+  // After $finish the process runs on to its next wait in Verilator, so the task waits at once.
+  task automatic case_error(string text);
+    $display("error: case %s: %s", test_name, text);
+    $display("BENCH FAIL in the case files");
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  // The arrays are filled with ones before each file is read, a value that no case line holds, so a missing, empty or
+  // short file is found whatever the simulator does about it.
   task automatic load_case();
     int entry;
     string prefix;
     prefix = {"tests/cases/scu_", test_name};
+    for (int index = 0; index <= MAX_BEATS; index++) beats[index] = '1;
+    for (int index = 0; index <= MAX_ACTIONS; index++) actions[index] = '1;
+    for (int index = 0; index <= MAX_ROWS; index++) rows[index] = '1;
     $readmemh({prefix, ".beats.hex"}, beats);
     $readmemh({prefix, ".actions.hex"}, actions);
     $readmemh({prefix, ".rows.hex"}, rows);
+    if (beats[0] === '1) case_error({prefix, ".beats.hex is missing or empty"});
+    if (actions[0] === '1) case_error({prefix, ".actions.hex is missing or empty"});
+    if (rows[0] === '1) case_error({prefix, ".rows.hex is missing or empty"});
     beat_count = int'(beats[0]);
     action_count = int'(actions[0]);
     readouts_in_case = int'(rows[0]);
+    if (beat_count < 1 || beat_count > MAX_BEATS) case_error($sformatf("%0d beats", beat_count));
+    if (action_count > MAX_ACTIONS) case_error($sformatf("%0d actions", action_count));
+    if (readouts_in_case > MAX_READOUTS) case_error($sformatf("%0d readouts", readouts_in_case));
+    for (int index = 1; index <= beat_count; index++)
+      if (beats[index] === '1) case_error($sformatf("the beats end after %0d of %0d", index - 1, beat_count));
+    for (int index = 1; index <= action_count; index++)
+      if (actions[index] === '1) case_error($sformatf("the actions end after %0d of %0d", index - 1, action_count));
     entry = 1;
     for (int number = 0; number < readouts_in_case; number++) begin
       readout_offset[number] = entry;
-      while (rows[entry][207:192] != 16'hFFFF) entry++;
+      while (rows[entry][207:192] < 16'hFFFE && entry < MAX_ROWS) entry++;
+      if (rows[entry] === '1 || entry >= MAX_ROWS)
+        case_error($sformatf("the rows end inside readout %0d of %0d", number, readouts_in_case));
+      if (rows[entry][207:192] == 16'hFFFE) entry++;
+      if (rows[entry] !== {16'hFFFF, 192'd0})
+        case_error($sformatf("readout %0d of the rows has no end line", number));
       entry++;
     end
     for (int index = 0; index < MAX_BEATS; index++) beats[index] = beats[index + 1];

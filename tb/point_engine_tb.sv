@@ -79,6 +79,7 @@ module point_engine_tb;
   // case data
   logic [255:0] beats [0:MAX_BEATS];
   logic [31:0] dampings [0:MAX_LANDMARKS];
+  logic [31:0] thresholds [0:MAX_LANDMARKS];
   logic [127:0] descriptors [0:MAX_LANDMARKS];
   logic [191:0] answers [0:MAX_ANSWERS];
   int beat_count = 0;
@@ -90,6 +91,7 @@ module point_engine_tb;
   int lmk_stalls = 0;
   int opr_stalls = 0;
   int release_lag = 0;
+  int beat_holds = 0;
   int seed = 1;
   real period_ns = 1.111;
 
@@ -148,11 +150,12 @@ module point_engine_tb;
     end
   end
 
-  // observation source; the damping of a landmark stands until the next landmark's first beat
+  // observation source; the damping and threshold of a landmark stand until the next landmark's first beat
   int next_beat = 0;
   int landmark_number = 0;
   bit presenting = 1'b0;
   bit source_on = 1'b0;
+  int hold_left = 0;
 
   int stall_cycles = 0;
   int longest_stall = 0;
@@ -179,11 +182,21 @@ module point_engine_tb;
       last_accept = cycle;
     end
     if (!presenting) begin
-      if (source_on && next_beat < beat_count && !(obs_gaps > 0 && chance(obs_gaps))) begin
+
+      // Beats 1 and 2 are now and then held back by up to beat_holds cycles, so that beat 2 comes after the weighting
+      // has started and beat 1 long after beat 0.
+      if (source_on && hold_left == 0 && beat_holds > 0 && next_beat < beat_count
+          && beats[next_beat + 1][225:224] != 2'd0 && chance(25))
+        hold_left = 1 + int'(next_random() % beat_holds);
+      if (hold_left > 0) begin
+        hold_left = hold_left - 1;
+        obs_valid <= 1'b0;
+      end else if (source_on && next_beat < beat_count && !(obs_gaps > 0 && chance(obs_gaps))) begin
         obs_valid <= 1'b1;
         obs_data <= beats[next_beat + 1];
         if (beats[next_beat + 1][226:224] == 3'b100) begin
           cfg_damping <= dampings[landmark_number + 1];
+          cfg_huber_threshold <= thresholds[landmark_number + 1];
           landmark_number = landmark_number + 1;
         end
         next_beat = next_beat + 1;
@@ -405,6 +418,65 @@ module point_engine_tb;
     end
   end
 
+  // After $finish the process runs on to its next wait in Verilator, so the task waits at once.
+  task automatic case_error(string text);
+    $display("error: case %s: %s", case_name, text);
+    $display("BENCH FAIL in the case files");
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  // The arrays are filled with ones before each file is read, a value that no case line holds, so a missing, empty or
+  // short file is found whatever the simulator does about it.
+  task automatic load_case();
+    string prefix;
+    int first_beats;
+    int answer_count;
+    prefix = {"tests/cases/point_engine_", case_name};
+    for (int index = 0; index <= MAX_BEATS; index++) beats[index] = '1;
+    for (int index = 0; index <= MAX_LANDMARKS; index++) begin
+      dampings[index] = '1;
+      thresholds[index] = '1;
+      descriptors[index] = '1;
+    end
+    for (int index = 0; index <= MAX_ANSWERS; index++) answers[index] = '1;
+    $readmemh({prefix, ".beats.hex"}, beats);
+    $readmemh({prefix, ".dampings.hex"}, dampings);
+    $readmemh({prefix, ".thresholds.hex"}, thresholds);
+    $readmemh({prefix, ".descriptors.hex"}, descriptors);
+    $readmemh({prefix, ".answers.hex"}, answers);
+    if (beats[0] === '1) case_error({prefix, ".beats.hex is missing or empty"});
+    if (dampings[0] === '1) case_error({prefix, ".dampings.hex is missing or empty"});
+    if (thresholds[0] === '1) case_error({prefix, ".thresholds.hex is missing or empty"});
+    if (descriptors[0] === '1) case_error({prefix, ".descriptors.hex is missing or empty"});
+    if (answers[0] === '1) case_error({prefix, ".answers.hex is missing or empty"});
+
+    beat_count = int'(beats[0]);
+    descriptor_count = int'(descriptors[0]) - 1;
+    answer_count = int'(answers[0]);
+    if (beat_count < 1 || beat_count > MAX_BEATS) case_error($sformatf("%0d beats", beat_count));
+    if (descriptor_count < 0 || descriptor_count >= MAX_LANDMARKS)
+      case_error($sformatf("%0d descriptors", descriptor_count));
+    if (answer_count > MAX_ANSWERS) case_error($sformatf("%0d answer beats", answer_count));
+    first_beats = 0;
+    for (int index = 1; index <= beat_count; index++) begin
+      if (beats[index] === '1) case_error($sformatf("the beats end after %0d of %0d", index - 1, beat_count));
+      if (beats[index][226:224] == 3'b100) first_beats++;
+    end
+    if (int'(dampings[0]) != first_beats || int'(thresholds[0]) != first_beats)
+      case_error($sformatf("%0d dampings and %0d thresholds for %0d landmarks", dampings[0], thresholds[0],
+                           first_beats));
+    for (int index = 1; index <= first_beats; index++)
+      if (dampings[index] === '1 || thresholds[index] === '1)
+        case_error($sformatf("the dampings or thresholds end before landmark %0d", index - 1));
+    for (int index = 1; index <= descriptor_count + 1; index++)
+      if (descriptors[index] === '1) case_error($sformatf("the descriptors end after %0d", index - 1));
+    for (int index = 1; index <= answer_count; index++)
+      if (answers[index] === '1) case_error($sformatf("the answers end after %0d of %0d", index - 1, answer_count));
+    expected_errors = descriptors[descriptor_count + 1][63:32];
+    if (int'(descriptors[descriptor_count + 1][31:0]) != descriptor_count) case_error("the case's totals do not match it");
+  endtask
+
   initial begin
     longint start;
     void'($value$plusargs("case=%s", case_name));
@@ -412,6 +484,7 @@ module point_engine_tb;
     void'($value$plusargs("lmk_stalls=%d", lmk_stalls));
     void'($value$plusargs("opr_stalls=%d", opr_stalls));
     void'($value$plusargs("release_lag=%d", release_lag));
+    void'($value$plusargs("beat_holds=%d", beat_holds));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     random_state = 32'h9E37_79B9 ^ seed;
@@ -426,16 +499,9 @@ module point_engine_tb;
       items_of[number] = 0;
     end
 
-    $readmemh({"tests/cases/point_engine_", case_name, ".beats.hex"}, beats);
-    $readmemh({"tests/cases/point_engine_", case_name, ".dampings.hex"}, dampings);
-    $readmemh({"tests/cases/point_engine_", case_name, ".descriptors.hex"}, descriptors);
-    $readmemh({"tests/cases/point_engine_", case_name, ".answers.hex"}, answers);
-    beat_count = int'(beats[0]);
-    descriptor_count = int'(descriptors[0]) - 1;
-    expected_errors = descriptors[descriptor_count + 1][63:32];
-    if (int'(descriptors[descriptor_count + 1][31:0]) != descriptor_count) fail("the case's totals do not match it");
-    $display("case %s: %0d beats, %0d descriptors, observation gaps %0d%%, descriptor stalls %0d%%, answer stalls %0d%%, release lag %0d",
-             case_name, beat_count, descriptor_count, obs_gaps, lmk_stalls, opr_stalls, release_lag);
+    load_case();
+    $display("case %s: %0d beats, %0d descriptors, observation gaps %0d%%, beat holds %0d, descriptor stalls %0d%%, answer stalls %0d%%, release lag %0d",
+             case_name, beat_count, descriptor_count, obs_gaps, beat_holds, lmk_stalls, opr_stalls, release_lag);
 
     // reset
     repeat (8) @(posedge clk);

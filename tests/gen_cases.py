@@ -39,9 +39,10 @@ WAIT = 13
 POLL = 14
 READ_HELD = 15
 FLOOD = 16
-DAMPING_RACE = 17
+SAMPLING_RACE = 17
 IDLE_WATCH = 18
 READOUT_LATENCY = 19
+CHECK_STALLED = 20
 
 # action flags
 NEW_READOUT = 0x01
@@ -62,6 +63,13 @@ STATUS_INPUT_CLOSED = 8
 
 DAMPING = fp32.from_float(0.25)
 OTHER_DAMPING = fp32.from_float(1.5)
+
+BASE = model.REVISION_BASE
+FINAL = model.REVISION_FINAL
+
+# The finite threshold of the final revision's cases weighs about half of the observations that value() makes.
+THRESHOLD = fp32.from_float(1.0)
+HUBER_RESET = model.HUBER_RESET
 
 # lane issue cycles of a tile item, at TILE_LANES = 2
 PAIR_CYCLES = 54
@@ -118,11 +126,20 @@ def exact(*values):
 def write_lines(name, width_bits, entries, count=None):
     """One entry a line, after a first line that holds the count (of entries unless given)."""
     digits = (width_bits + 3) // 4
+    ones = (1 << width_bits) - 1
+
+    # The benches fill their arrays with all ones before reading, to tell a missing or short file.
+    if any(entry & ones == ones for entry in entries):
+        raise ValueError(f"{name}: an entry of all ones, which the benches take for a missing line")
     with open(os.path.join(CASES, name), "w") as handle:
         handle.write(HEADER)
         handle.write(f"{len(entries) if count is None else count:0{digits}x}\n")
         for entry in entries:
-            handle.write(f"{entry & ((1 << width_bits) - 1):0{digits}x}\n")
+            handle.write(f"{entry & ones:0{digits}x}\n")
+
+
+def case_name(name, revision):
+    return name if revision == BASE else f"final_{name}"
 
 
 # top-level scripts
@@ -130,10 +147,11 @@ def write_lines(name, width_bits, entries, count=None):
 class Script:
     """Beats for obs_data and actions between them, run through the model as the bench will run them."""
 
-    def __init__(self, name, rng):
-        self.name = name
+    def __init__(self, name, rng, revision=BASE):
+        self.name = case_name(name, revision)
         self.rng = rng
-        self.model = model.ScuModel()
+        self.revision = revision
+        self.model = model.ScuModel(revision=revision)
         self.beats = []
         self.actions = []
 
@@ -196,9 +214,15 @@ class Script:
         self.check_status(STATUS_IDLE | int(self.model.s_valid), STATUS_S_VALID | STATUS_IDLE | STATUS_CORE_RESET
                           | STATUS_INPUT_CLOSED)
 
-    def start(self, damping=DAMPING):
+    def start(self, damping=DAMPING, threshold=None):
         self.clear()
         self.write(model.ADDRESS_DAMPING, damping)
+        if threshold is not None:
+            self.write(model.ADDRESS_HUBER_THRESHOLD, threshold)
+
+    def final_start(self, damping=DAMPING):
+        """The base revision's start, with a finite threshold in the final revision."""
+        self.start(damping, THRESHOLD if self.revision == FINAL else None)
 
     def flood(self, pairs):
         """Pairs of a first beat 0 and a misaligned beat 2, made by the bench."""
@@ -207,17 +231,27 @@ class Script:
             for data in FLOOD_BEATS:
                 self.model.beat(data)
 
-    def damping_race(self, observations, value, offset):
-        """A DAMPING write taken offset edges of clk before (negative) or after beat 0 of the landmark."""
+    def sampling_race(self, observations, value, offset, address=model.ADDRESS_DAMPING):
+        """A DAMPING or HUBER_THRESHOLD write taken offset edges of clk before (negative) or after beat 0 of the
+        landmark."""
         beats = model.landmark_beats(observations)
-        self.action(DAMPING_RACE, model.ADDRESS_DAMPING, value, argument=offset)
+        self.action(SAMPLING_RACE, address, value, argument=offset)
         if offset > 0:
-            self.model.write_register(model.ADDRESS_DAMPING, value)
+            self.model.write_register(address, value)
             self.send_beats(beats)
         else:
             self.send_beats(beats[:1])
-            self.model.write_register(model.ADDRESS_DAMPING, value)
+            self.model.write_register(address, value)
             self.send_beats(beats[1:])
+
+    def check_stalled(self, address, expected, mask, beats=1, cycles=16):
+        """Offer the next beats and, once the input has held one for the given cycles, read a register."""
+        self.action(CHECK_STALLED, address, expected & mask, flags=mask, argument=beats << 16 | cycles)
+
+    def weighted(self):
+        """Observations of applied landmarks whose factor is not 1."""
+        return sum(factor != fp32.ONE for record in self.model.landmarks
+                   if record.status == "applied" and record.weighting for factor in record.weighting.factors)
 
     # output
 
@@ -236,8 +270,11 @@ class Script:
         write_lines(f"scu_{self.name}.beats.hex", 256, self.beats)
         write_lines(f"scu_{self.name}.actions.hex", 128, actions)
         write_lines(f"scu_{self.name}.rows.hex", 208, rows, len(self.model.readouts))
-        return f"scu_{self.name}: {len(self.beats)} beats, {len(self.actions)} actions, " \
-               f"{len(self.model.readouts)} readouts, {self.model.obs_count} observations"
+        summary = f"scu_{self.name}: {len(self.beats)} beats, {len(self.actions)} actions, " \
+                  f"{len(self.model.readouts)} readouts, {self.model.obs_count} observations"
+        if self.revision == FINAL:
+            summary += f", {self.weighted()} weighted"
+        return summary
 
 
 def work_lower_bound(cameras, ownership):
@@ -271,9 +308,9 @@ def stream_with_readout(script, landmark_cameras):
     script.settle()
 
 
-def workload():
-    script = Script("workload", random.Random(1001))
-    script.start()
+def workload(revision=BASE):
+    script = Script("workload", random.Random(1001), revision)
+    script.final_start()
     cameras = []
     while sum(len(c) for c in cameras) < 1000:
         cameras.append(random_cameras(script.rng))
@@ -283,9 +320,9 @@ def workload():
     return script
 
 
-def repeated(name, keyframes, observations, seed):
-    script = Script(name, random.Random(seed))
-    script.start()
+def repeated(name, keyframes, observations, seed, revision=BASE):
+    script = Script(name, random.Random(seed), revision)
+    script.final_start()
     cameras = []
     while sum(len(c) for c in cameras) < observations:
         order = list(keyframes)
@@ -293,7 +330,7 @@ def repeated(name, keyframes, observations, seed):
         cameras.append(order)
     stream_with_readout(script, cameras)
     if script.model.errors != [0, 0, 0, 0]:
-        raise ValueError(f"{name} holds a discarded landmark")
+        raise ValueError(f"{script.name} holds a discarded landmark")
     return script
 
 
@@ -302,8 +339,8 @@ def worst_set():
         return json.load(handle)["worst_six_keyframe_set"]
 
 
-def errors():
-    script = Script("errors", random.Random(2002))
+def errors(revision=BASE):
+    script = Script("errors", random.Random(2002), revision)
     rng = script.rng
     script.start()
 
@@ -452,13 +489,15 @@ def errors():
     script.send_random([4, 9, 13])
     script.settle()
     script.readout()
+    if revision == FINAL:
+        weighting(script)
     return script
 
 
-def requests():
-    script = Script("requests", random.Random(3003))
+def requests(revision=BASE):
+    script = Script("requests", random.Random(3003), revision)
     rng = script.rng
-    script.start()
+    script.final_start()
 
     # a request written before, inside and right after a landmark of two observations
     for kind in (CTRL_CLEAR, CTRL_READOUT, CTRL_CLEAR | CTRL_READOUT):
@@ -561,17 +600,20 @@ def requests():
     for offset in (-3, -2, -1, 1, 2, 3):
         value = DAMPING if script.model.damping == OTHER_DAMPING else OTHER_DAMPING
         script.idle()
-        script.damping_race(landmark(rng, rng.sample(range(WINDOW), 3)), value, offset)
+        script.sampling_race(landmark(rng, rng.sample(range(WINDOW), 3)), value, offset)
         script.send_random(rng.sample(range(WINDOW), 2))
         script.settle()
         script.readout()
+    if revision == FINAL:
+        threshold_sampling(script)
+        input_close(script)
     return script
 
 
-def backpressure():
-    script = Script("backpressure", random.Random(4004))
+def backpressure(revision=BASE):
+    script = Script("backpressure", random.Random(4004), revision)
     rng = script.rng
-    script.start()
+    script.final_start()
     for _ in range(3):
         for _ in range(12):
             script.send_random(random_cameras(rng))
@@ -587,8 +629,8 @@ def backpressure():
     return script
 
 
-def registers():
-    script = Script("registers", random.Random(5005))
+def registers(revision=BASE):
+    script = Script("registers", random.Random(5005), revision)
     rng = script.rng
     addresses = [model.ADDRESS_ID, model.ADDRESS_CTRL, model.ADDRESS_STATUS, model.ADDRESS_DAMPING,
                  model.ADDRESS_HUBER_THRESHOLD, model.ADDRESS_OBS_COUNT, model.ADDRESS_LMK_COUNT,
@@ -685,10 +727,10 @@ def registers():
     return script
 
 
-def core_reset():
-    script = Script("core_reset", random.Random(6006))
+def core_reset(revision=BASE):
+    script = Script("core_reset", random.Random(6006), revision)
     rng = script.rng
-    script.start()
+    script.final_start()
 
     # beat 1 of an observation held through a reset, with a clear written during it
     script.send_random([1, 2, 3])
@@ -768,10 +810,10 @@ def core_reset():
     return script
 
 
-def control_reset():
-    script = Script("control_reset", random.Random(7007))
+def control_reset(revision=BASE):
+    script = Script("control_reset", random.Random(7007), revision)
     rng = script.rng
-    script.start()
+    script.final_start()
 
     # reset inside a landmark, with a read response left waiting
     script.send_random([1, 4, 9])
@@ -825,8 +867,8 @@ def control_reset():
     return script
 
 
-def cold():
-    script = Script("cold", random.Random(8008))
+def cold(revision=BASE):
+    script = Script("cold", random.Random(8008), revision)
     script.send_random([2, 3])
     for address in (model.ADDRESS_ID, model.ADDRESS_CTRL, model.ADDRESS_DAMPING, model.ADDRESS_HUBER_THRESHOLD,
                     model.ADDRESS_REVISION):
@@ -834,6 +876,8 @@ def cold():
     script.settle()
     script.clear()
     script.write(model.ADDRESS_DAMPING, DAMPING)
+    if revision == FINAL:
+        script.write(model.ADDRESS_HUBER_THRESHOLD, THRESHOLD)
     script.send_random([3, 14, 2])
     script.send_random([14, 6])
     script.settle()
@@ -841,10 +885,216 @@ def cold():
     return script
 
 
+# final revision: Huber weighting
+
+def with_residual(rng, camera, residual, b=None):
+    weighted = observation(rng, camera, b)
+    weighted.residual = list(residual)
+    return weighted
+
+
+def floats(*values):
+    return tuple(fp32.from_float(v) for v in values)
+
+
+def expect_factors(script, expected):
+    """Compare the factors of the last landmark with the plan's outcomes; None stands for a factor below 1."""
+    record = script.model.landmarks[-1]
+    factors = record.weighting.factors
+    if len(factors) != len(expected):
+        raise ValueError(f"{script.name}: landmark {record.number} has {len(factors)} factors, not {len(expected)}")
+    for index, (factor, wanted) in enumerate(zip(factors, expected)):
+        if wanted is None:
+            ok = fp32.POSITIVE_ZERO < factor < fp32.ONE
+        else:
+            ok = factor == wanted
+        if not ok:
+            raise ValueError(f"{script.name}: landmark {record.number} observation {index} has the factor "
+                             f"{factor:08x}, the plan gives {'less than 1' if wanted is None else f'{wanted:08x}'}")
+    return record
+
+
+def weighting(script):
+    """Residual norms around the threshold, special residuals and thresholds, and special row words."""
+    rng = script.rng
+    five = fp32.from_float(5.0)
+    infinity = fp32.INFINITY
+    nan = fp32.QUIET_NAN
+
+    def landmark_of(cameras, residuals):
+        return [with_residual(rng, camera, residual) for camera, residual in zip(cameras, residuals)]
+
+    # norms below, at and just above the threshold
+    script.idle()
+    script.write(model.ADDRESS_HUBER_THRESHOLD, five)
+    script.send(landmark_of([0, 1, 2, 3], [floats(1, 2), floats(3, 4), floats(-4, 3), floats(5, 0)]))
+    expect_factors(script, [fp32.ONE] * 4)
+    script.send(landmark_of([4, 5, 6, 7, 8], [(fp32.from_float(3), 0x40800001), (0x40A00001, 0), floats(30, -40),
+                                              floats(5e6, 0), (five, fp32.SIGN_BIT)]))
+    expect_factors(script, [0x3F7FFFB0, None, None, None, fp32.ONE])
+    script.settle()
+    script.readout()
+
+    # zero, subnormal, infinite, overflowing and NaN residuals
+    script.send(landmark_of([9, 10, 11, 12], [(0, 0), (fp32.SIGN_BIT, 0x00000001), (infinity, 0),
+                                              (fp32.ONE, infinity | fp32.SIGN_BIT)]))
+    expect_factors(script, [fp32.ONE, fp32.ONE, 0, 0])
+    script.send(landmark_of([13, 14, 15], [floats(2.0 ** 70, 0), floats(1.5 * 2.0 ** 63, 1.5 * 2.0 ** 63),
+                                           floats(0.5, 0.5)]))
+    expect_factors(script, [0, 0, fp32.ONE])
+    script.send(landmark_of([0, 15], [floats(1, 2), (nan, 0)]))
+    expect_factors(script, [fp32.ONE, nan])
+    script.send(landmark_of([3], [(0, 0xFF800001)]))
+    expect_factors(script, [nan])
+    script.settle()
+    script.readout()
+
+    # a threshold changed between landmarks, without waiting for idle
+    cameras = [2, 7, 12]
+    repeated = landmark_of(cameras, [floats(3, -2), floats(0.75, 0.25), floats(-6, 1)])
+    script.send(repeated)
+    script.write(model.ADDRESS_HUBER_THRESHOLD, fp32.from_float(0.5))
+    script.send(repeated)
+    first, second = script.model.landmarks[-2:]
+    if first.weighting.factors == second.weighting.factors:
+        raise ValueError(f"{script.name}: the threshold change leaves the factors as they were")
+    script.write(model.ADDRESS_HUBER_THRESHOLD, fp32.from_float(2.0))
+    script.send_random([7, 1])
+    script.settle()
+    script.readout()
+
+    # NaN thresholds discard every landmark, even with zero residuals
+    script.write(model.ADDRESS_HUBER_THRESHOLD, nan)
+    script.send(landmark_of([5], [(0, 0)]))
+    expect_factors(script, [nan])
+    script.write(model.ADDRESS_HUBER_THRESHOLD, 0xFF800001)
+    script.send(landmark_of([6, 8], [floats(1, 0), floats(100, 0)]))
+    expect_factors(script, [nan, nan])
+    script.write(model.ADDRESS_HUBER_THRESHOLD, THRESHOLD)
+    script.send_random([1, 2])
+    script.settle()
+    script.readout()
+
+    # zero, negative zero, subnormal and underflowing thresholds keep only observations with s = +0
+    script.write(model.ADDRESS_HUBER_THRESHOLD, 0)
+    script.send(landmark_of([3, 4, 5], [(0, 0), floats(1, 0), (0x00000001, fp32.SIGN_BIT)]))
+    expect_factors(script, [fp32.ONE, 0, fp32.ONE])
+    script.write(model.ADDRESS_HUBER_THRESHOLD, fp32.SIGN_BIT)
+    script.send(landmark_of([6, 7], [floats(2, 2), floats(0.5, 0)]))
+    expect_factors(script, [0, 0])
+    script.write(model.ADDRESS_HUBER_THRESHOLD, 0x00400000)
+    script.send(landmark_of([8], [floats(1, 1)]))
+    expect_factors(script, [0])
+    script.write(model.ADDRESS_HUBER_THRESHOLD, fp32.from_float(2.0 ** -70))
+    script.send(landmark_of([9, 10], [floats(2.0 ** -60, 0), (0, 0)]))
+    expect_factors(script, [0, fp32.ONE])
+    script.settle()
+    script.readout()
+
+    # negative, minus infinite and huge thresholds
+    mirrored = landmark_of([10, 11, 12], [floats(3, 1), floats(0.5, -1), floats(2, 2)])
+    for threshold in (fp32.from_float(-2.5), fp32.from_float(2.5)):
+        script.write(model.ADDRESS_HUBER_THRESHOLD, threshold)
+        script.send(mirrored)
+        expect_factors(script, [None, fp32.ONE, None])
+        script.settle()
+        script.readout()
+    if script.model.readouts[-1] != script.model.readouts[-2]:
+        raise ValueError(f"{script.name}: the thresholds -2.5 and 2.5 give different readouts")
+    for threshold in (infinity | fp32.SIGN_BIT, fp32.from_float(2.0 ** 64)):
+        script.write(model.ADDRESS_HUBER_THRESHOLD, threshold)
+        script.send(landmark_of([0, 13], [floats(1e30, 0), (nan, 0)]))
+        expect_factors(script, [fp32.ONE, fp32.ONE])
+    script.settle()
+    script.readout()
+
+    # infinite row words with c = +0
+    unit_b = [exact(1, 0, 0), exact(0, 1, 0)]
+    script.write(model.ADDRESS_DAMPING, fp32.ONE)
+    script.write(model.ADDRESS_HUBER_THRESHOLD, five)
+    in_a = with_residual(rng, 6, (infinity, 0), unit_b)
+    in_a.a[0][0] = infinity
+    script.send([in_a])
+    record = expect_factors(script, [0])
+    if record.status != "applied" or fp32.QUIET_NAN not in script.model.block(6, 6)[0]:
+        raise ValueError(f"{script.name}: an infinite word in A does not put NaN into S(6, 6)")
+    script.write(model.ADDRESS_HUBER_THRESHOLD, 0)
+    in_a = with_residual(rng, 9, floats(1, 0), unit_b)
+    in_a.a[1][2] = infinity | fp32.SIGN_BIT
+    script.send([in_a])
+    record = expect_factors(script, [0])
+    if record.status != "applied" or fp32.QUIET_NAN not in script.model.block(9, 9)[2]:
+        raise ValueError(f"{script.name}: an infinite word in A does not put NaN into S(9, 9)")
+    script.write(model.ADDRESS_HUBER_THRESHOLD, five)
+    in_b = with_residual(rng, 11, (infinity, 0), [[infinity] + exact(0, 0), exact(0, 1, 0)])
+    script.send([in_b])
+    record = expect_factors(script, [0])
+    if record.reason != model.SINGULAR_POINT_BLOCK:
+        raise ValueError(f"{script.name}: an infinite word in B does not discard its landmark")
+    script.settle()
+    script.readout()
+    script.write(model.ADDRESS_DAMPING, DAMPING)
+    script.write(model.ADDRESS_HUBER_THRESHOLD, HUBER_RESET)
+    script.send_random([4, 9, 13])
+    script.settle()
+    script.readout()
+
+
+def threshold_sampling(script):
+    """HUBER_THRESHOLD written inside a landmark and in the edges around its first beat."""
+    rng = script.rng
+    half = fp32.from_float(0.5)
+    for position in (1, 2, 5):
+        script.idle()
+        script.write(model.ADDRESS_HUBER_THRESHOLD, fp32.from_float(4.0))
+        beats = model.landmark_beats(landmark(rng, rng.sample(range(WINDOW), 3)))
+        script.send_beats(beats[:position])
+        script.write(model.ADDRESS_HUBER_THRESHOLD, half)
+        script.send_beats(beats[position:])
+        script.send_random(rng.sample(range(WINDOW), 2))
+        script.settle()
+        script.readout()
+    for offset in (-3, -2, -1, 1, 2, 3):
+        value = half if script.model.huber_threshold != half else HUBER_RESET
+        script.idle()
+        script.sampling_race(landmark(rng, rng.sample(range(WINDOW), 3)), value, offset,
+                             model.ADDRESS_HUBER_THRESHOLD)
+        script.send_random(rng.sample(range(WINDOW), 2))
+        script.settle()
+        script.readout()
+    script.write(model.ADDRESS_HUBER_THRESHOLD, THRESHOLD)
+
+
+def input_close(script):
+    """A clear or readout written inside a landmark: the input stays open through its last observation's beats,
+    although the weighting holds obs_ready low meanwhile, and closes after them."""
+    rng = script.rng
+    for kind in (CTRL_CLEAR, CTRL_READOUT):
+        script.send_random(rng.sample(range(WINDOW), 2))
+        beats = model.landmark_beats(landmark(rng, rng.sample(range(WINDOW), 3)))
+        script.send_beats(beats[:3])
+        script.write(model.ADDRESS_CTRL, kind)
+        script.check(model.ADDRESS_CTRL)
+        script.send_beats(beats[3:6])
+        script.check_stalled(model.ADDRESS_STATUS, 0, STATUS_INPUT_CLOSED)
+        script.check(model.ADDRESS_CTRL)
+        script.send_beats(beats[6:])
+        script.check_status(STATUS_INPUT_CLOSED, STATUS_INPUT_CLOSED)
+        script.send_random(rng.sample(range(WINDOW), 2))
+        if kind == CTRL_READOUT:
+            script.action(READOUT_DONE)
+        script.settle()
+        script.readout()
+
+
 # partition cases
 
 def point_engine_case(name, seed, landmarks):
-    """Beats, dampings, descriptors and answers for the point-engine bench."""
+    """Beats, dampings, descriptors and answers for the point-engine bench, at the reset threshold.
+
+    The final revision weighs nothing at that threshold, so these cases hold for both revisions, which the model
+    is asked to confirm.
+    """
     rng = random.Random(seed)
     scu = model.ScuModel()
     beats, dampings = [], []
@@ -868,8 +1118,28 @@ def point_engine_case(name, seed, landmarks):
         scu.beats(landmark_beats)
         beats += landmark_beats
         dampings.append(damping)
+    final = model.ScuModel(revision=FINAL)
+    for damping, landmark_beats in zip(dampings, split_landmarks(beats)):
+        final.write_register(model.ADDRESS_DAMPING, damping)
+        final.beats(landmark_beats)
+    if point_engine_expectations(name, final) != point_engine_expectations(name, scu):
+        raise ValueError(f"{name}: the final revision at the reset threshold differs from the base revision")
+    return write_point_engine_case(name, scu, beats, dampings, [HUBER_RESET] * len(dampings))
 
-    # descriptors of the applied landmarks, and the answers for their observations
+
+def split_landmarks(beats):
+    """The beats of each landmark, cut before every beat 0 with first set."""
+    landmarks = []
+    for data in beats:
+        control = data >> 224
+        if control & 3 == 0 and control & 4:
+            landmarks.append([])
+        landmarks[-1].append(data)
+    return landmarks
+
+
+def point_engine_expectations(name, scu):
+    """Descriptors, answers and ERRORS that the point-engine bench expects from a model run."""
     descriptors, answers = [], []
     first_observation = 0
     discarded_before = False
@@ -890,13 +1160,39 @@ def point_engine_case(name, seed, landmarks):
             answers += [model.pack_words([W[i][m] for i in range(6)]) for m in range(3)]
             answers += [model.pack_words(U[r]) for r in range(6)]
         first_observation += count
-    errors = scu.read_register(model.ADDRESS_ERRORS)
+    return descriptors, answers, scu.read_register(model.ADDRESS_ERRORS)
+
+
+def write_point_engine_case(name, scu, beats, dampings, thresholds):
+    descriptors, answers, errors = point_engine_expectations(name, scu)
     totals = len(descriptors) | errors << 32
     write_lines(f"point_engine_{name}.beats.hex", 256, beats)
     write_lines(f"point_engine_{name}.dampings.hex", 32, dampings)
+    write_lines(f"point_engine_{name}.thresholds.hex", 32, thresholds)
     write_lines(f"point_engine_{name}.descriptors.hex", 128, descriptors + [totals])
     write_lines(f"point_engine_{name}.answers.hex", 192, answers)
-    return f"point_engine_{name}: {len(beats)} beats, {len(descriptors)} descriptors, errors {errors:08x}"
+    summary = f"point_engine_{name}: {len(beats)} beats, {len(descriptors)} descriptors, errors {errors:08x}"
+    if scu.revision == FINAL:
+        weighted = sum(factor != fp32.ONE for record in scu.landmarks if record.status == "applied"
+                       for factor in record.weighting.factors)
+        summary += f", {weighted} observations weighted"
+    return summary
+
+
+def point_engine_final_case(name, seed, landmarks):
+    """A case of the final revision: landmarks(rng) gives (observations, damping, threshold) for each landmark."""
+    rng = random.Random(seed)
+    scu = model.ScuModel(revision=FINAL)
+    beats, dampings, thresholds = [], [], []
+    for observations, damping, threshold in landmarks(rng):
+        landmark_beats = model.landmark_beats(observations)
+        scu.write_register(model.ADDRESS_DAMPING, damping)
+        scu.write_register(model.ADDRESS_HUBER_THRESHOLD, threshold)
+        scu.beats(landmark_beats)
+        beats += landmark_beats
+        dampings.append(damping)
+        thresholds.append(threshold)
+    return write_point_engine_case(f"final_{name}", scu, beats, dampings, thresholds)
 
 
 def point_engine_cases():
@@ -929,6 +1225,65 @@ def point_engine_cases():
 
     return [point_engine_case("stream", 9101, stream), point_engine_case("discards", 9102, discards),
             point_engine_case("long", 9103, long)]
+
+
+POINT_ENGINE_THRESHOLDS = [fp32.from_float(v) for v in (0.5, 1.0, 1.0, 2.0, 4.0, -1.0, 0.125)] + [HUBER_RESET]
+
+
+def point_engine_final_cases():
+    dampings = [DAMPING, OTHER_DAMPING, fp32.from_float(0.0625)]
+
+    def stream(rng):
+        for _ in range(40):
+            yield landmark(rng, random_cameras(rng)), rng.choice(dampings), rng.choice(POINT_ENGINE_THRESHOLDS)
+
+    def long(rng):
+        for number in range(12):
+            cameras = rng.sample(range(WINDOW), 13 + number % 4)
+            yield landmark(rng, cameras), rng.choice(dampings), rng.choice(POINT_ENGINE_THRESHOLDS[:5])
+
+    def special(rng):
+        five = fp32.from_float(5.0)
+        infinity = fp32.INFINITY
+        nan = fp32.QUIET_NAN
+
+        def of(cameras, residuals, b=None):
+            return [with_residual(rng, camera, residual, b) for camera, residual in zip(cameras, residuals)]
+
+        def valid():
+            return landmark(rng, random_cameras(rng, 1, 4)), DAMPING, THRESHOLD
+
+        yield of([0, 1, 2, 3], [floats(1, 2), floats(3, 4), floats(5, 0), (fp32.from_float(3), 0x40800001)]), \
+            DAMPING, five
+        yield of([4, 5, 6], [(0x40A00001, 0), floats(30, -40), (0, 0)]), DAMPING, fp32.from_float(-5.0)
+        yield of([7, 8, 9, 10], [(fp32.SIGN_BIT, 0x00000001), (infinity, 0), floats(2.0 ** 70, 0), floats(1, 1)]), \
+            DAMPING, fp32.from_float(2.0)
+        yield valid()
+        yield of([11, 12], [floats(1, 2), (nan, 0)]), DAMPING, five
+        yield of([13], [(0, 0)]), DAMPING, nan
+        yield valid()
+        yield of([14, 15], [floats(1, 0), floats(0.25, 0.25)]), OTHER_DAMPING, 0xFF800001
+        yield of([1, 5, 9], [(0, 0), floats(1, 0), (0x00000001, 0)]), DAMPING, 0
+        yield of([2, 6], [floats(2, 2), (0, 0)]), DAMPING, fp32.SIGN_BIT
+        yield of([3, 7], [floats(2.0 ** -60, 0), floats(1, 1)]), DAMPING, fp32.from_float(2.0 ** -70)
+        yield of([4, 8, 12], [floats(1e30, 0), (nan, 0), floats(2, 3)]), DAMPING, infinity | fp32.SIGN_BIT
+        yield of([0, 10], [floats(1e30, 0), floats(2, 3)]), DAMPING, fp32.from_float(2.0 ** 64)
+        yield valid()
+
+        # infinite row words with c = +0
+        unit_b = [exact(1, 0, 0), exact(0, 1, 0)]
+        in_a = of([6], [(infinity, 0)], unit_b)
+        in_a[0].a[0][0] = infinity
+        yield in_a, fp32.ONE, five
+        in_a = of([9, 3], [floats(1, 0), floats(0, 0)], unit_b)
+        in_a[0].a[1][2] = infinity | fp32.SIGN_BIT
+        yield in_a, fp32.ONE, 0
+        in_b = of([11], [(infinity, 0)], [[infinity] + exact(0, 0), exact(0, 1, 0)])
+        yield in_b, fp32.ONE, five
+        yield valid()
+
+    return [point_engine_final_case("stream", 9111, stream), point_engine_final_case("special", 9112, special),
+            point_engine_final_case("long", 9113, long)]
 
 
 def cancellation_sweep(rng, slot):
@@ -1102,10 +1457,11 @@ def main(selected):
     os.makedirs(CASES, exist_ok=True)
     top = [
         ("workload", workload),
-        ("repeat_one", lambda: repeated("repeat_one", [5], 240, 1101)),
-        ("repeat_apart", lambda: repeated("repeat_apart", [3, 11], 240, 1102)),
-        ("repeat_consecutive", lambda: repeated("repeat_consecutive", [6, 7, 8, 9, 10, 11], 240, 1103)),
-        ("repeat_worst", lambda: repeated("repeat_worst", worst_set(), 240, 1104)),
+        ("repeat_one", lambda revision: repeated("repeat_one", [5], 240, 1101, revision)),
+        ("repeat_apart", lambda revision: repeated("repeat_apart", [3, 11], 240, 1102, revision)),
+        ("repeat_consecutive", lambda revision: repeated("repeat_consecutive", [6, 7, 8, 9, 10, 11], 240, 1103,
+                                                         revision)),
+        ("repeat_worst", lambda revision: repeated("repeat_worst", worst_set(), 240, 1104, revision)),
         ("errors", errors),
         ("requests", requests),
         ("backpressure", backpressure),
@@ -1114,11 +1470,13 @@ def main(selected):
         ("control_reset", control_reset),
         ("cold", cold),
     ]
-    for name, build in top:
-        if not selected or any(name.startswith(prefix) for prefix in selected):
-            print(build().write_files())
+    for revision in (BASE, FINAL):
+        for name, build in top:
+            name = case_name(name, revision)
+            if not selected or any(name.startswith(prefix) for prefix in selected):
+                print(build(revision).write_files())
     if not selected or any("point_engine".startswith(prefix) for prefix in selected):
-        for line in point_engine_cases():
+        for line in point_engine_cases() + point_engine_final_cases():
             print(line)
     if not selected or any("scatter_tile".startswith(prefix) for prefix in selected):
         for line in scatter_tile_cases():
