@@ -6,8 +6,10 @@ module pe_input (
   output logic         obs_ready,
   input  logic [255:0] obs_data,
   input  logic [31:0]  cfg_damping,
+  input  logic [31:0]  cfg_huber_threshold,
   input  logic         take,
   output logic         assembled,
+  output logic         offered,
   output logic         receiving,
   output logic         assembled_first,
   output logic         assembled_last,
@@ -49,12 +51,16 @@ module pe_input (
   end
 
   // beat registers
+  logic [2:0] taken;
+  logic [2:0] beat_enable;
   logic [2:0] beat_clk;
 
   for (genvar index = 0; index < 3; index++) begin : g_beat
+    assign taken[index] = accept & (beat == 2'(index));
+
     clock_gate u_gate (
       .clk(clk),
-      .enable(accept & (beat == 2'(index))),
+      .enable(beat_enable[index]),
       .test_enable(scan_en),
       .gated_clk(beat_clk[index])
     );
@@ -65,7 +71,6 @@ module pe_input (
   logic [191:0] camera_row_1;
 
   always_ff @(posedge beat_clk[0]) begin
-    camera_row_0 <= obs_data[191:0];
     assembled_first <= obs_data[226];
     assembled_last <= obs_data[227];
     assembled_camera <= obs_data[235:232];
@@ -74,14 +79,68 @@ module pe_input (
     assembled_damping <= cfg_damping;
   end
 
-  always_ff @(posedge beat_clk[1]) begin
-    camera_row_1 <= obs_data[191:0];
-  end
-
   assign assembled_camera_rows = {camera_row_1, camera_row_0};
 
-  always_ff @(posedge beat_clk[2]) begin
-    assembled_point_rows <= obs_data[191:0];
+  if (scu_revision_pkg::HUBER_ENABLE) begin : g_weight
+    logic        shift;
+    logic [31:0] tail;
+    logic        row_clk;
+
+    // The 18 row words form a ring, A_k[0] word 0 at its head, which the stage turns once to weight them in
+    // place. Beat 0's control fields stay on their own gate, since the ring must not move them.
+    pe_weight u_weight (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .residual_0_taken(taken[0]),
+      .residual_1_taken(taken[1]),
+      .threshold_taken(taken[0] & obs_data[226]),
+      .residual(obs_data[222:192]),
+      .threshold(cfg_huber_threshold[30:0]),
+      .first(assembled_first),
+      .full(full),
+      .take(take),
+      .head(camera_row_0[31:0]),
+      .shift(shift),
+      .tail(tail),
+      .weighted(offered)
+    );
+
+    assign beat_enable = {taken[2] | shift, taken[1] | shift, taken[0]};
+
+    clock_gate u_row_gate (
+      .clk(clk),
+      .enable(taken[0] | shift),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      camera_row_0 <= shift ? {camera_row_1[31:0], camera_row_0[191:32]} : obs_data[191:0];
+    end
+
+    always_ff @(posedge beat_clk[1]) begin
+      camera_row_1 <= shift ? {assembled_point_rows[31:0], camera_row_1[191:32]} : obs_data[191:0];
+    end
+
+    always_ff @(posedge beat_clk[2]) begin
+      assembled_point_rows <= shift ? {tail, assembled_point_rows[191:32]} : obs_data[191:0];
+    end
+  end else begin : g_plain
+    assign beat_enable = taken;
+    assign offered = full;
+
+    always_ff @(posedge beat_clk[0]) begin
+      camera_row_0 <= obs_data[191:0];
+    end
+
+    always_ff @(posedge beat_clk[1]) begin
+      camera_row_1 <= obs_data[191:0];
+    end
+
+    always_ff @(posedge beat_clk[2]) begin
+      assembled_point_rows <= obs_data[191:0];
+    end
   end
 
 endmodule

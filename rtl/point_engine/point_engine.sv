@@ -50,6 +50,7 @@ module point_engine (
 
   // input buffer
   logic         assembled;
+  logic         offered;
   logic         receiving;
   logic         assembled_first;
   logic         assembled_last;
@@ -69,8 +70,10 @@ module point_engine (
     .obs_ready(obs_ready),
     .obs_data(obs_data),
     .cfg_damping(cfg_damping),
+    .cfg_huber_threshold(cfg_huber_threshold),
     .take(assembled_take),
     .assembled(assembled),
+    .offered(offered),
     .receiving(receiving),
     .assembled_first(assembled_first),
     .assembled_last(assembled_last),
@@ -117,7 +120,7 @@ module point_engine (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .assembled(assembled),
+    .assembled(offered),
     .assembled_first(assembled_first),
     .assembled_last(assembled_last),
     .assembled_camera(assembled_camera),
