@@ -18,6 +18,29 @@ equivalence: $(RESULTS)/place/place.odb
 	  tools/equivalence.yaml > $$real/equiv/job.yaml; \
 	cd $$real/equiv; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; tail -1 run.log; exit $$status
 
+# equivalence of the base revision synthesized from the current sources with the frozen base netlist, as in
+# make base-equivalence LEVEL=point_engine RESULTS=build/pe_final/base
+# Both netlists keep every register's name and polarity, so eqcheck pairs the registers one to one, which is
+# its strict claim. The candidate is synthesized only after it is known not to be the frozen netlist, which
+# the default RESULTS would overwrite.
+FROZEN_NETLIST ?= build/$(LEVEL)/base/synth/netlist.v
+
+.PHONY: base-equivalence
+base-equivalence:
+	@set -e; test "$(REVISION)" = base || { echo "base-equivalence: REVISION must be base"; exit 1; }; \
+	test -f $(FROZEN_NETLIST) || { echo "base-equivalence: no frozen netlist $(FROZEN_NETLIST)"; exit 1; }; \
+	frozen=$$(readlink -f $(FROZEN_NETLIST)); real=$$(readlink -f $(RESULTS)); \
+	test "$$frozen" != "$$real/synth/netlist.v" || { echo "base-equivalence: the candidate is the frozen netlist"; exit 1; }; \
+	$(MAKE) --no-print-directory synth LEVEL=$(LEVEL) REVISION=base RESULTS=$(RESULTS); \
+	rm -rf $$real/base_equiv; mkdir -p $$real/base_equiv/in; \
+	cp $$frozen $$real/base_equiv/in/frozen.v; cp $$real/synth/netlist.v $$real/base_equiv/in/net.v; \
+	libs=$$(for lib in $(KIT_LIBS); do printf "'%s', " $$lib; done); \
+	clocks=$$(for clock in $(CLOCK_PORTS); do printf "'%s', " $$clock; done); \
+	rule=$$(test $(words $(CLOCK_PORTS)) -gt 1 && printf '\\ncontrol_rule: off' || true); \
+	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" -e "s|@RULE@|$$rule|" \
+	  tools/base_equivalence.yaml > $$real/base_equiv/job.yaml; \
+	cd $$real/base_equiv; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; tail -1 run.log; exit $$status
+
 # four-state simulation of a file list, as in $(call SIMULATE,TOP,SEED,FILE_LIST)
 # Poppy starts every register at X and exits 1 on $error or a failed assertion.
 SIMULATE = poppy sim --top $(1) --seed $(2) -f $(3)
