@@ -284,10 +284,11 @@ Weighting stage
 ^^^^^^^^^^^^^^^
 
 The final revision weights each observation in the input registers, between the assembly of its beats and the landmark
-checks. The stage has an ``fp32_fma`` of its own, shared with neither lane. It adds no observation buffer: the input
+checks. The stage has an ``fp32_fma`` of its own, shared with neither lane. It adds no observation buffer. The input
 registers keep the observation while the stage rewrites its 18 words with their weighted values in place, and only then
 is the observation offered to the landmark checks, which take it into the observation registers as in the base revision.
-``obs_ready`` stays low meanwhile, as it does in the base revision while the input registers are full.
+``obs_ready`` is low from the acceptance of beat 2 until the observation is taken, as it is in the base revision while
+the input registers are full.
 
 .. list-table:: Registers of the weighting stage
    :header-rows: 1
@@ -296,43 +297,46 @@ is the observation offered to the landmark checks, which take it into the observ
      - bits
      - contents
      - written
-   * - ``R0``, ``R1``
-     - 32, 32
-     - residual words r0 and r1
-     - with beats 0 and 1
-   * - ``K``
-     - 32
-     - threshold k
-     - with beat 0 of a landmark's first observation
-   * - ``K2``, ``RHO``
-     - 32, 32
-     - k2 and rho of the current landmark
+   * - ``R0``, later ``S``
+     - 31
+     - \|r0\|, then s
+     - with beat 0, then from the lane
+   * - ``R1``, later ``G`` and ``C``
+     - 31
+     - \|r1\|, then y of the step in progress (\|k\| g, then rho g), then c
+     - with beat 1, then from the lane, and c by the rules
+   * - ``K``, later ``RHO``
+     - 31
+     - \|k\|, then \|rho\| of the current landmark
+     - with beat 0 of a landmark's first observation, then from the lane in that observation
+   * - ``K2``
+     - 31
+     - k2 of the current landmark
      - from the lane, in a first observation
-   * - ``S``
-     - 32
-     - s
-     - from the lane
-   * - ``G``
-     - 32
-     - y of the step in progress, \|k\| g and then rho g
-     - from the lane
-   * - ``C``
-     - 32
-     - c
-     - by the rules, from the lane's R(s, rho), the register S and the outcome of s <= k2
    * - ``SEED``
-     - 44
-     - exponent and 9-bit fraction of g, exponent and 19-bit fraction of h; hq is h with its exponent less 2
-     - by the seed logic, from the lane's k2 or s in the cycle it appears
-   * - template state
-     - about 14
-     - position, first-observation flag, row phase
-     -
+     - 26
+     - exponent of g (8 bits), u (9 bits) and bits 18:10 of (512 + u)^2 (9 bits)
+     - by the seed table, from the lane's k2 or s in the cycle it appears
+   * - ``within_threshold``
+     - 1
+     - s <= k2
+     - in every cycle, from ``S`` and ``K2``
+   * - ``running``, ``position``
+     - 1, 7
+     - template position
+     - reset with the point engine
+   * - ``select``
+     - 15
+     - operand selects of the next cycle
+     - in every cycle, decoded from the next position
 
 A fixed template runs the stage from cycle T, the cycle after beat 1 is accepted. It names the cycle in which each
 operation issues, so every operand and every destination follows from the position and no tag travels with an operation.
 A result named as an operand is taken from the lane's output in the cycle it appears, 8 cycles after its issue, as a
-multiplicand, or 6 cycles after its issue as the addend of a dependent operation. Every other operand is a register.
+multiplicand, or 6 cycles after its issue as the addend of a dependent operation. Every other operand is a register. A
+square takes its second multiplicand from the select of its first. The last FMA of each R(x, a) issues the lane's result
+(e) as the first multiplicand and ``G`` (y) as the second, the reverse of the order under Huber weighting, which does
+not change the result because ``fp32_fma`` rounds the exact product.
 
 .. list-table:: Template for an observation other than a landmark's first
    :header-rows: 1
@@ -356,11 +360,11 @@ multiplicand, or 6 cycles after its issue as the addend of a dependent operation
      - ``e = fma(-result, hq, 0.25)``
      - multiplicand at T+31
    * - T+31
-     - ``fma(G, result, G)``, which is R(s, rho)
+     - ``fma(result, G, G)``, which is R(s, rho)
      - ``C`` by the rules at the end of T+39
    * - T+40 to T+57
      - the 18 row words, ``fma(word, C, +0)``
-     - written back from T+48 to T+65
+     - the ring's tail from T+48 to T+65
 
 .. list-table:: Template for a landmark's first observation
    :header-rows: 1
@@ -378,7 +382,7 @@ multiplicand, or 6 cycles after its issue as the addend of a dependent operation
      - ``t = fma(K2, h, +0)``
      - multiplicand at T+17
    * - T+10
-     - ``y = fma(|K|, g, +0)``
+     - ``y = fma(K, g, +0)``
      - ``G`` at the end of T+18
    * - T+11
      - ``s = fma(R1, R1, result)``
@@ -387,7 +391,7 @@ multiplicand, or 6 cycles after its issue as the addend of a dependent operation
      - ``e = fma(-result, hq, 0.25)``
      - multiplicand at T+25
    * - T+25
-     - ``rho = fma(G, result, G)``
+     - ``rho = fma(result, G, G)``
      - ``RHO`` at the end of T+33, and multiplicand at T+33
    * - T+26
      - ``t = fma(S, h, +0)``
@@ -399,43 +403,56 @@ multiplicand, or 6 cycles after its issue as the addend of a dependent operation
      - ``e = fma(-result, hq, 0.25)``
      - multiplicand at T+42
    * - T+42
-     - ``fma(G, result, G)``, which is R(s, rho)
+     - ``fma(result, G, G)``, which is R(s, rho)
      - ``C`` by the rules at the end of T+50
    * - T+51 to T+68
      - the 18 row words, ``fma(word, C, +0)``
-     - written back from T+59 to T+76
+     - the ring's tail from T+59 to T+76
 
 The seed of k2 is used at T+9, T+10 and T+17, before the seed of s replaces it at the end of T+19, so one ``SEED``
-register serves both. The seed logic is the 256-entry table of u(b, m) and a 10-bit squarer for h. It lies between the
-lane's output register and ``SEED``, so it has the whole cycle.
+register serves both. The seed table has 256 entries of 18 bits, u(b, m) and bits 18:10 of (512 + u)^2. It lies between
+the lane's output register and ``SEED``, so it has the whole cycle. The rest of h and hq is formed behind ``SEED``. Bits
+9:0 of the square are those of u^2, from a 9-bit squarer. The exponent of h is twice that of g less 127, plus one from
+u = 213 on, where (512 + u)^2 reaches 2^19, and hq is h with its exponent less 2. The table holds the upper bits of the
+square because a squarer ahead of ``SEED`` missed the cycle.
 
-Like ``SEED``, the registers ``S``, ``G``, ``C`` and ``RHO`` share flip-flops with values that are dead by the time
-they are written. ``S`` is held in ``R0``, since r0 is last read at T (T+5 in a first observation) and s is written at
-the end of T+14 (T+19). ``G`` and then ``C`` are held in ``R1``, since r1 is last read at T+6 (T+11) and y is written at
-the end of T+24 (T+18), and y is last read as the addend of R(s, rho) at T+33 (T+44) before c is written at the end of
-T+39 (T+50). ``RHO`` is held in ``K``, since k is last read at T+10 of a first observation and rho is written at the
-end of T+33. rho is last read at T+16 of the landmark's last observation, before beat 0 of the next landmark can be
-accepted. s <= k2 is formed by one comparator and registered as a bit for the rules.
+``S``, ``G``, ``C`` and ``RHO`` share flip-flops with values that are dead by the time they are written. ``S`` is held in
+``R0``, since r0 is last read at T (T+5 in a first observation) and s is written at the end of T+14 (T+19). ``G`` and
+then ``C`` are held in ``R1``, since r1 is last read at T+6 (T+11) and y is written at the end of T+24 (T+18), and y is
+last read as the addend of R(s, rho) at T+33 (T+44) before c is written at the end of T+39 (T+50). ``RHO`` is held in
+``K``, since k is last read at T+10 of a first observation and rho is written at the end of T+33. rho is last read at
+T+16 of the landmark's last observation, before beat 0 of the next landmark can be accepted.
+
+The four 31-bit registers hold magnitudes, and the operand selects give them a sign bit of 0. This is exact for r0, r1,
+k, s, k2 and c, because r0 and r1 are only squared, k is only squared or taken as \|k\|, and s, k2 and c are never
+negative. rho, and y after it, can be negative only when k2 is +infinity, where c is 1 by the first rule. The rules read
+s <= k2 from ``within_threshold``, which compares ``S`` with ``K2`` in every cycle, so the comparison has a cycle of its
+own before c is written.
 
 The row phase treats the 18 words as a ring in row order: A_k[0] from beat 0, A_k[1] from beat 1, then B_k[0] and B_k[1]
-from beat 2. In each of its 26 cycles the ring moves one word towards its head. In the first 18 the head word is the
-multiplicand of the row operation, and from the ninth on the tail takes the lane's result, so after the 26th every word
-is back in its place with its weighted value. The row phase needs beat 2, and starts in the cycle after beat 2 is
-accepted if that is later than the template's cycle. The observation is offered to the landmark checks at T+66, or T+77
-for a landmark's first, and the stage counts as busy for ``status_idle`` from beat 0 until it is taken. The template
-state is reset with the point engine, and the other registers are not.
+from beat 2. In each of its 26 cycles the ring moves one word towards its head, and its tail takes the lane's result. In
+the first 18 the head word is the multiplicand of the row operation. The eight values that the tail takes first are not
+row results, and they leave at the head before the phase ends, so after the 26th cycle every word is back in its place
+with its weighted value. The row phase needs beat 2, and starts in the cycle after beat 2 is accepted if that is later
+than the template's cycle. While it waits, the head word issues to the lane in every cycle to no purpose, and those
+results are discarded with the first eight. The observation is offered to the landmark checks at T+66, or T+77 for a
+landmark's first, and the stage counts as busy for ``status_idle`` from beat 0 until it is taken. The template position
+is reset with the point engine, and the other registers are not.
 
 With beats back to back T is two cycles after beat 0, and the next beat 0 is accepted in the cycle after the observation
-is taken, so the stage accepts an observation every 69 cycles, or 80 for a landmark's first. Its lane issues 24 FMAs an
-observation, 29 for a first, in about a third of its issue slots. A landmark of n observations therefore spends 69n + 11
-cycles in the stage.
+is taken. The landmark checks take an observation in the cycle it is offered, but a landmark's first observation only in
+the cycle after, once they have opened the landmark. The stage therefore accepts a beat 0 every 69 cycles, but 81 cycles
+after that of a landmark's first observation, and a landmark of n observations spends 69n + 12 cycles in the stage. Its
+lane issues 24 FMAs an observation, 29 for a first, in about a third of its issue slots.
 
-The lane is 4,704 cells and 644 um2 when ``fp32_fma`` is synthesized alone at the slow corner. The seed logic takes
-about 660 cells when synthesized the same way, the registers about 190 with the sharing above, the ring's selects 576,
-and the operand selects, rules and template about 800, including the selects that the shared registers gain. The stage
-therefore comes to about 6,900 cells and 925 um2, or about 1,005 um2 after the scan swap of its 953 registers. The
-sharing saves 128 scan flip-flops, about 34 um2 net of the added selects. Without it the stage would take 1,040 um2 and
-the point engine 56.7%, and with it the point engine's outline is filled to about 56.4% (Floorplan).
+The stage adds 6,649 cells and 874 um2 to the point engine's synthesis (33,486 cells and 9,889.8 um2 in the final
+revision against 26,837 and 9,016.2 in the base), 936 of them registers, and about 942 um2 after the scan swap
+(Floorplan). Synthesized alone at the slow corner against the core clock, ``fp32_fma`` is 4,666 cells and 641 um2 with
+762 registers, and ``pe_weight`` is 5,955 cells and 803 um2. Its seed table, registers, operand selects, rules and
+template therefore take about 1,290 cells and 162 um2, of which the seed table is 379 cells and 34 um2. Most of the
+remaining 690 cells and 70 um2 in the point engine are the ring's 576 selects in the input registers. The sharing saves
+124 scan flip-flops, about 45 um2 of ``SDFHx1``, for a two-way select ahead of each of the three shared registers.
+Without it the point engine would reach about 56.4% (Floorplan).
 
 Pair scheduler
 ~~~~~~~~~~~~~~
@@ -471,17 +488,46 @@ Throughput
 ~~~~~~~~~~
 
 The target is one observation per 96 cycles for landmarks seen by one to six keyframes. For six keyframes the point engine
-needs about 75 cycles per observation and the busiest tile at most 90 (the ownership table). One-observation landmarks need
+needs about 74 cycles per observation and the busiest tile at most 90 (the ownership table). One-observation landmarks need
 86 cycles of point-engine lane time per observation.
 
 In the final revision the weighting stage lies ahead of the lanes and has a lane of its own, so the work above is
-unchanged. A landmark of n observations takes 72n + 14 cycles on the lanes and 69n + 11 in the stage, which is faster by
-3n + 3 cycles for every n, so the lanes still set the rate: 80 cycles per observation in the stage against 86 on the
-lanes for one-observation landmarks, and about 71 against 75 for six. The stage's latency of 66 to 77 cycles after beat 1
-falls before the landmark checks take the observation, so it holds no ring slot, landmark context or descriptor.
-``python3 model/rate.py --revision final`` counts the larger of the two for each landmark and gives the base revision's
-figures unchanged, the highest being 86.09 cycles per observation for one keyframe, with the stage's own figure beside
-each.
+unchanged. A landmark of n observations takes 72n + 14 cycles on the lanes and 69n + 12 in the stage, which is faster by
+3n + 2 cycles for every n, so the lanes still set the rate. The stage needs 81 cycles per observation against 86 on the
+lanes for one-observation landmarks, and 71 against 74.3 for six. The stage offers an observation 67 cycles after its
+beat 1 is accepted, or 78 for a landmark's first. That latency falls before the landmark checks take the observation, so
+it holds no ring slot, landmark context or descriptor. ``python3 model/rate.py --revision final`` counts the larger of
+the two for each landmark and gives the base revision's figures unchanged, the highest being 86.09 cycles per observation
+for one keyframe, with the stage's own figure beside each.
+
+The estimate takes the stage and the lanes as overlapping perfectly. They do not quite, because nothing buffers between
+the stage and the landmark checks. An observation that the stage finishes while the observation registers are still full
+waits in the input registers, and the next one cannot enter the stage meanwhile. On the same beats the final revision
+therefore takes 0.5 to 3.7 cycles per observation more than the base, within the target. The figures below are those
+that the top-level testbench prints as ``FIGURE cycles_per_observation`` in each revision's bench. The final revision's
+tests carry the prefix ``final_`` and differ from the base's only by a threshold of 1.0 written before the first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - base (cycles per observation)
+     - final
+   * - ``workload``, sustained
+     - 83.57
+     - 86.40
+   * - ``repeat_one``
+     - 91.62
+     - 92.09
+   * - ``repeat_apart``
+     - 84.33
+     - 88.06
+   * - ``repeat_consecutive``
+     - 81.17
+     - 84.00
+   * - ``repeat_worst``
+     - 92.11
+     - 93.08
 
 Clocks, resets and modes
 ------------------------
@@ -635,17 +681,18 @@ after the scan swap, at the utilization targets (standard-cell area over the cor
      - 54%
      - 101.7 x 76.1 (1,883 sites by 282 rows)
    * - point engine
-     - 5,035 base, about 6,040 final
+     - 5,063 base, 6,005 final
      - 4,668
      - 47% base, 56% final
      - 94.2 x 163.4 (1,744 sites by 605 rows)
 
 The point engine's height is that of two tiles and the channel between them, and its width gives 47% in the base
-revision. The final revision keeps the outline, whose core less its macros is 10,716 um2, and adds the weighting stage,
-estimated at about 1,005 um2 after the scan swap with its registers shared (Weighting stage). Its 6,040 um2 of cells
-give 56.4%, 0.4 points above the target. The placed utilization is measured by ``scripts/utilization.tcl``
-(``make checks``), which fails when it lies more than 2 points from the revision's target. Each outline adds a 0.54 um
-margin on every side for the partition's rails and pins.
+revision. Its cell areas are those of the current sources, measured by ``scripts/utilization.tcl`` on the floorplan of
+each revision. The base revision's 5,063 um2 give 47.3%. The final revision keeps the outline, whose core less its macros
+is 10,715 um2, and adds the weighting stage, about 942 um2 after the scan swap with its registers shared (Weighting
+stage). Its 6,005 um2 of cells give 56.04%, which the script prints as 56.0%, on the target. The placed utilization is
+checked by the same script (``make checks``), which fails when it lies more than 2 points from the revision's target.
+Each outline adds a 0.54 um margin on every side for the partition's rails and pins.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ DESCRIPTOR_LATENCY = 100
 TARGET = 96
 
 # the final revision's weighting stage, beats back to back: a landmark's first observation, and each other one
-WEIGHTING_FIRST = 80
+WEIGHTING_FIRST = 81
 WEIGHTING_OTHER = 69
 
 

@@ -35,6 +35,12 @@ for level in scatter_tile point_engine bushlark_scu; do
   step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/signoff/ci_$level"
 done
 
+# the same for the final revision, whose tile is the base's
+for level in point_engine bushlark_scu; do
+  step "function_${level}_final" signoff run "signoff/${level}_final.toml" --only lock,design,bench,coverage,mutants \
+    --out "build/signoff/ci_${level}_final"
+done
+
 # the point engine and the tile through placement, with the flow's own checks, then each placed netlist
 # against its RTL
 step flow_point_engine make place checks LEVEL=point_engine
