@@ -529,6 +529,66 @@ tests carry the prefix ``final_`` and differ from the base's only by a threshold
      - 92.11
      - 93.08
 
+Size
+~~~~
+
+Each tile has two FMA lanes (``TILE_LANES`` = 2). One lane cannot meet the rate: a landmark seen by six keyframes sends 21
+pairs of 108 FMAs and six camera terms of 36, 2,484 FMAs in all, which on four single-lane tiles take at least 621 cycles,
+or 103.5 cycles per observation, even with the work perfectly balanced. Two lanes per tile leave the busiest tile at 90
+cycles or fewer with the ownership table, and three lanes would add about 9,000 cells a tile, about 36,000 in all, for a
+rate that is already met. The tile synthesized to 10,885 cells with one lane, 17,644 with two and 26,602 with three.
+
+The specification's estimate of about 117,000 placed cells rests on the synthesized logic. The layout adds hold buffers,
+setup repair, slew repair and port buffers, and the clock trees, so the planned placed size is about 139,000 cells
+(138,831 in the base revision), of which 108,468 are synthesized logic. The table gives each level's placed cells by
+kind, without taps, endcaps, fill and macros, as ``make cell-kinds`` counts them in each level's final database, on the
+layouts of the clean sign-off run of commit 51eae39 (``runs/signoff_base.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - scatter tile (each of four)
+     - point engine
+     - top
+   * - synthesized logic
+     - 17,197
+     - 26,665
+     - 13,015
+   * - hold buffers
+     - 1,188
+     - 2,613
+     - 2,429
+   * - setup repair
+     - 1,055
+     - 1,686
+     - 5,444
+   * - repeaters and slew repair
+     - 41
+     - 7
+     - 3,573
+   * - port buffers
+     - 405
+     - 601
+     - 885
+   * - clock tree
+     - 239
+     - 550
+     - 246
+   * - tie cells
+     - 112
+     - 112
+     - 57
+   * - placed cells
+     - 20,237
+     - 32,234
+     - 25,649
+
+The top grows most, from 13,015 synthesized cells to about 25,600 placed. Its links, readout and map bus cross up to
+300 um of the die, and setup repair and slew repair buffer those wires (about 9,000 cells). Its inputs and the paths from
+the partitions into its registers take most of its hold buffers, because an input has no common clock path with the
+register that captures it and so carries the full on-chip variation of the top's tree.
+
 Clocks, resets and modes
 ------------------------
 

@@ -100,9 +100,40 @@ standard-cell area, without fill and taps.
      - 0
      - 3,647
      - PASS
+   * - 8
+     - scatter_tile
+     - GDS
+     - +86.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,352
+     - PASS, clean run of 51eae39
+   * - 9
+     - point_engine
+     - GDS
+     - +47.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,579
+     - PASS, clean run of 51eae39
+   * - 10
+     - bushlark_scu
+     - GDS
+     - +60.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,588
+     - PASS, clean run of 51eae39
 
 The records of the runs that decided something:
 
 * ``scatter_tile_base.rst``: the tile from placement to sign-off.
 * ``point_engine_base.rst``: the point engine, and the router check that its first run called for.
 * ``bushlark_scu_base.rst``: the top on the partitions' routed views, and the balance of its two clocks.
+* ``signoff_base.rst``: the base revision's clean ``make signoff`` with the plan's clock trees.

@@ -1,39 +1,39 @@
 name,figure,value
 bushlark_scu-base,bench_cycles_per_observation,83.57
-bushlark_scu-base,cell_area_um2,3646.75
+bushlark_scu-base,cell_area_um2,3587.74
 bushlark_scu-base,core_area_um2,61678.8
 bushlark_scu-base,die_area_um2,62253.7
 bushlark_scu-base,excepted_endpoints,8
 bushlark_scu-base,exceptions,8
-bushlark_scu-base,hold_slack_ns,0.00969
+bushlark_scu-base,hold_slack_ns,0.011134
 bushlark_scu-base,max_delays_ns,1.111
 bushlark_scu-base,period_ns,1.111
-bushlark_scu-base,power_mw,117.755
-bushlark_scu-base,setup_slack_ns,0.087433
+bushlark_scu-base,power_mw,115.931
+bushlark_scu-base,setup_slack_ns,0.059971
 bushlark_scu-base,synth_cells,13079
 bushlark_scu-base,timed_endpoints,21418
-bushlark_scu-base,wire_length_um,308806
-point_engine-base,cell_area_um2,5603.85
+bushlark_scu-base,wire_length_um,309748
+point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9
 point_engine-base,excepted_endpoints,0
 point_engine-base,exceptions,4
-point_engine-base,hold_slack_ns,0.007446
+point_engine-base,hold_slack_ns,0.008864
 point_engine-base,period_ns,1.111
-point_engine-base,power_mw,25.1424
-point_engine-base,setup_slack_ns,0.071475
+point_engine-base,power_mw,24.927
+point_engine-base,setup_slack_ns,0.047651
 point_engine-base,synth_cells,26834
 point_engine-base,timed_endpoints,35202
-point_engine-base,wire_length_um,278406
-scatter_tile-base,cell_area_um2,3355.31
+point_engine-base,wire_length_um,276477
+scatter_tile-base,cell_area_um2,3351.66
 scatter_tile-base,core_area_um2,7742.07
 scatter_tile-base,die_area_um2,7935.28
 scatter_tile-base,excepted_endpoints,0
 scatter_tile-base,exceptions,4
-scatter_tile-base,hold_slack_ns,0.00947
+scatter_tile-base,hold_slack_ns,0.009571
 scatter_tile-base,period_ns,1.111
-scatter_tile-base,power_mw,21.5559
-scatter_tile-base,setup_slack_ns,0.058351
+scatter_tile-base,power_mw,21.1826
+scatter_tile-base,setup_slack_ns,0.086495
 scatter_tile-base,synth_cells,17391
 scatter_tile-base,timed_endpoints,18660
-scatter_tile-base,wire_length_um,142304
+scatter_tile-base,wire_length_um,142213
