@@ -283,3 +283,146 @@ Not checked
 
 None of the arguments above was proved by a formal tool, and the sign-off check's own proofs replaced none of these
 mutants. The digests and the margins quoted cover only the bench runs named.
+
+Final revision
+--------------
+
+The final revision draws from its own sources, so its mutant numbers are not those of the base revision. The runs before
+are ``signoff run -j 4 signoff/LEVEL_final.toml --only lock,design,bench,coverage,mutants --out build/final_fn/pe`` (and
+``build/final_fn/top``). The runs after are the same command with ``--out build/mutants_final/point_engine_1`` and
+``build/mutants_final/bushlark_scu_1``, on the benches and cases described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - control, before
+     - all, after
+     - control, after
+     - survivors after
+   * - point_engine
+     - 28 of 30
+     - 18 of 20
+     - 29 of 30
+     - 19 of 20
+     - 12, 99
+   * - bushlark_scu
+     - 27 of 30
+     - 16 of 20
+     - 28 of 30
+     - 16 of 20
+     - 6, 9, 91, 98, 100, 109
+
+In both runs of each level the check proved one point-engine mutant (24) and two top mutants equivalent.
+
+Caught in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change
+     - case that catches it
+   * - point_engine
+     - 21
+     - ``~vanishing & above_one`` stuck at 0 in ``force_one`` (``pe_weight.sv:329``)
+     - the last two landmarks of ``final_special`` (run ``+case=final_special +beat_holds=40 +lmk_stalls=30
+       +opr_stalls=30 +seed=6``)
+   * - point_engine
+     - 90
+     - ``position == ROW_START`` inverted in ``rows_waiting`` (``pe_weight.sv:39``)
+     - the weighting latency check of the point-engine bench, in every final run (first failing run as above)
+   * - bushlark_scu
+     - 0
+     - address bit 0 of ``count[1]`` inverted in the enable of ``g_cameras[1].g_observation[15]``
+       (``pe_landmark.sv:422``)
+     - the six landmarks of 16 observations at the end of ``final_errors`` (run ``+test=final_errors``)
+
+Point engine 21. Without the last rule's clamp, c is R(s, rho) whenever s > k2 and R(s, rho) rounds above 1. R(s, rho)
+lies below the exact factor except within 6.7e-8 of it (Huber weighting), so this needs s a few ulps above k2. A search
+with the reference model over thresholds between 0.5 and 8 and s = k2 + n ulps found R(s, rho) above 1 for n = 1 to 3
+only, in 54 of 20,000 thresholds. The two landmarks added to ``final_special`` use two of them, k = 0x3FD9D188 with
+r = (k, 0x39FFFFFD) and k = 0x409417CC with r = (k, 0x3AB504F0), each as the first and the third of three
+observations. The generator refuses to write the case unless the model still clamps both. On the mutant the answers of
+the first added observation are wrong in their low bits (c = 0x3F800001 instead of 1).
+
+Point engine 90. The inverted compare makes the stage wait at its start position, rather than at position 51, until beat
+2 is in, and then run the whole template. Its results are unchanged, but every offer moves: by one cycle when beat 2
+follows beat 1 directly, and by more when beat 2 is held. The plan gives the offer 67 cycles after beat 1 for an
+observation that is not a landmark's first (Weighting stage), and the landmark checks take it in that cycle, so the next
+beat 0 is accepted 68 cycles after beat 1 at the earliest. The point-engine bench now records, for each such observation
+whose beat 2 came in the cycle after beat 1, the gap from beat 1 to the next beat 0 of the same landmark. In the final
+revision it fails a run in which no observation was timed, or in which the shortest gap is not exactly 68 cycles.
+Downstream stalls only lengthen a gap, so the check does not depend on the stall settings. On the RTL all 8 final runs
+give 68 (8 to 150 observations timed in a run), and the 4 base-revision runs (``signoff run -j 4
+signoff/point_engine.toml --only lock,design,bench --out build/mutants_final/point_engine_base_bench``) still pass, since
+the check is off there. On mutant 90 the check failed with a shortest gap of 69 cycles.
+
+Top 0. The enable of camera field 15 of context 1 compares ``count[0]`` instead of ``count[1]``, so the field loads
+only while context 0's last landmark has exactly 15 observations. A landmark of 16 observations in context 1 then
+reports a stale camera for its last observation, and its updates go to the wrong blocks. No top case had such a
+landmark. ``final_errors`` now ends with six landmarks that each see all 16 cameras in a random order, enough for every
+context to take one after another, followed by a readout. On the mutant the last readout of that run fails, first at
+block 2.
+
+Survivors of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change
+     - verdict
+   * - point_engine
+     - 12
+     - leaf 31 of the leading-zero count in the weighting stage's ``fp32_fma`` stuck at one zero
+       (``fp32_leading_zeros.sv:20``, ``g_level[0].zeros[224]``)
+     - no input reaches it
+   * - point_engine
+     - 99
+     - ``store & (open_context == 0)`` inverted in the enable of ``g_cameras[0].g_observation[14]``
+       (``pe_landmark.sv:422``)
+     - no output changes under any input that the interface manual allows
+   * - bushlark_scu
+     - 6, 9, 91, 98, 100, 109
+     - the changes of the base revision's top survivors of the same numbers
+     - as for the base revision (below)
+
+Point engine 12. In the mutated design the leaf reads bit 10 of the stage-4 magnitude register of the stage's FMA, and
+the count then differs from the original only when bit 10 is the leading one of the 75-bit magnitude. The product's top
+lies at bit 47 or 48 of that window, so this needs a cancellation of 37 or 38 bits. Of the stage's operations only e =
+fma(-t, hq, 1/4) subtracts terms of similar size. The squares and sums of squares add non-negative terms, t, y, k2 and
+the rows have +0 as the addend, and the last FMA of R adds y e to y with \|e\| below 1e-2, the seed's error, unless an
+operand is infinite or NaN, where the special-value flags replace the result. In e, t hq is close to 1/4 only for t
+close to 1/h. For each of the 256 seeds (b, m) a script (not kept) took the values of t within four ulps of 1/h that
+some x of that seed gives as fma(x, h, +0), and computed the exact \|1/4 - t hq\| in the FMA's window. The leading one
+was at bit 17 or above in all 2,151 pairs of seed and t (bits 17 to 27). \|e\| grows as t moves away from 1/h, and a
+change of x's exponent by 4 scales t, h and hq by powers of two without moving the bit, so no x reaches bit 10. The
+script's bit position agreed with a bit-level model of the FMA's first three stages for 20,000 random x. Zero and
+subnormal x give t = +0, so e is 1/4 exactly, and infinite or NaN x or k2 give an infinite or NaN t, whose flags
+replace the result. The argument rests on the reference model's ``fma`` being bit-exact to the RTL, which the benches
+check only on the values they apply.
+
+Point engine 99. This is the change of the base revision's point-engine survivor 98, and its argument holds for the
+final RTL. ``assembled_camera`` is still loaded only with beat 0 (``pe_input.sv`` line 76), and no beat is accepted
+from beat 2 until the observation is taken. The weighting stage only lengthens the time between beat 0 of observation
+14 and its store, so ``assembled_camera`` in the cycle before the store is still the camera of observation 14.
+
+Top 6, 9, 91, 98, 100 and 109. The final revision changes only ``pe_input.sv``, ``point_engine.sv`` (the stage's offer
+in place of ``assembled``), the new ``pe_weight.sv`` and ``pe_weight_seed.sv``, and the residual and threshold paths of
+``obs_input.sv`` and ``control_regs.sv`` under ``HUBER_ENABLE``. None of the modules that the arguments follow
+(``pe_answer``, ``pe_camera``, ``pe_context``, ``pe_inverse``, ``pe_issue``, ``pe_product``, ``tile_sequencer`` and
+``readout``) changed, and ``status_idle`` is still the AND that the argument for 6 reads. The weighting only spaces the
+observations further apart. The argument for 98 needs observation loads at least 48 cycles apart, and the stage offers
+one at most every 69 cycles. The argument for 9 needs a request to come later than two cycles after a reset, which the
+stage delays further. The cycle figures quoted for 100 come from base-revision runs. In the final revision the mutant
+survived every one of the 12 top runs, which include the bench's check of the plan's rate, and its cycles per
+observation were not measured.
+
+The digest cross-check of the base section was not repeated for the final revision, and no argument of this section was
+proved by a formal tool.

@@ -164,6 +164,17 @@ module point_engine_tb;
   longint last_close = -100;
   int closed = 0;
 
+  // weighting latency
+  // An observation other than a landmark's first, with beat 2 right after beat 1, is offered 67 cycles after beat 1
+  // and taken in that cycle, so the next beat 0 is accepted 68 cycles after beat 1 at the earliest. Stalls downstream
+  // only lengthen the gap, so the shortest gap of a run must equal that figure.
+  localparam int WEIGHTING_GAP = 68;
+  longint beat_1_at = -100;
+  bit opening = 1'b0;
+  bit timed = 1'b0;
+  int timed_count = 0;
+  longint shortest_gap = 0;
+
   always @(posedge clk) begin
     if (judging && status_idle && cycle - last_accept >= 2 && cycle - last_accept <= scu_pkg::FMA_LATENCY + 1)
       fail($sformatf("status_idle is high %0d cycles after an observation beat was accepted", cycle - last_accept));
@@ -180,6 +191,19 @@ module point_engine_tb;
     if (obs_valid && obs_ready) begin
       presenting = 1'b0;
       last_accept = cycle;
+      case (obs_data[225:224])
+        2'd0: begin
+          if (timed && !obs_data[226]) begin
+            if (timed_count == 0 || cycle - beat_1_at < shortest_gap) shortest_gap = cycle - beat_1_at;
+            timed_count = timed_count + 1;
+          end
+          timed = 1'b0;
+          opening = obs_data[226];
+        end
+        2'd1: beat_1_at = cycle;
+        2'd2: timed = !opening && cycle == beat_1_at + 1;
+        default: timed = 1'b0;
+      endcase
     end
     if (!presenting) begin
 
@@ -527,6 +551,15 @@ module point_engine_tb;
     if (status_errors !== expected_errors)
       fail($sformatf("status_errors is %h, expected %h", status_errors, expected_errors));
     if (lmk_valid) fail("a descriptor beyond the expected ones");
+    if (scu_revision_pkg::HUBER_ENABLE) begin
+      if (timed_count == 0)
+        fail("no observation had beat 2 right after beat 1 and a following beat 0 in its landmark");
+      else if (shortest_gap != WEIGHTING_GAP)
+        fail($sformatf("shortest gap from beat 1 to the next beat 0 is %0d cycles, expected %0d", shortest_gap,
+                       WEIGHTING_GAP));
+      $display("weighting: %0d observations timed, shortest gap from beat 1 to the next beat 0 %0d cycles",
+               timed_count, shortest_gap);
+    end
     $display("%0d beats, %0d descriptors, %0d requests answered in %0d cycles, longest input stall %0d cycles", next_beat,
              descriptors_taken, answers_taken, cycle, longest_stall);
     if (errors == 0) $display("BENCH PASS");

@@ -491,7 +491,18 @@ def errors(revision=BASE):
     script.readout()
     if revision == FINAL:
         weighting(script)
+        full_windows(script)
     return script
+
+
+def full_windows(script):
+    """Landmarks seen by all 16 cameras, enough of them for every context to hold one after another."""
+    for _ in range(6):
+        script.send_random(script.rng.sample(range(WINDOW), WINDOW))
+    script.settle()
+    if any(record.status != "applied" for record in script.model.landmarks[-6:]):
+        raise ValueError(f"{script.name}: a landmark of 16 observations is not applied")
+    script.readout()
 
 
 def requests(revision=BASE):
@@ -1230,6 +1241,15 @@ def point_engine_cases():
 POINT_ENGINE_THRESHOLDS = [fp32.from_float(v) for v in (0.5, 1.0, 1.0, 2.0, 4.0, -1.0, 0.125)] + [HUBER_RESET]
 
 
+def clamped_to_one(threshold, residual):
+    """True when s lies above k2 and R(s, rho) rounds above 1, so that the factor is clamped to 1."""
+    weighting = model.Weighting(threshold)
+    square = model.residual_square(residual)
+    root, _ = model.scaled_root(square, weighting.threshold_root)
+    return (square > weighting.threshold_square and root > fp32.ONE
+            and model.huber_factor(square, weighting.threshold_square, weighting.threshold_root) == fp32.ONE)
+
+
 def point_engine_final_cases():
     dampings = [DAMPING, OTHER_DAMPING, fp32.from_float(0.0625)]
 
@@ -1281,6 +1301,13 @@ def point_engine_final_cases():
         in_b = of([11], [(infinity, 0)], [[infinity] + exact(0, 0), exact(0, 1, 0)])
         yield in_b, fp32.ONE, five
         yield valid()
+
+        # s one ulp above k2, where R(s, rho) rounds above 1 and only the last rule gives c = 1
+        for threshold, small in ((0x3FD9D188, 0x39FFFFFD), (0x409417CC, 0x3AB504F0)):
+            residual = (threshold, small)
+            if not clamped_to_one(threshold, residual):
+                raise ValueError(f"final_special: R(s, rho) for the threshold {threshold:08x} is not above 1")
+            yield of([3, 9, 12], [residual, floats(1, 1), residual]), DAMPING, threshold
 
     return [point_engine_final_case("stream", 9111, stream), point_engine_final_case("special", 9112, special),
             point_engine_final_case("long", 9113, long)]
