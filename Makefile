@@ -227,6 +227,22 @@ cell-kinds:
 
 .PHONY: clock-tree cell-kinds
 
+# power of the same flat design at each corner in both modes, each in a session of its own
+# The func mode takes the workload's activity from the top's sign-off run, and the shift mode an assumed one.
+POWER_RESULTS = $(NETSIM_RUN)/power
+POWER_CORNERS = SS TT FF
+
+power-corners:
+	@mkdir -p $(POWER_RESULTS); rm -f $(POWER_RESULTS)/*.row $(POWER_RESULTS)/power.rst; status=0; \
+	for mode in func shift; do for corner in $(POWER_CORNERS); do \
+	  log=$(POWER_RESULTS)/$${mode}_$$corner.log; \
+	  $(FLAT_SESSION) FLAT_RESULTS=$(POWER_RESULTS) $(LAYOUT) scripts/power_corners.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^PASS power $$mode $$corner$$" $$log || status=1; \
+	  grep -E '^(power|PASS|FAIL|Error)' $$log; \
+	done; done; exit $$status
+
+.PHONY: power-corners
+
 # every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
 # checks; the base revision first, since a later one starts from the base's layouts
 SIGNOFF_REVISIONS = base final

@@ -1,8 +1,11 @@
 Bushlark-SCU integration notes
 ==============================
 
-Bushlark-SCU is delivered as a hard macro with its views. This page gives what the chip must provide at the block's
-boundary and what it receives.
+Bushlark-SCU is delivered as a hard macro of 360.828 x 172.53 um in two revisions. The base revision is signed off. The
+final revision adds the Huber weighting stage to the point engine and keeps the base revision's outline, every block pin
+and the outlines and places of the partitions, so either revision drops into the same place in the chip. This page gives
+what the chip must provide at the block's boundary and what it receives. Where the revisions differ, both are given, and
+the differences are collected under Revisions.
 
 Clocks
 ------
@@ -43,6 +46,289 @@ Resets
 
 Either reset may be applied alone. A core reset leaves S undefined for software, so S must be cleared before the next window.
 
+Port timing
+-----------
+
+The block was closed against the port delays below, which ``constraints/bushlark_scu/func.sdc`` and ``shift.sdc`` set.
+Each delay counts from the clock edge as it reaches the block's registers, taken at the register nearest the mean
+arrival of its clock. In the clean sign-off run of the base revision that mean lies about 347 ps behind the ``clk`` pin
+at SS and 217 ps at FF, and 366 ps and 193 ps behind the ``ctrl_clk`` pin, measured flat over every register of the
+hierarchy with the constraints' driving cell on the port. The Liberty views of ``make handoff`` carry the block's own
+port timing at each corner and are what the chip's timing reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - input delay, max / min (ps)
+     - output delay, max / min (ps)
+   * - func
+     - ``obs_valid``, ``obs_data``, ``obs_ready``
+     - ``core_clk``
+     - 445 / 0
+     - 445 / 0
+   * - func
+     - ``readout_ready``, ``readout_valid``, ``readout_data``, ``readout_last``
+     - ``core_clk``
+     - 500 / 0
+     - 500 / 0
+   * - func
+     - ``map_in``, ``map_out``
+     - ``core_clk``
+     - 555 / 0
+     - 555 / 0
+   * - func
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 555 / 0
+     - 555 / 0
+   * - func
+     - AXI4-Lite ``axi_*``
+     - ``ctrl_clk``
+     - 1,220 / 0
+     - 1,220 / 0
+   * - func
+     - ``rst_n``, ``ctrl_rst_n``
+     - none (asynchronous)
+     - none for the chip; the block bounds the path from the pin to its synchronizers to 1,111 ps
+     -
+   * - shift
+     - every port but ``clk``
+     - ``scan_clk``
+     - 4,000 / 0
+     - 4,000 / 0
+
+The chip must meet the following at the block's pins:
+
+* An input must settle no later than its maximum input delay after the clock edge, and must not change before the edge,
+  because the minimum delay is 0.
+* An output is valid at the latest one period less its maximum output delay after the edge. The maximum output delay is
+  what the chip has for its wires and the setup of its capturing register.
+* An output can change right at the edge, so the chip's capturing register must meet hold with no delay outside the
+  block.
+* The constraints drive every input through a ``BUFx2_ASAP7_75t_L`` and load every output with 4 fF. A weaker driver or a
+  larger load must be timed with the Liberty views.
+
+``ctrl_clk`` is not used in shift mode, since the test clock mux passes ``clk`` to the control registers. ``test_mode`` is
+static in either mode. The map bus passes the block in exactly three ``clk`` cycles and its owner fixes the stages.
+
+Pins
+----
+
+Signal pins lie on M4 on the west and east edges and on M5 on the south and north edges, 0.024 um wide and 0.084 um
+deep. VDD and VSS are the M9 straps of the power mesh (Supply and IR drop). The table gives each group with its place
+along its edge, as the LEF view of the base revision's clean sign-off run holds it (1,189 signal pins and the two supply
+pins). The final revision copies every pin of the base revision in shape, layer and place. ``make handoff`` checks this
+by comparing the LEF views of both revisions (``scripts/compare_lef.py``), pin by pin, with the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - direction
+     - count
+     - place along the edge (um)
+   * - west
+     - ``obs_data[255:0]``
+     - in
+     - 256
+     - y 0.732 to 171.708
+   * - west
+     - ``obs_valid``, ``obs_ready``
+     - in, out
+     - 2
+     - y 95.292, 128.796
+   * - east
+     - ``readout_data[191:0]``
+     - out
+     - 192
+     - y 89.148 to 120.156
+   * - east
+     - ``readout_valid``, ``readout_ready``, ``readout_last``
+     - out, in, out
+     - 3
+     - y 90.780, 91.164, 92.028
+   * - south
+     - ``map_in[287:0]``
+     - in
+     - 288
+     - x 199.644 to 246.012
+   * - south
+     - ``scan_in[23:0]``
+     - in
+     - 24
+     - x 0.732 to 59.964
+   * - south
+     - ``scan_out[23:0]``
+     - out
+     - 24
+     - x 19.452 to 58.428
+   * - south
+     - ``scan_en``, ``ctrl_rst_n``, ``clk``, ``rst_n``, ``test_mode``
+     - in
+     - 5
+     - x 19.260, 19.356, 20.604, 27.324, 32.892
+   * - north
+     - ``map_out[287:0]``
+     - out
+     - 288
+     - x 202.428 to 248.412
+   * - north
+     - AXI4-Lite ``axi_*``
+     - 65 in, 41 out
+     - 106
+     - x 0.732 to 99.996
+   * - north
+     - ``ctrl_clk``
+     - in
+     - 1
+     - x 23.388
+   * - all, M9
+     - VDD, VSS
+     - supply
+     - 2
+     - straps across the full height (Supply and IR drop)
+
+Power
+-----
+
+The table gives the power of the whole block, flat over the top, the point engine and the four tiles, each with the
+routed netlist and parasitics of its own sign-off run, from ``make power-corners`` on the clean sign-off runs of the base
+revision (commit 51eae39). Each mode and corner is computed in a session of its own, with the clocks of the mode's
+constraints. Every SRAM macro counts as the specification's 2.5 mW in all, leakage included, in place of the power in its
+Liberty view. That view is a single one for every corner, and its power figures cannot be relied on. The 15 macros
+therefore add 37.5 mW at every corner and in both modes.
+
+.. list-table:: Power (mW)
+   :header-rows: 1
+
+   * - revision
+     - mode
+     - corner
+     - cells, dynamic
+     - cells, leakage
+     - SRAMs
+     - total
+   * - base
+     - func
+     - SS
+     - 59.46
+     - 0.446
+     - 37.50
+     - 97.40
+   * - base
+     - func
+     - TT
+     - 75.31
+     - 0.037
+     - 37.50
+     - 112.85
+   * - base
+     - func
+     - FF
+     - 97.83
+     - 0.022
+     - 37.50
+     - 135.35
+   * - base
+     - shift, estimate
+     - SS
+     - 12.79
+     - 0.393
+     - 37.50
+     - 50.68
+   * - base
+     - shift, estimate
+     - TT
+     - 16.17
+     - 0.032
+     - 37.50
+     - 53.70
+   * - base
+     - shift, estimate
+     - FF
+     - 21.07
+     - 0.020
+     - 37.50
+     - 58.59
+   * - final
+     - func and shift
+     - SS, TT, FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+In func mode the top's sign-off run gives the toggle rate and static probability of every pin of the top's own cells and
+of every port, recorded on the bench's sustained workload, and these are set as recorded. Nothing is recorded inside the
+partitions, so their cells take the activity that propagates from their pins and the clocks. At TT the top's own cells
+draw 6.28 mW, the point engine 22.46 mW and each tile 20.94 to 21.12 mW, SRAMs included. The top's cells match its
+sign-off run (6.27 mW), which reads the same record. The propagated activity inside the partitions is higher than
+simulation gives. The partitions' own sign-off runs, which record every pin on their own benches, put the point engine's
+cells at 9.66 mW and a tile's at 5.99 mW, where propagation gives 14.96 and 13.45 mW. The cell figures above are
+therefore likely high, although the partitions' benches do not run the top's workload. The SRAMs' read data carry no
+activity in the propagation, so the logic that they feed takes its activity from its other inputs alone. The sign-off
+command reports 115.93 mW for the top at TT, because it counts each SRAM with its Liberty power (about 2.6 mW) on top of
+the 2.5 mW.
+
+The shift figures are an estimate. Every scan register and scan input is taken to toggle at half the shift rate, 0.5
+transitions in each 10 ns cycle, as random fill gives, while every other input holds still with the resets released. The
+clock gates pass the clock, since ``scan_en`` enables them. The SRAMs keep their 2.5 mW as a bound.
+
+The parasitics of each sign-off run are one extraction written under every corner's name, so the corners differ in the
+cells' Liberty alone (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C). Glitches are not counted.
+
+Supply and IR drop
+------------------
+
+M8 and M9 carry the top's power mesh, straps 1.6 um wide with a VSS and a VDD strap in every 10.8 um (VSS centres at
+x = 2.54 + 10.8k um, VDD at x = 5.74 + 10.8k um). The block's IR drop was signed off with the bumps below, in columns
+over straps of their own net, each bump feeding its strap over a 16 um pad. The chip must feed the mesh at these
+places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - x (um)
+     - y (um)
+   * - VDD
+     - 45
+     - 5.74 + 43.2i, i = 0 to 8
+     - 17.25 + 34.5j, j = 0 to 4
+   * - VSS
+     - 40
+     - 24.14 + 43.2i, i = 0 to 7
+     - 17.25 + 34.5j, j = 0 to 4
+
+Sign-off computes the static IR drop with ideal supplies at these bumps, each taken as three points 6 um apart along its
+strap on M9 (135 points for VDD and 120 for VSS, ``[power] sources`` in ``signoff/bushlark_scu.toml``). The specification
+allows 3% per rail, shared as 2% for the top and 1% for each partition, since their drops add. The drop of the chip's own
+grid and package up to the bumps lies outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 3%
+     - measured, base revision (VDD, clean sign-off run)
+   * - top
+     - 2%
+     - 1.28% (8.95 mV), worst over the point engine
+   * - point engine
+     - 1%
+     - 0.11% (0.75 mV)
+   * - scatter tile
+     - 1%
+     - 0.18% (1.24 mV)
+
+The drop is computed at 0.7 V with each instance's power from the sign-off run at TT in func mode, which counts the
+SRAMs as given under Power. The final revision's drop is not yet measured.
+
 Test
 ----
 
@@ -51,50 +337,83 @@ of every clock gate. Chains invert at each stage (SDFH has a QN output), so chai
 ``scan_out[k]`` after L rising edges of ``clk``, complemented when L is odd, L being the number of registers in the chain.
 Chain inputs and outputs are numbered in the interface manual.
 
-.. list-table:: Chain lengths (placed netlists, ``make scan-check``)
+.. list-table:: Registers in each chain
    :header-rows: 1
 
    * - chains
      - level
-     - registers a chain
+     - base
+     - final
    * - 3:0
      - top
-     - 1,131 to 1,132
-   * - 7:4
+     - 1,131
+     - 1,155
+   * - 4, 6
      - point engine
-     - 2,054 to 2,055
+     - 2,054
+     - 2,288
+   * - 5, 7
+     - point engine
+     - 2,055
+     - 2,289
    * - 11:8, 15:12, 19:16, 23:20
      - tiles 0 to 3
      - 1,126
+     - 1,126
 
-Ports by edge
--------------
+The base revision's lengths are those of the clean sign-off run, where ``make scan-check`` shifted a pattern through
+every chain. The final revision's are those of its placed netlists (``make checks``) and have not been shifted yet. The
+longest chain sets the shift, so loading every chain at the 100 MHz scan clock takes 2,055 cycles (20.55 us) in the base
+revision and 2,289 cycles (22.89 us) in the final one.
+
+Revisions
+---------
+
+The final revision changes only the point engine, and the chip sees it at the ports below. With HUBER_THRESHOLD at its
+reset value the final revision gives the base revision's results bit for bit, but at the final revision's rate, because
+the stage runs whatever the threshold.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-     - budget inside the block
-   * - west
-     - ``obs_valid``, ``obs_ready``, ``obs_data[255:0]``
-     - 445 ps outside the block, in and out
-   * - east
-     - ``readout_valid``, ``readout_ready``, ``readout_last``, ``readout_data[191:0]``
-     - 500 ps outside
-   * - south
-     - ``map_in[287:0]``; ``clk``, ``rst_n``, ``ctrl_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[23:0]``,
-       ``scan_out[23:0]`` at the west end
-     - 555 ps outside for ``map_in``; 4.0 ns in shift for the scan ports
-   * - north
-     - ``map_out[287:0]``; AXI4-Lite ``axi_*``; ``ctrl_clk`` at the west end
-     - 555 ps outside for ``map_out``; 1,220 ps of the 2,222 ps period for AXI4-Lite
-
-Every input budget is counted from the mean arrival of the clock at the block's registers, as is every output budget. The
-map bus passes the block in exactly three ``clk`` cycles and its owner fixes the stages.
+   * - item
+     - base
+     - final
+   * - REVISION register (0x024)
+     - 0
+     - 1
+   * - HUBER_THRESHOLD (0x010)
+     - stored and not used
+     - the threshold k of the Huber weight, sampled with DAMPING; the reset value, +infinity, turns the weighting off
+   * - ``obs_data[223:192]`` of beats 0 and 1 (word 6)
+     - ignored
+     - residuals r0 and r1, read
+   * - latency of the weighting stage
+     - none
+     - an observation is offered to the landmark checks 67 cycles after its beat 1 is accepted, 78 for a landmark's
+       first
+   * - ``obs_ready``
+     - low while the input registers are full
+     - also low from the acceptance of beat 2 until the weighted observation is taken, so at most one beat 0 is accepted
+       every 69 cycles, or 81 after a landmark's first observation
+   * - sustained workload (cycles per observation, target 96)
+     - 83.57
+     - 86.40
+   * - point engine utilization, placed (target)
+     - 47.3% (47%)
+     - 56.1% (56%)
+   * - scan chains
+     - as in Test
+     - top and point engine longer (Test)
+   * - outline, pins, partitions' outlines and places
+     - as in Pins
+     - the same
+   * - power
+     - as in Power
+     - not yet measured
 
 Views
 -----
 
-``make handoff`` builds the views in build/handoff: GDS, LEF, Liberty for the slow and fast corners, the netlist, SPEF and
-the SDC of each mode.
+``make handoff`` builds the views of each revision in build/handoff: GDS, LEF, Liberty for the slow, typical and fast
+corners, the netlist, SPEF at SS and FF, and the SDC of each mode.

@@ -27,6 +27,11 @@ stand beside this record, on the same layouts and the same sign-off runs (``buil
    * - placed cells by kind
      - ``make cell-kinds``
      - PASS; every instance of the three final databases classified, each total equal to the timing network's count
+   * - power of the flat hierarchy at SS, TT and FF, in func mode with the workload's activity and in shift mode with
+       an assumed one
+     - ``make power-corners``
+     - PASS in all six sessions, on the clean sign-off runs of commit 51eae39. Func 97.40, 112.85 and 135.35 mW, shift
+       (estimate) 50.68, 53.70 and 58.59 mW, at SS, TT and FF
    * - utilization, Vt mix, floorplan and scan targets
      - ``make checks LEVEL=NAME``
      - tile 54.5%, point engine 47.4% of synthesized cells; SLVT 0% at every level; pin sides, macro orientation,
@@ -279,6 +284,26 @@ an unplaced instance, and on a total that differs from the timing network's coun
      - 205,171
      - 352,397
 
+Power at each corner
+--------------------
+
+``make power-corners`` was run with ``FLAT_RUN_<level>`` naming each level's run of the clean sign-off of commit 51eae39
+(``runs/signoff_base.rst``). Its figures and the method are in the integration notes (Power). Each session loads the
+flat design as flat timing does, with the same checks on the runs, netlists and parasitics, sets the activity of its
+mode, and adds up the power of every cell by level from the tool's instance report, which must agree with the design's
+total within 0.1%. Each SRAM then counts as 2.5 mW in place of its Liberty power. A session fails when a library of its
+corner is missing or belongs to another corner, when the workload's activity record is missing, holds a line or a value
+that cannot be read, names a pin or port that the flat design lacks, or leaves a pin of the top's cells without a
+value, when a value read back differs from the one set, when the design holds other than 15 SRAMs, and when the total is
+not a positive number. The six sessions took about a minute at four threads. The trials under Checks seen to fail name
+the same runs for the other levels.
+
+At TT in func mode the top's own cells draw 6.28 mW, against 6.27 mW in the top's sign-off run, which reads the same
+record. Inside the partitions the activity is propagated, and it is higher than the partitions' own sign-off runs
+record on their benches. The point engine's cells draw 14.96 mW against 9.66 mW there, and a tile's 13.45 mW against
+5.99 mW. At the write enable of ``u_tile0/u_sram0`` propagation gives 1.48e9 transitions a second where the tile's bench
+records 2.79e8.
+
 Checks seen to fail
 -------------------
 
@@ -339,6 +364,22 @@ run folder holds links to the real run's files with one left out, or a copy of i
      - ``FAIL compare views: pin obs_data[5] differs in direction, use, layer or shape`` and ``FAIL compare views:
        outline (('360.828', '172.53'), ...) against (('360.9', '172.53'), ...)``, exit 1 (the LEF against itself: PASS,
        1,191 pins)
+   * - the top's run without its activity record
+     - ``make power-corners POWER_CORNERS=TT FLAT_RUN_bushlark_scu=TRIAL``
+     - ``power func TT: no workload activity TRIAL/activity/activity.tcl``. The shift session reads no record and
+       passes, and the target fails.
+   * - the record with one toggle rate replaced by ``nan``
+     - ``make power-corners POWER_CORNERS=TT FLAT_RUN_bushlark_scu=TRIAL``
+     - ``power func TT: unreadable activity of u_tile_link3.link_valid$_DFFE_PP_.D in TRIAL/activity/activity.tcl``,
+       the shift session as above
+   * - the record without the pins of ``u_obs_input``
+     - ``make power-corners POWER_CORNERS=TT FLAT_RUN_bushlark_scu=TRIAL``
+     - ``power func TT: 3411 pins of the top's cells have no recorded activity, among them
+       u_obs_input.cfg_damping[0]$_DFF_P_.QN, ...``, the shift session as above
+   * - a library folder without the TT views
+     - ``make power-corners POWER_CORNERS=TT LIB_DIR=TRIAL``
+     - ``power func TT: 10 libraries are missing, among them TRIAL/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz, ...``,
+       and the same in shift
 
 Open points
 -----------
@@ -353,3 +394,6 @@ Open points
   paths are therefore 10 ps off those of sign-off. The control clock's reference is the same in both.
 * No trial produced a report line that the scripts cannot read, so that failure was not seen.
 * No database holds a clone of a clock gate, so the rule for them matched nothing.
+* No trial gave a power total of zero or not a number, nor a design without its 15 SRAMs, so those failures of
+  ``make power-corners`` were not seen.
+* The power figures of the final revision are not measured, since its sign-off runs do not exist yet.
