@@ -69,6 +69,8 @@ set clock_buffers {
   BUFx24_ASAP7_75t_L
 }
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full]
+set design_repair_options {}
+set repair_after_hold 0
 set clock_balance {ctrl_clk core_clk}
 set balance_cell BUFx2_ASAP7_75t_R
 set balance_step 10

@@ -68,7 +68,7 @@ foreach {early late} $clock_balance {
 
 # repair after the tree
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

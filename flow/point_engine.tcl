@@ -47,6 +47,11 @@ set clock_buffers {
   BUFx24_ASAP7_75t_L
 }
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr half]
+# The final revision fills the outline to 56%, and its routed wires into the SRAMs' data inputs came out up to 4%
+# above the slew limit that repair had met on the estimate, with a hold buffer on the same net. Repair keeps 20% of
+# each slew limit in hand there (10% left one net over), and repairs again after the hold buffers.
+set design_repair_options [dict get {base {} final {-slew_margin 20}} $::env(REVISION)]
+set repair_after_hold [dict get {base 0 final 1} $::env(REVISION)]
 set clock_balance {}
 set setup_margin 20
 set hold_margin 10

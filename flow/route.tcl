@@ -14,9 +14,12 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 
 # repair on the global routes
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$repair_after_hold} {
+  repair_design {*}$design_repair_options
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -50,6 +50,8 @@ set clock_buffers {
   BUFx24_ASAP7_75t_L
 }
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr half]
+set design_repair_options {}
+set repair_after_hold 0
 set clock_balance {}
 set setup_margin 20
 set hold_margin 10
