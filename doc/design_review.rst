@@ -128,7 +128,8 @@ only the requirements and the plan. The status column gives what had been run wh
        1,005 um2 (plan, Weighting stage), and the point engine to about 6,040 um2 and 56.4% (plan, Floorplan).
      - the final point engine's utilization check, ``make checks LEVEL=point_engine REVISION=final``, which holds the
        placed cells to 56% within 2 points
-     - miss, estimated 0.4 points over 56%, and 56.2% in a trial floorplan of the stage's first RTL, not yet placed
+     - 56.0% after the scan swap (6,005 um2 over 10,715 um2) and 56.1% placed, check passes (``make checks``, trial
+       layout of commit d9116f2)
    * - H2
      - The interface said that an infinite or NaN Jacobian word under c = +0 discards the landmark, which is false for a
        word in A. With lambda = 1, k = 5, r = (+inf, 0), A_k[0][0] = +inf and B rows (1, 0, 0) and (0, 1, 0), A_k[0][0]
@@ -140,7 +141,7 @@ only the requirements and the plan. The status column gives what had been run wh
        k = 0 rows refer to the same rule.
      - top bench run ``final_errors`` (k = 5 with an infinite word in A and then in B, k = 0 with one in A) and
        point-engine bench run ``final_special`` (the same three cases)
-     - cases written, not yet run
+     - both runs pass (bench of both final configurations, commit 44e83e4)
    * - H3
      - c is not monotone. For k = 1, r = (0x401460BD, 0) gives s = 0x40ABFFFE and c = 0x3F28205D, and the next residual,
        r = (0x401460BE, 0), gives s = 0x40AC0000 and the larger c = 0x3F2820D2. s over a 64-fold range gives 187 such
@@ -170,7 +171,7 @@ only the requirements and the plan. The status column gives what had been run wh
        still fall for flow control meanwhile, with INPUT_CLOSED at 0.
      - top bench run ``final_requests``: a clear and a readout each written inside a landmark, INPUT_CLOSED read as 0
        while a beat is held for 16 cycles and as 1 after the last beats
-     - case written, not yet run
+     - run passes (bench of the final top, commit 44e83e4)
 
 The review found the rest sound. A landmark of n observations takes 69n + 11 cycles in the stage against 72n + 14 on the
 lanes, or 80 against 86 cycles per observation for one-observation landmarks and 70.8 against 74.3 for six. That the
@@ -179,3 +180,7 @@ met 500 ps in a trial synthesis, and the stage's other paths are like those of t
 added. The seed table, the bounds on R and rho and every case of the outcome table follow from the plan, c stayed within
 its bound over 3 million sampled cases (the lowest -3.280e-5), and the reset threshold gives the base revision's results
 bit for bit.
+
+As built, the stage takes 69n + 12 cycles a landmark, and the lanes do wait for it at times, since nothing buffers between
+the stage and the landmark checks: the final revision's bench measures 0.5 to 3.7 cycles per observation above the base on
+the same beats, at most 93.08, within the target (plan, Throughput).
