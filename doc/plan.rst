@@ -660,9 +660,13 @@ saved again at the top.
      - M4, M5
      - as the tile
    * - top
-     - as the tile
+     - as the tile; in the final revision the tree is bounded to 20 ps of skew
      - M4 to M7
      - double spacing on every level above the registers' own nets
+
+The final revision's top bounds its tree's skew because, unbounded, its own registers spread over 30.0 ps at FF on the
+routed layout, just over the target below; bounded, they spread over 14.4 ps, for about 20 ps more insertion delay. The
+base revision's tree is built without the bound.
 
 The targets below hold at every register clock pin of the hierarchy, measured flat on the signed-off layouts of all levels
 with their parasitics, midway between the early and late arrivals, and including the port's driving cell (about 18 ps at
