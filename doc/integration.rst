@@ -197,7 +197,7 @@ Power
 
 The table gives the power of the whole block, flat over the top, the point engine and the four tiles, each with the
 routed netlist and parasitics of its own sign-off run, from ``make power-corners`` on the clean sign-off runs of the base
-revision (commit 51eae39). Each mode and corner is computed in a session of its own, with the clocks of the mode's
+revision (commit 51eae39) and of the final revision (commit b0ae183). Each mode and corner is computed in a session of its own, with the clocks of the mode's
 constraints. Every SRAM macro counts as the specification's 2.5 mW in all, leakage included, in place of the power in its
 Liberty view. That view is a single one for every corner, and its power figures cannot be relied on. The 15 macros
 therefore add 37.5 mW at every corner and in both modes.
@@ -255,12 +255,47 @@ therefore add 37.5 mW at every corner and in both modes.
      - 37.50
      - 58.59
    * - final
-     - func and shift
-     - SS, TT, FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - func
+     - SS
+     - 61.83
+     - 0.487
+     - 37.50
+     - 99.81
+   * - final
+     - func
+     - TT
+     - 78.29
+     - 0.040
+     - 37.50
+     - 115.83
+   * - final
+     - func
+     - FF
+     - 101.73
+     - 0.025
+     - 37.50
+     - 139.25
+   * - final
+     - shift, estimate
+     - SS
+     - 13.65
+     - 0.420
+     - 37.50
+     - 51.57
+   * - final
+     - shift, estimate
+     - TT
+     - 17.26
+     - 0.035
+     - 37.50
+     - 54.79
+   * - final
+     - shift, estimate
+     - FF
+     - 22.50
+     - 0.022
+     - 37.50
+     - 60.02
 
 In func mode the top's sign-off run gives the toggle rate and static probability of every pin of the top's own cells and
 of every port, recorded on the bench's sustained workload, and these are set as recorded. Nothing is recorded inside the
@@ -327,7 +362,8 @@ grid and package up to the bumps lies outside this budget.
      - 0.18% (1.24 mV)
 
 The drop is computed at 0.7 V with each instance's power from the sign-off run at TT in func mode, which counts the
-SRAMs as given under Power. The final revision's drop is not yet measured.
+SRAMs as given under Power. In the final revision the drop is 1.39% at the top and 0.11% in the point engine, the tile
+being the base's (sign-off runs of commit b0ae183).
 
 Test
 ----
@@ -410,7 +446,7 @@ the stage runs whatever the threshold.
      - the same
    * - power
      - as in Power
-     - not yet measured
+     - as in Power: 115.83 mW against 112.85 mW in func mode at TT
 
 Views
 -----

@@ -130,6 +130,26 @@ standard-cell area, without fill and taps.
      - 0
      - 3,588
      - PASS, clean run of 51eae39
+   * - 11
+     - point_engine (final)
+     - GDS
+     - +60.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 6,495
+     - PASS, release run of b0ae183
+   * - 12
+     - bushlark_scu (final)
+     - GDS
+     - +86.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,755
+     - PASS, release run of b0ae183
 
 The records of the runs that decided something:
 
@@ -137,3 +157,4 @@ The records of the runs that decided something:
 * ``point_engine_base.rst``: the point engine, and the router check that its first run called for.
 * ``bushlark_scu_base.rst``: the top on the partitions' routed views, and the balance of its two clocks.
 * ``signoff_base.rst``: the base revision's clean ``make signoff`` with the plan's clock trees.
+* ``signoff_release.rst``: both revisions' ``make signoff``, the final top's clock skew and its fix.

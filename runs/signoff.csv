@@ -13,6 +13,20 @@ bushlark_scu-base,setup_slack_ns,0.059971
 bushlark_scu-base,synth_cells,13079
 bushlark_scu-base,timed_endpoints,21418
 bushlark_scu-base,wire_length_um,309748
+bushlark_scu-final,bench_cycles_per_observation,86.4
+bushlark_scu-final,cell_area_um2,3755.34
+bushlark_scu-final,core_area_um2,61678.8
+bushlark_scu-final,die_area_um2,62253.7
+bushlark_scu-final,excepted_endpoints,8
+bushlark_scu-final,exceptions,8
+bushlark_scu-final,hold_slack_ns,0.010447
+bushlark_scu-final,max_delays_ns,1.111
+bushlark_scu-final,period_ns,1.111
+bushlark_scu-final,power_mw,117.908
+bushlark_scu-final,setup_slack_ns,0.086333
+bushlark_scu-final,synth_cells,13274
+bushlark_scu-final,timed_endpoints,21926
+bushlark_scu-final,wire_length_um,328658
 point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9
@@ -25,6 +39,18 @@ point_engine-base,setup_slack_ns,0.047651
 point_engine-base,synth_cells,26834
 point_engine-base,timed_endpoints,35202
 point_engine-base,wire_length_um,276477
+point_engine-final,cell_area_um2,6495.29
+point_engine-final,core_area_um2,15383.6
+point_engine-final,die_area_um2,15662.9
+point_engine-final,excepted_endpoints,0
+point_engine-final,exceptions,4
+point_engine-final,hold_slack_ns,0.008859
+point_engine-final,period_ns,1.111
+point_engine-final,power_mw,27.0656
+point_engine-final,setup_slack_ns,0.060339
+point_engine-final,synth_cells,33483
+point_engine-final,timed_endpoints,38846
+point_engine-final,wire_length_um,309383
 scatter_tile-base,cell_area_um2,3351.66
 scatter_tile-base,core_area_um2,7742.07
 scatter_tile-base,die_area_um2,7935.28

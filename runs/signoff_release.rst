@@ -1,0 +1,84 @@
+Release sign-off of both revisions
+==================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` builds and signs off the base revision and then the final revision, whose
+point engine and top start from the base's layouts ([frozen] pins and outline, the partitions' places held by the floorplan
+check) and whose top takes the base tile. It was run twice, each time on a fresh clone with an empty build folder.
+
+Run of d9116f2
+--------------
+
+1 hour 42 minutes (layout at eight threads, ``signoff run -j 6``). Every level of both revisions gave SIGNOFF PASS, and
+scan shift, four-state reset and flat timing passed for both, but the clock check failed for the final revision, so
+``make signoff`` exited 2.
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS point_engine-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   clock func FF core_clk top: 4519 sinks, latency 196.8 to 226.8 ps, mean 209.0 ps, skew 30.0 ps (limits 240.0 and 30.0 ps) FAIL
+   FAIL clock func FF: core_clk top over the limits
+   FAIL clock shift FF: scan_clk top over the limits
+
+The base revision's figures were those of the clean base run of 51eae39 (``signoff_base.rst``) in every entry of
+``runs/signoff.csv``. The final top's own registers spread over 30.0 ps at FF against the plan's 30 ps, while every other
+group met its targets. Commit b0ae183 bounds the final top's tree to 20 ps of skew (plan, Clock trees); a trial of that
+top alone measured 14.4 ps at FF and 25.0 ps at SS over its registers, with every group within its targets.
+
+Run of b0ae183
+--------------
+
+58 minutes (layout at eight threads, ``signoff run -j 12``), exit 0, followed by ``make handoff`` (exit 0).
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS point_engine-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   clock func FF core_clk top: 4519 sinks, latency 211.0 to 225.5 ps, mean 220.1 ps, skew 14.4 ps (limits 240.0 and 30.0 ps) PASS
+   clock func SS core_clk all: 31704 sinks, latency 339.0 to 366.7 ps, mean 354.4 ps, skew 27.6 ps (limits 400.0 and 55.0 ps) PASS
+   compare views: bushlark_scu, 1191 and 1191 pins
+   PASS compare views
+
+Scan shift through all chains, four-state reset on the RTL and both netlists, flat timing and the clock targets passed for
+both revisions. Every figure of ``runs/signoff.csv`` other than the final top's equals that of the run of d9116f2, and
+the base revision's equal those of 51eae39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - final
+   * - setup slack at SS: top, point engine, tile (ps)
+     - +60.0, +47.7, +86.5
+     - +86.3, +60.3, the base tile
+   * - hold slack at FF: top, point engine, tile (ps)
+     - +11.1, +8.9, +9.6
+     - +10.4, +8.9
+   * - flat timing: setup at SS, hold at FF (ps)
+     - +41.2, +8.9
+     - +60.2, +8.8
+   * - cycles per observation: sustained, highest
+     - 83.57, 92.11
+     - 86.40, 93.08
+   * - static IR drop: top, point engine, tile
+     - 1.28%, 0.11%, 0.18%
+     - 1.39%, 0.11%
+   * - power at TT in func mode, ``make power-corners`` (estimate)
+     - 112.85 mW
+     - 115.83 mW
+   * - point engine utilization, synthesized cells after the scan swap
+     - 47.3%
+     - 56.1%
+   * - placed cells without taps and fill: top, point engine, each tile
+     - 25,649, 32,234, 20,237
+     - 27,216, 38,516, the base tile
+   * - coverage at the top, lines and branches; mutants, all and control
+     - 100%, 99.56%; 93.3%, 80%
+     - 100%, 99.58%; 93.3%, 80%
