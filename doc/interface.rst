@@ -261,7 +261,7 @@ bits 0 and 1 only if byte 0 is enabled.
        The base revision stores it and does not use it
    * - 0x014
      - OBS_COUNT
-     - RO
+     - RO; in ECO 1 RC (a write clears it)
      - core reset: 0
      - observations accepted (all three beats taken, not dropped by framing), modulo 2^32
    * - 0x018
@@ -277,13 +277,13 @@ bits 0 and 1 only if byte 0 is enabled.
        camera, 23:16 camera outside the window, 31:24 singular or non-finite point block
    * - 0x020
      - FRAME_ERRORS
-     - RO
+     - RO; in ECO 1 RC (a write clears it)
      - core reset: 0
      - bits 15:0: misaligned beats, stopping at 65535
    * - 0x024
      - REVISION
      - RO
-     - 0 base, 1 final
+     - 0 base, 1 final, 2 ECO 1
      - constant
 
 STATUS bits are sampled from the core domain. S_VALID is 0 after a core reset, is set when a clear ends and stays set until
@@ -295,6 +295,55 @@ pending or running clear or readout.
 The priority of the landmark checks, highest first: more than 16 observations or truncated, camera outside the window,
 repeated camera, singular or non-finite point block. A landmark whose 17th observation arrives is discarded when its last
 observation (or a truncating first beat) arrives, and all its observations are still accepted.
+
+Clearing the counters (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 is a change of the final revision, made on its signed-off layout. Every register, port, pin and behaviour is that
+of the final revision except the three below; the base and final revisions do not have them.
+
+* A write to OBS_COUNT (0x014) clears OBS_COUNT, and a write to FRAME_ERRORS (0x020) clears FRAME_ERRORS, whatever the
+  data. The write clears only if at least one bit of ``axi_wstrb`` is 1; a write with no byte enabled is answered OKAY and
+  changes nothing. A write to one of the two counters leaves the other, and every other register, unchanged.
+* REVISION reads 2.
+
+Timing. Let W be the rising edge of ``ctrl_clk`` at which the write is accepted (``axi_awvalid``, ``axi_awready``,
+``axi_wvalid`` and ``axi_wready`` all high); W is also a rising edge of ``clk``, since the two clocks' rising edges are
+aligned. The counter is loaded with 0 at the next two rising edges of ``clk``, W+1 and W+2 (W+2 is the next rising edge
+of ``ctrl_clk``), and counts again from W+3. An event at an edge is an observation whose beat 2 is accepted at that edge
+(OBS_COUNT), or a misaligned beat accepted at that edge (FRAME_ERRORS). So:
+
+.. list-table:: A clear against the counters' events
+   :header-rows: 1
+
+   * - event accepted at
+     - outcome
+   * - W or earlier
+     - counted, then cleared at W+1: it is not in the counter after the clear
+   * - W+1 (the clear's first cycle) or W+2 (the cycle after)
+     - not counted: the clear takes precedence over the increment
+   * - W+3 or later
+     - counted, from 0
+   * - FRAME_ERRORS standing at 65535
+     - the clear loads 0, and misaligned beats from W+3 on count again from 0
+   * - a clear written while the core is in reset (``rst_n`` low, or CORE_RESET reading 1)
+     - accepted and answered OKAY; the counter is held at 0 by the reset, and the clear has no effect after the reset
+   * - a clear accepted in the first ``ctrl_clk`` cycle after a core reset (W at the first rising edge of ``ctrl_clk``
+       after ``rst_n`` rises, so at most two ``clk`` edges after the release)
+     - the counter is 0 already and loaded with 0 again; ``obs_ready`` is low for 4 ``clk`` cycles after the release, so
+       no beat is accepted before W+3 and no event is lost to the clear; the first event counts 1
+   * - a control reset asserted after W
+     - the clear takes effect in full at W+1 and W+2
+   * - a read of the counter accepted at W, together with the clearing write
+     - returns the value before the clear, as for any read and write in the same cycle
+   * - a read accepted at W+2 or later
+     - returns 0 plus the events counted from W+3 on, up to the rising edge of ``clk`` before the read's acceptance
+
+A read accepted at a rising edge of ``ctrl_clk`` returns the counter as it stands after the rising edge of ``clk`` before
+it. Software that measures a window reads the counter, then writes it: events at the edges from the read's acceptance
+through W+2 are in neither window. Every read accepted after the clearing write's response returns 0 plus the events from
+W+3 on. With ``test_mode`` high the control domain runs on ``clk`` and a clear holds for one ``clk`` cycle (W+1 only);
+the function is specified with ``test_mode`` low.
 
 Operation
 ---------
