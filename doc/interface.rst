@@ -261,9 +261,9 @@ bits 0 and 1 only if byte 0 is enabled.
        The base revision stores it and does not use it
    * - 0x014
      - OBS_COUNT
-     - RO; in ECO 1 RC (a write clears it)
+     - RO; WC in ECO 1
      - core reset: 0
-     - observations accepted (all three beats taken, not dropped by framing), modulo 2^32
+     - core domain. Observations accepted (all three beats taken, not dropped by framing), modulo 2^32
    * - 0x018
      - LMK_COUNT
      - RO
@@ -277,9 +277,9 @@ bits 0 and 1 only if byte 0 is enabled.
        camera, 23:16 camera outside the window, 31:24 singular or non-finite point block
    * - 0x020
      - FRAME_ERRORS
-     - RO; in ECO 1 RC (a write clears it)
+     - RO; WC in ECO 1
      - core reset: 0
-     - bits 15:0: misaligned beats, stopping at 65535
+     - core domain. Bits 15:0: misaligned beats, stopping at 65535
    * - 0x024
      - REVISION
      - RO
@@ -296,54 +296,80 @@ The priority of the landmark checks, highest first: more than 16 observations or
 repeated camera, singular or non-finite point block. A landmark whose 17th observation arrives is discarded when its last
 observation (or a truncating first beat) arrives, and all its observations are still accepted.
 
-Clearing the counters (ECO 1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Counter clears (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~
 
 ECO 1 is a change of the final revision, made on its signed-off layout. Every register, port, pin and behaviour is that
-of the final revision except the three below; the base and final revisions do not have them.
+of the final revision except the following, which the base and final revisions do not have:
 
-* A write to OBS_COUNT (0x014) clears OBS_COUNT, and a write to FRAME_ERRORS (0x020) clears FRAME_ERRORS, whatever the
-  data. The write clears only if at least one bit of ``axi_wstrb`` is 1; a write with no byte enabled is answered OKAY and
-  changes nothing. A write to one of the two counters leaves the other, and every other register, unchanged.
+* A write to OBS_COUNT (0x014) clears OBS_COUNT, and a write to FRAME_ERRORS (0x020) clears FRAME_ERRORS. This counter
+  clear sets every bit of the counter to 0 whatever the data, if any bit of ``axi_wstrb`` is 1. A write with
+  ``axi_wstrb`` at 0 is answered OKAY and changes nothing. A read never clears a counter.
 * REVISION reads 2.
 
-Timing. Let W be the rising edge of ``ctrl_clk`` at which the write is accepted (``axi_awvalid``, ``axi_awready``,
-``axi_wvalid`` and ``axi_wready`` all high); W is also a rising edge of ``clk``, since the two clocks' rising edges are
-aligned. The counter is loaded with 0 at the next two rising edges of ``clk``, W+1 and W+2 (W+2 is the next rising edge
-of ``ctrl_clk``), and counts again from W+3. An event at an edge is an observation whose beat 2 is accepted at that edge
-(OBS_COUNT), or a misaligned beat accepted at that edge (FRAME_ERRORS). So:
+A counter clear has nothing to do with CTRL.CLEAR: it is never held pending, does not close the input or lower
+``obs_ready``, and CTRL.CLEAR changes neither counter. A write to one counter leaves the other counting.
 
-.. list-table:: A clear against the counters' events
+Both counters are core-domain registers. Each counts an event at the rising edge of ``clk`` at which the event's beat is
+accepted, so the counter holds it from that edge on. An event is an observation that OBS_COUNT counts, at the edge where
+its beat 2 is accepted, or a misaligned beat (FRAME_ERRORS), at the edge where it is accepted. A read accepted at a
+rising edge of ``ctrl_clk`` returns the counter as it stands after the rising edge of ``clk`` before it.
+
+Let W be the rising edge of ``ctrl_clk`` at which the clearing write is accepted (``axi_awvalid``, ``axi_awready``,
+``axi_wvalid`` and ``axi_wready`` all high). Since the rising edges of the two clocks are aligned, W is also a rising edge
+of ``clk``, and the next ones are W+1, W+2 and so on (W+2 is the next rising edge of ``ctrl_clk``). The counter is loaded
+with 0 at W+1 and at W+2, and counts again from W+3.
+
+.. list-table:: Events against a counter clear accepted at W
    :header-rows: 1
 
-   * - event accepted at
-     - outcome
+   * - event at edge
+     - counter after W+2
+     - note
    * - W or earlier
-     - counted, then cleared at W+1: it is not in the counter after the clear
-   * - W+1 (the clear's first cycle) or W+2 (the cycle after)
+     - 0
+     - counted at its edge, then cleared at W+1
+   * - W+1 or W+2
+     - 0
      - not counted: the clear takes precedence over the increment
-   * - W+3 or later
-     - counted, from 0
-   * - FRAME_ERRORS standing at 65535
-     - the clear loads 0, and misaligned beats from W+3 on count again from 0
-   * - a clear written while the core is in reset (``rst_n`` low, or CORE_RESET reading 1)
-     - accepted and answered OKAY; the counter is held at 0 by the reset, and the clear has no effect after the reset
-   * - a clear accepted in the first ``ctrl_clk`` cycle after a core reset (W at the first rising edge of ``ctrl_clk``
-       after ``rst_n`` rises, so at most two ``clk`` edges after the release)
-     - the counter is 0 already and loaded with 0 again; ``obs_ready`` is low for 4 ``clk`` cycles after the release, so
-       no beat is accepted before W+3 and no event is lost to the clear; the first event counts 1
-   * - a control reset asserted after W
-     - the clear takes effect in full at W+1 and W+2
-   * - a read of the counter accepted at W, together with the clearing write
-     - returns the value before the clear, as for any read and write in the same cycle
-   * - a read accepted at W+2 or later
-     - returns 0 plus the events counted from W+3 on, up to the rising edge of ``clk`` before the read's acceptance
+   * - W+3
+     - 1 after W+3
+     - counted from 0
+   * - none, FRAME_ERRORS at 65535 before W
+     - 0
+     - a misaligned beat at W+3 makes it 1
 
-A read accepted at a rising edge of ``ctrl_clk`` returns the counter as it stands after the rising edge of ``clk`` before
-it. Software that measures a window reads the counter, then writes it: events at the edges from the read's acceptance
-through W+2 are in neither window. Every read accepted after the clearing write's response returns 0 plus the events from
-W+3 on. With ``test_mode`` high the control domain runs on ``clk`` and a clear holds for one ``clk`` cycle (W+1 only);
-the function is specified with ``test_mode`` low.
+.. list-table:: Other requests that meet a counter clear
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read of the counter accepted at W
+     - returns the counter after W-1, the value before the clear
+   * - read accepted at W+2 or later
+     - returns the events from W+3 up to the edge before the read; a read accepted at W+2 returns 0. Every read accepted
+       after the write's response is such a read
+   * - read at R, then a clearing write at W
+     - events at the edges from R through W+2 are in neither read
+   * - core reset (``rst_n``) low at W, or asserted between W and W+2, or both resets together
+     - the core reset holds the counter at 0 and the counter clear acts as it would otherwise. After the reset the
+       counter is 0, and the first event counts 1
+   * - counter clear accepted soon after a core reset, with P the first rising edge of ``clk`` at which ``rst_n`` is
+       high
+     - ``obs_ready`` is low at the edges P to P+3 (Resets), and the first beat that the input takes after a reset is
+       never an event, so no event can fall before P+5. A counter clear accepted at or before P+2, which includes every
+       one accepted while ``rst_n`` is low and the one at the first rising edge of ``ctrl_clk`` after its release, loses
+       no event
+   * - control reset (``ctrl_rst_n``) asserted after W
+     - the counter clear takes effect in full at W+1 and W+2, and the write's response is not given (a control reset
+       loses the transfer in progress)
+   * - control reset asserted before W
+     - ``axi_awready`` and ``axi_wready`` are low, the write is not accepted and nothing is cleared
+   * - two clearing writes
+     - a write is taken only when no response is waiting, so two clears are at least two ``ctrl_clk`` cycles apart
+       and their loads never overlap
+
+With ``test_mode`` high the control domain runs on ``clk``, and the counter clears are not specified.
 
 Operation
 ---------
@@ -468,7 +494,8 @@ Resets
      - the core domain, which runs on with the values it has sampled
 
 Both resets are asserted asynchronously and released synchronously. During a core reset, and for 4 ``clk`` cycles after its
-release at the port, ``obs_ready`` and ``readout_valid`` are low. During a control reset, and for 2 ``ctrl_clk`` cycles after
+release at the port, ``obs_ready`` and ``readout_valid`` are low: with P the first rising edge of ``clk`` at which
+``rst_n`` is high, they are low at P to P+3, and a beat can first be taken at P+4. During a control reset, and for 2 ``ctrl_clk`` cycles after
 its release, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low and no response is sent. An access in the first
 cycle after those windows is served normally.
 
