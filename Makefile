@@ -11,6 +11,15 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
+# ECO 1 changes the final revision's top by patches, which make applies to a copy of the RTL and the
+# testbenches. Its top is built from that copy with the final revision's package, and takes the final
+# point engine.
+ECO_SOURCES = build/eco1/src
+ECO_PATCHES = $(sort $(wildcard eco/eco1_*.patch))
+SOURCE_ROOT = $(if $(filter eco1,$(REVISION)),$(ECO_SOURCES)/)
+SOURCE_REVISION = $(if $(filter eco1,$(REVISION)),final,$(REVISION))
+PARTITION_REVISION = $(SOURCE_REVISION)
+
 include flow/$(LEVEL).mk
 
 # kit views
@@ -44,7 +53,7 @@ export LEVEL REVISION THREADS TOP RESULTS PLATFORM_DIR LIB_FILES FAST_LIB_FILES 
 export FLOW_DIR = flow
 export LEVEL_SETTINGS = flow/$(LEVEL).tcl
 
-.PHONY: synth floorplan pdn place cts route final views picture congestion checks equivalence ci clean
+.PHONY: synth floorplan pdn place cts route final views picture congestion checks equivalence ci clean eco-sources
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
@@ -58,6 +67,17 @@ cts: $(RESULTS)/cts/cts.odb
 route: $(RESULTS)/route/route.odb
 final: $(RESULTS)/final/final.gds
 views: $(RESULTS)/views/$(TOP).lef
+
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(shell find rtl tb -type f)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; done
+	touch $@
+
+$(ECO_SOURCES)/rtl/% $(ECO_SOURCES)/tb/%: $(ECO_SOURCES)/applied ;
 
 $(RESULTS)/synth/netlist.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	@mkdir -p $(@D)

@@ -1,7 +1,7 @@
 TOP = bushlark_scu
-RTL_FILES = rtl/pkg/scu_pkg.sv rtl/revision/$(REVISION)/scu_revision_pkg.sv \
+RTL_FILES = $(addprefix $(SOURCE_ROOT),rtl/pkg/scu_pkg.sv rtl/revision/$(SOURCE_REVISION)/scu_revision_pkg.sv \
   $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/point_engine/*.sv)) \
-  $(sort $(wildcard rtl/scatter_tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+  $(sort $(wildcard rtl/scatter_tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
 MACROS =
 CLOCK_PORTS = clk ctrl_clk
 BLACKBOXES = point_engine scatter_tile
@@ -10,8 +10,9 @@ BLACKBOXES = point_engine scatter_tile
 DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 
 # The partitions enter layout as the views of their own routed layouts, and the GDS takes their drawings.
-# The tile's RTL is the same in both revisions, so every revision's top takes the base revision's tile.
-PARTITIONS = point_engine:$(REVISION) scatter_tile:base
+# The tile's RTL is the same in every revision, so every revision's top takes the base revision's tile, and ECO 1
+# takes the final point engine.
+PARTITIONS = point_engine:$(PARTITION_REVISION) scatter_tile:base
 partition_views = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/$(1))
 VIEW_LEFS = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/views/$(firstword $(subst :, ,$(partition))).lef)
 VIEW_LIBS = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/views/$(firstword $(subst :, ,$(partition)))_slow.lib)
