@@ -816,3 +816,42 @@ taken as three points 6 um apart. Between the partitions' M5 straps and the mesh
 0.544 um wide, a VSS and a VDD strap in every 10.8 um, carry the supply, since a via stack from M5 straight to M8 breaks
 the M6 width and V7 enclosure rules. The 3% static IR-drop limit is shared as 2% for the top and 1% for each partition, since
 their drops add, with 2.5 mW counted for every SRAM macro.
+
+ECO 1
+-----
+
+ECO 1 adds counter clears to the final revision (interface manual, Counter clears) and is made on the final revision's
+routed top, so the partitions, the outline, every pin, every placed cell and the clock tree stay as signed off. Its RTL is
+the final revision's with a patch (``eco/eco1_rtl.patch``) that sets ``REVISION`` to 2 in the revision package and adds
+two registers to ``control_regs``, ``obs_count_clear`` and ``frame_errors_clear``. Each is set for one ``ctrl_clk`` cycle
+by an accepted write with any byte enabled to its counter's address, and ``obs_input`` loads its counter with zero in both
+``clk`` cycles of that one. The path from these registers to the counters is an ordinary path from ``ctrl_clk`` to
+``core_clk`` with one ``clk`` period, like every other control output.
+
+The layout change is written by hand from the patched RTL, because every changed register keeps its name and its
+next-state function changes in one term:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - edit of the routed top
+     - new cells
+   * - the two clear registers
+     - scan flip-flops on the control clock's leaf nearest to them, stitched into the top chain ahead of the nearest
+       control register; each next state is the write strobe, its address decode, any byte enable and the control reset
+     - 2 flip-flops and 10 gates
+   * - counters loaded with zero
+     - each of the 48 counter bits' next state is ANDed with the clear register's inverted output
+     - 48 gates
+   * - REVISION reads 2
+     - read data bit 0 is ANDed with the inverse, and bit 1 ORed with, a read accepted at address 0x024
+     - 8 gates
+   * - repair
+     - buffers on the clears' fan-out and hold buffers on the new paths, found by timing after routing
+     - about 10
+
+The estimate is therefore about 80 new logic cells and 90 cells with the fillers that close the rows around them,
+about 200 fillers taken out where the new cells land, and about 180 nets routed again (the 96 nets of the split counter
+inputs, about 30 input and decode nets, the clear and scan nets, and the nets of the repair buffers). The ECO's sign-off
+takes twice these as its goals: at most 180 cells added and 360 nets rerouted, and no cell moved.
