@@ -43,4 +43,4 @@ base-equivalence:
 
 # four-state simulation of a file list, as in $(call SIMULATE,TOP,SEED,FILE_LIST)
 # Poppy starts every register at X and exits 1 on $error or a failed assertion.
-SIMULATE = poppy sim --top $(1) --seed $(2) -f $(3)
+SIMULATE = poppy sim --threads $(THREADS) --top $(1) --seed $(2) -f $(3)
