@@ -15,7 +15,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL*
 # testbenches. Its top is built from that copy with the final revision's package, and takes the final
 # point engine.
 ECO_SOURCES = build/eco1/src
-ECO_PATCHES = $(sort $(wildcard eco/eco1_*.patch))
+ECO_RTL_PATCH = eco/eco1_rtl.patch
+ECO_BENCH_PATCH = eco/eco1_bench.patch
 SOURCE_ROOT = $(if $(filter eco1,$(REVISION)),$(ECO_SOURCES)/)
 SOURCE_REVISION = $(if $(filter eco1,$(REVISION)),final,$(REVISION))
 PARTITION_REVISION = $(SOURCE_REVISION)
@@ -68,16 +69,28 @@ route: $(RESULTS)/route/route.odb
 final: $(RESULTS)/final/final.gds
 views: $(RESULTS)/views/$(TOP).lef
 
-eco-sources: $(ECO_SOURCES)/applied
+eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
 
-$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(shell find rtl tb -type f)
-	rm -rf $(ECO_SOURCES)
+# The RTL and the benches are copied and patched apart, so that a change of the bench leaves the synthesis as
+# it is.
+$(ECO_SOURCES)/rtl.applied: $(ECO_RTL_PATCH) $(shell find rtl -type f)
+	rm -rf $(ECO_SOURCES)/rtl
 	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; done
+	cp -r rtl $(ECO_SOURCES)/
+	patch -s -d $(ECO_SOURCES) -p1 < $(ECO_RTL_PATCH)
 	touch $@
+	find $(ECO_SOURCES)/rtl -type f -exec touch -r $@ {} +
 
-$(ECO_SOURCES)/rtl/% $(ECO_SOURCES)/tb/%: $(ECO_SOURCES)/applied ;
+$(ECO_SOURCES)/tb.applied: $(ECO_BENCH_PATCH) $(shell find tb -type f)
+	rm -rf $(ECO_SOURCES)/tb
+	mkdir -p $(ECO_SOURCES)
+	cp -r tb $(ECO_SOURCES)/
+	patch -s -d $(ECO_SOURCES) -p1 < $(ECO_BENCH_PATCH)
+	touch $@
+	find $(ECO_SOURCES)/tb -type f -exec touch -r $@ {} +
+
+$(ECO_SOURCES)/rtl/%: $(ECO_SOURCES)/rtl.applied ;
+$(ECO_SOURCES)/tb/%: $(ECO_SOURCES)/tb.applied ;
 
 $(RESULTS)/synth/netlist.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	@mkdir -p $(@D)
@@ -94,7 +107,19 @@ $(RESULTS)/pdn/pdn.odb: $(RESULTS)/floorplan/floorplan.odb flow/pdn.tcl
 $(RESULTS)/place/place.odb: $(RESULTS)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FUNC)
 $(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/corners.tcl flow/report.tcl $(SDC_SHIFT) $(LEVEL_SETTINGS)
 $(RESULTS)/route/route.odb: $(RESULTS)/cts/cts.odb flow/route.tcl
+ifeq ($(REVISION),eco1)
+# ECO 1 starts from the final revision's routed top and runs as a stage of its own, which writes the final
+# database; the patched RTL is synthesized beside it for the sign-off's equivalence.
+ECO_START = build/$(LEVEL)/final/final
+$(RESULTS)/final/final.odb: $(ECO_START)/final.odb $(RESULTS)/synth/netlist.v flow/eco.tcl eco/eco1.tcl $(LEVEL_SETTINGS)
+	@mkdir -p $(@D)
+	ECO_START=$(ECO_START) ECO_SCRIPT=eco/eco1.tcl REVISION=final $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+$(ECO_START)/final.odb:
+	$(MAKE) final LEVEL=$(LEVEL) REVISION=final
+else
 $(RESULTS)/final/final.odb: $(RESULTS)/route/route.odb flow/final.tcl
+endif
 # The GDS takes every cell's drawing from the kit and the partitions. Macros without one stay empty cells.
 $(RESULTS)/final/final.gds: $(RESULTS)/final/final.odb flow/gds.py $(VIEW_GDS)
 	$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(RESULTS)/final/final.def --top $(TOP) \
@@ -129,10 +154,14 @@ congestion: $(RESULTS)/place/place.odb
 	$(LAYOUT) flow/congestion.tcl 2>&1 | tee $(RESULTS)/place/congestion.log; test $${PIPESTATUS[0]} -eq 0
 
 # own checks on the placed design
-checks: $(RESULTS)/place/place.odb
-	@status=0; for check in utilization vt_mix floorplan_targets; do \
-	  CHECK_DB=$< $(LAYOUT) scripts/$$check.tcl > $(RESULTS)/place/check_$$check.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|utilization|vt mix|scan)' $(RESULTS)/place/check_$$check.log; \
+# ECO 1 has no placement of its own: its final layout is held to the Vt mix and the partitions' places, and
+# its utilization is the final revision's with the cells that runs/eco1.rst lists.
+CHECKS_DB = $(if $(filter eco1,$(REVISION)),$(RESULTS)/final/final.odb,$(RESULTS)/place/place.odb)
+CHECKS = $(if $(filter eco1,$(REVISION)),vt_mix floorplan_targets,utilization vt_mix floorplan_targets)
+checks: $(CHECKS_DB)
+	@status=0; for check in $(CHECKS); do \
+	  CHECK_DB=$< $(LAYOUT) scripts/$$check.tcl > $(dir $<)check_$$check.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|utilization|vt mix|scan)' $(dir $<)check_$$check.log; \
 	done; exit $$status
 
 # one check on any saved stage, as in make check-utilization CHECK_DB=build/scatter_tile/base/floorplan/floorplan.odb
@@ -150,20 +179,27 @@ clean:
 	rm -rf $(RESULTS)
 
 # own netlist checks
-# The netlists are simulated with the kit cells' Liberty functions. Tap cells have no function and no pins,
-# and the clock gate's latch is not read from Liberty, so both get models of their own.
+# The netlists are simulated with the kit cells' Liberty functions. Fill, tap and decap cells have no function
+# and no pins, and the clock gate's latch is not read from Liberty, so both get models of their own. Repair
+# after the clock tree swaps some clock gates to RVT, whose model is the LVT one renamed.
 NETSIM = build/netsim
 NETSIM_LIBS = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))
-NETSIM_MODELS = $(NETSIM)/cells/cells.v $(NETSIM)/cells/taps.v models/ICGx1_ASAP7_75t_L.v models/fakeram_256x64.v \
-  models/fakeram7_64x256.v
-# The tile's RTL is the same in both revisions, so a later revision has no tile of its own and takes the base's.
-level_revision = $(if $(filter scatter_tile,$(1)),base,$(REVISION))
-REVISION_LEVELS = $(if $(filter base,$(REVISION)),scatter_tile) point_engine bushlark_scu
+NETSIM_CELL_LEFS = $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+NETSIM_MODELS = $(NETSIM)/cells/cells.v $(NETSIM)/cells/physical.v models/ICGx1_ASAP7_75t_L.v \
+  $(NETSIM)/cells/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v models/fakeram7_64x256.v
+# A later revision has no level of its own where the RTL is unchanged. The tile is the base's in every revision,
+# and ECO 1 takes the final point engine.
+level_revision = $(if $(filter scatter_tile,$(1)),base,$(if $(filter point_engine,$(1)),$(PARTITION_REVISION),$(REVISION)))
+REVISION_LEVELS = $(foreach level,scatter_tile point_engine bushlark_scu,$(if $(filter $(REVISION),$(call level_revision,$(level))),$(level)))
 NETSIM_LEVELS = $(REVISION_LEVELS)
 NETSIM_RUN = $(NETSIM)/$(REVISION)
 ifneq ($(REVISION),base)
 export FLAT_RUN_scatter_tile ?= build/signoff/scatter_tile-base
 export CELL_DB_scatter_tile ?= build/scatter_tile/base/final/final.odb
+endif
+ifeq ($(REVISION),eco1)
+export FLAT_RUN_point_engine ?= build/signoff/point_engine-final
+export CELL_DB_point_engine ?= build/point_engine/final/final/final.odb
 endif
 
 .PHONY: scan-check reset-check flat-timing
@@ -172,18 +208,25 @@ $(NETSIM)/cells/cells.v: $(NETSIM_LIBS)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/cells.log -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
 
-$(NETSIM)/cells/taps.v:
+$(NETSIM)/cells/physical.v: $(NETSIM_CELL_LEFS)
 	@mkdir -p $(@D)
-	printf 'module %s;\nendmodule\n' TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R > $@
+	awk '$$1 == "MACRO" && $$2 ~ /^(TAPCELL|FILLER|DECAP)/ { printf "module %s;\nendmodule\n", $$2 }' $^ > $@
 
-# a known pattern through every chain of each level's placed netlist, the top's with its partitions
+$(NETSIM)/cells/ICGx1_ASAP7_75t_R.v: models/ICGx1_ASAP7_75t_L.v
+	@mkdir -p $(@D)
+	sed 's/\bICGx1_ASAP7_75t_L\b/ICGx1_ASAP7_75t_R/' $< > $@
+
+# every chain of each level's routed netlist, traced and then shifted, the top's with its partitions
+NETSIM_NETLISTS = $(foreach level,scatter_tile point_engine bushlark_scu,\
+  --netlist $(level)=build/$(level)/$(call level_revision,$(level))/final/final.v)
+
 scan-check: $(NETSIM_MODELS)
 	@status=0; for level in $(NETSIM_LEVELS); do \
 	  out=$(NETSIM_RUN)/scan/$$level; mkdir -p $$out; code=0; \
-	  tile=$$(test $$level = point_engine || echo --netlist scatter_tile=build/scatter_tile/base/place/place.v); \
-	  { python3 scripts/scan_shift.py --level $$level --revision $(REVISION) $$tile $(addprefix --model ,$(NETSIM_MODELS)) \
-	    --out $$out && timeout 900 $(call SIMULATE,scan_shift_tb,1,$$out/files.f); } > $$out/run.log 2>&1 || code=$$?; \
-	  grep -E '^(netlist|chain|SCAN)' $$out/run.log | sed "s/^/$$level: /"; \
+	  { python3 scripts/scan_shift.py --level $$level --revision $(REVISION) $(NETSIM_NETLISTS) \
+	    $(addprefix --model ,$(NETSIM_MODELS)) --out $$out && \
+	    timeout 900 $(call SIMULATE,scan_shift_tb,1,$$out/files.f); } > $$out/run.log 2>&1 || code=$$?; \
+	  grep -E '^(netlist|trace|chain|SCAN)' $$out/run.log | sed "s/^/$$level: /"; \
 	  if [ $$code -ne 0 ] || ! grep -q '^SCAN PASS' $$out/run.log; then \
 	    echo "$$level: scan check failed, exit $$code ($$out/run.log)"; status=1; \
 	  fi; \
@@ -191,19 +234,20 @@ scan-check: $(NETSIM_MODELS)
 
 # both resets at their minimum lengths from an unknown state, on the RTL and on each stage's netlists
 RESET_SEEDS = 1 2 3 4
-RESET_RTL = rtl/pkg/scu_pkg.sv rtl/revision/$(REVISION)/scu_revision_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
-  $(sort $(wildcard rtl/point_engine/*.sv)) $(sort $(wildcard rtl/scatter_tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
-  models/ICGx1_ASAP7_75t_L.v models/fakeram_256x64.v models/fakeram7_64x256.v
+# ECO 1's RTL is the patched copy, with the final revision's package.
+RESET_RTL = $(addprefix $(SOURCE_ROOT),rtl/pkg/scu_pkg.sv rtl/revision/$(SOURCE_REVISION)/scu_revision_pkg.sv \
+  $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/point_engine/*.sv)) $(sort $(wildcard rtl/scatter_tile/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv))) models/ICGx1_ASAP7_75t_L.v models/fakeram_256x64.v models/fakeram7_64x256.v
 RESET_LEVELS = scatter_tile point_engine bushlark_scu
 RESET_SYNTH = $(NETSIM_MODELS) $(foreach level,$(RESET_LEVELS),build/$(level)/$(call level_revision,$(level))/synth/netlist.v)
-RESET_PLACE = $(NETSIM_MODELS) $(foreach level,$(RESET_LEVELS),build/$(level)/$(call level_revision,$(level))/place/place.v)
+RESET_FINAL = $(NETSIM_MODELS) $(foreach level,$(RESET_LEVELS),build/$(level)/$(call level_revision,$(level))/final/final.v)
 
-reset-check: $(NETSIM_MODELS)
+reset-check: $(NETSIM_MODELS) $(if $(SOURCE_ROOT),$(ECO_SOURCES)/rtl.applied)
 	@mkdir -p $(NETSIM_RUN)/reset; status=0; \
 	printf '%s\n' $(RESET_RTL) tests/reset/reset_tb.sv > $(NETSIM_RUN)/reset/rtl.f; \
 	printf '%s\n' $(RESET_SYNTH) tests/reset/reset_tb.sv > $(NETSIM_RUN)/reset/synth.f; \
-	printf '%s\n' $(RESET_PLACE) tests/reset/reset_tb.sv > $(NETSIM_RUN)/reset/place.f; \
-	for view in rtl synth place; do for seed in $(RESET_SEEDS); do \
+	printf '%s\n' $(RESET_FINAL) tests/reset/reset_tb.sv > $(NETSIM_RUN)/reset/final.f; \
+	for view in rtl synth final; do for seed in $(RESET_SEEDS); do \
 	  log=$(NETSIM_RUN)/reset/$${view}_$$seed.log; code=0; \
 	  timeout 900 $(call SIMULATE,reset_tb,$$seed,$(NETSIM_RUN)/reset/$$view.f) > $$log 2>&1 || code=$$?; \
 	  verdict=$$(grep -E '^RESET (PASS|FAIL)' $$log || echo 'no verdict'); \
@@ -265,7 +309,7 @@ power-corners:
 
 # every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
 # checks; the base revision first, since a later one starts from the base's layouts
-SIGNOFF_REVISIONS = base final
+SIGNOFF_REVISIONS = base final eco1
 SIGNOFF_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
 # The sign-off command's cores, pinned so that runs repeat; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the figures.
@@ -317,6 +361,9 @@ handoff-revision:
 	cp constraints/bushlark_scu/func.sdc $(HANDOFF)/$(REVISION)/bushlark_scu_func.sdc
 	cp constraints/bushlark_scu/shift.sdc $(HANDOFF)/$(REVISION)/bushlark_scu_shift.sdc
 
-# the pins and outline of both revisions' LEF views must be the same
+# the pins and outline of every later revision's LEF view must be the base's
 compare-views:
-	python3 scripts/compare_lef.py $(HANDOFF)/base/bushlark_scu.lef $(HANDOFF)/final/bushlark_scu.lef
+	@status=0; for revision in $(filter-out base,$(SIGNOFF_REVISIONS)); do \
+	  echo "base against $$revision:"; \
+	  python3 scripts/compare_lef.py $(HANDOFF)/base/bushlark_scu.lef $(HANDOFF)/$$revision/bushlark_scu.lef || status=1; \
+	done; exit $$status

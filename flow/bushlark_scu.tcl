@@ -70,8 +70,9 @@ set clock_buffers {
 }
 # In the final revision the tree is bounded to 20 ps of skew: unbounded, the top's own registers spread over 30.0 ps at
 # FF on the routed layout, over the plan's 30 ps, and bounded over 14.4 ps.
+# ECO 1 keeps the final revision's tree.
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
-  {*}[dict get {base {} final {-max_skew 20}} $::env(REVISION)]]
+  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20}} $::env(REVISION)]]
 set design_repair_options {}
 set repair_after_hold 0
 set clock_balance {ctrl_clk core_clk}

@@ -16,7 +16,30 @@ gds = "build/bushlark_scu/$variant/final/final.gds"
 [frozen]
 start = "build/bushlark_scu/final/final/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 is a functional change on the final revision's routed top: every pin, the outline, every placed cell and the clock tree stay as signed off"
+reason = "ECO 1 is a functional change on the final revision's routed top: every pin, the outline, every placed cell and the clock tree stay as signed off, except the fillers that new cells replace and the two clear registers that join the control clock's tree"
+
+# except list, written by scripts/eco_except.py from the ECO stage's added.txt
+except = [
+  # registers that the change adds, hung on a leaf of the control clock's tree
+  "u_control_regs.obs_count_clear$_SDFF_PP0_",
+  "u_control_regs.frame_errors_clear$_SDFF_PP0_",
+]
+# end of the except list
+
+# The ECO's own targets: twice the estimate in the plan (ECO 1) for cells added and nets routed again, and no
+# cell moved.
+
+[[goal]]
+figure = "cells_added"
+max = 180
+
+[[goal]]
+figure = "nets_rerouted"
+max = 360
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # ECO 1 changes only the top, which takes the final point engine and the base tile as signed off.
 [[macro]]

@@ -61,16 +61,12 @@ module scan_shift_tb;
   endfunction
 
   function automatic string diagnose(int out);
-    string inversion;
     for (int in = 0; in < CHAINS; in++) begin
       for (int delay = 1; delay <= CYCLES - SHORTEST_WINDOW; delay++) begin
         for (int inverted = 0; inverted < 2; inverted++) begin
           if (reproduces(out, in, delay, inverted[0])) begin
-            inversion = "";
-            if (inverted[0] != delay[0]) begin
-              inversion = " with the wrong inversion";
-            end
-            return $sformatf("gives scan_in[%0d] back after %0d cycles%s", in, delay, inversion);
+            return $sformatf("gives scan_in[%0d] back after %0d cycles, %s", in, delay,
+                             inverted ? "inverted" : "not inverted");
           end
         end
       end
@@ -101,15 +97,15 @@ module scan_shift_tb;
       end
     end
 
-    // Every SDFH stage inverts, so a chain of L registers gives the pattern back after L cycles,
-    // complemented when L is odd.
+    // A chain of L registers gives the pattern back after L cycles, complemented when the trace counts an
+    // odd number of inversions in its stages and links.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (reproduces(chain, chain, LENGTHS[chain], LENGTHS[chain] % 2 == 1)) begin
-        $display("chain %0d (%s): %0d registers, pattern back after %0d cycles", chain, OWNERS[chain],
-                 LENGTHS[chain], LENGTHS[chain]);
+      if (reproduces(chain, chain, LENGTHS[chain], INVERTED[chain])) begin
+        $display("chain %0d (%s): %0d registers, pattern back after %0d cycles%s", chain, OWNERS[chain],
+                 LENGTHS[chain], LENGTHS[chain], INVERTED[chain] ? ", inverted" : "");
       end else begin
-        $display("chain %0d (%s): %0d registers expected, output %s", chain, OWNERS[chain], LENGTHS[chain],
-                 diagnose(chain));
+        $display("chain %0d (%s): %0d registers expected, %s, output %s", chain, OWNERS[chain], LENGTHS[chain],
+                 INVERTED[chain] ? "inverted" : "not inverted", diagnose(chain));
         failures++;
       end
     end
