@@ -1,14 +1,15 @@
 Release sign-off of both revisions
 ==================================
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` builds and signs off the base revision and then the final revision, whose
+``make signoff`` builds and signs off the base revision and then the final revision, whose
 point engine and top start from the base's layouts ([frozen] pins and outline, the partitions' places held by the floorplan
 check) and whose top takes the base tile. It was run twice, each time on a fresh clone with an empty build folder.
 
 Run of d9116f2
 --------------
 
-1 hour 42 minutes (layout at eight threads, ``signoff run -j 6``). Every level of both revisions gave SIGNOFF PASS, and
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: 1 hour 42 minutes (layout at eight threads, ``signoff run -j 6`` from
+the Makefile's SIGNOFF_CORES). Every level of both revisions gave SIGNOFF PASS, and
 scan shift, four-state reset and flat timing passed for both, but the clock check failed for the final revision, so
 ``make signoff`` exited 2.
 
@@ -31,7 +32,8 @@ top alone measured 14.4 ps at FF and 25.0 ps at SS over its registers, with ever
 Run of b0ae183
 --------------
 
-58 minutes (layout at eight threads, ``signoff run -j 12``), exit 0, followed by ``make handoff`` (exit 0).
+``make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``: 58 minutes (layout at eight threads,
+``signoff run -j 12``), exit 0, followed by ``make handoff`` (exit 0).
 
 .. code-block:: text
 
