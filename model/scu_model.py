@@ -17,6 +17,8 @@ QUARTER = 0x3E800000
 
 REVISION_BASE = 0
 REVISION_FINAL = 1
+REVISION_ECO1 = 2
+REVISIONS = (REVISION_BASE, REVISION_FINAL, REVISION_ECO1)
 
 ADDRESS_ID = 0x000
 ADDRESS_CTRL = 0x004
@@ -28,6 +30,9 @@ ADDRESS_LMK_COUNT = 0x018
 ADDRESS_ERRORS = 0x01C
 ADDRESS_FRAME_ERRORS = 0x020
 ADDRESS_REVISION = 0x024
+
+# counters that a write clears in ECO 1
+CLEARABLE_COUNTERS = (ADDRESS_OBS_COUNT, ADDRESS_FRAME_ERRORS)
 
 REGISTER_ADDRESSES = {
     "ID": ADDRESS_ID,
@@ -520,20 +525,28 @@ class LandmarkRecord:
 
 
 class ScuModel:
-    """Bushlark-SCU at its ports, one event at a time, without cycle timing. revision is REVISION_BASE or
-    REVISION_FINAL (Huber weighting).
+    """Bushlark-SCU at its ports, one event at a time, without cycle timing. revision is REVISION_BASE,
+    REVISION_FINAL (Huber weighting) or REVISION_ECO1 (the final revision with counter clears).
 
     Events: beat(data), write_register(address, value, strobe), read_register(address), core_reset(),
     control_reset(). A clear or readout requested through CTRL runs at once if the input is at a
     landmark boundary, else when it reaches one. Readouts land in self.readouts (816 beats each, None
     for a row that is undefined), landmarks in self.landmarks, descriptors in self.descriptors.
+
+    A counter clear in ECO 1 loads 0 at the two edges after the write's, and an event at either of them is
+    lost. The caller that places events there writes with held=True, which keeps the counter at 0 until
+    release_counters(), and events in between are not counted. Without it the loads are over before the
+    next event, as when software waits for the write's response.
     """
 
     def __init__(self, ownership=None, revision=REVISION_BASE):
-        if revision not in (REVISION_BASE, REVISION_FINAL):
+        if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
         self.ownership = ownership if ownership is not None else load_ownership()
         self.revision = revision
+        self.huber_weighting = revision != REVISION_BASE
+        self.counter_clears = revision == REVISION_ECO1
+        self.held_counters = set()
         self.S = {block: [None] * 6 for block in packed_blocks()}
         self.readouts = []
         self.landmarks = []
@@ -560,9 +573,13 @@ class ScuModel:
 
     # registers
 
-    def write_register(self, address, value, strobe=0xF):
+    def write_register(self, address, value, strobe=0xF, held=False):
         """AXI4-Lite write; address is a byte address or a register name."""
         address = REGISTER_ADDRESSES.get(address, address) & 0xFFC
+        if address in CLEARABLE_COUNTERS:
+            if self.counter_clears and strobe & 0xF:
+                self.clear_counter(address, held)
+            return
         if address == ADDRESS_CTRL:
             if strobe & 1:
                 self.request(clear=bool(value & 1), readout=bool(value & 2))
@@ -591,6 +608,22 @@ class ScuModel:
             ADDRESS_REVISION: self.revision,
         }
         return values.get(address, 0)
+
+    def clear_counter(self, address, held=False):
+        """The loads of a counter clear. With held, events are lost until release_counters()."""
+        address = REGISTER_ADDRESSES.get(address, address) & 0xFFC
+        if address == ADDRESS_OBS_COUNT:
+            self.obs_count = 0
+        elif address == ADDRESS_FRAME_ERRORS:
+            self.frame_errors = 0
+        else:
+            raise ValueError(f"no counter clear at {address:03x}")
+        if held:
+            self.held_counters.add(address)
+
+    def release_counters(self):
+        """The edge after the last load of every clear has passed."""
+        self.held_counters.clear()
 
     def registers(self):
         names = ["OBS_COUNT", "LMK_COUNT", "ERRORS", "FRAME_ERRORS", "DAMPING", "HUBER_THRESHOLD"]
@@ -664,7 +697,8 @@ class ScuModel:
 
         # framing
         if position != self.position:
-            self.frame_errors = min(self.frame_errors + 1, 0xFFFF)
+            if ADDRESS_FRAME_ERRORS not in self.held_counters:
+                self.frame_errors = min(self.frame_errors + 1, 0xFFFF)
             self.partial = []
             self.sampled = None
             self.searching = True
@@ -696,7 +730,8 @@ class ScuModel:
         control = (beats[0] >> 224) & 0xFFFFFFFF
         first = bool(control >> 2 & 1)
         last = bool(control >> 3 & 1)
-        self.obs_count = (self.obs_count + 1) & 0xFFFFFFFF
+        if ADDRESS_OBS_COUNT not in self.held_counters:
+            self.obs_count = (self.obs_count + 1) & 0xFFFFFFFF
         if first:
             if self.open_landmark is not None:
                 self._close(self.open_landmark, truncated=True)
@@ -727,7 +762,7 @@ class ScuModel:
         if len(set(cameras)) != len(cameras):
             return self._discard(record, REPEATED_CAMERA)
         observations = record.observations
-        if self.revision == REVISION_FINAL:
+        if self.huber_weighting:
             record.weighting = weigh_landmark(observations, record.huber_threshold)
             observations = record.weighting.observations
         record.values = reduce_landmark(observations, record.damping)
@@ -764,7 +799,8 @@ def run_events(events, ownership=None, revision=REVISION_BASE):
     """Run a list of events and return the outcome.
 
     Each event is a tuple: ("beat", data), ("landmark", [Observation, ...]),
-    ("write", address, value[, strobe]), ("clear",), ("readout",), ("core_reset",), ("control_reset",).
+    ("write", address, value[, strobe[, held]]), ("release_counters",), ("clear",), ("readout",), ("core_reset",),
+    ("control_reset",).
     """
     model = ScuModel(ownership, revision)
     for event in events:
@@ -775,6 +811,8 @@ def run_events(events, ownership=None, revision=REVISION_BASE):
             model.send_landmark(event[1])
         elif kind == "write":
             model.write_register(*event[1:])
+        elif kind == "release_counters":
+            model.release_counters()
         elif kind == "clear":
             model.request_clear()
         elif kind == "readout":

@@ -732,6 +732,205 @@ def test_huber_threshold_sampled_at_first_beat():
     assert model.read_register(scu.ADDRESS_REVISION) == 1
 
 
+# counter clears (ECO 1)
+
+ECO1 = scu.REVISION_ECO1
+SINGLE = observation(2, [1, 0, 0, 0, 0, 0], [0, 1, 0, 0, 0, 0])
+
+
+def eco1_model():
+    model = scu.ScuModel(revision=ECO1)
+    model.request_clear()
+    model.write_register(scu.ADDRESS_DAMPING, from_float(1.0))
+    return model
+
+
+def misaligned(model, count=1):
+    """count misaligned beats: a first beat 0, then a beat 2 where beat 1 is due."""
+    beat0, _, beat2 = scu.landmark_beats([SINGLE])
+    for _ in range(count):
+        model.beats([beat0, beat2])
+
+
+def counted(model, observations=1):
+    for _ in range(observations):
+        model.send_landmark([SINGLE])
+
+
+def counter_clear_findings(make_model):
+    """What a model does against the ECO 1 counter clears that the interface manual forbids; empty if nothing."""
+    findings = []
+
+    def expect(what, seen, wanted):
+        if seen != wanted:
+            findings.append(f"{what}: {seen}, expected {wanted}")
+
+    model = make_model()
+    expect("REVISION", model.read_register(scu.ADDRESS_REVISION), 2)
+
+    # byte enables: none does nothing, any single one clears, whatever the data
+    counted(model, 3)
+    misaligned(model, 2)
+    model.write_register(scu.ADDRESS_OBS_COUNT, 0xFFFFFFFF, strobe=0)
+    model.write_register(scu.ADDRESS_FRAME_ERRORS, 0xFFFFFFFF, strobe=0)
+    expect("OBS_COUNT after a write without byte enables", model.read_register(scu.ADDRESS_OBS_COUNT), 3)
+    expect("FRAME_ERRORS after a write without byte enables", model.read_register(scu.ADDRESS_FRAME_ERRORS), 2)
+    for strobe, data in ((0x1, 0), (0x2, 0x00000100), (0x4, 0xFFFFFFFF), (0x8, 0x12345678)):
+        counted(model)
+        misaligned(model)
+        model.write_register(scu.ADDRESS_OBS_COUNT, data, strobe)
+        expect(f"OBS_COUNT after strobe {strobe:x}", model.read_register(scu.ADDRESS_OBS_COUNT), 0)
+        model.write_register(scu.ADDRESS_FRAME_ERRORS, data, strobe)
+        expect(f"FRAME_ERRORS after strobe {strobe:x}", model.read_register(scu.ADDRESS_FRAME_ERRORS), 0)
+
+    # a write to one counter leaves the other, and a read clears nothing
+    counted(model, 2)
+    misaligned(model, 3)
+    model.write_register(scu.ADDRESS_OBS_COUNT, 0)
+    expect("FRAME_ERRORS after a clear of OBS_COUNT", model.read_register(scu.ADDRESS_FRAME_ERRORS), 3)
+    counted(model)
+    model.write_register(scu.ADDRESS_FRAME_ERRORS, 0)
+    expect("OBS_COUNT after a clear of FRAME_ERRORS", model.read_register(scu.ADDRESS_OBS_COUNT), 1)
+    expect("OBS_COUNT read twice", model.read_register(scu.ADDRESS_OBS_COUNT), 1)
+
+    # events at W or earlier, at W+1 or W+2, and at W+3
+    for address, event in ((scu.ADDRESS_OBS_COUNT, counted), (scu.ADDRESS_FRAME_ERRORS, misaligned)):
+        name = "OBS_COUNT" if address == scu.ADDRESS_OBS_COUNT else "FRAME_ERRORS"
+        event(model)
+        model.write_register(address, 0, held=True)
+        expect(f"{name} after an event at W", model.read_register(address), 0)
+        event(model)
+        event(model)
+        model.release_counters()
+        expect(f"{name} after events at W+1 and W+2", model.read_register(address), 0)
+        event(model)
+        expect(f"{name} after an event at W+3", model.read_register(address), 1)
+
+    # FRAME_ERRORS cleared at 65535 counts again
+    misaligned(model, 0x10000)
+    expect("FRAME_ERRORS saturated", model.read_register(scu.ADDRESS_FRAME_ERRORS), 0xFFFF)
+    model.write_register(scu.ADDRESS_FRAME_ERRORS, 0)
+    misaligned(model)
+    expect("FRAME_ERRORS counting again", model.read_register(scu.ADDRESS_FRAME_ERRORS), 1)
+
+    # a core reset inside the loads: 0 after it, and the first event counts 1
+    counted(model, 2)
+    model.write_register(scu.ADDRESS_OBS_COUNT, 0, held=True)
+    model.core_reset()
+    model.release_counters()
+    model.request_clear()
+    counted(model)
+    expect("OBS_COUNT after a core reset inside the loads", model.read_register(scu.ADDRESS_OBS_COUNT), 1)
+
+    # CTRL.CLEAR changes neither counter, and a counter clear requests nothing
+    misaligned(model, 2)
+    model.request_clear()
+    expect("OBS_COUNT after CTRL.CLEAR", model.read_register(scu.ADDRESS_OBS_COUNT), 1)
+    expect("FRAME_ERRORS after CTRL.CLEAR", model.read_register(scu.ADDRESS_FRAME_ERRORS), 2)
+    model.write_register(scu.ADDRESS_OBS_COUNT, 0)
+    expect("CTRL after a counter clear", model.read_register(scu.ADDRESS_CTRL), 0)
+    return findings
+
+
+def test_eco1_counter_clears():
+    findings = counter_clear_findings(eco1_model)
+    assert not findings, findings
+
+
+def test_eco1_counter_clear_planted_faults():
+    # Each fault below must be found by the check above, which is otherwise not known to see anything.
+    class HeldEventsCount(scu.ScuModel):
+        def clear_counter(self, address, held=False):
+            super().clear_counter(address, False)
+
+    class StrobeIgnored(scu.ScuModel):
+        def write_register(self, address, value, strobe=0xF, held=False):
+            super().write_register(address, value, 0xF, held)
+
+    class BothCleared(scu.ScuModel):
+        def clear_counter(self, address, held=False):
+            super().clear_counter(scu.ADDRESS_OBS_COUNT, held)
+            super().clear_counter(scu.ADDRESS_FRAME_ERRORS, held)
+
+    class StaysSaturated(scu.ScuModel):
+        def clear_counter(self, address, held=False):
+            if self.frame_errors != 0xFFFF or address != scu.ADDRESS_FRAME_ERRORS:
+                super().clear_counter(address, held)
+
+    for fault in (HeldEventsCount, StrobeIgnored, BothCleared, StaysSaturated):
+        def make(fault=fault):
+            model = fault(revision=ECO1)
+            model.request_clear()
+            return model
+        assert counter_clear_findings(make), fault.__name__
+
+    # the final revision has no counter clears at all, and reads 1
+    final_findings = counter_clear_findings(lambda: scu.ScuModel(revision=FINAL))
+    assert "REVISION: 1, expected 2" in final_findings
+
+
+def test_eco1_is_final_otherwise():
+    rng = random.Random(41)
+    landmarks = mixed_landmarks(rng, 30)
+    final, eco1 = scu.ScuModel(revision=FINAL), scu.ScuModel(revision=ECO1)
+    for model in (final, eco1):
+        model.request_clear()
+        model.write_register(scu.ADDRESS_HUBER_THRESHOLD, from_float(2.0))
+        for landmark in landmarks:
+            model.send_landmark(landmark)
+        model.request_readout()
+    assert outcome(final) == outcome(eco1)
+    assert eco1.read_register(scu.ADDRESS_REVISION) == 2
+
+
+def test_counter_writes_ignored_before_eco1():
+    for revision in (scu.REVISION_BASE, FINAL):
+        model = scu.ScuModel(revision=revision)
+        model.request_clear()
+        counted(model, 2)
+        misaligned(model)
+        model.write_register(scu.ADDRESS_OBS_COUNT, 0)
+        model.write_register(scu.ADDRESS_FRAME_ERRORS, 0, held=True)
+        counted(model)
+        misaligned(model)
+        assert model.read_register(scu.ADDRESS_OBS_COUNT) == 3
+        assert model.read_register(scu.ADDRESS_FRAME_ERRORS) == 2
+        assert model.read_register(scu.ADDRESS_REVISION) == revision
+
+
+def test_eco1_events_against_held_clear():
+    model = eco1_model()
+    counted(model, 4)
+    misaligned(model, 4)
+
+    # a held clear of one counter loses only that counter's events
+    model.write_register(scu.ADDRESS_OBS_COUNT, 0, held=True)
+    counted(model)
+    misaligned(model)
+    model.release_counters()
+    assert model.registers()["OBS_COUNT"] == 0
+    assert model.registers()["FRAME_ERRORS"] == 5
+
+    # a lost observation is still applied to S
+    assert model.landmarks[-1].status == "applied"
+    assert model.registers()["LMK_COUNT"] == 5
+
+    # two clears back to back, an event between them
+    model.write_register(scu.ADDRESS_FRAME_ERRORS, 0, held=True)
+    model.release_counters()
+    misaligned(model)
+    model.write_register(scu.ADDRESS_FRAME_ERRORS, 0, held=True)
+    model.release_counters()
+    misaligned(model)
+    assert model.registers()["FRAME_ERRORS"] == 1
+    assert run_events([("write", "OBS_COUNT", 0, 0xF, True), ("landmark", [SINGLE]), ("release_counters",),
+                       ("landmark", [SINGLE])], revision=ECO1)["registers"]["OBS_COUNT"] == 1
+
+
+def run_events(events, revision):
+    return scu.run_events([("clear",)] + events, revision=revision)
+
+
 # exhaustive sweep of the two inverse fourth roots
 
 def vector_root(x, scale):

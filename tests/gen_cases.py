@@ -43,6 +43,8 @@ SAMPLING_RACE = 17
 IDLE_WATCH = 18
 READOUT_LATENCY = 19
 CHECK_STALLED = 20
+COUNTER_RACE = 21
+RELEASE_RACE = 22
 
 # action flags
 NEW_READOUT = 0x01
@@ -53,6 +55,14 @@ READOUT_IN_RESET = 0x08
 READOUT_RESUMES = 0x10
 READ_LEFT_WAITING = 0x01
 WRITE_DATA_FIRST = 0x01
+READ_PLANNED = 0x01
+SECOND_SAME = 0x02
+SECOND_OTHER = 0x04
+CORE_RESET_AFTER = 0x08
+CONTROL_RESET_AFTER = 0x10
+CONTROL_RESET_BEFORE = 0x20
+NO_EVENT = 0x40
+VALID_THROUGH_RESET = 0x80
 
 CTRL_CLEAR = 1
 CTRL_READOUT = 2
@@ -66,6 +76,8 @@ OTHER_DAMPING = fp32.from_float(1.5)
 
 BASE = model.REVISION_BASE
 FINAL = model.REVISION_FINAL
+ECO1 = model.REVISION_ECO1
+REVISION_PREFIX = {BASE: "", FINAL: "final_", ECO1: "eco1_"}
 
 # The finite threshold of the final revision's cases weighs about half of the observations that value() makes.
 THRESHOLD = fp32.from_float(1.0)
@@ -139,7 +151,12 @@ def write_lines(name, width_bits, entries, count=None):
 
 
 def case_name(name, revision):
-    return name if revision == BASE else f"final_{name}"
+    return REVISION_PREFIX[revision] + name
+
+
+def weighs(revision):
+    """The final revision and ECO 1 weigh observations."""
+    return revision != BASE
 
 
 # top-level scripts
@@ -222,7 +239,7 @@ class Script:
 
     def final_start(self, damping=DAMPING):
         """The base revision's start, with a finite threshold in the final revision."""
-        self.start(damping, THRESHOLD if self.revision == FINAL else None)
+        self.start(damping, THRESHOLD if weighs(self.revision) else None)
 
     def flood(self, pairs):
         """Pairs of a first beat 0 and a misaligned beat 2, made by the bench."""
@@ -248,6 +265,60 @@ class Script:
         """Offer the next beats and, once the input has held one for the given cycles, read a register."""
         self.action(CHECK_STALLED, address, expected & mask, flags=mask, argument=beats << 16 | cycles)
 
+    def counter_race(self, address, beats, offset=None, read=None, strobe=0xF, flags=0, reset_delay=0,
+                     reset_length=0):
+        """A clear of a counter taken at W, with the last of beats as the event at W+offset, a read of the counter
+        taken at W+read, and the resets and second clear that flags ask for. The beats before the event are sent
+        first. A control reset before W is asserted just before edge W-1+reset_delay, one after W just before
+        W+1+reset_delay."""
+        event = beats[-1] if offset is not None else None
+        self.send_beats(beats[:-1] if event is not None else beats)
+        flags |= (NO_EVENT if event is None else 0) | (READ_PLANNED if read is not None else 0)
+        other = model.ADDRESS_OBS_COUNT ^ model.ADDRESS_FRAME_ERRORS ^ address
+        scu = self.model
+        seen = {}
+
+        # the model's steps in the order of their edges, W at 0; at one edge a read comes first and an event last
+        steps = []
+        if read is not None:
+            steps.append((read, 0, lambda: seen.setdefault("read", scu.read_register(address))))
+        if event is not None:
+            steps.append((offset, 2, lambda: scu.beat(event)))
+        if flags & CONTROL_RESET_BEFORE:
+            steps.append((reset_delay - 1.5, 1, scu.control_reset))
+        else:
+            steps.append((1, 1, lambda: scu.write_register(address, 0, strobe, held=True)))
+            steps.append((3, 1, scu.release_counters))
+        if flags & (SECOND_SAME | SECOND_OTHER):
+            second = address if flags & SECOND_SAME else other
+            steps.append((5, 1, lambda: scu.write_register(second, 0, strobe, held=True)))
+            steps.append((7, 1, scu.release_counters))
+        if flags & CONTROL_RESET_AFTER:
+            steps.append((reset_delay + 0.5, 1, scu.control_reset))
+        if flags & CORE_RESET_AFTER:
+            steps.append((reset_delay + 0.5, 1, scu.core_reset))
+        for _, _, step in sorted(steps, key=lambda entry: entry[:2]):
+            step()
+
+        argument = (offset or 0) & 0xFF | ((read or 0) & 0xFF) << 8 | reset_delay << 16 | reset_length << 24
+        self.action(COUNTER_RACE, address, seen.get("read", 0), strobe, flags, argument)
+        if event is not None:
+            self.beats.append(event)
+
+    def release_race(self, address, offset, beats, length=8, strobe=0xF):
+        """A core reset of length cycles, released at P, a clear of a counter taken at P+offset, and beats that the
+        bench offers so that the first is taken at P+4 and the second at P+5."""
+        scu = self.model
+        scu.core_reset()
+        steps = [(offset + 1, 1, lambda: scu.write_register(address, 0, strobe, held=True)),
+                 (offset + 3, 1, scu.release_counters)]
+        for index, data in enumerate(beats):
+            steps.append((4 + index, 2, lambda data=data: scu.beat(data)))
+        for _, _, step in sorted(steps, key=lambda entry: entry[:2]):
+            step()
+        self.action(RELEASE_RACE, address, 0, strobe, 0, offset & 0xFF | len(beats) << 8 | length << 16)
+        self.beats += beats
+
     def weighted(self):
         """Observations of applied landmarks whose factor is not 1."""
         return sum(factor != fp32.ONE for record in self.model.landmarks
@@ -272,7 +343,7 @@ class Script:
         write_lines(f"scu_{self.name}.rows.hex", 208, rows, len(self.model.readouts))
         summary = f"scu_{self.name}: {len(self.beats)} beats, {len(self.actions)} actions, " \
                   f"{len(self.model.readouts)} readouts, {self.model.obs_count} observations"
-        if self.revision == FINAL:
+        if weighs(self.revision):
             summary += f", {self.weighted()} weighted"
         return summary
 
@@ -485,13 +556,21 @@ def errors(revision=BASE):
     script.check(model.ADDRESS_FRAME_ERRORS)
     script.flood(3)
     script.check(model.ADDRESS_FRAME_ERRORS)
+    if revision == ECO1:
+        saturated_clear(script)
     script.check(model.ADDRESS_OBS_COUNT)
     script.send_random([4, 9, 13])
     script.settle()
     script.readout()
-    if revision == FINAL:
+    if weighs(revision):
         weighting(script)
         full_windows(script)
+    if revision == ECO1:
+        script.write(model.ADDRESS_OBS_COUNT, 0x5A5A5A5A, strobe=0x4)
+        script.check(model.ADDRESS_OBS_COUNT)
+        script.check(model.ADDRESS_FRAME_ERRORS)
+        script.send_random([6, 2])
+        script.settle()
     return script
 
 
@@ -615,7 +694,7 @@ def requests(revision=BASE):
         script.send_random(rng.sample(range(WINDOW), 2))
         script.settle()
         script.readout()
-    if revision == FINAL:
+    if weighs(revision):
         threshold_sampling(script)
         input_close(script)
     return script
@@ -735,6 +814,8 @@ def registers(revision=BASE):
     script.action(IDLE_WATCH, argument=work_lower_bound(cameras, script.model.ownership))
     script.readout()
     script.settle()
+    if revision == ECO1:
+        counter_clears(script)
     return script
 
 
@@ -818,6 +899,8 @@ def core_reset(revision=BASE):
     script.send_random([3, 4, 8])
     script.settle()
     script.readout()
+    if revision == ECO1:
+        clears_at_core_resets(script)
     return script
 
 
@@ -875,6 +958,8 @@ def control_reset(revision=BASE):
         script.send_random([0, 15, 7])
         script.settle()
         script.readout()
+    if revision == ECO1:
+        clears_at_control_resets(script)
     return script
 
 
@@ -887,13 +972,153 @@ def cold(revision=BASE):
     script.settle()
     script.clear()
     script.write(model.ADDRESS_DAMPING, DAMPING)
-    if revision == FINAL:
+    if weighs(revision):
         script.write(model.ADDRESS_HUBER_THRESHOLD, THRESHOLD)
     script.send_random([3, 14, 2])
     script.send_random([14, 6])
     script.settle()
     script.readout()
     return script
+
+
+# ECO 1: counter clears
+
+OBS_COUNT = model.ADDRESS_OBS_COUNT
+FRAME_ERRORS = model.ADDRESS_FRAME_ERRORS
+
+
+def counted_beats(rng):
+    """The three beats of a landmark of one observation, the last of them an event of OBS_COUNT."""
+    return model.landmark_beats(landmark(rng, [rng.randrange(WINDOW)]))
+
+
+def misaligned_beats(rng):
+    """Beat 0 of a first observation, then its beat 2, an event of FRAME_ERRORS."""
+    beats = counted_beats(rng)
+    return [beats[0], beats[2]]
+
+
+def event_beats(rng, address):
+    return counted_beats(rng) if address == OBS_COUNT else misaligned_beats(rng)
+
+
+def both_counters(script):
+    script.check(OBS_COUNT)
+    script.check(FRAME_ERRORS)
+
+
+def raise_counters(script, rng, events=1):
+    """Events of both counters, so that a clear has something to clear, and the work of them done."""
+    for _ in range(events):
+        script.send_beats(counted_beats(rng))
+        script.send_beats(misaligned_beats(rng))
+    script.settle()
+
+
+def counter_clears(script):
+    """Byte enables, events at the edges around a clear, reads at planned edges, and two clears back to back."""
+    rng = random.Random(5105)
+    raise_counters(script, rng, 3)
+
+    # byte enables: none changes nothing, any one clears, whatever the data
+    for address in (OBS_COUNT, FRAME_ERRORS):
+        script.write(address, 0xFFFFFFFF, strobe=0, pause=0)
+        both_counters(script)
+    for strobe, data in ((0x1, 0), (0x2, 0xFFFFFFFF), (0x4, 0x00010000), (0x8, rng.getrandbits(32))):
+        for address in (OBS_COUNT, FRAME_ERRORS):
+            script.send_beats(counted_beats(rng) + misaligned_beats(rng))
+            script.write(address, data, strobe, pause=0)
+            both_counters(script)
+
+    # bits 1:0 of the address are ignored, and no other address clears a counter
+    for address in (OBS_COUNT | 3, FRAME_ERRORS | 1):
+        script.send_beats(counted_beats(rng) + misaligned_beats(rng))
+        script.write(address, 0, pause=0)
+        both_counters(script)
+    raise_counters(script, rng, 2)
+    for address in (model.ADDRESS_LMK_COUNT, model.ADDRESS_ERRORS, model.ADDRESS_REVISION, model.ADDRESS_STATUS,
+                    0x034, 0x054, 0x094, 0x114, 0x214, 0x414, 0x814, 0x030, 0x060, 0x0A0, 0x120, 0x220, 0x420, 0x820):
+        script.write(address, 0xFFFFFFFF, pause=0)
+    both_counters(script)
+    script.settle()
+
+    # an event at W-3 to W+4, with reads before W, at W and after it
+    for address in (OBS_COUNT, FRAME_ERRORS):
+        for offset, read in ((-3, None), (-2, -2), (-1, None), (0, 0), (1, 2), (2, None), (3, 4), (4, 2)):
+            raise_counters(script, rng)
+            script.counter_race(address, event_beats(rng, address), offset, read)
+            both_counters(script)
+
+    # single byte enables and none, against events inside the loads
+    for address, strobe, offset in ((OBS_COUNT, 0x2, 1), (FRAME_ERRORS, 0x8, 2), (OBS_COUNT, 0x0, 1),
+                                    (FRAME_ERRORS, 0x0, 2)):
+        raise_counters(script, rng)
+        script.counter_race(address, event_beats(rng, address), offset, strobe=strobe)
+        both_counters(script)
+
+    # two clears back to back, with an event between them
+    for address, flags in ((OBS_COUNT, SECOND_SAME), (FRAME_ERRORS, SECOND_SAME), (OBS_COUNT, SECOND_OTHER),
+                           (FRAME_ERRORS, SECOND_OTHER)):
+        raise_counters(script, rng, 2)
+        script.counter_race(address, event_beats(rng, address), 3, flags=flags)
+        both_counters(script)
+    script.settle()
+    script.readout()
+
+
+def saturated_clear(script):
+    """FRAME_ERRORS at 65535 cleared, with a misaligned beat at W+3, then counting on."""
+    rng = random.Random(2102)
+    if script.model.frame_errors != 0xFFFF:
+        raise ValueError(f"{script.name}: FRAME_ERRORS is not at 65535 before its clear")
+    script.counter_race(FRAME_ERRORS, misaligned_beats(rng), 3, read=2)
+    script.check(FRAME_ERRORS)
+    script.flood(2)
+    script.check(FRAME_ERRORS)
+
+
+def clears_at_core_resets(script):
+    """Clears taken while the core is in reset, in the first edges after it, and just before it."""
+    rng = random.Random(6106)
+
+    # clears taken at P-4 (rst_n low), P, P+1, P+2 and P+3, against the first beats after the reset
+    for address, offsets in ((FRAME_ERRORS, (-4, 0, 1, 2, 3)), (OBS_COUNT, (-4, 0, 2))):
+        for offset in offsets:
+            raise_counters(script, rng)
+            script.release_race(address, offset, event_beats(rng, address))
+            both_counters(script)
+            script.clear()
+
+    # a core reset asserted between W and W+1, between W+1 and W+2, and with a control reset
+    for address, delay, flags in ((OBS_COUNT, 0, 0), (FRAME_ERRORS, 1, 0), (OBS_COUNT, 1, 0),
+                                  (FRAME_ERRORS, 0, CONTROL_RESET_AFTER)):
+        raise_counters(script, rng, 2)
+        script.counter_race(address, [], flags=CORE_RESET_AFTER | flags, reset_delay=delay, reset_length=8)
+        both_counters(script)
+        script.clear()
+        script.final_start()
+        raise_counters(script, rng)
+    script.readout()
+
+
+def clears_at_control_resets(script):
+    """A control reset asserted after W, where the clear still acts, and before W, where the write is lost, also
+    when the write stays valid through the reset."""
+    rng = random.Random(7107)
+    for address, offset, delay, flags in ((OBS_COUNT, 2, 0, CONTROL_RESET_AFTER),
+                                          (FRAME_ERRORS, 1, 1, CONTROL_RESET_AFTER),
+                                          (FRAME_ERRORS, 3, 0, CONTROL_RESET_AFTER),
+                                          (FRAME_ERRORS, 1, 0, CONTROL_RESET_BEFORE),
+                                          (OBS_COUNT, 2, 1, CONTROL_RESET_BEFORE),
+                                          (FRAME_ERRORS, 1, 0, CONTROL_RESET_BEFORE | VALID_THROUGH_RESET),
+                                          (OBS_COUNT, 3, 1, CONTROL_RESET_BEFORE | VALID_THROUGH_RESET)):
+        raise_counters(script, rng, 2)
+        script.counter_race(address, event_beats(rng, address), offset, flags=flags, reset_delay=delay,
+                            reset_length=4)
+        both_counters(script)
+        script.final_start()
+    raise_counters(script, rng)
+    script.readout()
 
 
 # final revision: Huber weighting
@@ -1497,7 +1722,7 @@ def main(selected):
         ("control_reset", control_reset),
         ("cold", cold),
     ]
-    for revision in (BASE, FINAL):
+    for revision in (BASE, FINAL, ECO1):
         for name, build in top:
             name = case_name(name, revision)
             if not selected or any(name.startswith(prefix) for prefix in selected):
