@@ -184,3 +184,117 @@ bit for bit.
 As built, the stage takes 69n + 12 cycles a landmark, and the lanes do wait for it at times, since nothing buffers between
 the stage and the landmark checks: the final revision's bench measures 0.5 to 3.7 cycles per observation above the base on
 the same beats, at most 93.08, within the target (plan, Throughput).
+
+ECO 1
+-----
+
+The interface text of ECO 1 (interface manual, Counter clears) was read before any RTL was written by an engineer who had
+no part in it, with only the requirements, the plan and the new text, who worked the cases through cycle by cycle. W is
+the edge at which the clearing write is accepted and P the first edge at which ``rst_n`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - E1
+     - A clear accepted at P+3, while CORE_RESET still reads 1, fell under the row "no effect after the reset", and a
+       misaligned beat at P+4 = W+1 was then counted; the row for events at W+1 said it was not.
+     - high
+     - One rule: a counter clear loads 0 at W+1 and W+2 whether or not the core is in reset. The text gives the
+       edges P to P+3 at which ``obs_ready`` is low and shows that a clear accepted at or before P+2 loses no event.
+     - top bench run ``eco1_core_reset``: counter clears accepted at P-4, P, P+1, P+2 and P+3 with misaligned beats from P+4 on
+     - run passes (bench of the ECO 1 top, commit 672a608)
+   * - E2
+     - The text took for granted that an event is in the counter from the edge at which its beat is accepted. With one
+       cycle of latency a misaligned beat at W+2 would be counted.
+     - high
+     - The text states that each counter counts an event at the edge at which its beat is accepted, and how a read
+       samples the counter.
+     - top bench run ``eco1_registers``: events on both counters at W-3 to W+4, reads at W-2, W, W+2 and W+4, each landing edge asserted
+     - run passes (bench of the ECO 1 top, commit 672a608)
+   * - E3
+     - A control reset between W and the write's response met "the transfer is lost" (Requests that meet) and "the clear
+       takes effect in full" at once, and a control reset before W had no row.
+     - medium
+     - Two rows: after W the clear takes effect and no response is given; before W the write is not accepted.
+     - top bench run ``eco1_control_reset``: a control reset after W, and one before W with the write held valid through it
+     - run passes (bench of the ECO 1 top, commit 672a608)
+   * - E4
+     - The access code RC means a read that clears; the counters are cleared by a write.
+     - medium
+     - WC, with both counters named as core-domain registers.
+     - top bench run ``eco1_registers``: repeated reads of both counters between events, compared with the model
+     - run passes (bench of the ECO 1 top, commit 672a608)
+   * - E5
+     - ``rst_n`` asserted between W and W+2, both resets together, and ``ctrl_rst_n`` in the acceptance cycle had no
+       outcome.
+     - medium
+     - Rows for each: the core reset holds the counter at 0 and the clear acts as otherwise; a control reset before W
+       leaves the write unaccepted.
+     - top bench runs ``eco1_core_reset`` (a core reset asserted between W and W+2, both resets together) and ``eco1_control_reset``
+     - run passes (bench of the ECO 1 top, commit 672a608)
+   * - E6
+     - "Clear" already names CTRL.CLEAR, whose request is held through a core reset.
+     - medium
+     - "Counter clear" throughout, never held pending, with no effect on the input, and CTRL.CLEAR changes neither
+       counter.
+     - top bench run ``eco1_requests``: CTRL.CLEAR written between landmarks, each followed by a comparison of both counters with the model
+     - run passes (bench of the ECO 1 top, commit 672a608)
+   * - E7
+     - The byte-enable rule could be read per byte (``axi_wstrb`` = 0001 clearing only bits 7:0).
+     - low
+     - Any bit of ``axi_wstrb`` at 1 clears every bit of the counter.
+     - top bench run ``eco1_registers``: ``axi_wstrb`` 0, each single byte and 0xF, with data of every kind
+     - run passes (bench of the ECO 1 top, commit 672a608)
+   * - E8
+     - The ``test_mode`` sentence specified half of a behaviour.
+     - low
+     - The counter clears are not specified with ``test_mode`` high.
+     - none needed
+     - text fixed
+   * - E9
+     - "Except the three below" stood over two items.
+     - low
+     - "Except the following".
+     - none needed
+     - text fixed
+   * - E10
+     - The table mixed events and conditions, edges and cycles, and gave no counter values.
+     - low
+     - Two tables, edges only, with the counter after W+2.
+     - none needed
+     - text fixed
+   * - E11
+     - The event of OBS_COUNT was looser than the register's definition.
+     - low
+     - An observation that OBS_COUNT counts, at the edge where its beat 2 is accepted.
+     - none needed
+     - text fixed
+   * - E12
+     - The plan did not describe ECO 1 or its path from the control clock to the counters.
+     - low
+     - Plan, ECO 1: the two registers, their one-cycle path and the layout change with its estimate.
+     - the ECO's sign-off run (timing) and ``runs/eco1.rst``
+     - SIGNOFF PASS (``runs/eco1.rst``)
+   * - E13
+     - The row for a clear in the first cycle after a core reset held with no margin, and only if the 4 cycles of the
+       Resets section were counted from P.
+     - low
+     - The Resets section gives the edges P to P+3, to which the row refers.
+     - top bench run ``eco1_core_reset``: counter clears accepted at P-4, P, P+1, P+2 and P+3 with misaligned beats from P+4 on
+     - run passes (bench of the ECO 1 top, commit 672a608)
+
+The bench that covers these was written from the text by an engineer who did not write the RTL, and it was seen to catch
+nine faults planted by hand in a copy of the clear logic (the increment winning over the clear in two forms, byte enables ignored,
+one address clearing both counters, a load at W+1 only, loads one edge late, clear registers without their reset, a
+saturated counter not cleared, and a read that clears). The mutant draw of the sign-off command put no mutant on the
+new logic. The reading also found these cases sound: a write with no byte enabled, loads at W+1 and W+2, a read at W returning the
+value before the clear, a read at W+2 returning 0, events from the read's edge through W+2 falling in neither window,
+two clearing writes at least two ``ctrl_clk`` cycles apart, a write to one counter leaving the other, and REVISION
+reading 2.

@@ -351,7 +351,7 @@ with 0 at W+1 and at W+2, and counts again from W+3.
        after the write's response is such a read
    * - read at R, then a clearing write at W
      - events at the edges from R through W+2 are in neither read
-   * - core reset (``rst_n``) low at W, or asserted between W and W+2, or both resets together
+   * - core reset (``rst_n``) low at W, or asserted between W and W+2, alone or together with the control reset
      - the core reset holds the counter at 0 and the counter clear acts as it would otherwise. After the reset the
        counter is 0, and the first event counts 1
    * - counter clear accepted soon after a core reset, with P the first rising edge of ``clk`` at which ``rst_n`` is
