@@ -41,6 +41,11 @@ for level in point_engine bushlark_scu; do
     --out "build/signoff/ci_${level}_final"
 done
 
+# ECO 1: make patches a copy of the sources, and its top gets the same function checks
+step eco_sources make eco-sources
+step function_bushlark_scu_eco1 signoff run signoff/bushlark_scu_eco1.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_bushlark_scu_eco1
+
 # the point engine and the tile through placement, with the flow's own checks, then each placed netlist
 # against its RTL
 step flow_point_engine make place checks LEVEL=point_engine
