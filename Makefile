@@ -113,7 +113,7 @@ ifeq ($(REVISION),eco1)
 ECO_START = build/$(LEVEL)/final/final
 $(RESULTS)/final/final.odb: $(ECO_START)/final.odb $(RESULTS)/synth/netlist.v flow/eco.tcl eco/eco1.tcl $(LEVEL_SETTINGS)
 	@mkdir -p $(@D)
-	ECO_START=$(ECO_START) ECO_SCRIPT=eco/eco1.tcl REVISION=final $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log; \
+	ECO_START=$(ECO_START) ECO_SCRIPT=eco/eco1.tcl $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 $(ECO_START)/final.odb:
 	$(MAKE) final LEVEL=$(LEVEL) REVISION=final

@@ -380,27 +380,37 @@ Chain inputs and outputs are numbered in the interface manual.
      - level
      - base
      - final
-   * - 3:0
+     - ECO 1
+   * - 2:0
      - top
      - 1,131
      - 1,155
+     - 1,155
+   * - 3
+     - top
+     - 1,131
+     - 1,155
+     - 1,157
    * - 4, 6
      - point engine
      - 2,054
+     - 2,288
      - 2,288
    * - 5, 7
      - point engine
      - 2,055
      - 2,289
+     - 2,289
    * - 11:8, 15:12, 19:16, 23:20
      - tiles 0 to 3
      - 1,126
      - 1,126
+     - 1,126
 
-The base revision's lengths are those of the clean sign-off run, where ``make scan-check`` shifted a pattern through
-every chain. The final revision's are those of its placed netlists (``make checks``) and have not been shifted yet. The
+The lengths are those that ``make scan-check`` traced through each level's routed netlist, from ``scan_in`` to
+``scan_out``, before it shifted a pattern through every chain. ECO 1 adds its two clear registers to top chain 3. The
 longest chain sets the shift, so loading every chain at the 100 MHz scan clock takes 2,055 cycles (20.55 us) in the base
-revision and 2,289 cycles (22.89 us) in the final one.
+revision and 2,289 cycles (22.89 us) in the final revision and ECO 1.
 
 Revisions
 ---------

@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
 set added {}
 set removed {}
 set touched [dict create]
+set fresh [dict create]
 
 # paths before
 # The ports' worst paths into the top's own registers, on the start's own extraction.
@@ -39,13 +40,17 @@ proc eco_paths {when} {
   }
   close $file
   puts [exec cat $eco_log/paths_$when.rpt]
+  foreach scene {func_slow func_fast} {
+    report_clock_skew -scenes $scene > $eco_log/skew_${scene}_$when.rpt
+  }
 }
 
 # edits
 # Each edit names the nets whose pins it changes, so that only those are routed again.
 proc eco_touch {net} {
-  global touched
+  global touched fresh
   dict set touched [$net getName] $net
+  dict set fresh [$net getName] $net
 }
 
 proc eco_net {name} {
@@ -126,11 +131,13 @@ proc eco_port_signal {name} {
 
 # a gate between a register's pin and the net that drives it, as eco_gate_pin REGISTER PIN MASTER NAME {PIN NET ...}
 # The gate's pin A takes the old net and Y drives the register.
+# The gate stands beside the register.
 proc eco_gate_pin {register pin master name connections} {
   set inst [eco_find_inst $register]
   set old [eco_pin_net $inst $pin]
   set net [eco_net ${name}_out]
   eco_connect $inst $pin $net
+  set ::eco_target($name) [$inst getLocation]
   return [eco_cell $master $name [list A $old {*}$connections Y $net]]
 }
 
@@ -207,10 +214,25 @@ proc build_rows {} {
   }
 }
 
+# A new register stands beside the buffer that drives its clock leaf, so that its clock wire is short and the
+# leaf's other sinks keep their arrival.
 proc target_of {inst} {
   global dbu
+  if {[info exists ::eco_target([$inst getName])]} {
+    return $::eco_target([$inst getName])
+  }
   if {[$inst getPlacementStatus] ne "NONE"} {
     return [$inst getLocation]
+  }
+  if {[[$inst getMaster] isSequential]} {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      foreach term [[$clock getNet] getITerms] {
+        if {[$term isOutputSignal] && [[$term getInst] isPlaced]} {
+          return [[$term getInst] getLocation]
+        }
+      }
+    }
   }
   set sum_x 0
   set sum_y 0
@@ -363,6 +385,7 @@ proc place_new_cells {} {
     set ::legal($name) 1
   }
   puts "eco: [llength $waiting] new cells placed"
+  return $waiting
 }
 
 # routing of the touched nets
@@ -375,30 +398,37 @@ foreach {layers adjustment} $layer_adjustments {
 
 proc route_touched {round} {
   global block touched results eco_log
-  place_new_cells
-  foreach inst [$block getInsts] {
-    if {![dict exists $::start_cells [$inst getName]]} {
-      foreach term [$inst getITerms] {
-        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
-          eco_touch [$term getNet]
-        }
+  foreach name [place_new_cells] {
+    foreach term [[$block findInst $name] getITerms] {
+      if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+        eco_touch [$term getNet]
       }
     }
   }
+  # A clock net keeps its wires, and the router joins the new sink to them, so that the tree's other sinks keep
+  # their arrival.
+  global fresh
   set destroyed 0
-  dict for {name net} $touched {
+  set kept 0
+  dict for {name net} $fresh {
     if {[$block findNet $name] eq "NULL"} {
       dict unset touched $name
       continue
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+    if {[$net getWire] eq "NULL"} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK" || [string match clknet* $name]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
   global_connect
   global_route -end_incremental
-  puts "eco: round $round, [dict size $touched] nets touched, $destroyed of them had wires"
+  puts "eco: round $round, [dict size $fresh] nets touched in the round, $destroyed routed again from scratch, $kept clock nets extended"
+  set fresh [dict create]
   detailed_route -output_drc $eco_log/drc_$round.rpt -verbose 1
   for {set check 1} {1} {incr check} {
     drt::check_drc -output_file $eco_log/check_${round}_$check.rpt -marker_name eco_check_${round}_$check
@@ -417,6 +447,10 @@ proc route_touched {round} {
     }
     puts "eco: [llength $nets] nets near markers routed again"
     detailed_route -output_drc $eco_log/drc_${round}_$check.rpt -verbose 1
+  }
+  set faults [check_wiring]
+  if {$faults > 0} {
+    error "eco: check_wiring finds $faults faults after round $round"
   }
 }
 
