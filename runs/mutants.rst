@@ -426,3 +426,40 @@ observation were not measured.
 
 The digest cross-check of the base section was not repeated for the final revision, and no argument of this section was
 proved by a formal tool.
+
+ECO 1
+-----
+
+ECO 1's top draws from its patched sources (``signoff run signoff/bushlark_scu_eco1.toml --only
+lock,design,bench,coverage,mutants``): 28 of 30 mutants caught over all modules and 16 of 20 in control logic, 93.3% and
+80%, with 2 more replaced as proved equivalent. The survivors are 6, 9, 91, 98, 100 and 109, the final top's, at the same
+lines of the same modules, and the arguments above hold for them: the patch changes only ``control_regs.sv``,
+``obs_input.sv``, ``bushlark_scu.sv`` (two nets) and the revision package, which none of the arguments follow.
+
+The draw put no mutant on the new logic. Nine faults were therefore planted by hand in a scratch copy of the patched RTL,
+after the bench runs had been written, and each was run against the finished bench. All nine were caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+   * - F1, F2: the increment wins over the clear (OBS_COUNT, FRAME_ERRORS)
+     - ``eco1_registers`` (reads at W+2), and ``eco1_control_reset`` or ``eco1_core_reset``
+   * - F3: byte enables ignored
+     - ``eco1_registers``
+   * - F4: either address clears both counters
+     - ``eco1_registers``, ``eco1_errors``, ``eco1_control_reset``
+   * - F5: a load at W+1 only
+     - ``eco1_registers``, ``eco1_control_reset``
+   * - F6: the loads one edge late
+     - four runs
+   * - F7: the clear registers without their control reset
+     - ``eco1_control_reset`` only, where the write stays valid through the control reset
+   * - F8: a saturated FRAME_ERRORS not cleared
+     - ``eco1_errors``
+   * - F9: a read that clears
+     - four runs
+
+F7 survived every run until the write held valid through a control reset was added, and it is caught by that case alone.
+The planted copies are not kept in the repository.

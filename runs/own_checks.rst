@@ -381,6 +381,45 @@ run folder holds links to the real run's files with one left out, or a copy of i
      - ``power func TT: 10 libraries are missing, among them TRIAL/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz, ...``,
        and the same in shift
 
+Scan and reset on the routed netlists
+-------------------------------------
+
+``make scan-check`` and ``make reset-check`` simulate each level's routed netlist (``final/final.v``), which holds the
+clock tree, the hold and repair buffers and the router's repairs, for each revision: base (tile, point engine, top),
+final (point engine and top, with the base tile) and ECO 1 (top, with the final point engine and the base tile). The scan
+check traces every chain from its ``scan_in`` bit through the SI and QN pins of the scan cells, and through any buffer,
+inverter or assignment on a link, to its ``scan_out`` bit; at the top a chain continues through a partition's scan port
+into that partition's traced chain. It fails when a chain stops, forks, meets a register twice or ends at another bit,
+when a scan register is on no chain, and when the traced lengths do not add up to the scan cells. The lengths and the
+polarity of each chain (the stages' inversions and those of link inverters) set the bench's expectations. The tracing
+found four link inverters on each of tile chain 1 and point-engine chain 2. The reset check's views are the RTL, the
+synthesized and the routed netlists. Cells without a function in the routed netlists (fillers, taps) get empty models.
+The runs of record are those of the release run (``runs/signoff_release.rst``).
+
+The new checks were seen to fail on these inputs (each exits 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - tile netlist with the SI of ``element_held[13]`` moved to a logic net
+     - ``SCAN FAIL: scatter_tile chain 2 stops at net _01654_ after 175 registers, which reaches no scan input and no
+       scan_out bit through buffers and inverters`` (the same under the top)
+   * - the same SI moved to a buffered copy of a chain net
+     - ``SCAN FAIL: scatter_tile chain 2 forks at net _01652_ after 173 registers, ...``
+   * - one SDFH added with its SI on a logic net
+     - ``SCAN FAIL: scatter_tile: 1 scan registers are on no chain, among them spare_scan``
+   * - the bench's setup with chain 2 given as 1,125 registers
+     - ``chain 2 (chain 2): 1125 registers expected, ... gives scan_in[2] back after 1126 cycles``, ``SCAN FAIL: 1 of 4
+       chains``
+   * - chain 1 given as inverted
+     - ``chain 1 (chain 1): 1126 registers expected, inverted, ... not inverted``, ``SCAN FAIL: 1 of 4 chains``
+
+A register on two chains, a chain ending at another ``scan_out`` bit and lengths that do not add up were not produced
+by any trial, so those failures were not seen. Both benches run without delays, so clock and hold timing of the routed
+netlists are left to the timing checks.
+
 Open points
 -----------
 
