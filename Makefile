@@ -323,7 +323,8 @@ signoff:
 	done; exit $$status
 
 signoff-revision:
-	@status=0; for level in $(REVISION_LEVELS); do \
+	@$(if $(SOURCE_ROOT),$(MAKE) eco-sources || exit 1;) \
+	status=0; for level in $(REVISION_LEVELS); do \
 	  $(MAKE) final views checks LEVEL=$$level || exit 1; \
 	  signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$${level}$(SIGNOFF_SUFFIX).toml || status=1; \
 	done; \
