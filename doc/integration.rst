@@ -1,9 +1,11 @@
 Bushlark-SCU integration notes
 ==============================
 
-Bushlark-SCU is delivered as a hard macro of 360.828 x 172.53 um in two revisions. The base revision is signed off. The
-final revision adds the Huber weighting stage to the point engine and keeps the base revision's outline, every block pin
-and the outlines and places of the partitions, so either revision drops into the same place in the chip. This page gives
+Bushlark-SCU is delivered as a hard macro of 360.828 x 172.53 um in three revisions, all signed off. The final revision
+adds the Huber weighting stage to the point engine and keeps the base revision's outline, every block pin and the
+outlines and places of the partitions. ECO 1 changes the final revision's top on its routed layout, so that a write
+clears OBS_COUNT and FRAME_ERRORS, and keeps the same outline and pins. Any of the three drops into the same place in the
+chip. This page gives
 what the chip must provide at the block's boundary and what it receives. Where the revisions differ, both are given, and
 the differences are collected under Revisions.
 
@@ -415,9 +417,12 @@ revision and 2,289 cycles (22.89 us) in the final revision and ECO 1.
 Revisions
 ---------
 
-The final revision changes only the point engine, and the chip sees it at the ports below. With HUBER_THRESHOLD at its
-reset value the final revision gives the base revision's results bit for bit, but at the final revision's rate, because
-the stage runs whatever the threshold.
+The final revision changes only the point engine, and ECO 1 only the top's control registers and counters. The chip
+sees them at the ports below. With HUBER_THRESHOLD at its reset value the final revision gives the base revision's
+results bit for bit, but at the final revision's rate, because the stage runs whatever the threshold. ECO 1 gives the
+final revision's results in every case in which software does not write OBS_COUNT or FRAME_ERRORS. Its hand-off views
+are those of its own routed top, in ``build/handoff/eco1/``; the partitions' views are the final point engine's and the
+base tile's.
 
 .. list-table::
    :header-rows: 1
@@ -425,38 +430,53 @@ the stage runs whatever the threshold.
    * - item
      - base
      - final
+     - ECO 1
    * - REVISION register (0x024)
      - 0
      - 1
+     - 2
+   * - OBS_COUNT (0x014), FRAME_ERRORS (0x020)
+     - read only
+     - read only
+     - a write with any byte enabled clears the counter (interface manual, Counter clears)
    * - HUBER_THRESHOLD (0x010)
      - stored and not used
      - the threshold k of the Huber weight, sampled with DAMPING; the reset value, +infinity, turns the weighting off
+     - as final
    * - ``obs_data[223:192]`` of beats 0 and 1 (word 6)
      - ignored
      - residuals r0 and r1, read
+     - as final
    * - latency of the weighting stage
      - none
      - an observation is offered to the landmark checks 67 cycles after its beat 1 is accepted, 78 for a landmark's
        first
+     - as final
    * - ``obs_ready``
      - low while the input registers are full
      - also low from the acceptance of beat 2 until the weighted observation is taken, so at most one beat 0 is accepted
        every 69 cycles, or 81 after a landmark's first observation
+     - as final
    * - sustained workload (cycles per observation, target 96)
      - 83.57
+     - 86.40
      - 86.40
    * - point engine utilization, placed (target)
      - 47.3% (47%)
      - 56.1% (56%)
+     - the final point engine
    * - scan chains
      - as in Test
      - top and point engine longer (Test)
+     - top chain 3 two registers longer than in the final revision (Test)
    * - outline, pins, partitions' outlines and places
      - as in Pins
+     - the same
      - the same
    * - power
      - as in Power
      - as in Power: 115.83 mW against 112.85 mW in func mode at TT
+     - not measured by ``make power-corners``; the sign-off run gives 117.91 mW, as for the final revision
 
 Views
 -----

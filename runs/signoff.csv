@@ -13,6 +13,20 @@ bushlark_scu-base,setup_slack_ns,0.059971
 bushlark_scu-base,synth_cells,13079
 bushlark_scu-base,timed_endpoints,21418
 bushlark_scu-base,wire_length_um,309748
+bushlark_scu-eco1,bench_cycles_per_observation,86.4
+bushlark_scu-eco1,cell_area_um2,3764.09
+bushlark_scu-eco1,core_area_um2,61678.8
+bushlark_scu-eco1,die_area_um2,62253.7
+bushlark_scu-eco1,excepted_endpoints,8
+bushlark_scu-eco1,exceptions,8
+bushlark_scu-eco1,hold_slack_ns,0.010447
+bushlark_scu-eco1,max_delays_ns,1.111
+bushlark_scu-eco1,period_ns,1.111
+bushlark_scu-eco1,power_mw,117.91
+bushlark_scu-eco1,setup_slack_ns,0.072122
+bushlark_scu-eco1,synth_cells,13611
+bushlark_scu-eco1,timed_endpoints,21934
+bushlark_scu-eco1,wire_length_um,329838
 bushlark_scu-final,bench_cycles_per_observation,86.4
 bushlark_scu-final,cell_area_um2,3755.34
 bushlark_scu-final,core_area_um2,61678.8

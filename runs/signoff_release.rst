@@ -1,5 +1,5 @@
-Release sign-off of both revisions
-==================================
+Release sign-off runs
+=====================
 
 ``make signoff`` builds and signs off the base revision and then the final revision, whose
 point engine and top start from the base's layouts ([frozen] pins and outline, the partitions' places held by the floorplan
@@ -84,3 +84,39 @@ the base revision's equal those of 51eae39.
    * - coverage at the top, lines and branches; mutants, all and control
      - 100%, 99.56%; 93.3%, 80%
      - 100%, 99.58%; 93.3%, 80%
+
+Release 1.1: runs of 76f5db5 and 8039c16
+--------------------------------------------
+
+From release 1.1 ``make signoff`` builds and signs off three revisions, base, final and ECO 1, and the scan and reset
+checks simulate each level's routed netlist. Each run below was made on a fresh clone with an empty build folder.
+
+``make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` on 76f5db5 (1 hour 22 minutes, with CI running beside
+it) gave SIGNOFF PASS at the five levels of the base and final revisions, with every figure of release 1.0, and the own
+checks passed for both. ECO 1's run failed in design, bench, gate simulation, coverage, mutants, power, IR drop and goals
+on ``there is no file build/eco1/src/tb/bushlark_scu_tb.sv``: ``make signoff`` built ECO 1's patched RTL for synthesis but
+never the patched bench, which only ``make eco-sources`` wrote. Commit 8039c16 makes ``signoff-revision`` run
+``make eco-sources`` first. In the same clone, ``make eco-sources``, ``signoff run -j 4 --record
+signoff/bushlark_scu_eco1.toml`` and the own checks of ECO 1 then passed (SIGNOFF PASS, 30 passed).
+
+``make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` on 8039c16: 1 hour 22 minutes, exit 0, followed by
+``make handoff THREADS=8`` (exit 0). Every level of the three revisions gave SIGNOFF PASS, the base and final figures
+equal those of release 1.0 in every entry of ``runs/signoff.csv``, and the own checks passed for every revision.
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS point_engine-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   scan-check: SCAN PASS at every level of every revision, on the routed netlists
+   reset-check: RESET PASS on the RTL, synthesized and routed netlists, four seeds each, every revision
+   flat func SS setup: base +41.2 ps, final +60.2 ps, ECO 1 +60.2 ps; flat func FF hold: +8.9, +8.8, +8.8 ps
+   clock func SS ctrl_clk top: base and final skew 7.1 ps, ECO 1 12.3 ps (limit 15.0 ps), PASS
+   base against final: compare views: bushlark_scu, 1191 and 1191 pins, PASS
+   base against eco1: compare views: bushlark_scu, 1191 and 1191 pins, PASS
+
+ECO 1's own figures and the paths that it touches are in ``runs/eco1.rst``.
+
