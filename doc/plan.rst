@@ -855,3 +855,185 @@ The estimate is therefore about 80 new logic cells and 90 cells with the fillers
 about 200 fillers taken out where the new cells land, and about 180 nets routed again (the 96 nets of the split counter
 inputs, about 30 input and decode nets, the clear and scan nets, and the nets of the repair buffers). The ECO's sign-off
 takes twice these as its goals: at most 180 cells added and 360 nets rerouted, and no cell moved.
+
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade is ECO 1's function and RTL laid out anew at every level and signed off with the core clock at
+1.000 ns at SS (0.63 V, 100 C). It drops into the same place as the 900 MHz revisions, with the base revision's outline
+and pins and the final revision's partition outlines and places, utilization targets, channels and layers. The control
+clock is 2.000 ns, divided from the core clock and aligned with it as before, scan shift stays at 10 ns, and so do the
+uncertainties (33 ps setup, 8 ps hold, 58 and 33 ps between the clocks). The port delays keep their shares of the period,
+400 ps for ``obs_*`` and the partitions' data ports, 450 ps for the readout port, 500 ps for ``map_*`` and the test ports,
+1,100 ps of the control period for AXI4-Lite and 4 ns in shift mode (``constraints/*/func_1ghz.sdc``).
+
+Starting point
+~~~~~~~~~~~~~~
+
+The base tile, the final point engine and ECO 1's top, as signed off in the release run of commit 8039c16
+(``runs/signoff_release.rst``), were timed against the grade's constraints. ``scripts/grade_start.tcl`` times one level
+in one mode at one corner on the netlist and parasitics of its sign-off run (the partitions' logs are
+``build/grade_start/levels/LEVEL_MODE_CORNER.log``), and ``scripts/flat_timing.tcl`` with
+``FLAT_SDC=constraints/bushlark_scu/func_1ghz.sdc`` times the whole hierarchy, whose failing endpoints were counted on a
+report of every endpoint. With the 900 MHz constraints the script gives ECO 1's top +72.0 ps at SS, against +72.1 ps at
+sign-off. At every level setup at FF is met by 82.3 ps or more, hold at SS by 22.2 ps or more, and shift mode by
+1,803.4 ps of setup at SS and 8.8 ps of hold at FF.
+
+.. list-table:: Released layouts at 1.000 ns, func mode
+   :header-rows: 1
+
+   * - level
+     - setup at SS, WNS and TNS (ps)
+     - failing endpoints at SS
+     - hold at FF (ps)
+   * - scatter tile
+     - -24.6, -1,022.0
+     - 126 of 9,330
+     - +9.6
+   * - point engine
+     - -50.8, -2,619.6
+     - 171 of 19,423
+     - +8.8
+   * - top
+     - -39.0, -150.2
+     - 9 of 10,967
+     - +10.1
+   * - flat, every level
+     - -50.8, -6,854.8
+     - 684 of 65,423
+     - +8.8
+
+The worst path of each kind was found by ``report_checks`` with ``-from``, ``-through`` or ``-to`` in the session of
+``scripts/grade_start.tcl`` on the same runs, in func mode at SS.
+
+.. list-table:: Worst paths by kind at SS
+   :header-rows: 1
+
+   * - kind
+     - paths
+     - slack (ps)
+   * - tile, accumulate-and-forward loop and multiplier
+     - addition (``product_3`` to ``magnitude_4``), alignment (``c_q`` to ``addend_3``), rounding (``mantissa_6`` to
+       ``result``), leading zeros, normalization, ``result`` through the addend select to ``c_q``, multiplier
+     - -24.6, -22.6, -23.7, -2.1, +73.9, +530.2, -22.3
+   * - point engine, lanes
+     - ``u_lane_0`` addition, ``u_lane_1`` multiplier, lane tag to ``u_inverse.chosen``, operand routes into the lanes
+     - -50.8, -45.0, -20.0, +78.8
+   * - point engine, weighting stage
+     - its lane's addition, template selects, ring tail (result to ``assembled_point_rows``), input registers to the
+       observation registers
+     - -42.4, +49.2, +455.3, +708.3
+   * - top, inputs
+     - ``obs_count[0]`` to ``obs_count[30]``, ``obs_valid`` to ``obs_count[7]``, ``readout_ready``, ``scan_in``,
+       ``map_in``, AXI4-Lite
+     - -39.0, +6.8, +22.5, +48.4, +117.0, +199.5
+   * - top, links and map stages
+     - readout to a tile's ``rdo_ready``, point engine to the link head, map stage to stage, ``map_out``
+     - +48.2, +70.6, +603.0, +86.8
+   * - control and core clocks at 500 MHz
+     - control to core, core to control
+     - +331.4, +343.0
+
+Vt plan
+~~~~~~~
+
+Most cells of the failing paths are LVT already. On the point engine's worst path 26 of the 31 cells, the launching
+register among them, are LVT and carry 76% of the delay, and on the tile's 22 of 27 cells carry 68%. The kit's Liberty
+gives the trade, as medians over common cells from INVx1 to SDFHx1, with delay at the tables' third slew and load and
+leakage as the leakage_power value without a condition. At SS an LVT cell's delay is about 0.77 of its RVT twin's and an
+SLVT cell's about 0.82 of its LVT twin's, so LVT on the point engine path's five RVT cells would gain about 54 ps, short
+of the 20 ps repair margin. Leakage rises with every swap, since an LVT cell leaks 6.8 times its RVT twin at SS and 9.7
+times at TT, and an SLVT cell 43.5 and 98.6 times. The rules are these:
+
+* Synthesis maps to LVT and RVT at 1.000 ns. Registers keep that Vt, which the scan swap copies, and the clock gates
+  and clock buffers are LVT as at 900 MHz.
+* Layout repairs setup in two rounds after clock tree synthesis and after global routing (``flow/repair.tcl``). The
+  first uses LVT and RVT, and SLVT is freed for a second only where the first leaves the 20 ps margin unmet. RVT stays
+  wherever timing is met, and hold repair, which runs after both rounds, buffers with LVT and RVT.
+
+The SLVT share was estimated by a trial in the timing sessions of the starting point (``scripts/vt_trial.tcl``). At SS every RVT logic cell on a path
+under the margin was replaced by its LVT twin, round after round until none was left, then every logic cell of the paths
+still under it by its SLVT twin, and the result was timed at FF. The trial has no sizing, buffering or placement, so it
+bounds only the Vt part of repair.
+
+.. list-table:: Vt mix by synthesis (``build/LEVEL/REVISION/synth``) and by the trial
+   :header-rows: 1
+
+   * - level
+     - synthesized cells and LVT share, at 1.111 and 1.000 ns
+     - placed LVT share, before and after the trial
+     - SLVT after the trial
+     - setup at SS after LVT, after SLVT (ps)
+     - hold at FF after the trial (ps)
+   * - scatter tile
+     - 17,394 (3.8%), 17,463 (6.4%)
+     - 4.3%, 8.2%
+     - 191 of 20,237 (0.94%)
+     - -13.2, +20.8
+     - +9.6
+   * - point engine
+     - 33,486 (5.3%), 33,850 (7.4%)
+     - 6.2%, 9.0%
+     - 413 of 38,516 (1.07%)
+     - -36.2, +20.0
+     - +5.3
+   * - top
+     - 13,279 (0.8%), 13,260 (1.1%)
+     - 11.4%, 11.5%
+     - 31 of 27,306 (0.11%)
+     - -20.4, +22.5
+     - +10.1
+
+After LVT the paths under the margin end in the lanes' addition, rounding and multiplier stages (one at a point engine
+port) and, at the top, in ECO 1's counters. The plan expects about 1% SLVT and 8 to 9% LVT in each partition, far below
+the 25% limit, and no SLVT at the top, whose synthesis builds each counter's clear into the counter where ECO 1 added a
+gate. Synthesis's own layout estimate meets 1.000 ns with 3, 1 and 7 ps to spare (tile, point engine, top), and the point
+engine's 28.8 um2 more put it at about 56.3% (Floorplan), within 2 points of 56%.
+
+Hold, clock trees and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold does not depend on the period, and ECO 1's top gives +10.1 ps at FF with the 900 MHz constraints and with the grade's.
+The trial leaves the tile and the top unchanged at FF. In the point engine the worst falls to +5.3 ps on the port-to-port
+path from ``opr_req_kind`` to ``opr_req_ready``, whose port buffers became SLVT, and 7 endpoints lie under the 10 ps hold
+margin against 6 before, which hold repair meets after the setup rounds.
+
+The trees are built as under Clock trees, the top's bounded to 20 ps of skew as in the final revision, and the grade
+keeps the targets of ``scripts/clock_targets.tcl``. Insertion delay and skew follow from the outlines, the registers'
+places and the buffers, which the grade keeps, and not from the period. The port delays count from the registers' mean
+clock arrival, so insertion delay takes nothing from the port budgets. The release measured every ``core_clk``
+register at 339.0 to 366.7 ps at SS with 27.6 ps of skew (targets 400 and 55 ps), the final top at 14.4 ps of skew at FF
+(30 ps) and ECO 1's control registers at 12.3 ps at SS (15 ps). A tighter bound would cost levels, insertion delay and
+hold buffers (Clock trees).
+
+The power estimate starts from the final revision's at 900 MHz (integration notes, Power), as ECO 1's was not measured.
+The cells' dynamic power scales with the frequency (1.111) and rises 2.8% at SS and 1.3% at TT with the trial's Vt, and
+their leakage rises 20.5% and 36.4% (power reports of every level before and after the trial's swaps, with the same
+activity). The SRAMs count 2.5 mW each.
+
+.. list-table:: Power in func mode, SS and TT (mW)
+   :header-rows: 1
+
+   * - figure
+     - final revision, 900 MHz
+     - grade, 1.0 GHz, estimate
+   * - cells, dynamic and leakage
+     - 61.83 and 0.487, 78.29 and 0.040
+     - 70.6 and 0.587, 88.1 and 0.055
+   * - total with the SRAMs' 37.50
+     - 99.81, 115.83
+     - 108.7, 125.7
+
+With every instance's power raised by the cells' dynamic factor at TT (1.126), the static IR drop would be 1.56% at the
+top (1.39% in the final revision), 0.12% in the point engine and 0.20% in the tile, within the 2% and 1% shares.
+
+RTL
+~~~
+
+The grade takes ECO 1's RTL as it is, so its bench figures are ECO 1's (86.40 cycles per observation sustained and 93.08
+at most, ``runs/signoff_release.rst``), and the tile keeps an element's dependent updates six cycles apart with the
+accumulate-and-forward loop in its six stages. The starting point gives no reason for a change, since the Vt trial closes
+its failures. The loop's stages are uneven (+530.2 ps through the addend select, -24.6 ps in the addition), but moving
+logic between them would change the RTL and is not planned. Any change needs a reason from a run record, is made for
+the grade alone as a patch applied to a copy of the sources, as ECO 1's is, and must pass the bench that the sign-off
+locks.
