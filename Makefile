@@ -9,7 +9,8 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 # Cells that the router cannot reach well, scan and clock-gate cells, and the flop without a scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
-  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* $(LATE_VT_CELLS)
+LATE_VT_CELLS = $(if $(GRADE),*_ASAP7_75t_SL)
 
 # ECO 1 changes the final revision's top by patches, which make applies to a copy of the RTL and the
 # testbenches. Its top is built from that copy with the final revision's package, and takes the final
@@ -17,16 +18,22 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL*
 ECO_SOURCES = build/eco1/src
 ECO_RTL_PATCH = eco/eco1_rtl.patch
 ECO_BENCH_PATCH = eco/eco1_bench.patch
-SOURCE_ROOT = $(if $(filter eco1,$(REVISION)),$(ECO_SOURCES)/)
-SOURCE_REVISION = $(if $(filter eco1,$(REVISION)),final,$(REVISION))
-PARTITION_REVISION = $(SOURCE_REVISION)
+SOURCE_ROOT = $(if $(filter eco1 1ghz,$(REVISION)),$(ECO_SOURCES)/)
+SOURCE_REVISION = $(if $(filter eco1 1ghz,$(REVISION)),final,$(REVISION))
+PARTITION_REVISION = $(if $(filter 1ghz,$(REVISION)),1ghz,$(SOURCE_REVISION))
+TILE_REVISION = $(if $(filter 1ghz,$(REVISION)),1ghz,base)
+
+# The 1.0 GHz grade (revision 1ghz) has ECO 1's function at every level, built anew with its own constraints.
+# Its layout may also take SLVT cells, which synthesis and the first round of each repair leave out
+# (LATE_VT_CELLS): a path gets them only where LVT and RVT can't close it.
+GRADE = $(filter 1ghz,$(REVISION))
 
 include flow/$(LEVEL).mk
 
 # kit views
 # Logic cells in LVT and RVT at the slow corner, with the macros' views last. Layout also reads the
 # views of the lower levels.
-VT = L R
+VT = L R $(if $(GRADE),SL)
 CELL_GROUPS = AO INVBUF OA SIMPLE SEQ
 KIT_LIBS = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
@@ -46,11 +53,12 @@ ifneq ($(REVISION),base)
 FROZEN_START = build/$(LEVEL)/base/final/final.def
 endif
 
-SDC_FUNC = constraints/$(LEVEL)/func.sdc
+SDC_FUNC = constraints/$(LEVEL)/func$(if $(GRADE),_1ghz).sdc
 SDC_SHIFT = constraints/$(LEVEL)/shift.sdc
 
 export FROZEN_START
 export LEVEL REVISION THREADS TOP RESULTS PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS SDC_FUNC SDC_SHIFT
+export LATE_VT_CELLS
 export FLOW_DIR = flow
 export LEVEL_SETTINGS = flow/$(LEVEL).tcl
 
@@ -105,8 +113,8 @@ $(RESULTS)/floorplan/floorplan.odb: $(RESULTS)/synth/netlist.v $(VIEW_LEFS) $(VI
   $(FROZEN_START) flow/frozen_pins.tcl
 $(RESULTS)/pdn/pdn.odb: $(RESULTS)/floorplan/floorplan.odb flow/pdn.tcl
 $(RESULTS)/place/place.odb: $(RESULTS)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FUNC)
-$(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/corners.tcl flow/report.tcl $(SDC_SHIFT) $(LEVEL_SETTINGS)
-$(RESULTS)/route/route.odb: $(RESULTS)/cts/cts.odb flow/route.tcl
+$(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/repair.tcl flow/corners.tcl flow/report.tcl $(SDC_SHIFT) $(LEVEL_SETTINGS)
+$(RESULTS)/route/route.odb: $(RESULTS)/cts/cts.odb flow/route.tcl flow/repair.tcl
 ifeq ($(REVISION),eco1)
 # ECO 1 starts from the final revision's routed top and runs as a stage of its own, which writes the final
 # database; the patched RTL is synthesized beside it for the sign-off's equivalence.
@@ -156,13 +164,15 @@ congestion: $(RESULTS)/place/place.odb
 # own checks on the placed design
 # ECO 1 has no placement of its own: its final layout is held to the Vt mix and the partitions' places, and
 # its utilization is the final revision's with the cells that runs/eco1.rst lists.
+# The 1.0 GHz grade's SLVT cells come in the repairs after placement, so its Vt mix is counted on the final layout.
 CHECKS_DB = $(if $(filter eco1,$(REVISION)),$(RESULTS)/final/final.odb,$(RESULTS)/place/place.odb)
 CHECKS = $(if $(filter eco1,$(REVISION)),vt_mix floorplan_targets,utilization vt_mix floorplan_targets)
-checks: $(CHECKS_DB)
-	@status=0; for check in $(CHECKS); do \
-	  CHECK_DB=$< $(LAYOUT) scripts/$$check.tcl > $(dir $<)check_$$check.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|utilization|vt mix|scan)' $(dir $<)check_$$check.log; \
-	done; exit $$status
+check_db = $(if $(and $(GRADE),$(filter vt_mix,$(1))),$(RESULTS)/final/final.odb,$(CHECKS_DB))
+checks: $(CHECKS_DB) $(if $(GRADE),$(RESULTS)/final/final.odb)
+	@status=0; $(foreach check,$(CHECKS),\
+	  CHECK_DB=$(call check_db,$(check)) $(LAYOUT) scripts/$(check).tcl > $(dir $(call check_db,$(check)))check_$(check).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|utilization|vt mix|scan)' $(dir $(call check_db,$(check)))check_$(check).log;) \
+	exit $$status
 
 # one check on any saved stage, as in make check-utilization CHECK_DB=build/scatter_tile/base/floorplan/floorplan.odb
 CHECK_DB ?= $(RESULTS)/place/place.odb
@@ -189,7 +199,7 @@ NETSIM_MODELS = $(NETSIM)/cells/cells.v $(NETSIM)/cells/physical.v models/ICGx1_
   $(NETSIM)/cells/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v models/fakeram7_64x256.v
 # A later revision has no level of its own where the RTL is unchanged. The tile is the base's in every revision,
 # and ECO 1 takes the final point engine.
-level_revision = $(if $(filter scatter_tile,$(1)),base,$(if $(filter point_engine,$(1)),$(PARTITION_REVISION),$(REVISION)))
+level_revision = $(if $(filter scatter_tile,$(1)),$(TILE_REVISION),$(if $(filter point_engine,$(1)),$(PARTITION_REVISION),$(REVISION)))
 REVISION_LEVELS = $(foreach level,scatter_tile point_engine bushlark_scu,$(if $(filter $(REVISION),$(call level_revision,$(level))),$(level)))
 NETSIM_LEVELS = $(REVISION_LEVELS)
 NETSIM_RUN = $(NETSIM)/$(REVISION)
@@ -200,6 +210,13 @@ endif
 ifeq ($(REVISION),eco1)
 export FLAT_RUN_point_engine ?= build/signoff/point_engine-final
 export CELL_DB_point_engine ?= build/point_engine/final/final/final.odb
+endif
+# The grade's sign-off runs carry the levels' names.
+ifneq ($(GRADE),)
+export FLAT_RUN_scatter_tile = build/signoff/scatter_tile_1ghz
+export FLAT_RUN_point_engine = build/signoff/point_engine_1ghz
+export FLAT_RUN_bushlark_scu = build/signoff/bushlark_scu_1ghz
+export CELL_DB_scatter_tile = build/scatter_tile/1ghz/final/final.odb
 endif
 
 .PHONY: scan-check reset-check flat-timing
@@ -309,7 +326,7 @@ power-corners:
 
 # every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
 # checks; the base revision first, since a later one starts from the base's layouts
-SIGNOFF_REVISIONS = base final eco1
+SIGNOFF_REVISIONS = base final eco1 1ghz
 SIGNOFF_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
 # The sign-off command's cores, pinned so that runs repeat; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the figures.
@@ -337,7 +354,7 @@ signoff-revision:
 # the hand-off views of each revision, from its signed-off layouts: GDS, LEF, Liberty at each corner, netlist,
 # SPEF at each sign-off corner and the SDC of each mode
 HANDOFF = build/handoff
-HANDOFF_RUN = build/signoff/bushlark_scu-$(REVISION)
+HANDOFF_RUN = build/signoff/bushlark_scu$(if $(GRADE),_1ghz,-$(REVISION))
 handoff:
 	@status=0; for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) handoff-revision REVISION=$$revision || status=1; \

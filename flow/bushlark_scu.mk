@@ -11,8 +11,8 @@ DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 
 # The partitions enter layout as the views of their own routed layouts, and the GDS takes their drawings.
 # The tile's RTL is the same in every revision, so every revision's top takes the base revision's tile, and ECO 1
-# takes the final point engine.
-PARTITIONS = point_engine:$(PARTITION_REVISION) scatter_tile:base
+# takes the final point engine. The 1.0 GHz grade's top takes the grade's own partitions.
+PARTITIONS = point_engine:$(PARTITION_REVISION) scatter_tile:$(TILE_REVISION)
 partition_views = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/$(1))
 VIEW_LEFS = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/views/$(firstword $(subst :, ,$(partition))).lef)
 VIEW_LIBS = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/views/$(firstword $(subst :, ,$(partition)))_slow.lib)

@@ -70,9 +70,9 @@ set clock_buffers {
 }
 # In the final revision the tree is bounded to 20 ps of skew: unbounded, the top's own registers spread over 30.0 ps at
 # FF on the routed layout, over the plan's 30 ps, and bounded over 14.4 ps.
-# ECO 1 keeps the final revision's tree.
+# ECO 1 keeps the final revision's tree, and the 1.0 GHz grade's is bounded as the final revision's.
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
-  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20}} $::env(REVISION)]]
+  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20}} $::env(REVISION)]]
 set design_repair_options {}
 set repair_after_hold 0
 set clock_balance {ctrl_clk core_clk}
@@ -84,3 +84,7 @@ set hold_margin 10
 # routing and fill
 set layer_adjustments {M2-M7 0.3}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the 1.0 GHz grade's SLVT cells need fillers of their own flavour beside them
+if {$::env(REVISION) eq "1ghz"} {
+  lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -2,6 +2,7 @@ set stage_input $::env(RESULTS)/place/place.odb
 source $::env(FLOW_DIR)/corners.tcl
 set results $::env(RESULTS)/cts
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/repair.tcl
 
 # dead cells
 # The scan stitch leaves the buffers that tied the scan outputs low, on nets that now reach nothing but keep
@@ -69,7 +70,7 @@ foreach {early late} $clock_balance {
 # repair after the tree
 estimate_parasitics -placement
 repair_design {*}$design_repair_options
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

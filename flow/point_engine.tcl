@@ -50,8 +50,8 @@ set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -app
 # The final revision fills the outline to 56%, and its routed wires into the SRAMs' data inputs came out up to 4%
 # above the slew limit that repair had met on the estimate, with a hold buffer on the same net. Repair keeps 20% of
 # each slew limit in hand there (10% left one net over), and repairs again after the hold buffers.
-set design_repair_options [dict get {base {} final {-slew_margin 20}} $::env(REVISION)]
-set repair_after_hold [dict get {base 0 final 1} $::env(REVISION)]
+set design_repair_options [dict get {base {} final {-slew_margin 20} 1ghz {-slew_margin 20}} $::env(REVISION)]
+set repair_after_hold [dict get {base 0 final 1 1ghz 1} $::env(REVISION)]
 set clock_balance {}
 set setup_margin 20
 set hold_margin 10
@@ -59,7 +59,11 @@ set hold_margin 10
 # routing and fill
 set layer_adjustments {M2-M5 0.3}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the 1.0 GHz grade's SLVT cells need fillers of their own flavour beside them
+if {$::env(REVISION) eq "1ghz"} {
+  lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # targets
-set utilization_target {base 47 final 56}
+set utilization_target {base 47 final 56 1ghz 56}
 set utilization_tolerance 2

@@ -3,6 +3,7 @@ set stage_input $::env(RESULTS)/cts/cts.odb
 source $::env(FLOW_DIR)/corners.tcl
 set results $::env(RESULTS)/route
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/repair.tcl
 
 # global route
 # The capacity kept back on each layer leaves the detailed router room for pin access and vias.
@@ -15,7 +16,7 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 # repair on the global routes
 estimate_parasitics -global_routing
 repair_design {*}$design_repair_options
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 if {$repair_after_hold} {
   repair_design {*}$design_repair_options

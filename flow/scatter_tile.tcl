@@ -59,7 +59,11 @@ set hold_margin 10
 # routing and fill
 set layer_adjustments {M2-M5 0.3}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the 1.0 GHz grade's SLVT cells need fillers of their own flavour beside them
+if {$::env(REVISION) eq "1ghz"} {
+  lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # targets
-set utilization_target {base 54 final 54}
+set utilization_target {base 54 final 54 1ghz 54}
 set utilization_tolerance 2
