@@ -437,29 +437,78 @@ lines of the same modules, and the arguments above hold for them: the patch chan
 ``obs_input.sv``, ``bushlark_scu.sv`` (two nets) and the revision package, which none of the arguments follow.
 
 The draw put no mutant on the new logic. Nine faults were therefore planted by hand in a scratch copy of the patched RTL,
-after the bench runs had been written, and each was run against the finished bench. All nine were caught.
+after the bench runs had been written, and each was run against the finished bench. All nine were caught. F7 survived
+every run until the write held valid through a control reset was added, and it is caught by that case alone.
+
+Every sign-off run of ECO 1 now plants the nine faults itself. The ``[[fault]]`` table of
+``signoff/bushlark_scu_eco1.toml`` lists them, and the build of each runs ``make eco-sources`` and then applies its
+patch from ``eco/faults/`` to the patched copy in ``build/eco1/src/rtl``. The faults check runs the bench on that copy
+and counts the fault as caught when a bench run that passes without it fails. The hand-planted copies had not been kept,
+so the patches were written again from the descriptions above. F5 and F9 now fail more runs than by hand, and F9 makes a
+read of either counter clear it.
 
 .. list-table::
    :header-rows: 1
 
    * - fault
-     - runs that fail
-   * - F1, F2: the increment wins over the clear (OBS_COUNT, FRAME_ERRORS)
+     - name in the table
+     - runs that fail by hand
+     - runs that fail in the faults check
+   * - F1: the increment wins over the clear of OBS_COUNT
+     - ``eco1_obs_count_increment_wins``
      - ``eco1_registers`` (reads at W+2), and ``eco1_control_reset`` or ``eco1_core_reset``
+     - ``eco1_registers``, ``eco1_control_reset``
+   * - F2: the increment wins over the clear of FRAME_ERRORS
+     - ``eco1_frame_errors_increment_wins``
+     - the same
+     - ``eco1_registers``, ``eco1_core_reset``
    * - F3: byte enables ignored
+     - ``eco1_byte_enables_ignored``
+     - ``eco1_registers``
      - ``eco1_registers``
    * - F4: either address clears both counters
+     - ``eco1_either_address_clears_both``
+     - ``eco1_registers``, ``eco1_errors``, ``eco1_control_reset``
      - ``eco1_registers``, ``eco1_errors``, ``eco1_control_reset``
    * - F5: a load at W+1 only
+     - ``eco1_load_first_edge_only``
      - ``eco1_registers``, ``eco1_control_reset``
-   * - F6: the loads one edge late
+     - ``eco1_registers``, ``eco1_control_reset``, ``eco1_core_reset``
+   * - F6: the loads one edge late (W+2 and W+3)
+     - ``eco1_loads_one_edge_late``
      - four runs
+     - ``eco1_registers``, ``eco1_errors``, ``eco1_control_reset``, ``eco1_core_reset``
    * - F7: the clear registers without their control reset
-     - ``eco1_control_reset`` only, where the write stays valid through the control reset
+     - ``eco1_clear_registers_without_reset``
+     - ``eco1_control_reset``
+     - ``eco1_control_reset``
    * - F8: a saturated FRAME_ERRORS not cleared
+     - ``eco1_saturated_frame_errors_kept``
+     - ``eco1_errors``
      - ``eco1_errors``
    * - F9: a read that clears
+     - ``eco1_read_clears``
      - four runs
+     - six runs: ``eco1_registers``, ``eco1_errors``, ``eco1_requests``, ``eco1_control_reset``, ``eco1_core_reset``,
+       ``eco1_cold``
 
-F7 survived every run until the write held valid through a control reset was added, and it is caught by that case alone.
-The planted copies are not kept in the repository.
+The faults check alone was run on the configuration with the table, with OUT a scratch folder::
+
+   signoff run signoff/bushlark_scu_eco1.toml --only faults -j 4 --out OUT
+
+   PASS  faults       9 of 9 items passed, 342 s
+   SIGNOFF PARTIAL bushlark_scu-eco1 (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The run without a fault, which the check makes in a copy of its own, passed all 12 bench runs. The check notes that its
+copies of the project lack the built files of over 1 MB, which the bench does not read. The run took about six minutes
+at four cores.
+
+The check was seen to fail once. A copy of the configuration (TRIAL) listed ``eco1_read_clears`` and a fault whose patch
+changes only a comment in ``control_regs.sv``. Run with ``signoff run TRIAL --only faults -j 4 --out OUT``, it gave::
+
+   FAIL  faults       1 of 2 items passed, 136 s
+           fail eco1_comment_only: no item of bench went from pass to fail; see OUT/faults/eco1_comment_only
+   SIGNOFF FAIL bushlark_scu-eco1 (not signed off): 0 passed; failed: faults; not run: lock, design, bench, ...
+
+The trial's fault is not in the committed configuration. The faults reach only the counter clears. REVISION reading 2
+has no fault of its own, and ``eco1_registers`` checks it against the reference model.

@@ -41,6 +41,53 @@ max = 360
 figure = "cells_moved"
 max = 0
 
+# The mutant draw reaches none of the counter clears, so these faults are planted in the patched copy of the RTL
+# after make eco-sources has written it, and the bench must fail on each.
+[[fault]]
+name = "eco1_obs_count_increment_wins"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_obs_count_increment_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_frame_errors_increment_wins"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_frame_errors_increment_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_byte_enables_ignored"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_byte_enables_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_either_address_clears_both"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_either_address_clears_both.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_load_first_edge_only"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_load_first_edge_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_loads_one_edge_late"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_loads_one_edge_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_clear_registers_without_reset"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_clear_registers_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_saturated_frame_errors_kept"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_saturated_frame_errors_kept.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_read_clears"
+build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco/faults/eco1_read_clears.patch"
+fails = "bench"
+
 # ECO 1 changes only the top, which takes the final point engine and the base tile as signed off.
 [[macro]]
 name = "point_engine"

@@ -1,0 +1,19 @@
+Deliberate test bug for the faults check of ECO 1: FRAME_ERRORS counts a misaligned beat at W+1 or W+2 in place of the clear's load.
+It applies with -p1 in build/eco1/src, the copy of the RTL that make eco-sources writes.
+
+--- a/rtl/top/obs_input.sv
++++ b/rtl/top/obs_input.sv
+@@ -242,10 +242,10 @@
+       end else if (commit) begin
+         obs_count <= obs_count + 32'd1;
+       end
+-      if (frame_errors_clear) begin
+-        frame_errors <= 16'd0;
+-      end else if (misaligned && frame_errors != 16'hFFFF) begin
++      if (misaligned && frame_errors != 16'hFFFF) begin
+         frame_errors <= frame_errors + 16'd1;
++      end else if (frame_errors_clear) begin
++        frame_errors <= 16'd0;
+       end
+     end
+   end
