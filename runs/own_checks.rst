@@ -420,6 +420,62 @@ A register on two chains, a chain ending at another ``scan_out`` bit and lengths
 by any trial, so those failures were not seen. Both benches run without delays, so clock and hold timing of the routed
 netlists are left to the timing checks.
 
+Reset of the partitions
+-----------------------
+
+The top drives the ``rst_n`` pin of the point engine and of each tile with ``partition_reset_n``, the AND of two
+core-domain signals (``bushlark_scu.sv``). ``core_reset_sync_n`` is the output of the core reset synchronizer
+(``reset_sync.sv``), whose two flip-flops are cleared through their reset pins by ``rst_n`` and shift in a 1 at rising
+edges of ``clk``. ``core_reset_n`` is the same signal registered once more, in a flip-flop without reset. In the routed
+netlist of ECO 1 (``build/bushlark_scu/eco1/final/final.v``) the AND is one AND2x2 cell (``_14956_``), fed through
+inverters from the QN outputs of ``u_core_reset_sync.reset_out_n`` and ``core_reset_n``, and its output reaches the five
+partition pins through buffers alone. This part of the RTL is the same in every revision.
+
+.. list-table:: Changes of the AND's inputs, with P the first rising edge of ``clk`` at which ``rst_n`` is high
+   :header-rows: 1
+
+   * - input
+     - rises
+     - falls
+   * - ``core_reset_sync_n``
+     - at P+1
+     - when ``rst_n`` falls, at any time, through the reset pins of the synchronizer
+   * - ``core_reset_n``
+     - at P+2
+     - at the first rising edge of ``clk`` after ``core_reset_sync_n`` fell
+
+``core_reset_n`` copies ``core_reset_sync_n`` one edge later, so the two inputs move in opposite directions only when
+``rst_n`` falls again near P+2, where ``core_reset_n`` rises, after being high for about two cycles. At a release the
+AND rises once, after P+2. At an assertion it falls with ``rst_n``, and the fall of ``core_reset_n`` an edge later
+changes nothing. In the remaining case the AND is high from P+2 until the fall of ``rst_n`` reaches it, which is less
+than a cycle if ``rst_n`` falls before P+3. The interface manual sets no shortest time between a release of ``rst_n``
+and its next assertion (Resets), so this input is allowed.
+
+The partitions read the pin only at rising edges of ``clk``. In ``point_engine.sv`` and ``scatter_tile.sv``, ``rst_n``
+is the D input of one flip-flop, ``reset_n``, and every register of the partition that has a reset takes ``reset_n`` as
+a synchronous reset. The tile also ANDs ``rst_n`` into ``checks_enabled``, which only disables its assertions. In the
+routed netlists of both partitions (``build/point_engine/final/final/final.v`` and
+``build/scatter_tile/base/final/final.v``) the pin passes an input buffer and three hold buffers to the D pin of
+``reset_n`` and reaches nothing else, and neither netlist holds a flip-flop with an asynchronous reset or set. In the
+whole design only the four flip-flops of the top's two synchronizers have one.
+
+A pulse that lies between two edges of ``clk`` is therefore never sampled. The interval of the case above is sampled
+only if it reaches P+3. The partitions' ``reset_n`` is then 1 in the cycle after P+3, just as the top's own
+``core_reset_n`` is 1 in the cycle after P+2. If the fall reaches a partition within the setup and hold window of an
+edge, at P+3 or at any assertion, its ``reset_n`` can settle to either value at that edge. In every case the AND is 0
+from the next edge for as long as ``rst_n`` stays low, and a core reset of the minimum 8 cycles (interface manual,
+Resets) resets every register again. S and the operand store are undefined after a core reset in any case. So no pulse
+on the pin changes a partition's state after a core reset of the minimum length.
+
+In scan shift, ``core_reset_n`` is a scan flip-flop and holds chain data. The pin then follows that data while the
+synchronizer's output is high, and the partitions' ``reset_n`` flip-flops, which are on their own chains, hold chain
+data too.
+
+This follows from the RTL and the netlists alone. The reset check simulates without delays, so no run showed the
+interval or the settling at a sampling edge, and no simulation with delays was run. The reset check's logs of ECO 1
+(``build/netsim/eco1/reset/``, 12 runs) hold no simulator warning about these nets. Their only warnings are about
+missing time units.
+
 Open points
 -----------
 
@@ -436,3 +492,6 @@ Open points
 * No trial gave a power total of zero or not a number, nor a design without its 15 SRAMs, so those failures of
   ``make power-corners`` were not seen.
 * The power figures of the final revision are not measured, since its sign-off runs do not exist yet.
+* When ``rst_n`` is asserted again about two cycles after its release, the partitions' ``reset_n`` can be 1 for one
+  cycle, and at any assertion it can settle either way at the first edge (Reset of the partitions). Both are argued
+  from the RTL and the netlists, and no simulation with delays shows them.
