@@ -3,61 +3,165 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
+started_all=$SECONDS
+listing=0
 
+# A step writes its exit status and its start and end times to NAME.result. A step that needs another
+# one's result runs only if that one passed, and is otherwise counted as failed.
 step() {
   local name=$1
   shift
-  local started=$SECONDS
-  if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
+  local needed=
+  if [ "$1" = --after ]; then
+    needed=$2
+    shift 2
+  fi
+  if [ "$listing" -eq 1 ]; then
+    steps+=("$name")
+    return 0
+  fi
+  local started=$((SECONDS - started_all))
+  if [ -n "$needed" ] && [ "$(cut -d' ' -f1 "$log_dir/$needed.result" 2>/dev/null)" != 0 ]; then
+    echo "not run, because $needed did not pass" > "$log_dir/$name.log"
+    echo "skipped $started $started" > "$log_dir/$name.result"
+    echo "FAIL $name (not run, because $needed did not pass)"
+    return 0
+  fi
+  local status=0
+  "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+  local ended=$((SECONDS - started_all))
+  echo "$status $started $ended" > "$log_dir/$name.result"
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name ($((ended - started)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
-    tail -n 15 "$log_dir/$name.log" | sed 's/^/    /'
+    echo "FAIL $name ($((ended - started)) s, exit $status)"
   fi
 }
 
+function_checks() {
+  signoff run -j "$1" "signoff/$2.toml" --only lock,design,bench,coverage,mutants --out "build/signoff/ci_$2"
+}
 
-# reference model and ownership table
-step model_fp32 python3 model/test_fp32.py
-step model_block python3 model/test_model.py
-step ownership python3 model/ownership.py --check model/ownership_table.json
+early() {
+  signoff run -j "$1" "signoff/$2.toml" --early "$3" --out "build/signoff/ci_early_$2"
+}
 
-# specification checks, benches and mutants at every level
-for level in scatter_tile point_engine bushlark_scu; do
-  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/signoff/ci_$level"
-done
+# lanes
+# Lanes run side by side, and the steps of a lane in series. Every step's cores are pinned, and the lanes
+# together ask for the machine's 15 cores: three each for the top's function checks, which take most of
+# the time, and two for each of the other lanes. The equivalence checker keeps its own four threads for
+# its minute or two.
 
-# the same for the final revision, whose tile is the base's
-for level in point_engine bushlark_scu; do
-  step "function_${level}_final" signoff run "signoff/${level}_final.toml" --only lock,design,bench,coverage,mutants \
-    --out "build/signoff/ci_${level}_final"
-done
+top_base_lane() {
+  step function_bushlark_scu function_checks 3 bushlark_scu
+}
 
-# ECO 1: make patches a copy of the sources, and its top gets the same function checks
-step eco_sources make eco-sources
-step function_bushlark_scu_eco1 signoff run signoff/bushlark_scu_eco1.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_bushlark_scu_eco1
+top_final_lane() {
+  step function_bushlark_scu_final function_checks 3 bushlark_scu_final
+}
+
+top_eco1_lane() {
+  step function_bushlark_scu_eco1 --after eco_sources function_checks 3 bushlark_scu_eco1
+}
+
+point_engine_lane() {
+  step function_point_engine function_checks 2 point_engine
+  step function_point_engine_final function_checks 2 point_engine_final
+}
 
 # the point engine and the tile through placement, with the flow's own checks, then each placed netlist
-# against its RTL
-step flow_point_engine make place checks LEVEL=point_engine
-step equivalence_point_engine make equivalence LEVEL=point_engine
-step flow_scatter_tile make place checks LEVEL=scatter_tile
-step equivalence_scatter_tile make equivalence LEVEL=scatter_tile
+# against its RTL and its constraints and taps
+layout_lane() {
+  step flow_point_engine make place checks LEVEL=point_engine THREADS=2
+  step equivalence_point_engine --after flow_point_engine make equivalence LEVEL=point_engine THREADS=2
+  step early_point_engine --after flow_point_engine early 2 point_engine build/point_engine/base/place/place.def
+  step flow_scatter_tile make place checks LEVEL=scatter_tile THREADS=2
+  step equivalence_scatter_tile --after flow_scatter_tile make equivalence LEVEL=scatter_tile THREADS=2
+  step early_scatter_tile --after flow_scatter_tile early 2 scatter_tile build/scatter_tile/base/place/place.def
+}
 
-# constraints and taps of every level before routing
-step synth_bushlark_scu make synth LEVEL=bushlark_scu
-step early_scatter_tile signoff run signoff/scatter_tile.toml --early build/scatter_tile/base/place/place.def --out build/signoff/ci_early_scatter_tile
-step early_point_engine signoff run signoff/point_engine.toml --early build/point_engine/base/place/place.def --out build/signoff/ci_early_point_engine
-step early_bushlark_scu signoff run signoff/bushlark_scu.toml --early build/bushlark_scu/base/synth/netlist.v --out build/signoff/ci_early_bushlark_scu
+# The base top and every level of the 1.0 GHz grade are judged early on their synthesized netlists. The
+# grade's levels are not placed here because a placement of the grade starts from the base revision's
+# final layout.
+netlist_lane() {
+  step model_fp32 env OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 model/test_fp32.py
+  step model_block env OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 model/test_model.py
+  step ownership python3 model/ownership.py --check model/ownership_table.json
+  step function_scatter_tile function_checks 2 scatter_tile
+  step synth_bushlark_scu make synth LEVEL=bushlark_scu THREADS=2
+  step early_bushlark_scu --after synth_bushlark_scu early 2 bushlark_scu build/bushlark_scu/base/synth/netlist.v
+  for level in scatter_tile point_engine bushlark_scu; do
+    step "synth_${level}_1ghz" --after eco_sources make synth LEVEL=$level REVISION=1ghz THREADS=2
+    step "early_${level}_1ghz" --after "synth_${level}_1ghz" early 2 "${level}_1ghz" "build/$level/1ghz/synth/netlist.v"
+  done
+}
 
-echo "$passed passed, $failed failed"
+lanes=(netlist_lane top_base_lane top_final_lane top_eco1_lane point_engine_lane layout_lane)
+
+# every step is listed before any runs, so that one whose lane dies is still counted
+steps=(eco_sources)
+listing=1
+for lane in "${lanes[@]}"; do
+  "$lane"
+done
+listing=0
+
+# ECO 1's function checks and the grade's synthesis read the patched copy of the sources, which is made
+# once before the lanes start so that no two steps patch it at the same time.
+step eco_sources make eco-sources
+
+lane_ids=()
+for lane in "${lanes[@]}"; do
+  "$lane" &
+  lane_ids+=($!)
+done
+for id in "${lane_ids[@]}"; do
+  wait "$id"
+done
+
+# summary
+passed=0
+failed=0
+echo
+printf '%-32s %-6s %8s %8s\n' step result seconds start
+for name in "${steps[@]}"; do
+  result=none
+  started=0
+  ended=0
+  if [ -f "$log_dir/$name.result" ]; then
+    read -r result started ended < "$log_dir/$name.result"
+  fi
+  if [ "$result" = 0 ]; then
+    passed=$((passed + 1))
+    printf '%-32s %-6s %8s %8s\n' "$name" PASS $((ended - started)) "$started"
+  elif [ "$result" = none ]; then
+    failed=$((failed + 1))
+    printf '%-32s %-6s %8s %8s\n' "$name" FAIL - -
+  else
+    failed=$((failed + 1))
+    printf '%-32s %-6s %8s %8s\n' "$name" FAIL $((ended - started)) "$started"
+  fi
+done
+
+for name in "${steps[@]}"; do
+  result=none
+  if [ -f "$log_dir/$name.result" ]; then
+    read -r result _ < "$log_dir/$name.result"
+  fi
+  case $result in
+    0) continue ;;
+    none) reason="no result" ;;
+    skipped) reason="not run" ;;
+    *) reason="exit $result" ;;
+  esac
+  echo
+  echo "FAIL $name ($reason), last lines of $log_dir/$name.log:"
+  tail -n 15 "$log_dir/$name.log" 2>/dev/null | sed 's/^/    /'
+done
+
+echo
+echo "$passed passed, $failed failed in $((SECONDS - started_all)) s"
 test "$failed" -eq 0
