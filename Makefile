@@ -193,10 +193,14 @@ clean:
 # and no pins, and the clock gate's latch is not read from Liberty, so both get models of their own. Repair
 # after the clock tree swaps some clock gates to RVT, whose model is the LVT one renamed.
 NETSIM = build/netsim
-NETSIM_LIBS = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))
-NETSIM_CELL_LEFS = $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# The grade's SLVT cells have models of their own, so that the models of LVT and RVT stay the same whichever
+# revision makes them first.
+netsim_libs = $(foreach vt,$(1),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))
+netsim_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+NETSIM_LIBS = $(call netsim_libs,$(VT))
 NETSIM_MODELS = $(NETSIM)/cells/cells.v $(NETSIM)/cells/physical.v models/ICGx1_ASAP7_75t_L.v \
-  $(NETSIM)/cells/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v models/fakeram7_64x256.v
+  $(NETSIM)/cells/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v models/fakeram7_64x256.v \
+  $(if $(GRADE),$(NETSIM)/cells/cells_slvt.v $(NETSIM)/cells/physical_slvt.v)
 # A later revision has no level of its own where the RTL is unchanged. The tile is the base's in every revision,
 # and ECO 1 takes the final point engine.
 level_revision = $(if $(filter scatter_tile,$(1)),$(TILE_REVISION),$(if $(filter point_engine,$(1)),$(PARTITION_REVISION),$(REVISION)))
@@ -221,11 +225,15 @@ endif
 
 .PHONY: scan-check reset-check flat-timing
 
-$(NETSIM)/cells/cells.v: $(NETSIM_LIBS)
+$(NETSIM)/cells/cells.v: $(call netsim_libs,L R)
+$(NETSIM)/cells/cells_slvt.v: $(call netsim_libs,SL)
+$(NETSIM)/cells/cells.v $(NETSIM)/cells/cells_slvt.v:
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/cells.log -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+	yosys -q -l $(@:.v=.log) -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
 
-$(NETSIM)/cells/physical.v: $(NETSIM_CELL_LEFS)
+$(NETSIM)/cells/physical.v: $(call netsim_lefs,L R)
+$(NETSIM)/cells/physical_slvt.v: $(call netsim_lefs,SL)
+$(NETSIM)/cells/physical.v $(NETSIM)/cells/physical_slvt.v:
 	@mkdir -p $(@D)
 	awk '$$1 == "MACRO" && $$2 ~ /^(TAPCELL|FILLER|DECAP)/ { printf "module %s;\nendmodule\n", $$2 }' $^ > $@
 
