@@ -5,8 +5,11 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so it runs in the real
 # build folder with its inputs one folder below. Only exit 0 is a pass. With two clocks the control rule
 # is off, and glitches and crossings are then left to the timing and crossing checks.
+# The synthesis stages are copied beside the inputs because eqcheck skips a hint path with '..', and
+# without them it finds no relation between the registers of the final point engine (INCONCLUSIVE).
 equivalence: $(RESULTS)/place/place.odb
 	@set -e; real=$$(readlink -f $(RESULTS)); rm -rf $$real/equiv; mkdir -p $$real/equiv/in; \
+	cp -r $$real/synth/stages $$real/equiv/in/stages; \
 	EQUIV_NETLIST=$$real/equiv/in/net.v $(LAYOUT) flow/netlist.tcl > $$real/equiv/netlist.log 2>&1; \
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
 	  --remove-port scan_out --findings $$real/equiv/in/ref.found -o $$real/equiv/in/ref.v $(RTL_FILES) \
