@@ -69,10 +69,11 @@ set clock_buffers {
   BUFx24_ASAP7_75t_L
 }
 # In the final revision the tree is bounded to 20 ps of skew: unbounded, the top's own registers spread over 30.0 ps at
-# FF on the routed layout, over the plan's 30 ps, and bounded over 14.4 ps.
-# ECO 1 keeps the final revision's tree, and the 1.0 GHz grade's is bounded as the final revision's.
+# FF on the routed layout, over the plan's 30 ps, and bounded over 14.4 ps. ECO 1 keeps the final revision's tree.
+# The 1.0 GHz grade's partitions have trees about 10 ps longer, and at 20 ps the top's registers came 13 ps over the
+# plan's insertion delay at SS; unbounded, the partitions' pins spread over 50 ps. It is bounded to 30 ps.
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
-  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20}} $::env(REVISION)]]
+  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 30}} $::env(REVISION)]]
 set design_repair_options {}
 set repair_after_hold 0
 set clock_balance {ctrl_clk core_clk}
