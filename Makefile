@@ -285,7 +285,8 @@ reset-check: $(NETSIM_MODELS) $(if $(SOURCE_ROOT),$(ECO_SOURCES)/rtl.applied)
 # make flat-timing FLAT_RUN_scatter_tile=build/signoff/scatter_tile-base.
 FLAT_LIBS = $(NETSIM_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 FLAT_RESULTS = $(NETSIM_RUN)/flat
-FLAT_SESSION = FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(subst _SS_,_$${corner}_,$(FLAT_LIBS))"
+FLAT_SESSION = FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(subst _SS_,_$${corner}_,$(FLAT_LIBS))" \
+  FLAT_SDC_FUNC=constraints/bushlark_scu/func$(if $(GRADE),_1ghz).sdc
 
 flat-timing:
 	@mkdir -p $(FLAT_RESULTS); status=0; for mode in func shift; do for corner in SS FF; do \

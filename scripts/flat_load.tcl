@@ -231,8 +231,12 @@ if {[llength $missing]} {
 # constraints of the mode
 # The top's constraints time every register of the hierarchy, so the port budgets and uncertainties are
 # the top's own. Port delays refer to the mean clock arrival, which the constraints measure once the
-# tree is marked as built. FLAT_SDC replaces the mode's file for a trial.
+# tree is marked as built. FLAT_SDC_FUNC names the revision's func constraints, and FLAT_SDC replaces the mode's file
+# for a trial.
 set sdc constraints/bushlark_scu/$mode.sdc
+if {$mode eq "func" && [info exists ::env(FLAT_SDC_FUNC)] && $::env(FLAT_SDC_FUNC) ne ""} {
+  set sdc $::env(FLAT_SDC_FUNC)
+}
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc $::env(FLAT_SDC)
 }
