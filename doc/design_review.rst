@@ -290,11 +290,106 @@ the edge at which the clearing write is accepted and P the first edge at which `
      - top bench run ``eco1_core_reset``: counter clears accepted at P-4, P, P+1, P+2 and P+3 with misaligned beats from P+4 on
      - run passes (bench of the ECO 1 top, commit 672a608)
 
-The bench that covers these was written from the text by an engineer who did not write the RTL, and it was seen to catch
-nine faults planted by hand in a copy of the clear logic (the increment winning over the clear in two forms, byte enables ignored,
+The bench that covers these was written from the text by an engineer who did not write the RTL, and it catches
+nine faults planted in a copy of the clear logic, which every sign-off of ECO 1 now plants itself (``[[fault]]`` in
+``signoff/bushlark_scu_eco1.toml``, patches in ``eco/faults/``) (the increment winning over the clear in two forms, byte enables ignored,
 one address clearing both counters, a load at W+1 only, loads one edge late, clear registers without their reset, a
 saturated counter not cleared, and a read that clears). The mutant draw of the sign-off command put no mutant on the
 new logic. The reading also found these cases sound: a write with no byte enabled, loads at W+1 and W+2, a read at W returning the
 value before the clear, a read at W+2 returning 0, events from the read's edge through W+2 falling in neither window,
 two clearing writes at least two ``ctrl_clk`` cycles apart, a write to one counter leaving the other, and REVISION
 reading 2.
+
+1.0 GHz grade
+-------------
+
+The grade's plan (plan, 1.0 GHz grade) was read before its layouts were judged by an engineer who had no part in it, with
+only the requirements, the plan and the grade's targets, who worked the budgets through by hand. The covering runs are
+the grade's sign-off runs and own checks (``runs/grade_1ghz.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - G1
+     - The plan gave no partition port delays at 900 MHz, so "their shares" had no source. At 50% in and out, the
+       point engine's port-to-port path from ``opr_req_kind`` to ``opr_req_ready`` would have 1,000 - 500 - 500 - 33 =
+       -33 ps whatever the layout.
+     - high
+     - The plan states that the partitions keep the 40% that the top takes at 900 MHz (444 ps of 1,111), 400 ps at
+       1,000, which leaves a port-to-port path 167 ps (188 ps at 900 MHz).
+     - the grade point engine's sign-off timing, whose worst setup path at SS is that port-to-port path
+     - met, +56.0 ps
+   * - G2
+     - The reference of the port delays was not named, and from the ideal edge the readout port would lose the
+       insertion delay.
+     - medium
+     - The plan names the constraints' reference, the mean clock arrival at the registers (``at_mean_arrival``), which
+       the sign-off's port budgets check.
+     - the grade top's sign-off (timing, port budgets)
+     - met
+   * - G3
+     - The six-cycle loop was not worked through at 1.000 ns.
+     - medium
+     - The plan gives the loop's six stage slacks on the released tile (together +531 ps), so the dependence holds without
+       a further stage, and names the fallback of moving logic into the addend-select stage, which was not needed.
+     - the grade tile's sign-off timing
+     - met, +69.6 ps
+   * - G4
+     - A 10 ps hold margin was named that the released layouts did not meet and that nothing defines, and "hold does not
+       depend on the period" did not hold at the ports.
+     - medium
+     - The plan names the flow's repair margins (20 ps setup, 10 ps hold), which the sign-off does not require, and
+       says that the ports' min delays stay 0.
+     - the grade's sign-off timing at FF in both modes
+     - met, hold +10.0 ps tile, +8.5 ps point engine, +11.1 ps top
+   * - G5
+     - Hold between the clocks at FF was not given, and the Vt rules did not cover the ``ctrl_clk`` delay chain.
+     - medium
+     - The plan says the chain is part of the clock network, which repair leaves as built, and hold between the clocks
+       is read flat across the hierarchy.
+     - ``make flat-timing REVISION=1ghz`` and ``make clock-tree REVISION=1ghz``
+     - see ``runs/grade_1ghz.rst``
+   * - G6
+     - Placed utilization and the point engine's headroom under 58% were not given.
+     - medium
+     - The plan points to the utilization check on the grade's placement.
+     - ``make checks LEVEL=point_engine REVISION=1ghz``
+     - met, 56.3% (target 56)
+   * - G7
+     - "No SLVT at the top" did not follow from the trial, which needed 31 SLVT cells there.
+     - low
+     - The plan expects a small SLVT share at the top.
+     - Vt mix of the grade's top
+     - 842 SLVT cells, 3.1% (limit 25%)
+   * - G8
+     - The IR figures named no run and no corner, and the estimate scaled the SRAMs too.
+     - low
+     - The plan names the runs and leaves the measured figures to the grade's sign-off.
+     - the grade's sign-off (ir) and ``make power-corners REVISION=1ghz``
+     - see ``runs/grade_1ghz.rst``
+   * - G9
+     - Shift-mode hold at FF with more LVT registers was not covered.
+     - low
+     - none in the plan
+     - the grade's sign-off timing in shift mode at FF, and ``make flat-timing REVISION=1ghz``
+     - see ``runs/grade_1ghz.rst``
+   * - G10
+     - The starting point's method (derates) and its agreement with the sign-off were shown only at the top, and SRAM paths
+       were not marked as estimates.
+     - low
+     - The plan says that the script reads the grade's constraints, whose derates it applies.
+     - none
+     - text fixed
+   * - G11
+     - The tile's synthesized count read 17,644, 17,197 and 17,394 in three places.
+     - low
+     - The plan says which netlist each count is from.
+     - none
+     - text fixed

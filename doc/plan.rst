@@ -864,8 +864,11 @@ The 1.0 GHz grade is ECO 1's function and RTL laid out anew at every level and s
 and pins and the final revision's partition outlines and places, utilization targets, channels and layers. The control
 clock is 2.000 ns, divided from the core clock and aligned with it as before, scan shift stays at 10 ns, and so do the
 uncertainties (33 ps setup, 8 ps hold, 58 and 33 ps between the clocks). The port delays keep their shares of the period,
-400 ps for ``obs_*`` and the partitions' data ports, 450 ps for the readout port, 500 ps for ``map_*`` and the test ports,
-1,100 ps of the control period for AXI4-Lite and 4 ns in shift mode (``constraints/*/func_1ghz.sdc``).
+400 ps for ``obs_*``, 450 ps for the readout port, 500 ps for ``map_*`` and the test ports, 1,100 ps of the control period
+for AXI4-Lite and 4 ns in shift mode (``constraints/*/func_1ghz.sdc``). They count from the mean clock arrival at the
+registers (``at_mean_arrival``), so insertion delay takes nothing from them. The partitions' data ports keep the 40% that
+the top takes of the period at 900 MHz (444 ps), 400 ps, so a path from port to port through a partition has
+1,000 - 400 - 400 - 33 = 167 ps, against 188 ps at 900 MHz. The minimum delays stay 0.
 
 Starting point
 ~~~~~~~~~~~~~~
@@ -876,7 +879,7 @@ in one mode at one corner on the netlist and parasitics of its sign-off run (the
 ``build/grade_start/levels/LEVEL_MODE_CORNER.log``), and ``scripts/flat_timing.tcl`` with
 ``FLAT_SDC=constraints/bushlark_scu/func_1ghz.sdc`` times the whole hierarchy, whose failing endpoints were counted on a
 report of every endpoint. With the 900 MHz constraints the script gives ECO 1's top +72.0 ps at SS, against +72.1 ps at
-sign-off. At every level setup at FF is met by 82.3 ps or more, hold at SS by 22.2 ps or more, and shift mode by
+sign-off, and it applies the derates that the constraints set. At every level setup at FF is met by 82.3 ps or more, hold at SS by 22.2 ps or more, and shift mode by
 1,803.4 ps of setup at SS and 8.8 ps of hold at FF.
 
 .. list-table:: Released layouts at 1.000 ns, func mode
@@ -948,13 +951,20 @@ times at TT, and an SLVT cell 43.5 and 98.6 times. The rules are these:
 * Synthesis maps to LVT and RVT at 1.000 ns. Registers keep that Vt, which the scan swap copies, and the clock gates
   and clock buffers are LVT as at 900 MHz.
 * Layout repairs setup in two rounds after clock tree synthesis and after global routing (``flow/repair.tcl``). The
-  first uses LVT and RVT, and SLVT is freed for a second only where the first leaves the 20 ps margin unmet. RVT stays
-  wherever timing is met, and hold repair, which runs after both rounds, buffers with LVT and RVT.
+  first uses LVT and RVT, and SLVT is freed for a second only where the first leaves the flow's 20 ps setup margin unmet.
+  RVT stays wherever timing is met, and hold repair, which runs after both rounds to the flow's 10 ps margin, buffers
+  with LVT and RVT. Both margins are the flow's own, kept in hand for the routed wires; the sign-off asks for 0.
+* The clock network, the ``ctrl_clk`` delay chain of RVT ``BUFx2`` cells among it, is left by repair as the tree
+  builder and the balance step made it.
 
 The SLVT share was estimated by a trial in the timing sessions of the starting point (``scripts/vt_trial.tcl``). At SS every RVT logic cell on a path
 under the margin was replaced by its LVT twin, round after round until none was left, then every logic cell of the paths
 still under it by its SLVT twin, and the result was timed at FF. The trial has no sizing, buffering or placement, so it
 bounds only the Vt part of repair.
+
+The synthesized counts below are those of the netlists that layout starts from, with the scan flops and the
+synthesis's own buffers. The Size section's 17,644 is the tile's first synthesis, and its 17,197 counts the synthesized
+logic left in the routed tile.
 
 .. list-table:: Vt mix by synthesis (``build/LEVEL/REVISION/synth``) and by the trial
    :header-rows: 1
@@ -986,14 +996,16 @@ bounds only the Vt part of repair.
 
 After LVT the paths under the margin end in the lanes' addition, rounding and multiplier stages (one at a point engine
 port) and, at the top, in ECO 1's counters. The plan expects about 1% SLVT and 8 to 9% LVT in each partition, far below
-the 25% limit, and no SLVT at the top, whose synthesis builds each counter's clear into the counter where ECO 1 added a
-gate. Synthesis's own layout estimate meets 1.000 ns with 3, 1 and 7 ps to spare (tile, point engine, top), and the point
+the 25% limit, and a small SLVT share at the top, where the trial needed 31 cells, although its synthesis builds each
+counter's clear into the counter where ECO 1 added a gate. Synthesis's own layout estimate meets 1.000 ns with 3, 1 and 7 ps to spare (tile, point engine, top), and the point
 engine's 28.8 um2 more put it at about 56.3% (Floorplan), within 2 points of 56%.
 
 Hold, clock trees and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold does not depend on the period, and ECO 1's top gives +10.1 ps at FF with the 900 MHz constraints and with the grade's.
+Hold inside a level does not depend on the period, and the ports' minimum delays stay 0, so ECO 1's top gives +10.1 ps at
+FF with the 900 MHz constraints and with the grade's. Hold between the two clocks is read flat across the hierarchy by
+``make flat-timing``.
 The trial leaves the tile and the top unchanged at FF. In the point engine the worst falls to +5.3 ps on the port-to-port
 path from ``opr_req_kind`` to ``opr_req_ready``, whose port buffers became SLVT, and 7 endpoints lie under the 10 ps hold
 margin against 6 before, which hold repair meets after the setup rounds.
@@ -1025,7 +1037,8 @@ activity). The SRAMs count 2.5 mW each.
      - 108.7, 125.7
 
 With every instance's power raised by the cells' dynamic factor at TT (1.126), the static IR drop would be 1.56% at the
-top (1.39% in the final revision), 0.12% in the point engine and 0.20% in the tile, within the 2% and 1% shares.
+top (1.39% in the final revision's sign-off run), 0.12% in the point engine and 0.20% in the tile, within the 2% and 1%
+shares. This scales the SRAMs too, so it reads high; the grade's own figures are those of its sign-off runs.
 
 RTL
 ~~~
@@ -1033,7 +1046,10 @@ RTL
 The grade takes ECO 1's RTL as it is, so its bench figures are ECO 1's (86.40 cycles per observation sustained and 93.08
 at most, ``runs/signoff_release.rst``), and the tile keeps an element's dependent updates six cycles apart with the
 accumulate-and-forward loop in its six stages. The starting point gives no reason for a change, since the Vt trial closes
-its failures. The loop's stages are uneven (+530.2 ps through the addend select, -24.6 ps in the addition), but moving
-logic between them would change the RTL and is not planned. Any change needs a reason from a run record, is made for
+its failures. The loop's six stages on the released tile have +530.2 ps (addend select), -22.6 (alignment), -24.6
+(addition), -2.1 (leading zeros), +73.9 (normalization) and -23.7 ps (rounding), together +531 ps, so a dependent update
+every six cycles holds at 1.000 ns without a further stage, and the failing stages need faster logic, not more time.
+Should layout leave a lane stage short, logic can move from alignment or addition into the addend-select stage, which
+keeps the six stages; that changes the RTL and is not planned. Any change needs a reason from a run record, is made for
 the grade alone as a patch applied to a copy of the sources, as ECO 1's is, and must pass the bench that the sign-off
 locks.
