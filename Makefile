@@ -385,7 +385,7 @@ handoff-revision:
 	for corner in SS FF; do \
 	  cp $(HANDOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/$(REVISION)/bushlark_scu_$$corner.spef || exit 1; \
 	done
-	cp constraints/bushlark_scu/func.sdc $(HANDOFF)/$(REVISION)/bushlark_scu_func.sdc
+	cp constraints/bushlark_scu/func$(if $(GRADE),_1ghz).sdc $(HANDOFF)/$(REVISION)/bushlark_scu_func.sdc
 	cp constraints/bushlark_scu/shift.sdc $(HANDOFF)/$(REVISION)/bushlark_scu_shift.sdc
 
 # the pins and outline of every later revision's LEF view must be the base's
