@@ -180,8 +180,8 @@ check-%:
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/$*.tcl
 
 # what CI runs on every landing: the model's checks, the sign-off command's function checks at every level,
-# the point engine and the tile through placement with their own checks and equivalence, and every level's
-# early sign-off
+# the point engine and the tile through placement with their own checks and equivalence, every base level's
+# early sign-off and the 1.0 GHz grade's on its synthesized netlists, with independent steps side by side
 ci:
 	scripts/ci.sh
 
