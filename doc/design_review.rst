@@ -305,7 +305,7 @@ reading 2.
 
 The grade's plan (plan, 1.0 GHz grade) was read before its layouts were judged by an engineer who had no part in it, with
 only the requirements, the plan and the grade's targets, who worked the budgets through by hand. The covering runs are
-the grade's sign-off runs and own checks (``runs/grade_1ghz.rst``).
+the grade's sign-off runs and own checks in the release run of commit e1cc785 (``runs/grade_1ghz.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +348,14 @@ the grade's sign-off runs and own checks (``runs/grade_1ghz.rst``).
      - The plan names the flow's repair margins (20 ps setup, 10 ps hold), which the sign-off does not require, and
        says that the ports' min delays stay 0.
      - the grade's sign-off timing at FF in both modes
-     - met, hold +10.0 ps tile, +8.5 ps point engine, +11.1 ps top
+     - met, hold +10.0 ps tile, +8.5 ps point engine, +9.2 ps top
    * - G5
      - Hold between the clocks at FF was not given, and the Vt rules did not cover the ``ctrl_clk`` delay chain.
      - medium
      - The plan says the chain is part of the clock network, which repair leaves as built, and hold between the clocks
        is read flat across the hierarchy.
      - ``make flat-timing REVISION=1ghz`` and ``make clock-tree REVISION=1ghz``
-     - see ``runs/grade_1ghz.rst``
+     - met: flat hold +8.5 ps at FF, control registers' skew 3.3 ps at SS and FF
    * - G6
      - Placed utilization and the point engine's headroom under 58% were not given.
      - medium
@@ -373,13 +373,13 @@ the grade's sign-off runs and own checks (``runs/grade_1ghz.rst``).
      - low
      - The plan names the runs and leaves the measured figures to the grade's sign-off.
      - the grade's sign-off (ir) and ``make power-corners REVISION=1ghz``
-     - see ``runs/grade_1ghz.rst``
+     - IR 1.50% top, 0.14% point engine, 0.15% tile; 134.44 mW in func mode at TT, 7% over the estimate
    * - G9
      - Shift-mode hold at FF with more LVT registers was not covered.
      - low
      - none in the plan
      - the grade's sign-off timing in shift mode at FF, and ``make flat-timing REVISION=1ghz``
-     - see ``runs/grade_1ghz.rst``
+     - met: shift hold at FF +10.0, +8.5 and +9.2 ps by level, +8.5 ps flat
    * - G10
      - The starting point's method (derates) and its agreement with the sign-off were shown only at the top, and SRAM paths
        were not marked as estimates.

@@ -1,11 +1,12 @@
 Bushlark-SCU integration notes
 ==============================
 
-Bushlark-SCU is delivered as a hard macro of 360.828 x 172.53 um in three revisions, all signed off. The final revision
-adds the Huber weighting stage to the point engine and keeps the base revision's outline, every block pin and the
-outlines and places of the partitions. ECO 1 changes the final revision's top on its routed layout, so that a write
-clears OBS_COUNT and FRAME_ERRORS, and keeps the same outline and pins. Any of the three drops into the same place in the
-chip. This page gives
+Bushlark-SCU is delivered as a hard macro of 360.828 x 172.53 um in three revisions and a faster speed grade, all
+signed off. The final revision adds the Huber weighting stage to the point engine and keeps the base revision's outline,
+every block pin and the outlines and places of the partitions. ECO 1 changes the final revision's top on its routed
+layout, so that a write clears OBS_COUNT and FRAME_ERRORS, and keeps the same outline and pins. The 1.0 GHz grade is
+ECO 1's function laid out anew for a 1.000 ns core clock, with the same outline and pins. Any of the four drops into the
+same place in the chip. This page gives
 what the chip must provide at the block's boundary and what it receives. Where the revisions differ, both are given, and
 the differences are collected under Revisions.
 
@@ -476,7 +477,47 @@ base tile's.
    * - power
      - as in Power
      - as in Power: 115.83 mW against 112.85 mW in func mode at TT
-     - not measured by ``make power-corners``; the sign-off run gives 117.91 mW, as for the final revision
+     - 115.83 mW in func mode at TT (``make power-corners``, release 1.2), as the final revision's
+
+1.0 GHz grade
+-------------
+
+The grade has ECO 1's function and registers, so software and the ports see ECO 1 in every cycle. It differs for the
+chip in its clocks, its port budgets and its timing views. Its LEF view is equal to the base revision's in outline and
+pins (``make handoff``), so the chip's floorplan and routing are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz revisions
+     - 1.0 GHz grade
+   * - ``clk``, ``ctrl_clk``
+     - 900 MHz, 450 MHz
+     - 1,000 MHz, 500 MHz, aligned within the same 25 ps
+   * - input and output delay, max (ps): ``obs_*``, readout, ``map_*`` and test ports, AXI4-Lite
+     - 445, 500, 555, 1,220
+     - 400, 450, 500, 1,100 (the same shares of the period); minimum delays 0 as before
+   * - reset path from the pin to the synchronizers
+     - 1,111 ps
+     - 1,000 ps
+   * - constraints in the hand-off
+     - ``bushlark_scu_func.sdc``
+     - the same name, written from ``constraints/bushlark_scu/func_1ghz.sdc``; the shift constraints are unchanged
+   * - Liberty views
+     - per revision
+     - the grade's own, from its routed layout; the chip's timing must read these, not ECO 1's
+   * - clock insertion delay, mean at the registers, SS / FF
+     - ECO 1: ``core_clk`` 354.4 / 222.4 ps, ``ctrl_clk`` 394.3 / 206.7 ps
+     - ``core_clk`` 359.7 / 224.3 ps, ``ctrl_clk`` 379.7 / 210.5 ps (every register of the hierarchy, ``make clock-tree``)
+   * - Vt mix
+     - LVT and RVT
+     - LVT and RVT, with SLVT on 155 of the top's 26,145 cells (0.6%) and none in the partitions
+   * - power in func mode at TT
+     - ECO 1: 115.83 mW (``make power-corners``)
+     - 134.44 mW; 115.00 mW at SS and 163.60 mW at FF
+
+The grade's hand-off views are in ``build/handoff/1ghz/``.
 
 Views
 -----

@@ -4,7 +4,7 @@ Layout runs
 Each row is one run of the layout flow of a level, with the figures of the sign-off run on its result where
 one was made. Setup and hold are the worst slacks over both modes, setup at the slow and hold at the fast
 corner, from the sign-off timing on extracted parasitics. Overflow counts the global-route edges that have
-no free track. DRC counts the markers of rules that stock blocks do not break. Area is the placed
+no free track (not read for the 1.0 GHz grade's runs, shown as -). DRC counts the markers of rules that stock blocks do not break. Area is the placed
 standard-cell area, without fill and taps.
 
 .. list-table::
@@ -150,6 +150,66 @@ standard-cell area, without fill and taps.
      - 0
      - 3,755
      - PASS, release run of b0ae183
+   * - 13
+     - scatter_tile (1.0 GHz, G1 and G2)
+     - GDS
+     - +69.6
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 3,342
+     - PASS, release run of e1cc785 (G2's DEF, the same at six and eight threads)
+   * - 14
+     - point_engine (1.0 GHz, G1 and G2)
+     - GDS
+     - +56.0
+     - 0
+     - +8.5
+     - -
+     - 0
+     - 6,567
+     - PASS, release run of e1cc785 (the same DEF as G1 and G2)
+   * - 15
+     - bushlark_scu (1.0 GHz, G1)
+     - route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped at fill: no SLVT fillers
+   * - 16
+     - bushlark_scu (1.0 GHz, G2)
+     - GDS
+     - +47.1
+     - 0
+     - +11.1
+     - -
+     - 0
+     - 3,837
+     - FAIL (record, levels); clock targets missed at the top (tree bounded to 20 ps)
+   * - 17
+     - bushlark_scu (1.0 GHz, trials a, b, c)
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock trials with no bound and bounds of 30 and 40 ps, on the flow's extraction
+   * - 18
+     - bushlark_scu (1.0 GHz)
+     - GDS
+     - +49.6
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 3,698
+     - PASS, release run of e1cc785 (tree bounded to 30 ps)
 
 The records of the runs that decided something:
 
@@ -157,4 +217,6 @@ The records of the runs that decided something:
 * ``point_engine_base.rst``: the point engine, and the router check that its first run called for.
 * ``bushlark_scu_base.rst``: the top on the partitions' routed views, and the balance of its two clocks.
 * ``signoff_base.rst``: the base revision's clean ``make signoff`` with the plan's clock trees.
-* ``signoff_release.rst``: both revisions' ``make signoff``, the final top's clock skew and its fix.
+* ``signoff_release.rst``: the release runs of ``make signoff``, the final top's clock skew and its fix.
+* ``eco1.rst``: ECO 1, the scripted change of the final revision's routed top.
+* ``grade_1ghz.rst``: the 1.0 GHz grade, from the released layouts' timing at 1.000 ns to its release run.

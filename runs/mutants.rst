@@ -512,3 +512,13 @@ changes only a comment in ``control_regs.sv``. Run with ``signoff run TRIAL --on
 
 The trial's fault is not in the committed configuration. The faults reach only the counter clears. REVISION reading 2
 has no fault of its own, and ``eco1_registers`` checks it against the reference model.
+
+1.0 GHz grade
+-------------
+
+The grade's RTL is the tile's, the final point engine's and ECO 1's top, and its sign-off runs in the release run of
+commit e1cc785 drew the same mutants at the same lines as the released levels' runs of that release run, with the same
+verdicts: tile 96.7% (controls 100%), point engine 96.7% (95%), top 93.3% (80%). The survivors are those argued above for
+the base tile, the final point engine and ECO 1's top. The comparison was made on the mutant tables
+(``build/signoff/LEVEL_1ghz/mutants/mutants.csv`` against ``scatter_tile-base``, ``point_engine-final`` and
+``bushlark_scu-eco1``), by number, verdict and source line.

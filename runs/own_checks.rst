@@ -476,6 +476,33 @@ interval or the settling at a sampling edge, and no simulation with delays was r
 (``build/netsim/eco1/reset/``, 12 runs) hold no simulator warning about these nets. Their only warnings are about
 missing time units.
 
+1.0 GHz grade
+-------------
+
+The release run of commit e1cc785 ran every own check on the grade (``REVISION=1ghz``), each level from its own sign-off
+run (``build/signoff/LEVEL_1ghz``): scan shift through all 24 chains (SCAN PASS at every level), four-state reset on the
+RTL, synthesized and routed netlists with four seeds each (RESET PASS), flat timing at 1.000 ns (setup +38.2 ps at SS,
+hold +8.5 ps at FF in both modes) and the clock targets (PASS in both modes at both corners; figures in
+``runs/grade_1ghz.rst``).
+
+Two faults of these checks showed on the grade's first layouts and were mended before the release run:
+
+* The scan tracer learns buffers and inverters from the cells' models, which held LVT and RVT only, so it stopped at the
+  first SLVT buffer of a chain and failed, as it must on a net that it cannot follow::
+
+      bushlark_scu: SCAN FAIL: bushlark_scu chain 1 stops at net _04578_ after 594 registers, which reaches no scan
+      input and no scan_out bit through buffers and inverters
+
+  The reset check failed on the same netlists for want of the SLVT fillers' models. The grade now adds models of the
+  SLVT cells and fillers from files of their own (``cells_slvt.v``, ``physical_slvt.v``), and the models of LVT and RVT
+  stay as they were.
+* Flat timing, clock arrival and power read ``constraints/bushlark_scu/func.sdc`` in every revision, so a first flat run
+  of the grade timed it at 1.111 ns (setup +105.0 ps at SS) without failing. They now read the revision's own func
+  constraints and print the file (``flat constraints: constraints/bushlark_scu/func_1ghz.sdc``).
+
+``make power-corners`` was run for ECO 1 and for the grade on the release run's sign-off runs; the figures are in
+``runs/grade_1ghz.rst``.
+
 Open points
 -----------
 
@@ -491,7 +518,6 @@ Open points
 * No database holds a clone of a clock gate, so the rule for them matched nothing.
 * No trial gave a power total of zero or not a number, nor a design without its 15 SRAMs, so those failures of
   ``make power-corners`` were not seen.
-* The power figures of the final revision are not measured, since its sign-off runs do not exist yet.
 * When ``rst_n`` is asserted again about two cycles after its release, the partitions' ``reset_n`` can be 1 for one
   cycle, and at any assertion it can settle either way at the first edge (Reset of the partitions). Both are argued
   from the RTL and the netlists, and no simulation with delays shows them.

@@ -41,6 +41,20 @@ bushlark_scu-final,setup_slack_ns,0.086333
 bushlark_scu-final,synth_cells,13274
 bushlark_scu-final,timed_endpoints,21926
 bushlark_scu-final,wire_length_um,328658
+bushlark_scu_1ghz,bench_cycles_per_observation,86.4
+bushlark_scu_1ghz,cell_area_um2,3698.01
+bushlark_scu_1ghz,core_area_um2,61678.8
+bushlark_scu_1ghz,die_area_um2,62253.7
+bushlark_scu_1ghz,excepted_endpoints,8
+bushlark_scu_1ghz,exceptions,8
+bushlark_scu_1ghz,hold_slack_ns,0.009239
+bushlark_scu_1ghz,max_delays_ns,1
+bushlark_scu_1ghz,period_ns,1
+bushlark_scu_1ghz,power_mw,126.122
+bushlark_scu_1ghz,setup_slack_ns,0.049611
+bushlark_scu_1ghz,synth_cells,13255
+bushlark_scu_1ghz,timed_endpoints,21934
+bushlark_scu_1ghz,wire_length_um,313062
 point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9
@@ -65,6 +79,18 @@ point_engine-final,setup_slack_ns,0.060339
 point_engine-final,synth_cells,33483
 point_engine-final,timed_endpoints,38846
 point_engine-final,wire_length_um,309383
+point_engine_1ghz,cell_area_um2,6567.37
+point_engine_1ghz,core_area_um2,15383.6
+point_engine_1ghz,die_area_um2,15662.9
+point_engine_1ghz,excepted_endpoints,0
+point_engine_1ghz,exceptions,4
+point_engine_1ghz,hold_slack_ns,0.008526
+point_engine_1ghz,period_ns,1
+point_engine_1ghz,power_mw,29.2206
+point_engine_1ghz,setup_slack_ns,0.056032
+point_engine_1ghz,synth_cells,33847
+point_engine_1ghz,timed_endpoints,38846
+point_engine_1ghz,wire_length_um,318700
 scatter_tile-base,cell_area_um2,3351.66
 scatter_tile-base,core_area_um2,7742.07
 scatter_tile-base,die_area_um2,7935.28
@@ -77,3 +103,15 @@ scatter_tile-base,setup_slack_ns,0.086495
 scatter_tile-base,synth_cells,17391
 scatter_tile-base,timed_endpoints,18660
 scatter_tile-base,wire_length_um,142213
+scatter_tile_1ghz,cell_area_um2,3342.47
+scatter_tile_1ghz,core_area_um2,7742.07
+scatter_tile_1ghz,die_area_um2,7935.28
+scatter_tile_1ghz,excepted_endpoints,0
+scatter_tile_1ghz,exceptions,4
+scatter_tile_1ghz,hold_slack_ns,0.009992
+scatter_tile_1ghz,period_ns,1
+scatter_tile_1ghz,power_mw,22.4198
+scatter_tile_1ghz,setup_slack_ns,0.069603
+scatter_tile_1ghz,synth_cells,17460
+scatter_tile_1ghz,timed_endpoints,18660
+scatter_tile_1ghz,wire_length_um,144988

@@ -120,3 +120,39 @@ equal those of release 1.0 in every entry of ``runs/signoff.csv``, and the own c
 
 ECO 1's own figures and the paths that it touches are in ``runs/eco1.rst``.
 
+
+Release 1.2: run of e1cc785
+---------------------------
+
+From release 1.2 ``make signoff`` builds and signs off the 1.0 GHz grade after the three revisions. The run was made on
+a fresh clone of e1cc785 with an empty build folder, on a 15-core machine with nothing else running but the writing of
+documents. A first run, of 72d6e61, was stopped in the base point engine's sign-off, when a trial showed the
+grade's top over the clock targets (``runs/grade_1ghz.rst``).
+
+``make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``: 7,081 s, exit 0, followed by ``make handoff
+THREADS=8`` (exit 0), ``make power-corners`` for ECO 1 and the grade and ``make cell-kinds REVISION=1ghz`` (exit 0 each).
+Every level of the four gave SIGNOFF PASS. ``--record`` rewrote ``runs/signoff.csv`` with no change to a row of the base,
+final or ECO 1 levels, and added the grade's rows. The own checks passed for every revision.
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS point_engine-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco1: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS scatter_tile_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   scan-check: SCAN PASS at every level of every revision, on the routed netlists
+   reset-check: RESET PASS on the RTL, synthesized and routed netlists, four seeds each, every revision
+   flat func SS setup: base +41.2 ps, final +60.2 ps, ECO 1 +60.2 ps, grade +38.2 ps (at 1.000 ns)
+   flat func FF hold: base +8.9 ps, final +8.8 ps, ECO 1 +8.8 ps, grade +8.5 ps
+   clock-tree: PASS for every revision; grade top core_clk 347.1 to 367.6 ps at SS (380), skew 28.7 ps over every register
+   base against final, eco1, 1ghz: compare views: bushlark_scu, 1191 and 1191 pins, PASS
+
+The hand-off rule of e1cc785 copied the 900 MHz func constraints into the grade's views. After commit 56b772a, which
+writes the grade's own, the same clone was fast-forwarded to 4a55ef3 (documents and that rule) and ``make
+handoff-revision REVISION=1ghz`` and ``make compare-views`` were run again: nothing was rebuilt, the grade's
+``bushlark_scu_func.sdc`` equals ``constraints/bushlark_scu/func_1ghz.sdc``, and the three comparisons passed.
