@@ -121,4 +121,4 @@ Corrections to release 1.1
 * The flow's equivalence check of the final point engine ended with no answer (exit 2), since the job pointed the checker
   at the synthesis stages by a path that it ignores; it now proves the final and grade point engines equal to their
   RTL (``tools/README.rst``).
-* CI ran its steps in series and took 23 min 21 s; it now runs independent steps side by side (@@CI@@).
+* CI ran its steps in series and took 23 min 21 s; it now runs independent steps side by side (``.ci/run`` on a fresh clone of 4a55ef3 with an empty HOME: 24 passed, 0 failed in 855 s, the top's three function checks setting the time).
