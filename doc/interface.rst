@@ -263,7 +263,8 @@ bits 0 and 1 only if byte 0 is enabled.
      - OBS_COUNT
      - RO; WC in ECO 1
      - core reset: 0
-     - core domain. Observations accepted (all three beats taken, not dropped by framing), modulo 2^32
+     - core domain. Observations accepted (all three beats taken, not dropped by framing), modulo 2^32; in ECO 2
+       it stops at 0xFFFFFFFF
    * - 0x018
      - LMK_COUNT
      - RO
@@ -283,7 +284,7 @@ bits 0 and 1 only if byte 0 is enabled.
    * - 0x024
      - REVISION
      - RO
-     - 0 base, 1 final, 2 ECO 1
+     - 0 base, 1 final, 2 ECO 1 and the 1.0 GHz grade, 3 ECO 2
      - constant
 
 STATUS bits are sampled from the core domain. S_VALID is 0 after a core reset, is set when a clear ends and stays set until
@@ -370,6 +371,43 @@ with 0 at W+1 and at W+2, and counts again from W+3.
        and their loads never overlap
 
 With ``test_mode`` high the control domain runs on ``clk``, and the counter clears are not specified.
+
+Saturating OBS_COUNT (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is a change of the 1.0 GHz grade, made in metal alone on its routed layout. Its behaviour is that of ECO 1 except
+the following:
+
+* OBS_COUNT stops at 0xFFFFFFFF, as FRAME_ERRORS stops at 65535 and each ERRORS field at 255. An event at an edge where
+  OBS_COUNT is 0xFFFFFFFF leaves it at 0xFFFFFFFF.
+* REVISION reads 3.
+
+At the sustained rate of the Throughput section, 86.4 cycles of 1.000 ns an observation, OBS_COUNT reaches 0xFFFFFFFF about
+six minutes after a clear. The counter clear of ECO 1 is unchanged: a clearing write accepted at W loads 0 at W+1 and W+2
+whatever the counter holds, and events count again from W+3, up to the maximum as from any other value. Events are at least
+three edges of ``clk`` apart, since an observation takes three beats and the input takes at most one beat an edge.
+
+.. list-table:: OBS_COUNT at its maximum (ECO 2)
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - event at edge E, counter 0xFFFFFFFE after E-1
+     - 0xFFFFFFFF after E
+   * - event at edge E, counter 0xFFFFFFFF after E-1
+     - 0xFFFFFFFF after E, and after every later event until a clear or a core reset
+   * - read accepted while the counter is 0xFFFFFFFF
+     - returns 0xFFFFFFFF and changes nothing
+   * - clearing write accepted at W, counter 0xFFFFFFFF after W-1
+     - 0 after W+1 and W+2; events at W+1 and W+2 are not counted, and an event at W+3 makes it 1
+   * - event at W, with the counter 0xFFFFFFFF after W-1 (or 0xFFFFFFFE, so that it reaches the maximum at W)
+     - 0xFFFFFFFF after W, then 0 after W+1 and W+2
+   * - read accepted at W, counter 0xFFFFFFFF after W-1
+     - returns 0xFFFFFFFF; a read accepted at W+2 returns 0
+   * - core reset (``rst_n``) asserted while the counter is 0xFFFFFFFF, alone or with a clear
+     - the core reset holds the counter at 0 (Resets); after the reset the first event counts 1
+   * - counter cleared, then 2^32 - 1 events
+     - 0xFFFFFFFF after the last of them; the next event leaves it there
 
 Operation
 ---------
