@@ -15,18 +15,21 @@ LATE_VT_CELLS = $(if $(GRADE),*_ASAP7_75t_SL)
 # ECO 1 changes the final revision's top by patches, which make applies to a copy of the RTL and the
 # testbenches. Its top is built from that copy with the final revision's package, and takes the final
 # point engine.
-ECO_SOURCES = build/eco1/src
-ECO_RTL_PATCH = eco/eco1_rtl.patch
-ECO_BENCH_PATCH = eco/eco1_bench.patch
-SOURCE_ROOT = $(if $(filter eco1 1ghz,$(REVISION)),$(ECO_SOURCES)/)
-SOURCE_REVISION = $(if $(filter eco1 1ghz,$(REVISION)),final,$(REVISION))
-PARTITION_REVISION = $(if $(filter 1ghz,$(REVISION)),1ghz,$(SOURCE_REVISION))
-TILE_REVISION = $(if $(filter 1ghz,$(REVISION)),1ghz,base)
+# ECO 2 patches ECO 1's copy in a folder of its own, and is made on the 1.0 GHz grade's routed top with the
+# grade's partitions.
+ECO_NAME = $(if $(filter eco2,$(REVISION)),eco2,eco1)
+ECO_SOURCES = build/$(ECO_NAME)/src
+ECO_RTL_PATCH = eco/eco1_rtl.patch $(if $(filter eco2,$(REVISION)),eco/eco2_rtl.patch)
+ECO_BENCH_PATCH = eco/eco1_bench.patch $(if $(filter eco2,$(REVISION)),eco/eco2_bench.patch)
+SOURCE_ROOT = $(if $(filter eco1 1ghz eco2,$(REVISION)),$(ECO_SOURCES)/)
+SOURCE_REVISION = $(if $(filter eco1 1ghz eco2,$(REVISION)),final,$(REVISION))
+PARTITION_REVISION = $(if $(filter 1ghz eco2,$(REVISION)),1ghz,$(SOURCE_REVISION))
+TILE_REVISION = $(if $(filter 1ghz eco2,$(REVISION)),1ghz,base)
 
 # The 1.0 GHz grade (revision 1ghz) has ECO 1's function at every level, built anew with its own constraints.
 # Its layout may also take SLVT cells, which synthesis and the first round of each repair leave out
-# (LATE_VT_CELLS): a path gets them only where LVT and RVT can't close it.
-GRADE = $(filter 1ghz,$(REVISION))
+# (LATE_VT_CELLS): a path gets them only where LVT and RVT can't close it. ECO 2 keeps the grade's views.
+GRADE = $(filter 1ghz eco2,$(REVISION))
 
 include flow/$(LEVEL).mk
 
@@ -85,7 +88,7 @@ $(ECO_SOURCES)/rtl.applied: $(ECO_RTL_PATCH) $(shell find rtl -type f)
 	rm -rf $(ECO_SOURCES)/rtl
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl $(ECO_SOURCES)/
-	patch -s -d $(ECO_SOURCES) -p1 < $(ECO_RTL_PATCH)
+	for patch in $(ECO_RTL_PATCH); do patch -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; done
 	touch $@
 	find $(ECO_SOURCES)/rtl -type f -exec touch -r $@ {} +
 
@@ -93,7 +96,7 @@ $(ECO_SOURCES)/tb.applied: $(ECO_BENCH_PATCH) $(shell find tb -type f)
 	rm -rf $(ECO_SOURCES)/tb
 	mkdir -p $(ECO_SOURCES)
 	cp -r tb $(ECO_SOURCES)/
-	patch -s -d $(ECO_SOURCES) -p1 < $(ECO_BENCH_PATCH)
+	for patch in $(ECO_BENCH_PATCH); do patch -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; done
 	touch $@
 	find $(ECO_SOURCES)/tb -type f -exec touch -r $@ {} +
 
