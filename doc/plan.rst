@@ -1040,6 +1040,118 @@ With every instance's power raised by the cells' dynamic factor at TT (1.126), t
 top (1.39% in the final revision's sign-off run), 0.12% in the point engine and 0.20% in the tile, within the 2% and 1%
 shares. This scales the SRAMs too, so it reads high; the grade's own figures are those of its sign-off runs.
 
+Spare cells
+~~~~~~~~~~~
+
+The grade is the revision that goes to tapeout next, and after tapeout a change made in metal alone costs a few masks
+where any other costs a full set. Each level of the grade therefore carries spare cells, placed and tied off, that a
+metal-only ECO can wire into the logic. The changes that this block is likely to need late are a decode (an address or a
+state), a counter or status fix (a saturation, a clear, a flag), an enable or a gating term, a few extra registers, and a
+hold buffer. These ask for wide AND and OR terms, a few two-input gates, inversion, a buffer to drive a long wire, and a
+register or two. One cluster holds:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+     - serves
+   * - ``INVx1``, ``BUFx2``
+     - 2, 2
+     - inversion, hold delay, a longer wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - any two-input term
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - enables and gating
+   * - ``AND4x1``, ``OR4x1``
+     - 1, 2
+     - decodes and wide detects (OR of flip-flop QN outputs)
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a mux or a set/clear term
+   * - ``XOR2x1``
+     - 1
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 2
+     - registers, on the clock tree and the scan chains
+   * - ``TIELOx1``
+     - 2
+     - each ties half of the cluster's inputs
+
+Every spare is RVT, which leaks about a seventh of LVT at SS (Vt plan), and of the smallest drive that the router reaches
+well (the ``xp`` cells stay barred). A cluster is 22 cells, 2.58 um2 and 9.6 um of row, laid out as two rows of about
+4.8 um.
+
+Clusters follow the level's data flow, not a grid. Flat synthesis keeps the module in every register's name, so after
+global placement the registers of each module are grouped by k-means into one cluster for every 200 registers at the top,
+400 in the point engine and 300 in the tile, and at least one for a module of eight registers or more. A module's
+cluster that would land within a fifth of the reach of another is left out. This puts clusters on the top's control
+registers and counters (``u_control_regs``, ``u_obs_input``), the observation input, the pair scheduler, the readout,
+the link head and the tile links, and the map stages; in the tile along both lanes, on the operand store, the
+sequencer and the line buffers; and in the point engine on both lanes, the input, context, camera, product, observation,
+landmark-check and answer units, the inverse, the ring and the issue logic. Clusters are then added, one at a time at the
+cell farthest from any, until every cell of the level has a cluster within the reach.
+
+The reach follows from a route at 1.000 ns. At SS a spare x1 gate and its driver each slow by about 1.2 ps for every um of
+wire that they drive (NAND2x1 about 6.6 ps/fF, wire 0.18 fF/um on M2), while the wire's own RC is under a picosecond up
+to 10 um. Wiring a spare at distance L into a path therefore costs the spare's own delay, 15 to 60 ps, plus about 3 ps for
+every um of L (3.6 to 4 ps behind a flip-flop), as OpenSTA gives it at SS with the flow's layer RC on hand-made netlists
+of a driver, the spare and one load, each joined by L um of wire:
+
+.. list-table:: Delay added by a spare at distance L, SS, M2
+   :header-rows: 1
+
+   * - L (um)
+     - NAND2x1 to NAND2x1 to load
+     - NAND2x1 to OR4x1 to load
+     - SDFHx1 to BUFx2 to load
+   * - 5
+     - 14.9
+     - 14.0
+     - 18.1
+   * - 10
+     - 30.1
+     - 27.4
+     - 33.2
+   * - 20
+     - 61.7
+     - 53.3
+     - 60.0
+   * - 30
+     - 94.0
+     - 80.0
+     - 86.4
+
+A change that must land on a path with 20 ps of slack has to find its spare within 5 um, which no sparing can promise
+everywhere. The reach is set at 25 um, where the distance adds 65 to 95 ps and the spare its own delay, so that a one-gate
+change fits any path with about 150 ps of slack. Paths with less take the nearest spare of the kind, or move the change
+off the critical net (a registered term, as ECO 2 does), or let a ``BUFx2`` spare drive the longer wire. At 25 um the slew
+at a spare's input stays near 100 ps, against the inputs' 320 ps limit.
+
+Spares are built in the placement stage (``flow/spares.tcl``), after global placement and before the scan stitch. Each
+gate's inputs are tied to one of its cluster's two ``TIELOx1`` cells (about 25 pins each) and its output is left open;
+gates, tie cells and tie nets are marked dont_touch, so repair and buffering leave them as they are, and the dead-cell
+sweep after placement keeps them. The spare registers are clocked by the ungated clock of the nearest register, ahead of
+any clock gate, so they are sinks of the tree from the start and an ECO that takes one changes no clock wire. A spare
+register left off the tree would need a clock net joined later, on the tree's M4 to M7 wires and at a skew that the tree
+was not balanced for. The tree builder stops on a dont_touch register (ODB-0370), so the spare registers are not marked,
+and only their tied data input keeps them unchanged. Their data inputs are tied low, their scan enables are on
+``scan_en``, and the scan stitch orders them into the chains by place like every other scan register, so an ECO that
+takes one keeps it scanned without a new chain. The chains grow by the spare registers (two a cluster), the shift check
+then runs through them, and the reset check is unchanged, since a spare register has no reset and holds 0 from the first
+clock edge. Spares add their leakage and the spare registers' clock pins, and no switching of their own.
+
+The cost was estimated before the first layout with spares from the registers' counts in the synthesized netlists. The
+top would get about 23 clusters by module, the point engine 24 and the tile 19, and the reach adds a few more where the
+top's strips and the partitions' corners lie far from any register. At 22 cells and 2.58 um2 a cluster, that is about 2%
+of each level's placed cells and 0.5 to 1 point of utilization, which the utilization target does not count, since it
+counts the synthesized cells. ``make checks`` gives both figures for the grade and holds the spares to 1% of the placed
+cells or more, RVT, tied and open while free, and within the reach (``scripts/spares.tcl``). The figures of the layout
+are in the grade's run record.
+
 RTL
 ~~~
 
