@@ -115,7 +115,8 @@ $(RESULTS)/synth/netlist.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 $(RESULTS)/floorplan/floorplan.odb: $(RESULTS)/synth/netlist.v $(VIEW_LEFS) $(VIEW_LIBS) flow/floorplan.tcl flow/scan_swap.tcl flow/load.tcl $(LEVEL_SETTINGS) \
   $(FROZEN_START) flow/frozen_pins.tcl
 $(RESULTS)/pdn/pdn.odb: $(RESULTS)/floorplan/floorplan.odb flow/pdn.tcl
-$(RESULTS)/place/place.odb: $(RESULTS)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FUNC)
+$(RESULTS)/place/place.odb: $(RESULTS)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FUNC) \
+  $(if $(GRADE),flow/spares.tcl)
 $(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/repair.tcl flow/corners.tcl flow/report.tcl $(SDC_SHIFT) $(LEVEL_SETTINGS)
 $(RESULTS)/route/route.odb: $(RESULTS)/cts/cts.odb flow/route.tcl flow/repair.tcl
 ifeq ($(REVISION),eco1)
@@ -168,13 +169,16 @@ congestion: $(RESULTS)/place/place.odb
 # ECO 1 has no placement of its own: its final layout is held to the Vt mix and the partitions' places, and
 # its utilization is the final revision's with the cells that runs/eco1.rst lists.
 # The 1.0 GHz grade's SLVT cells come in the repairs after placement, so its Vt mix is counted on the final layout.
-CHECKS_DB = $(if $(filter eco1,$(REVISION)),$(RESULTS)/final/final.odb,$(RESULTS)/place/place.odb)
-CHECKS = $(if $(filter eco1,$(REVISION)),vt_mix floorplan_targets,utilization vt_mix floorplan_targets)
-check_db = $(if $(and $(GRADE),$(filter vt_mix,$(1))),$(RESULTS)/final/final.odb,$(CHECKS_DB))
+# The grade's spare cells are counted on its final layout, and ECO 2, which has none of its own placement
+# either, is held to the same checks as ECO 1 and to the spares that it leaves free.
+CHECKS_DB = $(if $(filter eco1 eco2,$(REVISION)),$(RESULTS)/final/final.odb,$(RESULTS)/place/place.odb)
+CHECKS = $(if $(filter eco1 eco2,$(REVISION)),vt_mix floorplan_targets,utilization vt_mix floorplan_targets) \
+  $(if $(GRADE),spares)
+check_db = $(if $(and $(GRADE),$(filter vt_mix spares,$(1))),$(RESULTS)/final/final.odb,$(CHECKS_DB))
 checks: $(CHECKS_DB) $(if $(GRADE),$(RESULTS)/final/final.odb)
 	@status=0; $(foreach check,$(CHECKS),\
 	  CHECK_DB=$(call check_db,$(check)) $(LAYOUT) scripts/$(check).tcl > $(dir $(call check_db,$(check)))check_$(check).log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|utilization|vt mix|scan)' $(dir $(call check_db,$(check)))check_$(check).log;) \
+	  grep -E '^(PASS|FAIL|utilization|vt mix|scan|spares)' $(dir $(call check_db,$(check)))check_$(check).log;) \
 	exit $$status
 
 # one check on any saved stage, as in make check-utilization CHECK_DB=build/scatter_tile/base/floorplan/floorplan.odb

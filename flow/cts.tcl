@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/repair.tcl
 
 # dead cells
 # The scan stitch leaves the buffers that tied the scan outputs low, on nets that now reach nothing but keep
-# the ports' names. Such cells, and then their ties, go with their nets.
+# the ports' names. Such cells, and then their ties, go with their nets. Spare cells, which reach nothing
+# either, are kept from repair and stay.
 set block [ord::get_db_block]
 set removed 0
 set found 1
@@ -14,7 +15,7 @@ while {$found} {
   set found 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential]} {
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential] || [$inst isDoNotTouch]} {
       continue
     }
     set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]

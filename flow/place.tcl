@@ -18,6 +18,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # global placement
 global_placement -timing_driven -density $place_density
+if {$spares} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # repair and legalization

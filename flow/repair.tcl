@@ -2,7 +2,7 @@
 # Cells that LATE_VT_CELLS names (the 1.0 GHz grade's SLVT) stay barred in the first round. Where that round
 # leaves the setup margin unmet, they are freed for a second round, which then reaches only the paths that
 # LVT and RVT could not close, and barred again. Cells that the other patterns bar, such as the scan flops,
-# stay barred in every flavour.
+# stay barred in every flavour, and registers, latches and clock gates keep their Vt.
 proc repair_setup {margin} {
   repair_timing -setup -setup_margin $margin
   set late [expr {[info exists ::env(LATE_VT_CELLS)] ? $::env(LATE_VT_CELLS) : {}}]
@@ -17,6 +17,7 @@ proc repair_setup {margin} {
   puts "repair: setup slack [format %.1f $worst] under the margin of $margin, second round with [join $late { }]"
   unset_dont_use $late
   set_dont_use [lmap pattern $::env(DONT_USE_CELLS) { expr {$pattern in $late ? [continue] : $pattern} }]
+  set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
   repair_timing -setup -setup_margin $margin
   set_dont_use $late
   puts "repair: setup slack [format %.1f [worst_slack -max]] after the second round"

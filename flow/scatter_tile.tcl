@@ -38,6 +38,13 @@ set macro_connects {{M4 M5}}
 # placement
 set place_density 0.68
 set scan_chains 4
+
+# spare cells
+# Only the 1.0 GHz grade has spares: a cluster for every 300 registers of a module, and more wherever a cell
+# would be farther than spare_reach from one.
+set spares [expr {$::env(REVISION) eq "1ghz"}]
+set spare_registers_per_cluster 300
+set spare_reach 25.0
 set unscanned_cells {}
 
 # clock tree and repair

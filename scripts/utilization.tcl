@@ -10,12 +10,15 @@ proc box_area {box} {
 set core_area [box_area [$block getCoreArea]]
 set macro_area 0.0
 set synthesized_area 0.0
+set spare_area 0.0
 set added_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * double([$master getHeight])}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_c* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } elseif {[$inst getSourceType] in {NONE NETLIST}} {
     set synthesized_area [expr {$synthesized_area + $area}]
   } else {
@@ -24,11 +27,12 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$core_area - $macro_area}]
 set utilization [expr {100.0 * $synthesized_area / $free_area}]
-set with_added [expr {100.0 * ($synthesized_area + $added_area) / $free_area}]
+set with_spares [expr {100.0 * ($synthesized_area + $spare_area) / $free_area}]
+set with_added [expr {100.0 * ($synthesized_area + $spare_area + $added_area) / $free_area}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set um2 [expr {double($dbu) * $dbu}]
-puts [format "utilization: %.1f%% synthesized cells (%.0f um2 over %.0f um2), %.1f%% with the cells of layout" \
-  $utilization [expr {$synthesized_area / $um2}] [expr {$free_area / $um2}] $with_added]
+puts [format "utilization: %.1f%% synthesized cells (%.0f um2 over %.0f um2), %.1f%% with the spare cells (%.0f um2), %.1f%% with every cell of layout" \
+  $utilization [expr {$synthesized_area / $um2}] [expr {$free_area / $um2}] $with_spares [expr {$spare_area / $um2}] $with_added]
 
 if {![info exists utilization_target]} {
   puts "PASS utilization: the level has no target"
