@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and who had only the requirements and the plan.
-They worked concrete cases through it and reported the faults that they could show. A second reading of the plan added cases
+Before design work the plan was read independently, with only the requirements and the plan at hand. The reading worked
+concrete cases through it and reported the faults that it could show. A second reading of the plan added cases
 S1 to S3. Each finding below is fixed in the plan or the interface manual, and each has a test or run that covers it. The
 status column gives the state at the commit named in the README.
 
@@ -105,8 +105,8 @@ status column gives the state at the commit named in the README.
 Huber weighting
 ---------------
 
-The final revision's weighting was reviewed before its RTL was written, by an engineer who had no part in it and who had
-only the requirements and the plan. The status column gives what had been run when the fixes were written.
+The final revision's weighting was read independently before its RTL was written, with only the requirements and the
+plan. The status column gives what had been run when the fixes were written.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +188,8 @@ the same beats, at most 93.08, within the target (plan, Throughput).
 ECO 1
 -----
 
-The interface text of ECO 1 (interface manual, Counter clears) was read before any RTL was written by an engineer who had
-no part in it, with only the requirements, the plan and the new text, who worked the cases through cycle by cycle. W is
+The interface text of ECO 1 (interface manual, Counter clears) was read independently before any RTL was written, with
+only the requirements, the plan and the new text, and its cases were worked through cycle by cycle. W is
 the edge at which the clearing write is accepted and P the first edge at which ``rst_n`` is high.
 
 .. list-table::
@@ -290,7 +290,7 @@ the edge at which the clearing write is accepted and P the first edge at which `
      - top bench run ``eco1_core_reset``: counter clears accepted at P-4, P, P+1, P+2 and P+3 with misaligned beats from P+4 on
      - run passes (bench of the ECO 1 top, commit 672a608)
 
-The bench that covers these was written from the text by an engineer who did not write the RTL, and it catches
+The bench that covers these was written from the interface manual apart from the RTL, and it catches
 nine faults planted in a copy of the clear logic, which every sign-off of ECO 1 now plants itself (``[[fault]]`` in
 ``signoff/bushlark_scu_eco1.toml``, patches in ``eco/faults/``) (the increment winning over the clear in two forms, byte enables ignored,
 one address clearing both counters, a load at W+1 only, loads one edge late, clear registers without their reset, a
@@ -303,8 +303,8 @@ reading 2.
 1.0 GHz grade
 -------------
 
-The grade's plan (plan, 1.0 GHz grade) was read before its layouts were judged by an engineer who had no part in it, with
-only the requirements, the plan and the grade's targets, who worked the budgets through by hand. The covering runs are
+The grade's plan (plan, 1.0 GHz grade) was read independently before its layouts were judged, with only the requirements,
+the plan and the grade's targets, and its budgets were worked through by hand. The covering runs are
 the grade's sign-off runs and own checks in the release run of commit e1cc785 (``runs/grade_1ghz.rst``).
 
 .. list-table::
@@ -367,7 +367,7 @@ the grade's sign-off runs and own checks in the release run of commit e1cc785 (`
      - low
      - The plan expects a small SLVT share at the top.
      - Vt mix of the grade's top
-     - 842 SLVT cells, 3.1% (limit 25%)
+     - 155 SLVT cells of 26,145, 0.6% (limit 25%), release run of e1cc785
    * - G8
      - The IR figures named no run and no corner, and the estimate scaled the SRAMs too.
      - low

@@ -1040,6 +1040,21 @@ With every instance's power raised by the cells' dynamic factor at TT (1.126), t
 top (1.39% in the final revision's sign-off run), 0.12% in the point engine and 0.20% in the tile, within the 2% and 1%
 shares. This scales the SRAMs too, so it reads high; the grade's own figures are those of its sign-off runs.
 
+Test ports in func mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In func mode ``scan_en`` is held at 0, and the test ports carry nothing that the function reads. A ``scan_in`` port
+reaches the SI pin of the first register of its chain, at the top or, through a partition's ``scan_in`` port, inside the
+partition, and with the enable at 0 that register's mux takes D, so the value is never captured. A ``scan_out`` port is
+driven by the QN of the last register of its chain, a functional register, so it toggles with that register and means
+nothing outside. The paths are still timed, since a register's setup check at SI does not follow the case analysis of
+its enable, and the func constraints give them the share that the specification gives every port without a budget of
+its own (half the period, 500 ps outside at 1.000 ns), as the sign-off's constraint check requires. A path from a test
+port at the top's south edge to a tile's ``scan_in`` then has what is left after the 500 ps outside and the tile's own
+400 ps port budget, which is where the grade top's SLVT buffers went (``scan_in[12]`` to ``u_tile1/scan_in[0]``,
+``u_tile1/scan_out[3]`` to ``scan_out[15]``). A false path would need a proof that the enable is at 0 in every func
+cycle and a written reason for each port, and the constraints are not changed for the grade.
+
 Spare cells
 ~~~~~~~~~~~
 
