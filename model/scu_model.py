@@ -18,7 +18,8 @@ QUARTER = 0x3E800000
 REVISION_BASE = 0
 REVISION_FINAL = 1
 REVISION_ECO1 = 2
-REVISIONS = (REVISION_BASE, REVISION_FINAL, REVISION_ECO1)
+REVISION_ECO2 = 3
+REVISIONS = (REVISION_BASE, REVISION_FINAL, REVISION_ECO1, REVISION_ECO2)
 
 ADDRESS_ID = 0x000
 ADDRESS_CTRL = 0x004
@@ -526,7 +527,8 @@ class LandmarkRecord:
 
 class ScuModel:
     """Bushlark-SCU at its ports, one event at a time, without cycle timing. revision is REVISION_BASE,
-    REVISION_FINAL (Huber weighting) or REVISION_ECO1 (the final revision with counter clears).
+    REVISION_FINAL (Huber weighting), REVISION_ECO1 (the final revision with counter clears) or REVISION_ECO2
+    (ECO 1 with OBS_COUNT stopping at 0xFFFFFFFF).
 
     Events: beat(data), write_register(address, value, strobe), read_register(address), core_reset(),
     control_reset(). A clear or readout requested through CTRL runs at once if the input is at a
@@ -545,7 +547,8 @@ class ScuModel:
         self.ownership = ownership if ownership is not None else load_ownership()
         self.revision = revision
         self.huber_weighting = revision != REVISION_BASE
-        self.counter_clears = revision == REVISION_ECO1
+        self.counter_clears = revision in (REVISION_ECO1, REVISION_ECO2)
+        self.obs_count_stops = revision == REVISION_ECO2
         self.held_counters = set()
         self.S = {block: [None] * 6 for block in packed_blocks()}
         self.readouts = []
@@ -731,7 +734,10 @@ class ScuModel:
         first = bool(control >> 2 & 1)
         last = bool(control >> 3 & 1)
         if ADDRESS_OBS_COUNT not in self.held_counters:
-            self.obs_count = (self.obs_count + 1) & 0xFFFFFFFF
+            if self.obs_count_stops:
+                self.obs_count = min(self.obs_count + 1, 0xFFFFFFFF)
+            else:
+                self.obs_count = (self.obs_count + 1) & 0xFFFFFFFF
         if first:
             if self.open_landmark is not None:
                 self._close(self.open_landmark, truncated=True)

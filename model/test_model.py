@@ -931,6 +931,105 @@ def run_events(events, revision):
     return scu.run_events([("clear",)] + events, revision=revision)
 
 
+# saturating OBS_COUNT (ECO 2)
+
+ECO2 = scu.REVISION_ECO2
+MAXIMUM = 0xFFFFFFFF
+
+
+def eco2_model():
+    model = scu.ScuModel(revision=ECO2)
+    model.request_clear()
+    model.write_register(scu.ADDRESS_DAMPING, from_float(1.0))
+    return model
+
+
+def saturation_findings(make_model):
+    """What a model does at the maximum of OBS_COUNT that the ECO 2 table forbids; empty if nothing. The counter is
+    loaded directly, as the wrapper of the bench loads it."""
+    findings = []
+
+    def expect(what, wanted):
+        seen = model.read_register(scu.ADDRESS_OBS_COUNT)
+        if seen != wanted:
+            findings.append(f"{what}: {seen:08x}, expected {wanted:08x}")
+
+    model = make_model()
+    if model.read_register(scu.ADDRESS_REVISION) != 3:
+        findings.append(f"REVISION: {model.read_register(scu.ADDRESS_REVISION)}, expected 3")
+
+    # three events from 0xFFFFFFFD, then a read at the maximum
+    model.obs_count = MAXIMUM - 2
+    for wanted in (MAXIMUM - 1, MAXIMUM, MAXIMUM):
+        counted(model)
+        expect("OBS_COUNT after an event near the maximum", wanted)
+    expect("OBS_COUNT read again at the maximum", MAXIMUM)
+
+    # a clear at the maximum loses the events at W+1 and W+2, and W+3 counts 1
+    model.write_register(scu.ADDRESS_OBS_COUNT, 0, held=True)
+    counted(model)
+    counted(model)
+    model.release_counters()
+    expect("OBS_COUNT after a clear at the maximum", 0)
+    counted(model)
+    expect("OBS_COUNT counting again after the clear", 1)
+
+    # a core reset at the maximum
+    model.obs_count = MAXIMUM
+    model.core_reset()
+    model.request_clear()
+    counted(model)
+    expect("OBS_COUNT after a core reset at the maximum", 1)
+
+    # one event after each value with a single bit clear
+    for bit in range(32):
+        model.obs_count = MAXIMUM - (1 << bit)
+        counted(model)
+        expect(f"OBS_COUNT after an event at {MAXIMUM - (1 << bit):08x}", MAXIMUM - (1 << bit) + 1)
+    return findings
+
+
+def test_eco2_saturation():
+    findings = saturation_findings(eco2_model)
+    assert not findings, findings
+
+
+def test_eco2_saturation_planted_faults():
+    class DetectMissesBit(scu.ScuModel):
+        def _observation_complete(self):
+            before = self.obs_count
+            super()._observation_complete()
+            if before | 1 << 13 == MAXIMUM:
+                self.obs_count = before
+
+    def make():
+        model = DetectMissesBit(revision=ECO2)
+        model.request_clear()
+        return model
+
+    assert saturation_findings(make) == ["OBS_COUNT after an event at ffffdfff: ffffdfff, expected ffffe000"]
+
+    # ECO 1 wraps and reads 2
+    findings = saturation_findings(eco1_model)
+    assert "REVISION: 2, expected 3" in findings
+    assert "OBS_COUNT after an event near the maximum: 00000000, expected ffffffff" in findings
+
+
+def test_eco2_is_eco1_below_the_maximum():
+    assert counter_clear_findings(eco2_model) == ["REVISION: 3, expected 2"]
+    rng = random.Random(43)
+    landmarks = mixed_landmarks(rng, 30)
+    eco1, eco2 = scu.ScuModel(revision=ECO1), scu.ScuModel(revision=ECO2)
+    for model in (eco1, eco2):
+        model.request_clear()
+        model.write_register(scu.ADDRESS_HUBER_THRESHOLD, from_float(2.0))
+        for landmark in landmarks:
+            model.send_landmark(landmark)
+        model.request_readout()
+    assert outcome(eco1) == outcome(eco2)
+    assert eco2.read_register(scu.ADDRESS_REVISION) == 3
+
+
 # exhaustive sweep of the two inverse fourth roots
 
 def vector_root(x, scale):

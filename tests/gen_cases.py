@@ -45,6 +45,7 @@ READOUT_LATENCY = 19
 CHECK_STALLED = 20
 COUNTER_RACE = 21
 RELEASE_RACE = 22
+DEPOSIT = 23
 
 # action flags
 NEW_READOUT = 0x01
@@ -77,7 +78,8 @@ OTHER_DAMPING = fp32.from_float(1.5)
 BASE = model.REVISION_BASE
 FINAL = model.REVISION_FINAL
 ECO1 = model.REVISION_ECO1
-REVISION_PREFIX = {BASE: "", FINAL: "final_", ECO1: "eco1_"}
+ECO2 = model.REVISION_ECO2
+REVISION_PREFIX = {BASE: "", FINAL: "final_", ECO1: "eco1_", ECO2: "eco2_"}
 
 # The finite threshold of the final revision's cases weighs about half of the observations that value() makes.
 THRESHOLD = fp32.from_float(1.0)
@@ -155,8 +157,13 @@ def case_name(name, revision):
 
 
 def weighs(revision):
-    """The final revision and ECO 1 weigh observations."""
+    """The final revision and both ECOs weigh observations."""
     return revision != BASE
+
+
+def clears_counters(revision):
+    """ECO 1 and ECO 2 clear OBS_COUNT and FRAME_ERRORS on a write."""
+    return revision in (ECO1, ECO2)
 
 
 # top-level scripts
@@ -318,6 +325,11 @@ class Script:
             step()
         self.action(RELEASE_RACE, address, 0, strobe, 0, offset & 0xFF | len(beats) << 8 | length << 16)
         self.beats += beats
+
+    def deposit(self, value):
+        """OBS_COUNT loaded with value between events, by the wrapper of the bench in tests/eco2."""
+        self.model.obs_count = value
+        self.action(DEPOSIT, model.ADDRESS_OBS_COUNT, value)
 
     def weighted(self):
         """Observations of applied landmarks whose factor is not 1."""
@@ -556,7 +568,7 @@ def errors(revision=BASE):
     script.check(model.ADDRESS_FRAME_ERRORS)
     script.flood(3)
     script.check(model.ADDRESS_FRAME_ERRORS)
-    if revision == ECO1:
+    if clears_counters(revision):
         saturated_clear(script)
     script.check(model.ADDRESS_OBS_COUNT)
     script.send_random([4, 9, 13])
@@ -565,7 +577,7 @@ def errors(revision=BASE):
     if weighs(revision):
         weighting(script)
         full_windows(script)
-    if revision == ECO1:
+    if clears_counters(revision):
         script.write(model.ADDRESS_OBS_COUNT, 0x5A5A5A5A, strobe=0x4)
         script.check(model.ADDRESS_OBS_COUNT)
         script.check(model.ADDRESS_FRAME_ERRORS)
@@ -814,7 +826,7 @@ def registers(revision=BASE):
     script.action(IDLE_WATCH, argument=work_lower_bound(cameras, script.model.ownership))
     script.readout()
     script.settle()
-    if revision == ECO1:
+    if clears_counters(revision):
         counter_clears(script)
     return script
 
@@ -899,7 +911,7 @@ def core_reset(revision=BASE):
     script.send_random([3, 4, 8])
     script.settle()
     script.readout()
-    if revision == ECO1:
+    if clears_counters(revision):
         clears_at_core_resets(script)
     return script
 
@@ -958,7 +970,7 @@ def control_reset(revision=BASE):
         script.send_random([0, 15, 7])
         script.settle()
         script.readout()
-    if revision == ECO1:
+    if clears_counters(revision):
         clears_at_control_resets(script)
     return script
 
@@ -1119,6 +1131,84 @@ def clears_at_control_resets(script):
         script.final_start()
     raise_counters(script, rng)
     script.readout()
+
+
+# ECO 2: OBS_COUNT at its maximum, reached only through the wrapper's loads
+
+MAXIMUM = 0xFFFFFFFF
+
+
+def loaded(script, value):
+    script.deposit(value)
+    script.check(OBS_COUNT)
+
+
+def counted_check(script, rng):
+    script.send_beats(counted_beats(rng))
+    script.check(OBS_COUNT)
+
+
+def reach_maximum(script, rng):
+    """The maximum reached by an event, so that the design's own detect of it is not loaded."""
+    loaded(script, MAXIMUM - 1)
+    counted_check(script, rng)
+
+
+def saturation(revision=ECO2):
+    """The outcomes of the ECO 2 table from loaded values, and one event after each value with a single bit clear,
+    which a detect that misses that bit would not count. The loads are all below the maximum, and each follows a
+    state below it."""
+    script = Script("saturation", random.Random(9009), revision)
+    rng = script.rng
+    script.check(model.ADDRESS_REVISION)
+    script.final_start()
+
+    # from 0xFFFFFFFD three events, then a landmark of three more at the maximum
+    loaded(script, MAXIMUM - 2)
+    for _ in range(3):
+        counted_check(script, rng)
+    script.send_random([1, 6, 11])
+    script.check(OBS_COUNT)
+    script.check(OBS_COUNT)
+    script.settle()
+
+    # clears at the maximum, with reads at W and W+2 and events at W-2 to W+3, and at 0xFFFFFFFE with an event that
+    # reaches the maximum at W or W-2
+    for value, offset, read in ((MAXIMUM, 1, 0), (MAXIMUM, 2, 2), (MAXIMUM, 3, None), (MAXIMUM, 0, None),
+                                (MAXIMUM - 1, 0, None), (MAXIMUM - 1, -2, -2)):
+        if value != MAXIMUM:
+            loaded(script, value)
+        elif script.model.obs_count != MAXIMUM:
+            reach_maximum(script, rng)
+        script.counter_race(OBS_COUNT, counted_beats(rng), offset, read)
+        both_counters(script)
+        counted_check(script, rng)
+
+    # core resets at the maximum, alone and inside the loads of a clear
+    reach_maximum(script, rng)
+    script.action(CORE_RESET, argument=8)
+    script.model.core_reset()
+    both_counters(script)
+    script.final_start()
+    counted_check(script, rng)
+    reach_maximum(script, rng)
+    script.counter_race(OBS_COUNT, [], flags=CORE_RESET_AFTER, reset_delay=0, reset_length=8)
+    both_counters(script)
+    script.final_start()
+    counted_check(script, rng)
+
+    # every bit of the detect, bit 0 last, which leaves the maximum
+    for bit in reversed(range(32)):
+        loaded(script, MAXIMUM - (1 << bit))
+        counted_check(script, rng)
+
+    # a landmark of sixteen at the maximum
+    script.send_random(rng.sample(range(WINDOW), WINDOW))
+    script.settle()
+    script.readout()
+    if script.model.obs_count != MAXIMUM:
+        raise ValueError(f"{script.name}: OBS_COUNT ends at {script.model.obs_count:08x}")
+    return script
 
 
 # final revision: Huber weighting
@@ -1722,8 +1812,8 @@ def main(selected):
         ("control_reset", control_reset),
         ("cold", cold),
     ]
-    for revision in (BASE, FINAL, ECO1):
-        for name, build in top:
+    for revision in (BASE, FINAL, ECO1, ECO2):
+        for name, build in top + ([("saturation", saturation)] if revision == ECO2 else []):
             name = case_name(name, revision)
             if not selected or any(name.startswith(prefix) for prefix in selected):
                 print(build(revision).write_files())
