@@ -1180,3 +1180,71 @@ Should layout leave a lane stage short, logic can move from alignment or additio
 keeps the six stages; that changes the RTL and is not planned. Any change needs a reason from a run record, is made for
 the grade alone as a patch applied to a copy of the sources, as ECO 1's is, and must pass the bench that the sign-off
 locks.
+
+ECO 2
+-----
+
+ECO 2 makes OBS_COUNT stop at 0xFFFFFFFF and sets REVISION to 3 (interface manual, Saturating OBS_COUNT). It is made on
+the grade's routed top in metal alone: the spare cells are wired into the logic where they stand, no cell is added,
+removed, moved or resized, and the wires go on M1 to M5 with the vias V1 to V4, so that a re-spin re-makes only those
+masks. The partitions are the grade's. The RTL patch (``eco/eco2_rtl.patch``, applied to ECO 1's copy) has the structure
+that the spares build, so that the layout can be proved equal to it:
+
+* A register ``obs_count_full`` samples the AND of the counter's 32 bits at every edge of ``clk``, without a reset, and
+  the counter counts an event only while it is low. The flag is one edge late, which is correct because events are at
+  least three edges apart (an observation is three beats): after the edge at which the counter reaches the maximum the
+  flag is set before the next event can come. After a clear the flag falls at W+2, before counting resumes at W+3, and
+  after a core reset it is 0 from the second edge of the reset, long before the first event. An assertion in
+  ``obs_input`` checks the spacing in every bench run on the RTL, and a formal proof on the module
+  (``tests/formal``, SymbiYosys with smtbmc and z3) shows the spacing and the counter's next state for every value.
+* REVISION is a constant of the read multiplexer, so bit 0 of the read data register is ORed with a read accepted at
+  address 0x024.
+
+A combinational detect in series with the increment's enable would add three gate levels and their spare wires to the
+counter's next state, whose worst path at 1.000 ns was -39.0 ps in the grade's starting point and which the increment
+from ``obs_count[0]`` to ``obs_count[30]`` leads. Registered, the detect has a whole period from the counter's QN pins
+to the flag's D pin, and the counter's own paths gain only one gate on the commit term and one spare input on each QN
+net. The edits, found by query on the routed database (``eco/eco2.tcl``), are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spares, each the nearest free one of its kind
+     - nets routed again
+   * - detect: the OR of the 32 QN outputs, in 8 ``OR4x1`` of four bits each, 2 ``OR4x1`` and an ``OR2x2``, into a spare
+       ``SDFHx1`` of the counter's clock, whose QN is then the flag
+     - 11 gates and 1 register
+     - 32 QN nets, 10 inside the tree, the flag's D and QN
+   * - gating: the commit term, where it enters the counter's hold term (an AND with the reset and the clear), is
+       ORed with the flag in a spare ``OR2x2``
+     - 1 gate
+     - the commit net and the gated net
+   * - REVISION: a read accepted at 0x024 (``axi_arvalid`` and ``axi_arready``, address bits 2 and 5 high and 3, 4 and
+       6 to 11 low, in 2 ``OR4x1``, a ``NOR2x1``, an ``AND2x2`` and an ``AND4x1``) is ORed into bit 0 of
+       ``axi_rdata``'s next state by an ``OR2x2``
+     - 6 gates
+     - 10 address nets, 2 handshake nets, 5 inside, the register's old and new D
+   * - tie-offs: every used spare input leaves its cluster's tie net
+     - none
+     - about 14 tie nets
+
+The estimate is therefore 18 gates and one register from the spares and about 80 nets routed again; the sign-off's goals
+take twice that, at most 160 nets, and no cell added, removed, moved or resized.
+
+Timing before the first ECO run comes from the grade top's routed database with spares (the flow's extraction, func mode).
+The increment's worst path, ``obs_count[29]`` to ``obs_count[30]``, has +81.2 ps at SS, and every path from ``obs_valid``
+through the commit term to the counter +159.7 ps or more (the term leaves ``_16526_``, buffered, for the hold term's AND
+gate ``_16905_``). A spare within the 25 um reach costs the commit path the ``OR2x2`` and its two wires, 35 to 100 ps
+(Spare cells), which leaves at least 60 ps. Each QN net gains a spare input and its wire; at about 1.2 ps per um behind a
+flip-flop, a level-one ``OR4x1`` within 20 um costs the increment path at most 25 ps of its 81 ps. The detect itself has
+about 400 ps of logic and wire against 967 ps, and the read address reaches ``axi_rdata`` with +321 ps at SS in a 2 ns
+control period. Hold at FF has 42 ps or more on every counter input and 77 ps on the read data, and every new path has
+at least three gates, so no hold buffer is expected; if one is needed it is a spare ``BUFx2`` wired in the same way.
+Should the increment path fall under 20 ps, the level-one gates are moved to spares nearer the bits.
+
+The routing holds every wire that the ECO does not touch. The touched nets' old wires are taken out, and in a session of
+its own the design is read from the patched DEF with every other net made special, its shapes as special wires, so that
+the router treats them as fixed; the touched nets are routed on M2 to M5 and their wires spliced into the patched DEF
+(``flow/eco_metal.tcl``). The sign-off's frozen table then holds the cells (base_layers), the pins, the outline and the
+layers V5 to M9 against the grade's final DEF.
