@@ -1216,32 +1216,38 @@ net. The edits, found by query on the routed database (``eco/eco2.tcl``), are th
        ``SDFHx1`` of the counter's clock, whose QN is then the flag
      - 11 gates and 1 register
      - 32 QN nets, 10 inside the tree, the flag's D and QN
-   * - gating: the commit term, where it enters the counter's hold term (an AND with the reset and the clear), is
-       ORed with the flag in a spare ``OR2x2``
-     - 1 gate
-     - the commit net and the gated net
+   * - gating: the hold term (the AND gate where the commit term meets the reset and clear term) is ORed in a spare
+       ``OR2x2`` with the AND of the flag and the reset and clear term (a spare ``AND2x2``), and every load of the hold
+       term moves to the OR's output
+     - 2 gates
+     - the hold term, its gated copy, the reset and clear term and the AND's output
    * - REVISION: a read accepted at 0x024 (``axi_arvalid`` and ``axi_arready``, address bits 2 and 5 high and 3, 4 and
-       6 to 11 low, in 2 ``OR4x1``, a ``NOR2x1``, an ``AND2x2`` and an ``AND4x1``) is ORed into bit 0 of
-       ``axi_rdata``'s next state by an ``OR2x2``
+       6 to 11 low, in 2 ``OR4x1``, a ``NOR2x1``, an ``AND2x2`` and an ``AND4x1``; bits 2 to 5 taken inverted, behind
+       the read multiplexer's own inverters) is ORed into bit 0 of ``axi_rdata``'s next state by an ``OR2x2``
      - 6 gates
      - 10 address nets, 2 handshake nets, 5 inside, the register's old and new D
    * - tie-offs: every used spare input leaves its cluster's tie net
      - none
      - about 14 tie nets
 
-The estimate is therefore 18 gates and one register from the spares and about 80 nets routed again; the sign-off's goals
+The estimate is therefore 19 gates and one register from the spares and about 80 nets routed again; the sign-off's goals
 take twice that, at most 160 nets, and no cell added, removed, moved or resized.
 
+A net whose wires reach M6 or M7 cannot be routed again below M6, so the ECO taps none. The commit term's buffered net
+runs on M6 and M7 between its four loads, which is why the gate goes after the hold term's AND gate, whose output stays on
+M1 to M3, and address bits 2 to 5 (on M6 and M7 from the ports) are taken from the inverters beside the read
+multiplexer. The stage stops on any touched net with wires above M5.
+
 Timing before the first ECO run comes from the grade top's routed database with spares (the flow's extraction, func mode).
-The increment's worst path, ``obs_count[29]`` to ``obs_count[30]``, has +81.2 ps at SS, and every path from ``obs_valid``
-through the commit term to the counter +159.7 ps or more (the term leaves ``_16526_``, buffered, for the hold term's AND
-gate ``_16905_``). A spare within the 25 um reach costs the commit path the ``OR2x2`` and its two wires, 35 to 100 ps
-(Spare cells), which leaves at least 60 ps. Each QN net gains a spare input and its wire; at about 1.2 ps per um behind a
-flip-flop, a level-one ``OR4x1`` within 20 um costs the increment path at most 25 ps of its 81 ps. The detect itself has
-about 400 ps of logic and wire against 967 ps, and the read address reaches ``axi_rdata`` with +321 ps at SS in a 2 ns
-control period. Hold at FF has 42 ps or more on every counter input and 77 ps on the read data, and every new path has
-at least three gates, so no hold buffer is expected; if one is needed it is a spare ``BUFx2`` wired in the same way.
-Should the increment path fall under 20 ps, the level-one gates are moved to spares nearer the bits.
+The increment's worst path, to ``obs_count[31]``, has +107.4 ps at SS, and every path from ``obs_valid`` through the commit
+and hold terms to the counter +81.3 ps or more. A spare within the 25 um reach costs the hold term the ``OR2x2`` and its
+two wires, 35 to 100 ps (Spare cells); the nearest ``OR2x2`` to the AND gate is a few um away, which leaves about 50 ps.
+Each QN net gains a spare input and its wire; at about 1.2 ps per um behind a flip-flop, a level-one ``OR4x1`` within
+20 um costs the increment path at most 25 ps of its 107 ps. The detect itself has about 400 ps of logic and wire against
+967 ps, and the read address reaches ``axi_rdata`` with +286.5 ps at SS in a 2 ns control period. Hold at FF has 55 ps
+or more on every counter input and 86 ps on the read data, and every new path has at least three gates, so no hold
+buffer is expected; if one is needed it is a spare ``BUFx2`` wired in the same way. Should the hold term's path fall
+under 20 ps, the OR moves to the nearest spare of another cluster or the flag is taken into an ``OAI21x1`` in its place.
 
 The routing holds every wire that the ECO does not touch. The touched nets' old wires are taken out, and in a session of
 its own the design is read from the patched DEF with every other net made special, its shapes as special wires, so that
