@@ -1,6 +1,7 @@
 # spare cells
 # Clusters of spare gates and registers go where the level's registers are, module by module, and more are
-# added wherever a cell would otherwise lie farther than spare_reach from the nearest cluster. Gate inputs and
+# added wherever a register would otherwise lie farther than spare_reach from the nearest cluster. Registers
+# stand for the logic around them; the buffers of long wires between blocks need no spares of their own. Gate inputs and
 # the registers' data inputs are tied low, the gates' outputs stay open, and the gates are kept from repair. The
 # spare registers are clocked by the clock of their nearest register and join the scan chains like any other.
 set block [ord::get_db_block]
@@ -35,8 +36,8 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [spare_center $inst] x y
-  lappend logic [list $x $y]
   if {[$master isSequential]} {
+    lappend logic [list $x $y]
     set name [$inst getName]
     set module [expr {[string first . $name] > 0 ? [string range $name 0 [expr {[string first . $name] - 1}]] : "top"}]
     dict lappend modules $module [list $x $y [$inst getName]]
@@ -94,7 +95,7 @@ dict for {module registers} $modules {
   }
 }
 
-# more clusters where cells are out of reach
+# more clusters where registers are out of reach
 set reach [expr {$spare_reach * $dbu}]
 proc spare_distances {} {
   global logic centers
@@ -218,8 +219,11 @@ foreach center $centers {
   incr cluster
 }
 global_connect
+
+# The constraints name the registers of each clock, so they are read again with the spare registers in place.
+read_sdc $::env(SDC_FUNC)
 set distances [spare_distances]
-puts $report [format "%d clusters, %d cells; farthest cell %.1f um from a cluster (reach %.1f um)" $cluster $spare_count \
+puts $report [format "%d clusters, %d cells; farthest register %.1f um from a cluster (reach %.1f um)" $cluster $spare_count \
   [expr {[tcl::mathfunc::max {*}$distances] / double($dbu)}] $spare_reach]
 close $report
 puts "spares: $cluster clusters, $spare_count cells"

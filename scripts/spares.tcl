@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     lappend spares $inst
     dict incr kinds [$master getName]
     dict lappend clusters [lindex [split [$inst getName] _] 1] $center
-  } else {
+  } elseif {[$master isSequential]} {
     lappend logic $center
   }
 }
@@ -83,7 +83,7 @@ foreach inst $spares {
 puts "spares: $free free, [expr {[llength $spares] - $free - [dict get $kinds TIELOx1_ASAP7_75t_R]}] in use"
 
 # reach
-# Every cell of the level's logic has a cluster within the level's reach, as placement put them.
+# Every register of the level has a cluster within the level's reach, as placement put them.
 set spare_slack 5.0
 set means {}
 dict for {name centers} $clusters {
@@ -109,10 +109,10 @@ foreach cell $logic {
   set farthest [expr {max($farthest, $best)}]
 }
 set farthest [expr {$farthest / double($dbu)}]
-puts [format "spares: the farthest cell is %.1f um from a cluster (reach %.1f um, with %.1f um of slack for legalization)" \
+puts [format "spares: the farthest register is %.1f um from a cluster (reach %.1f um, with %.1f um of slack for legalization)" \
   $farthest $spare_reach $spare_slack]
 if {$farthest > $spare_reach + $spare_slack} {
-  lappend faults [format "a cell lies %.1f um from the nearest cluster" $farthest]
+  lappend faults [format "a register lies %.1f um from the nearest cluster" $farthest]
 }
 
 if {[llength $faults]} {
