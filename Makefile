@@ -129,6 +129,35 @@ $(RESULTS)/final/final.odb: $(ECO_START)/final.odb $(RESULTS)/synth/netlist.v fl
 	  test $${PIPESTATUS[0]} -eq 0
 $(ECO_START)/final.odb:
 	$(MAKE) final LEVEL=$(LEVEL) REVISION=final
+else ifeq ($(REVISION),eco2)
+# ECO 2 starts from the grade's routed top and changes its metal alone: the edits, the touched nets routed in
+# a session that holds every other wire, their wires spliced into the patched DEF, and the spliced design read
+# back, checked and timed. Its DEF may then differ from the start's only in the touched nets, and only on M1
+# to M5 and V1 to V4. The patched RTL is synthesized beside it for the sign-off's equivalence.
+ECO_START = build/$(LEVEL)/1ghz/final
+ECO_STEPS = ECO_START=$(ECO_START) ECO_SCRIPT=eco/eco2.tcl
+ECO_LAYERS = M1 M2 M3 M4 M5 V1 V2 V3 V4
+TECH_LEF = $(firstword $(KIT_LEFS))
+$(RESULTS)/final/final.odb: $(ECO_START)/final.odb $(RESULTS)/synth/netlist.v flow/eco_metal.tcl eco/eco2.tcl \
+  scripts/def_splice.py scripts/def_layers.py flow/corners.tcl flow/report.tcl $(LEVEL_SETTINGS)
+	@mkdir -p $(@D) $(RESULTS)/eco
+	@for step in patch route; do \
+	  $(ECO_STEPS) ECO_STEP=$$step $(LAYOUT) flow/eco_metal.tcl > $(RESULTS)/eco/$$step.log 2>&1 || \
+	    { tail -20 $(RESULTS)/eco/$$step.log; exit 1; }; \
+	  grep -E '^eco' $(RESULTS)/eco/$$step.log; \
+	done
+	$(PYTHON_EXE) scripts/def_splice.py $(RESULTS)/eco/patched.def $(RESULTS)/eco/scratch.def \
+	  $(RESULTS)/eco/touched.txt --lef $(TECH_LEF) -o $(RESULTS)/eco/eco.def
+	@for step in load final; do \
+	  $(ECO_STEPS) ECO_STEP=$$step $(LAYOUT) flow/eco_metal.tcl > $(RESULTS)/eco/$$step.log 2>&1 || \
+	    { tail -20 $(RESULTS)/eco/$$step.log; exit 1; }; \
+	  grep -E '^eco' $(RESULTS)/eco/$$step.log; \
+	done
+	$(PYTHON_EXE) scripts/def_layers.py $(ECO_START)/final.def $(@D)/final.def --lef $(TECH_LEF) \
+	  --nets $(RESULTS)/eco/touched.txt $(RESULTS)/eco/removed_nets.txt --layers $(ECO_LAYERS) | tee $(RESULTS)/eco/layers.rpt; \
+	  test $${PIPESTATUS[0]} -eq 0
+$(ECO_START)/final.odb:
+	$(MAKE) final LEVEL=$(LEVEL) REVISION=1ghz
 else
 $(RESULTS)/final/final.odb: $(RESULTS)/route/route.odb flow/final.tcl
 endif
@@ -226,8 +255,9 @@ endif
 ifneq ($(GRADE),)
 export FLAT_RUN_scatter_tile = build/signoff/scatter_tile_1ghz
 export FLAT_RUN_point_engine = build/signoff/point_engine_1ghz
-export FLAT_RUN_bushlark_scu = build/signoff/bushlark_scu_1ghz
+export FLAT_RUN_bushlark_scu = build/signoff/bushlark_scu$(if $(filter eco2,$(REVISION)),-eco2,_1ghz)
 export CELL_DB_scatter_tile = build/scatter_tile/1ghz/final/final.odb
+export CELL_DB_point_engine = build/point_engine/1ghz/final/final.odb
 endif
 
 .PHONY: scan-check reset-check flat-timing
@@ -287,6 +317,25 @@ reset-check: $(NETSIM_MODELS) $(if $(SOURCE_ROOT),$(ECO_SOURCES)/rtl.applied)
 	  if [ $$code -ne 0 ] || [ "$$verdict" != "RESET PASS" ]; then status=1; fi; \
 	done; done; exit $$status
 
+# proof of ECO 2's saturating OBS_COUNT on the patched copy of the RTL
+# The copy is named for REVISION=eco2 whatever the revision of this call, so it is made by a call of its own.
+.PHONY: eco2-formal
+eco2-formal:
+	@$(MAKE) --no-print-directory REVISION=eco2 build/eco2/src/rtl.applied
+	@bash scripts/eco2_formal.sh
+
+# OBS_COUNT at its maximum, which no bench run reaches: a wrapper of the bench loads the counter on ECO 2's RTL
+# and on its synthesized and final netlists, with the grade's partitions
+ECO2_NETSIM_MODELS = $(sort $(NETSIM_MODELS) $(NETSIM)/cells/cells_slvt.v $(NETSIM)/cells/physical_slvt.v)
+
+.PHONY: eco2-saturation
+eco2-saturation: $(ECO2_NETSIM_MODELS)
+	@$(MAKE) --no-print-directory eco-sources REVISION=eco2 || exit 1; \
+	status=0; for view in $(ECO2_VIEWS); do \
+	  SIMULATE="$(call SIMULATE,saturation_tb,1,)" scripts/eco2_saturation.sh $$view || status=1; \
+	done; exit $$status
+ECO2_VIEWS = rtl synth final
+
 # setup and hold across the hierarchy, each mode at each corner in a session of its own
 # Every copy comes from its level's sign-off run. FLAT_RUN_<level> replaces a level's run folder, as in
 # make flat-timing FLAT_RUN_scatter_tile=build/signoff/scatter_tile-base.
@@ -342,7 +391,7 @@ power-corners:
 
 # every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
 # checks; the base revision first, since a later one starts from the base's layouts
-SIGNOFF_REVISIONS = base final eco1 1ghz
+SIGNOFF_REVISIONS = base final eco1 1ghz eco2
 SIGNOFF_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
 # The sign-off command's cores, pinned so that runs repeat; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the figures.
@@ -370,7 +419,7 @@ signoff-revision:
 # the hand-off views of each revision, from its signed-off layouts: GDS, LEF, Liberty at each corner, netlist,
 # SPEF at each sign-off corner and the SDC of each mode
 HANDOFF = build/handoff
-HANDOFF_RUN = build/signoff/bushlark_scu$(if $(GRADE),_1ghz,-$(REVISION))
+HANDOFF_RUN = build/signoff/bushlark_scu$(if $(filter 1ghz,$(REVISION)),_1ghz,-$(REVISION))
 handoff:
 	@status=0; for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) handoff-revision REVISION=$$revision || status=1; \

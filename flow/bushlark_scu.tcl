@@ -80,7 +80,7 @@ set clock_buffers {
 # The 1.0 GHz grade's partitions have trees about 10 ps longer, and at 20 ps the top's registers came 13 ps over the
 # plan's insertion delay at SS; unbounded, the partitions' pins spread over 50 ps. It is bounded to 30 ps.
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
-  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 30}} $::env(REVISION)]]
+  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 30} eco2 {-max_skew 30}} $::env(REVISION)]]
 set design_repair_options {}
 set repair_after_hold 0
 set clock_balance {ctrl_clk core_clk}
