@@ -50,10 +50,10 @@ early() {
 }
 
 # lanes
-# Lanes run side by side, and the steps of a lane in series. Every step's cores are pinned, and the lanes
-# together ask for the machine's 15 cores: three each for the top's function checks, which take most of
-# the time, and two for each of the other lanes. The equivalence checker keeps its own four threads for
-# its minute or two.
+# Lanes run side by side, and the steps of a lane in series. Every step's cores are pinned: three each for
+# the top's four function checks, which take most of the time, and two for each of the other lanes. That
+# asks for 18 cores of the machine's 15 while every lane runs, and the three short lanes end in the first
+# half of the run. The equivalence checker keeps its own four threads for its minute or two.
 
 top_base_lane() {
   step function_bushlark_scu function_checks 3 bushlark_scu
@@ -65,6 +65,14 @@ top_final_lane() {
 
 top_eco1_lane() {
   step function_bushlark_scu_eco1 --after eco_sources function_checks 3 bushlark_scu_eco1
+}
+
+# ECO 2's bench cannot reach the counter's maximum, so its proof and the bench wrapper that loads the counter
+# on the RTL run beside the sign-off command's checks
+top_eco2_lane() {
+  step function_bushlark_scu_eco2 --after eco2_sources function_checks 3 bushlark_scu_eco2
+  step eco2_formal --after eco2_sources make eco2-formal
+  step eco2_saturation_rtl --after eco2_sources make eco2-saturation ECO2_VIEWS=rtl
 }
 
 point_engine_lane() {
@@ -99,19 +107,20 @@ netlist_lane() {
   done
 }
 
-lanes=(netlist_lane top_base_lane top_final_lane top_eco1_lane point_engine_lane layout_lane)
+lanes=(netlist_lane top_base_lane top_final_lane top_eco1_lane top_eco2_lane point_engine_lane layout_lane)
 
 # every step is listed before any runs, so that one whose lane dies is still counted
-steps=(eco_sources)
+steps=(eco_sources eco2_sources)
 listing=1
 for lane in "${lanes[@]}"; do
   "$lane"
 done
 listing=0
 
-# ECO 1's function checks and the grade's synthesis read the patched copy of the sources, which is made
-# once before the lanes start so that no two steps patch it at the same time.
+# ECO 1's and ECO 2's function checks and the grade's synthesis read the patched copies of the sources, which
+# are made once before the lanes start so that no two steps patch them at the same time.
 step eco_sources make eco-sources
+step eco2_sources make eco-sources REVISION=eco2
 
 lane_ids=()
 for lane in "${lanes[@]}"; do
