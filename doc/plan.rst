@@ -1113,7 +1113,7 @@ cell farthest from any, until every cell of the level has a cluster within the r
 The reach follows from a route at 1.000 ns. At SS a spare x1 gate and its driver each slow by about 1.2 ps for every um of
 wire that they drive (NAND2x1 about 6.6 ps/fF, wire 0.18 fF/um on M2), while the wire's own RC is under a picosecond up
 to 10 um. Wiring a spare at distance L into a path therefore costs the spare's own delay, 15 to 60 ps, plus about 3 ps for
-every um of L (3.6 to 4 ps behind a flip-flop), as OpenSTA gives it at SS with the flow's layer RC on hand-made netlists
+every um of L (4.1 ps behind a flip-flop at 5 um, 3.6 ps at 30 um), as OpenSTA gives it at SS with the flow's layer RC on hand-made netlists
 of a driver, the spare and one load, each joined by L um of wire:
 
 .. list-table:: Delay added by a spare at distance L, SS, M2
@@ -1161,8 +1161,8 @@ clock edge. Spares add their leakage and the spare registers' clock pins, and no
 
 The cost was estimated before the first layout with spares from the registers' counts in the synthesized netlists. The
 top would get about 23 clusters by module, the point engine 24 and the tile 19, and the reach adds a few more where the
-top's strips and the partitions' corners lie far from any register. At 22 cells and 2.58 um2 a cluster, that is about 2%
-of each level's placed cells and 0.5 to 1 point of utilization, which the utilization target does not count, since it
+top's strips and the partitions' corners lie far from any register. At 22 cells and 2.58 um2 a cluster, that is 1.4 to 2%
+of each level's placed cells before the clusters for reach and 0.5 to 1 point of utilization, which the utilization target does not count, since it
 counts the synthesized cells. ``make checks`` gives both figures for the grade and holds the spares to 1% of the placed
 cells or more, RVT, tied and open while free, and within the reach (``scripts/spares.tcl``). The figures of the layout
 are in the grade's run record.
@@ -1216,11 +1216,13 @@ net. The edits, found by query on the routed database (``eco/eco2.tcl``), are th
        ``SDFHx1`` of the counter's clock, whose QN is then the flag
      - 11 gates and 1 register
      - 32 QN nets, 10 inside the tree, the flag's D and QN
-   * - gating: the hold term (the AND gate where the commit term meets the reset and clear term) is ORed in a spare
-       ``OR2x2`` with the AND of the flag and the reset and clear term (a spare ``AND2x2``), and every load of the hold
-       term moves to the OR's output
-     - 2 gates
-     - the hold term, its gated copy, the reset and clear term and the AND's output
+   * - gating: the hold term (the AND gate where the commit term meets the reset and clear term) and the AND of the
+       flag with the reset and clear term (a spare ``AND2x2``) meet in two spare ``NOR2x1``. One drives the buffer
+       of the inverted hold term alone, in place of the hold term's inverter, whose other loads move to that buffer's
+       output; the other drives the hold term's inverter, which then gives the gated hold term to every other load
+     - 3 gates
+     - the hold term, the inverted hold term and its buffer's output, the inverter's input and output, the reset and
+       clear term and the AND's output
    * - REVISION: a read accepted at 0x024 (``axi_arvalid`` and ``axi_arready``, address bits 2 and 5 high and 3, 4 and
        6 to 11 low, in 2 ``OR4x1``, a ``NOR2x1``, an ``AND2x2`` and an ``AND4x1``; bits 2 to 5 taken inverted, behind
        the read multiplexer's own inverters) is ORed into bit 0 of ``axi_rdata``'s next state by an ``OR2x2``
@@ -1230,7 +1232,7 @@ net. The edits, found by query on the routed database (``eco/eco2.tcl``), are th
      - none
      - about 14 tie nets
 
-The estimate is therefore 19 gates and one register from the spares and about 80 nets routed again; the sign-off's goals
+The estimate is therefore 21 gates and one register from the spares, with two hold buffers, and about 80 nets routed again; the sign-off's goals
 take twice that, at most 160 nets, and no cell added, removed, moved or resized.
 
 A net whose wires reach M6 or M7 cannot be routed again below M6, so the ECO taps none. The commit term's buffered net
@@ -1239,15 +1241,16 @@ M1 to M3, and address bits 2 to 5 (on M6 and M7 from the ports) are taken from t
 multiplexer. The stage stops on any touched net with wires above M5.
 
 Timing before the first ECO run comes from the grade top's routed database with spares (the flow's extraction, func mode).
-The increment's worst path, to ``obs_count[31]``, has +107.4 ps at SS, and every path from ``obs_valid`` through the commit
-and hold terms to the counter +81.3 ps or more. A spare within the 25 um reach costs the hold term the ``OR2x2`` and its
-two wires, 35 to 100 ps (Spare cells); the nearest ``OR2x2`` to the AND gate is a few um away, which leaves about 50 ps.
-Each QN net gains a spare input and its wire; at about 1.2 ps per um behind a flip-flop, a level-one ``OR4x1`` within
-20 um costs the increment path at most 25 ps of its 107 ps. The detect itself has about 400 ps of logic and wire against
-967 ps, and the read address reaches ``axi_rdata`` with +286.5 ps at SS in a 2 ns control period. Hold at FF has 55 ps
-or more on every counter input and 86 ps on the read data, and every new path has at least three gates, so no hold
-buffer is expected; if one is needed it is a spare ``BUFx2`` wired in the same way. Should the hold term's path fall
-under 20 ps, the OR moves to the nearest spare of another cluster or the flag is taken into an ``OAI21x1`` in its place.
+The increment's worst path, to ``obs_count[31]``, has +107.4 ps at SS. The commit term, from ``obs_data[225]`` through
+the hold term, is the top's worst path at +36.2 ps, and any gate in series with it costs the gate and its two wires: an
+``OR2x2`` a few um away about 45 ps, more than the path has. The gating therefore takes the place of a cell already on
+the path (a NOR in place of the hold term's inverter on one branch, and a NOR ahead of that inverter on the other), the
+hold term's AND gate drives two spare inputs, and each spare on the path drives one load. Each QN net gains a spare input and its wire; behind a flip-flop at about 4 ps per um at 5 um, a
+level-one ``OR4x1`` within 20 um costs the increment path under 40 ps of its 107 ps. The detect itself has about 400 ps
+of logic and wire against 967 ps, and the read address reaches ``axi_rdata`` with +286.5 ps at SS in a 2 ns control
+period. Hold at FF has 55 ps or more on every counter input. The read address reaches ``axi_rdata[0]`` through the four
+new gates 1 ps after its hold time at FF, against about 20 ps more through the old multiplexer, so the read term passes
+two spare ``BUFx2`` (the runs are in ``runs/eco2.rst``).
 
 The routing holds every wire that the ECO does not touch. The touched nets' old wires are taken out, and in a session of
 its own the design is read from the patched DEF with every other net made special, its shapes as special wires, so that

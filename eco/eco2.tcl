@@ -323,10 +323,10 @@ proc eco_change {} {
   set full [eco_pin_net $register QN]
 
   # gating
-  # The hold term's own inverter, on the counter's worst path, gives way to a NOR of the hold term with the AND of
-  # the reset and clear term and the flag, and its input goes to a tie cell. The buffers of either polarity, which
-  # carry the term to most of the counter's bits, get a gate of their own, so that each spare drives one load on
-  # the worst path, and the other loads of each polarity share a second one.
+  # Two spare NORs take the hold term and the AND of the reset and clear term with the flag. One drives the buffer
+  # of the inverted hold term alone, in place of the hold term's inverter, whose other loads move to that buffer's
+  # output. The other drives the hold term's inverter, which then gives the gated hold term to every other load, so
+  # that the hold term's AND gate drives two spare inputs and each spare drives one load on the worst path.
   set loads [lmap term [$hold getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
   set inverters [lmap term $loads {expr {[string match INV* [[[$term getInst] getMaster] getName]] ? [$term getInst] : [continue]}}]
   if {[llength $inverters] != 1} {
@@ -334,58 +334,40 @@ proc eco_change {} {
   }
   set inverter [lindex $inverters 0]
   set inverted [eco_pin_net $inverter Y]
-  set buffered [lmap term $loads {expr {[string match BUF* [[[$term getInst] getMaster] getName]] ? $term : [continue]}}]
-  set others [lmap term $loads {expr {[$term getInst] eq $inverter || $term in $buffered ? [continue] : $term}}]
+  set plain [lmap term $loads {expr {[$term getInst] eq $inverter ? [continue] : $term}}]
   set inverted_loads [lmap term [$inverted getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-  set inverted_buffered [lmap term $inverted_loads {
-    expr {[string match BUF* [[[$term getInst] getMaster] getName]] ? $term : [continue]}
+  set inverted_buffers [lmap term $inverted_loads {
+    expr {[string match BUF* [[[$term getInst] getMaster] getName]] ? [$term getInst] : [continue]}
   }]
-  set inverted_others [lmap term $inverted_loads {expr {$term in $inverted_buffered ? [continue] : $term}}]
-  set inverted_hold [take_spare NOR2x1 [mean_point [concat [list [inst_point $inverter]] \
-    [lmap term $inverted_buffered {inst_point [$term getInst]}]]] "gating, inverted hold to buffers"]
-  if {[llength $inverted_others]} {
-    set inverted_rest [take_spare NOR2x1 [mean_point [concat [list [inst_point $inverter]] \
-      [lmap term $inverted_others {inst_point [$term getInst]}]]] "gating, inverted hold to others"]
+  if {[llength $inverted_buffers] != 1} {
+    error "eco: the inverted hold term has [llength $inverted_buffers] buffers among its loads"
   }
-  set groups {}
-  foreach group [list $buffered $others] name {buffered other} {
-    if {[llength $group]} {
-      lappend groups [list [take_spare OR2x2 [mean_point [concat [list [inst_point $hold_gate]] \
-        [lmap term $group {inst_point [$term getInst]}]]] "gating, hold to $name loads"] $group]
-    }
-  }
-  set spare [take_spare AND2x2 [mean_point [list [inst_point $hold_gate] [inst_point $inverted_hold]]] \
+  set inverted_buffer [lindex $inverted_buffers 0]
+  set inverted_others [lmap term $inverted_loads {expr {[$term getInst] eq $inverted_buffer ? [continue] : $term}}]
+  set to_buffer [take_spare NOR2x1 [mean_point [list [inst_point $hold_gate] [inst_point $inverted_buffer]]] \
+    "gating, inverted hold"]
+  set to_inverter [take_spare NOR2x1 [mean_point [list [inst_point $hold_gate] [inst_point $inverter]]] \
+    "gating, hold through its inverter"]
+  set spare [take_spare AND2x2 [mean_point [list [inst_point $hold_gate] [inst_point $to_buffer] [inst_point $to_inverter]]] \
     "gating, full and clear"]
   set full_hold [wire_spare $spare [list A $clear_term B $full] Y eco2_full_hold]
+
+  set buffered [eco_pin_net $inverted_buffer Y]
+  foreach term $inverted_others {
+    eco_connect [$term getInst] [[$term getMTerm] getName] $buffered
+  }
   eco_touch $inverted
   [$inverter findITerm Y] disconnect
-  set tie [nearest_tie [inst_point $inverter]]
-  $tie setDoNotTouch 0
-  eco_connect $inverter A $tie
-  eco_connect $inverted_hold A $hold
-  eco_connect $inverted_hold B $full_hold
-  eco_connect $inverted_hold Y $inverted
-  if {[llength $inverted_others]} {
-    set rest [new_net eco2_inverted_hold]
-    foreach term $inverted_others {
-      eco_connect [$term getInst] [[$term getMTerm] getName] $rest
-    }
-    eco_connect $inverted_rest A $hold
-    eco_connect $inverted_rest B $full_hold
-    eco_connect $inverted_rest Y $rest
+  eco_connect $to_buffer A $hold
+  eco_connect $to_buffer B $full_hold
+  eco_connect $to_buffer Y $inverted
+  set inverted_copy [wire_spare $to_inverter [list A $hold B $full_hold] Y eco2_inverted_hold]
+  eco_connect $inverter A $inverted_copy
+  set gated [new_net eco2_hold]
+  foreach term $plain {
+    eco_connect [$term getInst] [[$term getMTerm] getName] $gated
   }
-  set count 0
-  foreach entry $groups {
-    lassign $entry spare group
-    set gated [new_net eco2_hold_$count]
-    foreach term $group {
-      eco_connect [$term getInst] [[$term getMTerm] getName] $gated
-    }
-    eco_connect $spare A $hold
-    eco_connect $spare B $full_hold
-    eco_connect $spare Y $gated
-    incr count
-  }
+  eco_connect $inverter Y $gated
 
   set waiting $counter
   set first_level {}
