@@ -393,3 +393,91 @@ the grade's sign-off runs and own checks in the release run of commit e1cc785 (`
      - The plan says which netlist each count is from.
      - none
      - text fixed
+
+Spare cells and ECO 2
+---------------------
+
+The plan's sections on spare cells and ECO 2 (plan, 1.0 GHz grade, Spare cells, and ECO 2) and the interface manual's
+ECO 2 section were read independently before the first ECO run, with only the requirements and those texts. The
+reading worked ECO 2 through the spares, the counter's paths at 1.000 ns and the layers that the change touches. The
+covering runs are the ECO stage's runs and ECO 2's sign-off (``runs/eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - T1
+     - A cluster holds two ``OR4x1``, so the twelve that ECO 2 needs come from six clusters, and the reach rule
+       promises only the nearest within 25 um. On a square of clusters 35 um apart the fourth level-one gate would be
+       35 to 50 um from the counter and a level-two gate up to 56 um.
+     - high
+     - The ECO takes each spare by query and records its distance, and the stage fails where no spare of a kind is
+       free. The grade's clusters follow the registers of ``u_obs_input``, which put five clusters round the counter.
+     - the ECO stage's spare list (``spares_used.rpt``)
+     - level-one ``OR4x1`` 4.8 to 20.9 um, level two 21.6 and 22.0 um
+   * - T2
+     - Each QN net gains a spare input; at 4 ps per um behind a flip-flop a 50 um stub would leave the increment path
+       (+81.2 ps in the plan's first figure) under the 20 ps margin.
+     - high
+     - The spares are at most 20.9 um from their bits, and the stage's and the sign-off's timing cover every path.
+     - ECO 2's sign-off (slack) and the stage's reports
+     - met, the increment is not among the worst paths after the ECO
+   * - T3
+     - An ``OR2x2`` in series with the commit term costs 90 to 135 ps at 25 um, more than the commit path's slack, and
+       the detect could take the nearest ``OR2x2`` first.
+     - high
+     - The gating takes its spares before the detect and goes in place of cells already on the path: a spare NOR
+       replaces the hold term's inverter ahead of its buffer, a second NOR drives that inverter for the other loads,
+       and each drives one load. An OR in series gave -11.5 ps at SS in a trial.
+     - the ECO stage's runs E2 to E8 and ECO 2's sign-off
+     - met, +10.2 ps setup at SS
+   * - T4
+     - The stage routes every touched net again from scratch, so a tapped net on M6 or M7 (an address input, the
+       buffered commit term) would change V5 to M7, which the frozen table holds.
+     - high
+     - The stage refuses any touched net with wires above M5. A tap moves to a buffered copy of the signal below M6,
+       address bits 2 to 5 are taken behind their inverters, and the gate goes after the hold term's AND gate, whose
+       commit input runs on M6 and M7.
+     - ECO 2's sign-off (frozen, layers V5 to M9) and ``scripts/def_layers.py`` in the stage
+     - met, only M1 to M5 and V1 to V4 changed
+   * - T5
+     - No bench run reaches 0xFFFFFFFF (2^32 observations, 371 s at 1 GHz), so a fault in the detect or the gating
+       would pass the bench.
+     - medium
+     - A wrapper of the bench loads the counter on the RTL and on both netlists, and a k-induction proof covers every
+       value; ECO 2's sign-off plants five faults in the new logic.
+     - ``make eco2-saturation``, ``make eco2-formal``, ECO 2's sign-off (faults)
+     - met, five faults caught
+   * - T6
+     - The spare registers take the clock of their nearest register, so one near ``u_control_regs`` may be on
+       ``ctrl_clk``, and the flag must be on ``clk``.
+     - low
+     - The stage takes only a spare register whose clock root is the counter's.
+     - ECO 2's sign-off (equiv, rtl)
+     - met
+   * - T7
+     - A level-one to level-two wire of 79 um would bring the slew near the inputs' 320 ps limit.
+     - low
+     - The level-two gates are taken at the middle of their inputs.
+     - ECO 2's sign-off (electrical)
+     - met
+   * - T8
+     - The plan gave 3.6 to 4 ps per um behind a flip-flop against a table slope of 2.7 to 4.1, 35 to 100 ps for an
+       OR at up to 25 um against 90 to 135, and about 2% of the placed cells for the point engine's 1.4%.
+     - low
+     - The figures are stated once each.
+     - none
+     - text fixed
+
+The reading also found these sound: the counts of gates and nets against the goals, the decode of 0x024 and the
+polarity of the detect and the gating, the flag cycle by cycle at the maximum, at a clear, at an event at W, after a
+core reset and in test mode, the detect's own path and the REVISION path, hold on the new paths, and the spare
+registers' cost in clock power and scan. A counter clear must last two ``clk`` edges for the flag to fall before
+counting resumes, which holds in func mode since the clear is a ``ctrl_clk`` register; with ``test_mode`` high the
+control domain runs on ``clk`` and the counter clears are not specified (interface manual, Counter clears).

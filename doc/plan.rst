@@ -1241,14 +1241,14 @@ M1 to M3, and address bits 2 to 5 (on M6 and M7 from the ports) are taken from t
 multiplexer. The stage stops on any touched net with wires above M5.
 
 Timing before the first ECO run comes from the grade top's routed database with spares (the flow's extraction, func mode).
-The increment's worst path, to ``obs_count[31]``, has +107.4 ps at SS. The commit term, from ``obs_data[225]`` through
+The increment's worst path, to ``obs_count[31]``, has +101.2 ps at SS (``scripts/eco2_paths.tcl``, propagated clocks). The commit term, from ``obs_data[225]`` through
 the hold term, is the top's worst path at +36.2 ps, and any gate in series with it costs the gate and its two wires: an
 ``OR2x2`` a few um away about 45 ps, more than the path has. The gating therefore takes the place of a cell already on
 the path (a NOR in place of the hold term's inverter on one branch, and a NOR ahead of that inverter on the other), the
 hold term's AND gate drives two spare inputs, and each spare on the path drives one load. Each QN net gains a spare input and its wire; behind a flip-flop at about 4 ps per um at 5 um, a
-level-one ``OR4x1`` within 20 um costs the increment path under 40 ps of its 107 ps. The detect itself has about 400 ps
-of logic and wire against 967 ps, and the read address reaches ``axi_rdata`` with +286.5 ps at SS in a 2 ns control
-period. Hold at FF has 55 ps or more on every counter input. The read address reaches ``axi_rdata[0]`` through the four
+level-one ``OR4x1`` within 20 um costs the increment path under 40 ps of its 101 ps. The detect itself has about 400 ps
+of logic and wire against 967 ps, and the read address reaches ``axi_rdata`` with +216.9 ps at SS in a 2 ns control
+period. Hold at FF has 52.8 ps or more on every counter input and 34.5 ps on the read data. The read address reaches ``axi_rdata[0]`` through the four
 new gates 1 ps after its hold time at FF, against about 20 ps more through the old multiplexer, so the read term passes
 two spare ``BUFx2`` (the runs are in ``runs/eco2.rst``).
 

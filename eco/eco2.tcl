@@ -1,7 +1,3 @@
-# ECO 2: OBS_COUNT stops at its maximum, REVISION reads 3
-# The change is wired from spare cells where they stand. Each new gate takes the nearest free spare of its kind
-# to the pins that it joins, and every net that it needs is found by query on the routed top.
-
 set dbu [$::block getDbUnitsPerMicron]
 set used_spares [dict create]
 set spare_log {}
@@ -24,14 +20,6 @@ proc mean_point {points} {
     incr sum_y [lindex $point 1]
   }
   list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
-}
-
-proc net_points {net} {
-  set points {}
-  foreach term [$net getITerms] {
-    lappend points [inst_point [$term getInst]]
-  }
-  return $points
 }
 
 proc new_net {name} {
@@ -99,33 +87,9 @@ proc take_spare {cell point purpose {accept {}}} {
       [$term getNet] setDoNotTouch 0
     }
   }
-  lappend ::spare_log [format "%-24s %-10s %-22s %6.1f um" $purpose $cell [$best getName] \
+  lappend ::spare_log [format "%-34s %-10s %-22s %6.1f um" $purpose $cell [$best getName] \
     [expr {$best_distance / double($::dbu)}]]
   return $best
-}
-
-# the tie net of the nearest spare tie cell, which any number of inputs may share
-proc nearest_tie {point} {
-  lassign $point x y
-  set best ""
-  set best_distance Inf
-  foreach inst [$::block getInsts] {
-    if {![string match spare_c*_tie* [$inst getName]]} {
-      continue
-    }
-    lassign [inst_point $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no spare tie cell"
-  }
-  lappend ::spare_log [format "%-24s %-10s %-22s %6.1f um" "tie of the old inverter" TIELOx1 [$best getName] \
-    [expr {$best_distance / double($::dbu)}]]
-  return [eco_pin_net $best L]
 }
 
 # a spare gate wired as GATE PIN NET ... with its output on a new net
