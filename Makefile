@@ -390,7 +390,8 @@ power-corners:
 .PHONY: power-corners
 
 # every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
-# checks; the base revision first, since a later one starts from the base's layouts
+# checks; the base revision first, since a later one starts from the base's layouts, and ECO 2 with its proof and
+# the bench wrapper at the counter's maximum
 SIGNOFF_REVISIONS = base final eco1 1ghz eco2
 SIGNOFF_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
 # The sign-off command's cores, pinned so that runs repeat; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
@@ -414,6 +415,7 @@ signoff-revision:
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-tree || status=1; \
+	$(if $(filter eco2,$(REVISION)),$(MAKE) eco2-formal || status=1; $(MAKE) eco2-saturation || status=1;) \
 	exit $$status
 
 # the hand-off views of each revision, from its signed-off layouts: GDS, LEF, Liberty at each corner, netlist,

@@ -204,6 +204,39 @@ proc reach {net {depth 0}} {
   lsort -unique $ends
 }
 
+# a net followed back through buffers and inverters: its first other driver's net and the number of inversions
+proc signal_root {net} {
+  set inversions 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [eco_pin_net [$driver getInst] A]
+    } elseif {[string match INV* $master]} {
+      set net [eco_pin_net [$driver getInst] A]
+      incr inversions
+    } else {
+      break
+    }
+  }
+  list [$net getName] $inversions
+}
+
+# what a net's fan-in holds: the counter, the reset and the clear, or the commit term alone
+proc net_kind {net counter_names} {
+  set sources [support $net]
+  if {[llength [lmap source $sources {expr {$source in $counter_names ? $source : [continue]}}]]} {
+    return count
+  }
+  if {[llength [lmap source $sources {expr {[string match *obs_count_clear* $source] || [string match core_reset_n* $source] ? $source : [continue]}}]]} {
+    return clear
+  }
+  return commit
+}
+
 proc eco_change {} {
   global block
 
@@ -332,6 +365,50 @@ proc eco_change {} {
     eco_connect [$term getInst] [[$term getMTerm] getName] $gated
   }
   eco_connect $inverter Y $gated
+
+  # other entries of the commit term
+  # Synthesis may also take the commit term, not inverted, straight into a bit's increment term, as an AND with
+  # the reset and clear term. Such a term is ANDed with the inverted flag after its gate, whose input wire may run
+  # above M5.
+  set commit_root [signal_root [eco_pin_net $hold_gate [expr {$clear_pin eq "A" ? "B" : "A"}]]]
+  set not_full ""
+  foreach inst [lsort -unique $cone] {
+    if {$inst eq $hold_gate} {
+      continue
+    }
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? [$term getNet] : [continue]}}] 0]
+    if {$output eq "" || $output eq "NULL" || [net_kind $output $counter_names] eq "commit"} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [net_kind [$term getNet] $counter_names] ne "commit"} {
+        continue
+      }
+      lassign [signal_root [$term getNet]] root inversions
+      if {$root ne [lindex $commit_root 0] || ($inversions - [lindex $commit_root 1]) % 2 == 0 ||
+          ![string match AND* [[$inst getMaster] getName]]} {
+        error "eco: the commit term enters [$inst getName]/[[$term getMTerm] getName] in a form that the change does not gate"
+      }
+      if {[lsearch -not -inline -all [reach $output] u_obs_input.obs_count*] ne {}} {
+        error "eco: [$inst getName] reaches registers other than the counter"
+      }
+      if {$not_full eq ""} {
+        set spare [take_spare INVx1 [inst_point $register] "gating, inverted flag"]
+        set not_full [wire_spare $spare [list A $full] Y eco2_not_full]
+      }
+      set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      set spare [take_spare AND2x2 [mean_point [concat [list [inst_point $inst]] [lmap load $loads {inst_point [$load getInst]}]]] \
+        "gating, [plain_name $inst] term"]
+      set gated [new_net eco2_term_[llength $::spare_log]]
+      foreach load $loads {
+        eco_connect [$load getInst] [[$load getMTerm] getName] $gated
+      }
+      eco_connect $spare A $output
+      eco_connect $spare B $not_full
+      eco_connect $spare Y $gated
+      puts "eco: the commit term also enters [plain_name $inst]/[[$term getMTerm] getName], gated after it"
+    }
+  }
 
   set waiting $counter
   set first_level {}

@@ -417,6 +417,8 @@ if {$step eq "final"} {
   }
 
   # final database
+  # The DEF carries no routing layers, so the design's own are set again for the checks that read them.
+  set_routing_layers -signal $signal_layers -clock $clock_layers
   write_db $results/final.odb
   write_def $results/final.def
   write_verilog $results/final.v
