@@ -185,10 +185,13 @@ $(RESULTS)/%.odb:
 # a picture of the final layout, drawn from its GDS by KLayout
 # The straps drawn are those of M8 and M9 at the top and of M5 in a partition, as GDS layer and datatype.
 PICTURE_LAYERS = $(if $(filter bushlark_scu,$(LEVEL)),80/0 90/0,50/0)
+# The grade's pictures mark its spare cells instead, and carry the revision in their names.
+PICTURE_MARK = $(if $(GRADE),'spare_c',$(if $(filter bushlark_scu,$(LEVEL)),'u_map_pipe\.'))
 picture: $(RESULTS)/final/final.gds flow/picture.py
 	@mkdir -p doc/images
-	$(PYTHON_EXE) flow/picture.py $< doc/images/$(TOP).png --width $(if $(filter bushlark_scu,$(LEVEL)),720,400) \
-	  --macro-lefs $(PLATFORM_DIR)/lef --straps $(PICTURE_LAYERS) $(if $(filter bushlark_scu,$(LEVEL)),--mark 'u_map_pipe\.')
+	$(PYTHON_EXE) flow/picture.py $< doc/images/$(TOP)$(if $(GRADE),_$(REVISION)).png \
+	  --width $(if $(filter bushlark_scu,$(LEVEL)),720,400) \
+	  --macro-lefs $(PLATFORM_DIR)/lef --straps $(PICTURE_LAYERS) $(if $(PICTURE_MARK),--mark $(PICTURE_MARK))
 
 # a trial global route of the placed design, for congestion
 congestion: $(RESULTS)/place/place.odb
