@@ -522,3 +522,33 @@ verdicts: tile 96.7% (controls 100%), point engine 96.7% (95%), top 93.3% (80%).
 the base tile, the final point engine and ECO 1's top. The comparison was made on the mutant tables
 (``build/signoff/LEVEL_1ghz/mutants/mutants.csv`` against ``scatter_tile-base``, ``point_engine-final`` and
 ``bushlark_scu-eco1``), by number, verdict and source line.
+
+ECO 2
+-----
+
+ECO 2's RTL is ECO 1's with the saturating counter and REVISION 3. Its function checks
+(``signoff run signoff/bushlark_scu_eco2.toml --only lock,design,bench,coverage,mutants`` on the RTL and bench of commit d27d848, unchanged since) drew no mutant
+in the new logic: every mutant of ``obs_input`` lies in the framing (lines 59 and 114), and the survivors are top 6, 9,
+91, 98, 100 and 109, argued above for ECO 1's top. The figures were 93.3% (28 of 30, two proved equivalent) and 80%
+(16 of 20), lines 100% and branches 99.59%. The saturated branch of the counter is not reachable by any bench run, so
+ECO 2's sign-off plants five faults in the new logic instead (``[[fault]]`` in ``signoff/bushlark_scu_eco2.toml``,
+patches in ``eco/faults/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - ``eco2_stops_one_below``: the flag is set at 0xFFFFFFFE
+     - ``make eco2-formal`` (``event_increments``)
+   * - ``eco2_wraps``: no flag, the counter wraps to 0
+     - ``make eco2-formal`` (``event_at_maximum_holds``)
+   * - ``eco2_detect_bit_missing``: the detect leaves out bit 17
+     - ``make eco2-formal`` (``event_increments``, stuck at 0xFFFDFFFF)
+   * - ``eco2_clear_ignored_at_max``: at the maximum a clear does not load 0
+     - ``make eco2-formal`` (``clear_loads_zero``)
+   * - ``eco2_revision_still_2``
+     - the bench (registers and cold runs read REVISION)
+
+The bench wrapper at the maximum (``make eco2-saturation``) fails on each of the five as well. The proof does not cover
+REVISION, and the bench alone cannot tell the counter of ECO 2 from ECO 1's below the maximum.

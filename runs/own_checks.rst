@@ -503,6 +503,34 @@ Two faults of these checks showed on the grade's first layouts and were mended b
 ``make power-corners`` was run for ECO 1 and for the grade on the release run's sign-off runs; the figures are in
 ``runs/grade_1ghz.rst``.
 
+Spares and ECO 2
+----------------
+
+``make checks`` on the grade's final layouts counts the spare cells of each level (``scripts/spares.tcl``): at least 1%
+of the placed cells, every one RVT, free gates with every input on a spare tie cell and no load, registers with a clock,
+an enable and a chain input, and every register within the reach of a cluster, with 5 um for legalization. It gives the
+utilization with and without the spares as well (``scripts/utilization.tcl``). Run on the release 1.2 grade tile, which
+has no spares, it fails::
+
+    FAIL spares: no spare cells
+
+ECO 2 adds two checks of its own, which ``make signoff`` runs with the others of that revision:
+
+* ``make eco2-formal`` proves the counter's next state and the commit spacing on ``obs_input`` by k-induction
+  (SymbiYosys, smtbmc with z3, ``tests/formal``). Its script fails on a missing tool or source, a time-out and an
+  undecided proof as well as on a counterexample; each of the four counter faults of ECO 2's sign-off gives an
+  induction counterexample (``FORMAL FAIL prove:UNKNOWN (u_obs_count_props.event_increments) after 1 s`` for a detect with bit 17 missing), since
+  the base case can never reach 0xFFFFFFFF from reset.
+* ``make eco2-saturation`` runs a wrapper of the top bench that loads the counter by deposit (the RTL's ``obs_count``,
+  and on each netlist the state of the 32 counter flip-flops, found by ``scripts/eco2_deposit.py``) and checks every
+  case of the interface manual's ECO 2 table and a load of 0xFFFFFFFF minus 2^i for each bit i. It passes on ECO 2's
+  RTL, synthesized and final netlists, and fails on the grade's netlists, which wrap (``register 014: expected
+  ffffffff ... read 00000000``), and on each of the five planted faults. The deposit script fails unless it finds
+  exactly the 32 counter flip-flops.
+
+The scan shift through every chain of ECO 2's routed netlist passes with the flag register, a spare register that
+stays on its chain, and the four-state reset passes on ECO 2's RTL, synthesized and routed netlists.
+
 Open points
 -----------
 
