@@ -8,7 +8,8 @@ file mkdir $results
 # Repair and the tree builder name the cells that they add by a prefix and a serial number, and synthesis
 # names its cells _N_ or after the RTL register and hierarchy. Tie cells are known by their master, since
 # repair names each copy after the instance it feeds. A clock gate outside the RTL's clock_gate wrapper
-# (u_icg) is a clone of the tree builder. Each rule matches the master's type and name, then the
+# (u_icg) is a clone of the tree builder. The grade's spare cells, tie cells among them, are named by their
+# cluster. Each rule matches the master's type and name, then the
 # instance's name, and the first rule that matches decides.
 set kinds {
   logic "synthesized logic"
@@ -18,6 +19,7 @@ set kinds {
   ports "port buffers"
   clock "clock tree"
   ties "tie cells"
+  spares "spare cells"
   macros "macros and partitions"
   taps "taps and endcaps"
   fill "fill"
@@ -26,6 +28,7 @@ set rules {
   macros    {^BLOCK }                 {.}
   taps      {^CORE_WELLTAP }          {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_}
   fill      {^CORE_SPACER }           {^FILLER_}
+  spares    {^CORE}                   {^spare_c[0-9]+_}
   ties      {^CORE_TIE(HIGH|LOW) }    {.}
   hold      {^CORE }                  {^hold[0-9]+$}
   setup     {^CORE }                  {^(rebuffer|remap|split|clone)[0-9]+$}
