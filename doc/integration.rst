@@ -519,6 +519,22 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
 
 The grade's hand-off views are in ``build/handoff/1ghz/``.
 
+ECO 2
+-----
+
+ECO 2 changes the grade in metal alone: OBS_COUNT stops at 0xFFFFFFFF and REVISION reads 3 (interface manual,
+Saturating OBS_COUNT); every other register, port and cycle is the grade's. For the chip:
+
+* The LEF view is the grade's and the base's in outline and pins (``make handoff`` compares it), and no cell is added,
+  removed, moved or resized, so the chip's floorplan, routing and power connection stay as they are.
+* A re-spin of a chip with the grade re-makes the M1 to M5 and V1 to V4 masks of the block; V5 to V8, M6 to M9 and every
+  base layer stay. The block's top routes no signal above M7, and its M8 and M9 mesh is unchanged.
+* The Liberty views, the netlist and the SPEF are ECO 2's own (``build/handoff/eco2/``) and must replace the grade's in
+  the chip's timing: the block's paths from ``obs_data`` and ``obs_valid`` to the counter have less setup slack, and the
+  read data path has one more stage of delay. The constraints are the grade's (``func_1ghz.sdc``, ``shift.sdc``).
+* 25 of the top's 726 spare cells are used, and 635 spare gates and registers stay free at the top for a later change,
+  beside those of the partitions.
+
 Views
 -----
 

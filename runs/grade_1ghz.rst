@@ -254,3 +254,77 @@ What was not run
 
 The plan's Vt trial estimated hold at FF and power on the released layouts only. No ECO stage was needed: every level
 met timing after its own repair. The trials' figures are on the flow's extraction, not the sign-off's.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 builds the grade again from its own synthesis with spare clusters at every level (plan, 1.0 GHz grade,
+Spare cells). The synthesized netlists are release 1.2's byte for byte; the spares come in at placement, and every
+later stage follows from there. The figures are those of the release run of commit bdae8e6 (``runs/signoff_release.rst``)
+against release 1.2's run of e1cc785.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, 1.2 / 1.3
+     - point engine, 1.2 / 1.3
+     - top, 1.2 / 1.3
+   * - spare clusters, cells
+     - none / 16, 352
+     - none / 33, 726
+     - none / 33, 726
+   * - spares' share of the placed cells
+     - 1.69%
+     - 1.81%
+     - 2.58%
+   * - placed cells
+     - 20,355 / 20,770
+     - 39,442 / 40,029
+     - 26,145 / 28,183
+   * - utilization, synthesized cells / with spares / with every cell of layout
+     - 54.5 / -, 57.3% / 54.5, 55.3, 58.1%
+     - 56.3 / -, 58.9% / 56.3, 57.1, 59.7%
+     - 17.1 / -, 23.2% / 17.1, 17.7, 23.8%
+   * - setup at SS (sign-off)
+     - +69.6 / +51.8 ps
+     - +56.0 / +67.9 ps
+     - +49.6 / TOP_SETUP ps
+   * - hold at FF (sign-off)
+     - +10.0 / +10.5 ps
+     - +8.5 / +7.7 ps
+     - +9.2 / TOP_HOLD ps
+   * - SLVT cells
+     - 0 / 0
+     - 0 / 422 (1.1%)
+     - 155 / TOP_SLVT
+   * - power in func mode at TT (sign-off)
+     - 22.42 / 22.43 mW
+     - 29.22 / 29.61 mW
+     - 126.12 / TOP_POWER mW
+   * - wire length
+     - 144,990 / 145,640 um
+     - 318,700 / 329,270 um
+     - 313,060 / TOP_WIRE um
+
+The spares cost little area: 2.58 um2 a cluster, 41, 85 and 85 um2 by level, 0.6 to 0.8 points of utilization, which
+the target leaves out since it counts the synthesized cells. Their leakage is that of 22 RVT cells a cluster
+(``make power-corners``, below). The 66 spare registers of each partition and of the top are sinks of the trees and
+links of the chains: the tile's chains hold 4,536 registers against 4,504 before, the point engine's 9,220 against
+9,154, and the top's 4,688 against 4,622. The placements moved round the clusters, so every later stage differs from release 1.2:
+the point engine's first setup round then left the margin unmet, and its second round took 422 SLVT cells, where release
+1.2's had none; its hold at FF fell to +7.7 ps. The top grew by 2,038 placed cells, 726 of them spares and most of the
+rest hold and repair buffers; its setup at SS fell from +49.6 to TOP_SETUP ps on the port paths into the counter.
+
+Two faults of the flow showed on the first layouts with spares and were mended before the release run: the dead-cell
+sweep after placement stopped on the dont_touch spares (``ODB-0362 Attempt to destroy dont_touch instance
+spare_c00_inv_0``), and now keeps them; and the spare registers of the top's control clock met the constraints read
+before they existed (``There are 2 register/latch pins with multiple clocks``), so the constraints are read again after
+the spares are built. A first reach held over every cell put 73 clusters (1,606 cells) at the top, 53 of them for the
+buffers of long wires between blocks; the reach is now held over the registers, which gave 33. In the second repair
+round registers, latches and clock gates now keep their Vt, so the core reset synchronizer's output register is no
+longer SLVT. The tile's ``rtl`` check paired bits 47:46 of the other lane's product registers on the new layout
+(``4 of 4658 registers' next states differ from the RTL: g_lane[0].u_lane.u_fma.product_2[46] ...``), so its
+``[[retimed]]`` entry names the product registers of both lanes.
+
+Release 1.2's grade stays buildable from commit e1cc785, whose flow has no spares.

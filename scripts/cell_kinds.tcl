@@ -32,7 +32,7 @@ set rules {
   ties      {^CORE_TIE(HIGH|LOW) }    {.}
   hold      {^CORE }                  {^hold[0-9]+$}
   setup     {^CORE }                  {^(rebuffer|remap|split|clone)[0-9]+$}
-  repeaters {^CORE }                  {^(load_slew|max_length|wire)[0-9]+$|^scan_en_buffer_}
+  repeaters {^CORE }                  {^(load_slew|max_length|max_cap|wire)[0-9]+$|^scan_en_buffer_}
   ports     {^CORE }                  {^(input|output)[0-9]+$}
   clock     {^CORE }                  {^clkbuf_|^clkload[0-9]+$|_balance[0-9]+$}
   clock     {^CORE ICG}               {^(?!.*\.u_icg$)}
