@@ -400,7 +400,7 @@ Spare cells and ECO 2
 The plan's sections on spare cells and ECO 2 (plan, 1.0 GHz grade, Spare cells, and ECO 2) and the interface manual's
 ECO 2 section were read independently before the first ECO run, with only the requirements and those texts. The
 reading worked ECO 2 through the spares, the counter's paths at 1.000 ns and the layers that the change touches. The
-covering runs are the ECO stage's runs and ECO 2's sign-off (``runs/eco2.rst``).
+covering runs are the ECO stage's runs and ECO 2's sign-off in the release run of bdae8e6 (``runs/eco2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,7 @@ covering runs are the ECO stage's runs and ECO 2's sign-off (``runs/eco2.rst``).
      - high
      - The spares are at most 20.9 um from their bits, and the stage's and the sign-off's timing cover every path.
      - ECO 2's sign-off (slack) and the stage's reports
-     - met, the increment is not among the worst paths after the ECO
+     - met, the increment +76.7 ps at SS after the ECO against +101.2 before
    * - T3
      - An ``OR2x2`` in series with the commit term costs 90 to 135 ps at 25 um, more than the commit path's slack, and
        the detect could take the nearest ``OR2x2`` first.
@@ -436,7 +436,7 @@ covering runs are the ECO stage's runs and ECO 2's sign-off (``runs/eco2.rst``).
        replaces the hold term's inverter ahead of its buffer, a second NOR drives that inverter for the other loads,
        and each drives one load. An OR in series gave -11.5 ps at SS in a trial.
      - the ECO stage's runs E2 to E8 and ECO 2's sign-off
-     - met, +10.2 ps setup at SS
+     - met, +9.8 ps setup at SS (release run of bdae8e6)
    * - T4
      - The stage routes every touched net again from scratch, so a tapped net on M6 or M7 (an address input, the
        buffered commit term) would change V5 to M7, which the frozen table holds.

@@ -210,6 +210,76 @@ standard-cell area, without fill and taps.
      - 0
      - 3,698
      - PASS, release run of e1cc785 (tree bounded to 30 ps)
+   * - 19
+     - scatter_tile (grade with spares)
+     - GDS
+     - +51.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 3,381
+     - PASS, release run of bdae8e6; clock targets missed (SRAM clock 46 ps late)
+   * - 20
+     - point_engine (grade with spares)
+     - GDS
+     - +67.9
+     - 0
+     - +7.7
+     - -
+     - 0
+     - 6,652
+     - PASS, release run of bdae8e6
+   * - 21
+     - bushlark_scu (grade with spares)
+     - GDS
+     - +29.2
+     - 0
+     - +10.7
+     - -
+     - 0
+     - 3,880
+     - PASS, release run of bdae8e6; clock targets missed (insertion 399.2 ps)
+   * - 22
+     - bushlark_scu (ECO 2, E2)
+     - ECO
+     - -11.5
+     - -
+     - +0.8
+     - -
+     - -
+     - -
+     - stage only: an OR in series with the hold term
+   * - 23
+     - bushlark_scu (ECO 2, E5)
+     - ECO
+     - +8.5
+     - 0
+     - +17.7
+     - -
+     - 0
+     - -
+     - sign-off stopped part-way when the layout was replaced; its timing gave +1.8 ps at SS
+   * - 24
+     - bushlark_scu (ECO 2, E8)
+     - GDS
+     - +16.6
+     - 0
+     - +10.8
+     - -
+     - 0
+     - -
+     - FAIL equiv (bit 1 takes the commit term straight in), then fixed in E9
+   * - 25
+     - bushlark_scu (ECO 2, E9)
+     - GDS
+     - +9.8
+     - 0
+     - +10.7
+     - -
+     - 0
+     - 3,880
+     - PASS, release run of bdae8e6; 87 nets rerouted, no cell changed
 
 The records of the runs that decided something:
 
@@ -219,4 +289,6 @@ The records of the runs that decided something:
 * ``signoff_base.rst``: the base revision's clean ``make signoff`` with the plan's clock trees.
 * ``signoff_release.rst``: the release runs of ``make signoff``, the final top's clock skew and its fix.
 * ``eco1.rst``: ECO 1, the scripted change of the final revision's routed top.
-* ``grade_1ghz.rst``: the 1.0 GHz grade, from the released layouts' timing at 1.000 ns to its release run.
+* ``grade_1ghz.rst``: the 1.0 GHz grade, from the released layouts' timing at 1.000 ns to its release run, and the grade
+  with spares.
+* ``eco2.rst``: ECO 2, the metal-only change of the grade's routed top from its spares.

@@ -1,5 +1,5 @@
 ECO 2: saturating OBS_COUNT in metal alone
-=========================================
+==========================================
 
 ECO 2 (interface manual, Saturating OBS_COUNT) is made on the 1.0 GHz grade's routed top with spares as a metal-only
 stage: ``eco/eco2.tcl`` finds the counter, its hold and commit terms, the read data register and the spares by query,
@@ -114,7 +114,12 @@ extraction, with propagated clocks, in func mode.
      - +34.5
      - +26.5 (``axi_rdata[0]``, behind the two spare buffers)
 
-SIGNOFF_TIMING
+The release run's sign-off of ECO 2 (``build/signoff/bushlark_scu-eco2``) gives setup +9.8 ps at SS and hold +10.7 ps at
+FF over every mode and corner, against +29.2 and +10.7 ps for the grade top, whose worst setup path lies elsewhere; ECO
+2's worst is ``obs_data[225]`` to ``obs_count[8]`` through the new NOR. Flat timing at 1.000 ns gives ECO 2 +21.4 ps
+setup at SS and +7.7 ps hold at FF, the grade +16.2 and +7.7 ps. The frozen table passed (12 of 12 items: base_layers,
+pins, pin_order, outline and the eight held layers) and the goals gave ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` 0 and ``nets_rerouted`` 87 (goal 160).
 
 Runs that decided
 -----------------

@@ -289,32 +289,34 @@ against release 1.2's run of e1cc785.
    * - setup at SS (sign-off)
      - +69.6 / +51.8 ps
      - +56.0 / +67.9 ps
-     - +49.6 / TOP_SETUP ps
+     - +49.6 / +29.2 ps
    * - hold at FF (sign-off)
      - +10.0 / +10.5 ps
      - +8.5 / +7.7 ps
-     - +9.2 / TOP_HOLD ps
+     - +9.2 / +10.7 ps
    * - SLVT cells
      - 0 / 0
      - 0 / 422 (1.1%)
-     - 155 / TOP_SLVT
+     - 155 (0.6%) / 137 (0.5%)
    * - power in func mode at TT (sign-off)
      - 22.42 / 22.43 mW
      - 29.22 / 29.61 mW
-     - 126.12 / TOP_POWER mW
+     - 126.12 / 126.68 mW
    * - wire length
      - 144,990 / 145,640 um
      - 318,700 / 329,270 um
-     - 313,060 / TOP_WIRE um
+     - 313,060 / 316,250 um
 
 The spares cost little area: 2.58 um2 a cluster, 41, 85 and 85 um2 by level, 0.6 to 0.8 points of utilization, which
 the target leaves out since it counts the synthesized cells. Their leakage is that of 22 RVT cells a cluster
-(``make power-corners``, below). The 66 spare registers of each partition and of the top are sinks of the trees and
+(``make power-corners``, below). ``make power-corners REVISION=1ghz`` gives the flat hierarchy 135.31 mW in func mode at
+TT against release 1.2's 134.44 mW, and leakage at SS 0.638 mW against 0.592 mW, most of the rise from the point
+engine's new SLVT cells. The 66 spare registers of each partition and of the top are sinks of the trees and
 links of the chains: the tile's chains hold 4,536 registers against 4,504 before, the point engine's 9,220 against
 9,154, and the top's 4,688 against 4,622. The placements moved round the clusters, so every later stage differs from release 1.2:
 the point engine's first setup round then left the margin unmet, and its second round took 422 SLVT cells, where release
 1.2's had none; its hold at FF fell to +7.7 ps. The top grew by 2,038 placed cells, 726 of them spares and most of the
-rest hold and repair buffers; its setup at SS fell from +49.6 to TOP_SETUP ps on the port paths into the counter.
+rest hold and repair buffers; its setup at SS fell from +49.6 to +29.2 ps on the port paths into the counter.
 
 Two faults of the flow showed on the first layouts with spares and were mended before the release run: the dead-cell
 sweep after placement stopped on the dont_touch spares (``ODB-0362 Attempt to destroy dont_touch instance
@@ -326,5 +328,38 @@ round registers, latches and clock gates now keep their Vt, so the core reset sy
 longer SLVT. The tile's ``rtl`` check paired bits 47:46 of the other lane's product registers on the new layout
 (``4 of 4658 registers' next states differ from the RTL: g_lane[0].u_lane.u_fma.product_2[46] ...``), so its
 ``[[retimed]]`` entry names the product registers of both lanes.
+
+The own clock targets (``make clock-tree REVISION=1ghz``, ``scripts/clock_targets.tcl``) are missed with spares,
+where release 1.2 met them, and the grade is therefore not signed off in this release (``signoff/pending``):
+
+.. list-table:: Clock insertion and skew at SS, func mode, every register and macro pin (ps)
+   :header-rows: 1
+
+   * - group
+     - release 1.2
+     - release 1.3
+     - targets
+   * - top ``core_clk``
+     - 347.1 to 367.6, skew 20.4
+     - 369.4 to 399.2, skew 29.8
+     - 380, 35
+   * - tile (each)
+     - skew 18.3
+     - skew 61.9 (``u_sram1.u_macro/clk`` 387.1 in ``u_tile0``, the registers 325.2 to 340.7)
+     - 400, 20
+   * - every ``core_clk`` sink
+     - 345.4 to 374.1, skew 28.7
+     - 325.2 to 400.7, skew 75.5
+     - 400, 55
+
+At FF the top reaches 254.4 ps (target 240) and the tiles' skew 62.8 ps. In each tile one SRAM's clock pin now comes
+46 ps after the registers: the tree builder puts the SRAMs on a macro tree of their own, and with the placement moved
+round the spares that tree came out late. At the top the 64 spare registers of ``core_clk`` in the strips lengthened
+the tree bounded to 30 ps by about 30 ps. Sign-off timing, which times the SRAMs' own arcs, passes at every level, and
+so does flat timing. One attempt was made after the release run, on a copy of the grade: the tile's SRAM clock pins were
+held off the tree builder and hung on the nearest leaf afterwards. The SRAMs then came 33 to 45 ps after the registers
+(246.9 to 259.7 ps against 196.8 to 214 ps in the tile alone), no better, so it was not kept. Still to be tried: the
+SRAMs on leaves of their own, balanced against the registers, and at the top spare registers only where a module's
+registers are, or tied off and joined to a leaf by the ECO that takes them.
 
 Release 1.2's grade stays buildable from commit e1cc785, whose flow has no spares.

@@ -156,3 +156,77 @@ The hand-off rule of e1cc785 copied the 900 MHz func constraints into the grade'
 writes the grade's own, the same clone was fast-forwarded to 4a55ef3 (documents and that rule) and ``make
 handoff-revision REVISION=1ghz`` and ``make compare-views`` were run again: nothing was rebuilt, the grade's
 ``bushlark_scu_func.sdc`` equals ``constraints/bushlark_scu/func_1ghz.sdc``, and the three comparisons passed.
+
+Release 1.3: run of bdae8e6
+---------------------------
+
+A fresh clone of commit bdae8e6 with an empty build folder and the lock beside it::
+
+    make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
+    make handoff THREADS=8
+    make power-corners REVISION=1ghz THREADS=4
+    make power-corners REVISION=eco2 THREADS=4
+    make cell-kinds REVISION=1ghz THREADS=4
+    make cell-kinds REVISION=eco2 THREADS=4
+
+``make signoff`` ran 8,111 s and exited 2: every level gave SIGNOFF PASS, and every own check passed but the clock
+targets of the grade and of ECO 2. ``make handoff`` exited 0 and found every later revision's LEF equal to the base's
+(1,191 pins). The first ``make cell-kinds`` failed on the spares, which it had no kind for, and on one repair buffer
+(``max_cap2612``); commits 20d8fa4 and the next gave them kinds, and on the same clone, fast-forwarded, both counts
+passed without rebuilding anything. CI ran beside the release run on its own fresh clone of bdae8e6 with an empty HOME
+(``.ci/run``): 28 passed, 0 failed in 1,011 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS point_engine-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco1: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS scatter_tile_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco2: 31 passed; not applicable: antenna, rebuilt, record
+
+With ``--record`` the record check is not run; it rewrote ``runs/signoff.csv``, whose base, final and ECO 1 rows came
+out equal to release 1.2's (and so to release 1.1's) in every figure, while the grade's rows changed with the spares and
+ECO 2's were added.
+
+.. list-table:: Own checks of the release run
+   :header-rows: 1
+
+   * - revision
+     - scan shift
+     - four-state reset
+     - flat timing, setup SS / hold FF (ps)
+     - clock targets
+   * - base
+     - PASS
+     - PASS (12 runs)
+     - +41.2 / +8.9
+     - PASS
+   * - final
+     - PASS
+     - PASS
+     - +60.2 / +8.8
+     - PASS
+   * - ECO 1
+     - PASS
+     - PASS
+     - +60.2 / +8.8
+     - PASS
+   * - grade with spares
+     - PASS
+     - PASS
+     - +16.2 / +7.7
+     - FAIL: tiles' skew 61.9 ps (20), top ``core_clk`` 399.2 ps (380) at SS
+   * - ECO 2
+     - PASS
+     - PASS
+     - +21.4 / +7.7
+     - FAIL: the grade's figures
+
+ECO 2's proof (``FORMAL PASS``) and its bench wrapper on the RTL, the synthesized and the final netlists (``SATURATION
+PASS`` on each) passed in the same run. The clock misses stand in ``signoff/pending``; their causes and the one attempt
+made since are in ``runs/grade_1ghz.rst``.
