@@ -509,13 +509,15 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
      - the grade's own, from its routed layout; the chip's timing must read these, not ECO 1's
    * - clock insertion delay, mean at the registers, SS / FF
      - ECO 1: ``core_clk`` 354.4 / 222.4 ps, ``ctrl_clk`` 394.3 / 206.7 ps
-     - ``core_clk`` 359.7 / 224.3 ps, ``ctrl_clk`` 379.7 / 210.5 ps (every register of the hierarchy, ``make clock-tree``)
+     - ``core_clk`` 352.3 / 221.7 ps, ``ctrl_clk`` 404.1 / 222.8 ps (every register and macro pin of the hierarchy,
+       ``make clock-tree``; the own targets are missed, README)
    * - Vt mix
      - LVT and RVT
-     - LVT and RVT, with SLVT on 155 of the top's 26,145 cells (0.6%) and none in the partitions
+     - LVT and RVT, with SLVT on 137 of the top's 28,183 cells (0.5%), 422 of the point engine's 40,029 (1.1%) and none
+       in the tile; spare clusters of RVT cells at every level
    * - power in func mode at TT
      - ECO 1: 115.83 mW (``make power-corners``)
-     - 134.44 mW; 115.00 mW at SS and 163.60 mW at FF
+     - 135.31 mW; 115.71 mW at SS and 164.68 mW at FF
 
 The grade's hand-off views are in ``build/handoff/1ghz/``.
 

@@ -1,13 +1,16 @@
-Bushlark-SCU release 1.2
+Bushlark-SCU release 1.3
 ========================
 
-Release 1.2 delivers the three revisions of Bushlark-SCU and its 1.0 GHz grade at commit e1cc785: the base revision;
-the final revision, which adds Huber weighting of every observation in the point engine inside the base's outline and
-pins; ECO 1, made as an ECO on the final revision's routed top, in which a write clears OBS_COUNT and FRAME_ERRORS and
-REVISION reads 2; and the grade, ECO 1's function laid out anew at every level for a 1.000 ns core clock at SS in the
-same outline and pins. Every level was built from a fresh clone of that commit with an empty build folder and signed
-off by one ``make signoff`` run (``runs/signoff_release.rst``). Releases 1.0 and 1.1 stand, and the released revisions'
-sign-off figures came out equal to theirs in every row of ``runs/signoff.csv``.
+Release 1.3 delivers Bushlark-SCU at commit bdae8e6: the base revision; the final revision, which adds Huber weighting of
+every observation in the point engine inside the base's outline and pins; ECO 1, made on the final revision's routed
+top, in which a write clears OBS_COUNT and FRAME_ERRORS and REVISION reads 2; the 1.0 GHz grade, ECO 1's function laid
+out anew at every level for a 1.000 ns core clock at SS, now with spare cells at every level; and ECO 2, made in metal
+alone on the grade's routed top from its spares, in which OBS_COUNT stops at 0xFFFFFFFF and REVISION reads 3. Every
+level was built from a fresh clone of that commit with an empty build folder by one ``make signoff`` run
+(``runs/signoff_release.rst``), and every level gave SIGNOFF PASS. The base, final and ECO 1 revisions are signed off,
+with sign-off figures equal to release 1.1's in every row of ``runs/signoff.csv``. The grade with spares and ECO 2 miss
+the project's own clock targets and are therefore not signed off (Open items). Release 1.2's grade, without spares,
+stays signed off and can be built from its commit e1cc785.
 
 Delivered
 ---------
@@ -19,12 +22,17 @@ Delivered
      - where
    * - RTL of the base and final revisions, one module per file; the revision package selects the weighting
      - ``rtl/``, ``rtl/revision/base``, ``rtl/revision/final``
-   * - ECO 1: patches of the RTL and of the top-level bench, which make applies to a copy of the sources; the edits of
-       the routed top and the ECO stage; the faults that its sign-off plants
-     - ``eco/``, ``flow/eco.tcl``; the ECO's record in ``runs/eco1.rst``
-   * - the 1.0 GHz grade: its constraints, its settings in the flow (``REVISION=1ghz``), its sign-off configurations
-     - ``constraints/*/func_1ghz.sdc``, ``flow/``, ``signoff/*_1ghz.toml``; its record in ``runs/grade_1ghz.rst``
-   * - specification: the plan with its floorplan, clocking, power, size and the grade; the interface manual
+   * - ECO 1 and ECO 2: patches of the RTL and of the top-level bench, which make applies to copies of the sources; the
+       edits of the routed tops and their stages; the faults that their sign-offs plant
+     - ``eco/``, ``flow/eco.tcl``, ``flow/eco_metal.tcl``; the records ``runs/eco1.rst`` and ``runs/eco2.rst``
+   * - ECO 2's proof of the counter and the bench wrapper that loads it
+     - ``tests/formal``, ``tests/eco2``, ``make eco2-formal eco2-saturation``
+   * - the 1.0 GHz grade: its constraints, its settings in the flow (``REVISION=1ghz``) with the spare cells, its sign-off
+       configurations
+     - ``constraints/*/func_1ghz.sdc``, ``flow/``, ``flow/spares.tcl``, ``signoff/*_1ghz.toml``; its record in
+       ``runs/grade_1ghz.rst``
+   * - specification: the plan with its floorplan, clocking, power, size, the grade, the spare cells and ECO 2; the
+       interface manual
      - ``doc/plan.rst``, ``doc/interface.rst``
    * - integration notes and design review
      - ``doc/integration.rst``, ``doc/design_review.rst``
@@ -32,27 +40,27 @@ Delivered
      - ``model/``, ``tb/``, ``tests/``
    * - constraints by level and mode, the layout flow, the project's own checks
      - ``constraints/``, ``flow/``, ``scripts/``, ``tools/``
-   * - sign-off configurations of every level and revision
-     - ``signoff/``
-   * - hand-off views, written by ``make handoff`` from the signed-off layouts: GDS, LEF, Liberty at SS, TT and FF,
-       netlist, SPEF at SS and FF, and the SDC of each mode
-     - ``build/handoff/base/``, ``final/``, ``eco1/``, ``1ghz/`` (built, not committed)
+   * - sign-off configurations of every level and revision, and the open items
+     - ``signoff/``, ``signoff/pending``
+   * - hand-off views, written by ``make handoff`` from the layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at
+       SS and FF, and the SDC of each mode
+     - ``build/handoff/base/``, ``final/``, ``eco1/``, ``1ghz/``, ``eco2/`` (built, not committed)
 
 Sign-off
 --------
 
-The release run, on a fresh clone of commit e1cc785 with an empty build folder::
+The release run, on a fresh clone of commit bdae8e6 with an empty build folder and the lock beside it::
 
     make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
     make handoff THREADS=8
-    make power-corners REVISION=eco1 THREADS=4
     make power-corners REVISION=1ghz THREADS=4
+    make power-corners REVISION=eco2 THREADS=4
     make cell-kinds REVISION=1ghz THREADS=4
+    make cell-kinds REVISION=eco2 THREADS=4
 
-``make signoff`` exited 0 after 7,081 s and ``make handoff`` exited 0. The hand-off rule then still copied the 900 MHz
-func constraints into the grade's views; commit 56b772a mended that, and ``make handoff-revision REVISION=1ghz`` followed
-by ``make compare-views`` on the same clone, fast-forwarded to 4a55ef3, rebuilt nothing and wrote the grade's own
-constraints.
+``make signoff`` exited 2 after 8,111 s, since the clock targets of the grade and of ECO 2 failed; ``make handoff``
+exited 0. The cell counts failed first on the spares and one repair buffer, which had no kind; after commits 20d8fa4
+and 46bcf33, on the same clone fast-forwarded, both passed with nothing rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -61,64 +69,62 @@ constraints.
      - level
      - verdict of the release run
    * - base
-     - scatter_tile
-     - ``SIGNOFF PASS scatter_tile-base: 28 passed``
-   * - base
-     - point_engine
-     - ``SIGNOFF PASS point_engine-base: 28 passed``
-   * - base
-     - bushlark_scu
-     - ``SIGNOFF PASS bushlark_scu-base: 29 passed``
+     - scatter_tile, point_engine, bushlark_scu
+     - ``SIGNOFF PASS``: 28, 28 and 29 passed
    * - final
-     - point_engine
-     - ``SIGNOFF PASS point_engine-final: 29 passed``
-   * - final
-     - bushlark_scu
-     - ``SIGNOFF PASS bushlark_scu-final: 30 passed``
+     - point_engine, bushlark_scu
+     - ``SIGNOFF PASS``: 29 and 30 passed
    * - ECO 1
      - bushlark_scu
-     - ``SIGNOFF PASS bushlark_scu-eco1: 31 passed`` (the faults check is new)
-   * - 1.0 GHz grade
-     - scatter_tile
-     - ``SIGNOFF PASS scatter_tile_1ghz: 29 passed``
-   * - 1.0 GHz grade
-     - point_engine
-     - ``SIGNOFF PASS point_engine_1ghz: 29 passed``
-   * - 1.0 GHz grade
+     - ``SIGNOFF PASS bushlark_scu-eco1: 31 passed``
+   * - 1.0 GHz grade with spares
+     - scatter_tile_1ghz, point_engine_1ghz, bushlark_scu_1ghz
+     - ``SIGNOFF PASS``: 29, 29 and 30 passed
+   * - ECO 2
      - bushlark_scu
-     - ``SIGNOFF PASS bushlark_scu_1ghz: 30 passed``
+     - ``SIGNOFF PASS bushlark_scu-eco2: 31 passed``
 
-The final revision and ECO 1 take the base tile's run, and ECO 1 the final point engine's. The project's own checks
-passed for every revision in the same run: scan shift through all 24 chains, traced through the routed netlists,
-four-state reset on the RTL and the synthesized and routed netlists, flat timing across the hierarchy and the clock
-targets. ``make handoff`` compared the LEF views of the final revision, ECO 1 and the grade with the base's: 1,191 pins
-and the outline equal, PASS for each.
+The project's own checks passed for every revision in the same run, scan shift through every chain traced through the
+routed netlists, four-state reset on the RTL and the synthesized and routed netlists, and flat timing, with ECO 2's
+proof and its bench wrapper on the RTL and both netlists; the clock targets passed for base, final and ECO 1 and failed
+for the grade and ECO 2. ``make handoff`` compared the LEF views of the final revision, ECO 1, the grade and ECO 2 with
+the base's: 1,191 pins and the outline equal, PASS for each. CI on its own fresh clone of bdae8e6 with an empty HOME
+(``.ci/run``) passed 28 steps, 0 failed, in 1,011 s beside the release run.
 
 Open items
 ----------
 
+* The grade with spares and ECO 2 miss the own clock targets: in each tile one SRAM's clock pin comes 46 ps after the
+  registers (skew 61.9 ps at SS against 20), and the top's ``core_clk`` reaches 399.2 ps at SS against 380 and 254.4 ps
+  at FF against 240. Sign-off timing and flat timing pass. One attempt, the SRAM clock pins hung on the nearest leaf,
+  was no better (``runs/grade_1ghz.rst``, ``signoff/pending``).
 * Power and IR-drop figures rest on the SRAMs' typical-only views and the specification's 2.5 mW for each macro, so they
   are estimates; the power at each corner and mode (``make power-corners``) propagates the partitions' activity from
   their pins, which reads high, and the shift-mode activity is assumed.
 * The parasitics at SS, TT and FF are one extraction, so the corners differ only in the cells' views.
-* Hold margins at FF are 8.5 to 11 ps at every level.
-* Mutant survivors that no bench run catches are argued in ``runs/mutants.rst``, none by a formal proof; the top's
-  survivor 100 shows only in cycle timing, which the interface manual does not specify.
-* The final revision's weight is monotone only to within 1.2e-5 (plan, Huber weighting), and its rate is 0.5 to 3.7
-  cycles per observation above the base's on the same beats, within the target.
-* The grade's power in func mode is 134.44 mW at TT, 16% above ECO 1's and 7% above the plan's estimate.
+* Hold margins at FF are 7.7 to 11 ps at every level, the grade's point engine the least; ECO 2's setup margin at SS is
+  +9.8 ps.
+* Mutant survivors that no bench run catches are argued in ``runs/mutants.rst``, none by a formal proof. No mutant fell on
+  ECO 1's or ECO 2's new logic, which their planted faults cover; the bench alone cannot tell ECO 2 from ECO 1 below the
+  counter's maximum.
+* ECO 2's flag depends on events at least two edges apart and on a counter clear of two edges; the first is proved on
+  ``obs_input`` and asserted in the RTL, the second is assumed in the proof and holds in func mode.
+* The free spares of ECO 2's final database are not marked dont_touch, since it is read back from the DEF.
+* The final revision's weight is monotone only to within 1.2e-5 (plan, Huber weighting).
 * A re-assertion of ``rst_n`` about two cycles after its release can release the partitions for one cycle; argued from
   the RTL and the netlists, not simulated with delays (``runs/own_checks.rst``).
-* The simulator's warning SV-265, which a reading of release 1.1's reset check reported, was not seen in any log of this
-  machine with the same simulator version, nor in a lint pass of the same file lists.
 
-Corrections to release 1.1
+Corrections to release 1.2
 --------------------------
 
-* ECO 1's nine faults in its new logic were run by hand; its sign-off now plants them (``[[fault]]``) and sees each
-  caught (``runs/mutants.rst``).
-* ``make power-corners`` had not been run for ECO 1; its figures are now in ``runs/grade_1ghz.rst``.
-* The flow's equivalence check of the final point engine ended with no answer (exit 2), since the job pointed the checker
-  at the synthesis stages by a path that it ignores; it now proves the final and grade point engines equal to their
-  RTL (``tools/README.rst``).
-* CI ran its steps in series and took 23 min 21 s; it now runs independent steps side by side (``.ci/run`` on a fresh clone of 4a55ef3 with an empty HOME: 24 passed, 0 failed in 855 s, the top's three function checks setting the time).
+* The release note said that SV-265 was seen in no log. It is the synthesis tool's warning, not the simulator's, and it
+  stands five times in each revision's top synthesis log, once for each partition's ``rst_n`` ("a change of clk makes
+  registers turn that meet in the set or reset of the pin u_point_engine/rst_n ... simulators and cells may see a
+  pulse"). The partitions' ``rst_n`` is the AND of ``core_reset_n`` and the synchronizer's output, which
+  ``runs/own_checks.rst`` (Reset of the partitions) explains and which answers the warning.
+* The design review said that people had made its readings; they were independent readings with only the requirements
+  and the plan, and the text now says so. Its G7 gives the release run's SLVT figure (155 cells, 0.6%).
+* The grade top's core reset synchronizer output register had taken SLVT in the second setup round; registers, latches
+  and clock gates now keep their Vt in that round, and no register of the grade is SLVT.
+* The plan says what the test ports reach in func mode and why they are timed at half the period (plan, Test ports in
+  func mode).
