@@ -96,8 +96,8 @@ Open items
 
 * The grade with spares and ECO 2 miss the own clock targets: in each tile one SRAM's clock pin comes 46 ps after the
   registers (skew 61.9 ps at SS against 20), and the top's ``core_clk`` reaches 399.2 ps at SS against 380 and 254.4 ps
-  at FF against 240. Sign-off timing and flat timing pass. One attempt, the SRAM clock pins hung on the nearest leaf,
-  was no better (``runs/grade_1ghz.rst``, ``signoff/pending``).
+  at FF against 240. Sign-off timing and flat timing pass. Two attempts on the tile were not kept (``runs/grade_1ghz.rst``,
+  ``signoff/pending``).
 * Power and IR-drop figures rest on the SRAMs' typical-only views and the specification's 2.5 mW for each macro, so they
   are estimates; the power at each corner and mode (``make power-corners``) propagates the partitions' activity from
   their pins, which reads high, and the shift-mode activity is assumed.

@@ -356,10 +356,31 @@ At FF the top reaches 254.4 ps (target 240) and the tiles' skew 62.8 ps. In each
 46 ps after the registers: the tree builder puts the SRAMs on a macro tree of their own, and with the placement moved
 round the spares that tree came out late. At the top the 64 spare registers of ``core_clk`` in the strips lengthened
 the tree bounded to 30 ps by about 30 ps. Sign-off timing, which times the SRAMs' own arcs, passes at every level, and
-so does flat timing. One attempt was made after the release run, on a copy of the grade: the tile's SRAM clock pins were
-held off the tree builder and hung on the nearest leaf afterwards. The SRAMs then came 33 to 45 ps after the registers
-(246.9 to 259.7 ps against 196.8 to 214 ps in the tile alone), no better, so it was not kept. Still to be tried: the
-SRAMs on leaves of their own, balanced against the registers, and at the top spare registers only where a module's
-registers are, or tied off and joined to a leaf by the ECO that takes them.
+so does flat timing. Two attempts were made on the tile after the release run, on a copy of the grade, each timed in
+the tile alone at SS with propagated clocks (clock arrival at each register's and SRAM's clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - registers (ps)
+     - SRAMs (ps)
+     - result
+   * - release run
+     - 188.5 to about 210
+     - 188.5, 195.2, 253.2
+     - one SRAM 43 ps late
+   * - 1: SRAM clock pins held off the tree builder, hung on the nearest leaf net afterwards
+     - 196.8 to 214
+     - 246.9, 248.1, 259.7
+     - worse: a leaf net cannot drive an SRAM's clock pin and its wire in time
+   * - 2: a clock buffer (``BUFx12f``) of its own for each SRAM, driven by the parent of its nearest leaf
+     - 190.6 to 209.9
+     - 185.3, 195.8, 205.5
+     - every sink within 24.5 ps (target 20), but hold at FF fell to +4.4 ps on the flow's timing
+
+Neither was kept. The second is the way on: with the buffers' drive and place chosen so that the SRAMs land inside the
+registers' spread and hold repair run after them, it should meet the tile's target. At the top, the spare registers
+would go only where a module's registers are, or be tied off and joined to a leaf by the ECO that takes them.
 
 Release 1.2's grade stays buildable from commit e1cc785, whose flow has no spares.

@@ -228,5 +228,5 @@ ECO 2's were added.
      - FAIL: the grade's figures
 
 ECO 2's proof (``FORMAL PASS``) and its bench wrapper on the RTL, the synthesized and the final netlists (``SATURATION
-PASS`` on each) passed in the same run. The clock misses stand in ``signoff/pending``; their causes and the one attempt
+PASS`` on each) passed in the same run. The clock misses stand in ``signoff/pending``; their causes and the two attempts
 made since are in ``runs/grade_1ghz.rst``.
