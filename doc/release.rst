@@ -89,7 +89,8 @@ routed netlists, four-state reset on the RTL and the synthesized and routed netl
 proof and its bench wrapper on the RTL and both netlists; the clock targets passed for base, final and ECO 1 and failed
 for the grade and ECO 2. ``make handoff`` compared the LEF views of the final revision, ECO 1, the grade and ECO 2 with
 the base's: 1,191 pins and the outline equal, PASS for each. CI on its own fresh clone of bdae8e6 with an empty HOME
-(``.ci/run``) passed 28 steps, 0 failed, in 1,011 s beside the release run.
+(``.ci/run``) passed 28 steps, 0 failed, in 1,011 s beside the release run, and on a fresh clone of ab11f20, whose later
+commits change only the cell counts, the picture rule and documents, 28 passed, 0 failed, in 974 s.
 
 Open items
 ----------
