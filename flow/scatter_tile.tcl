@@ -57,6 +57,13 @@ set clock_buffers {
   BUFx24_ASAP7_75t_L
 }
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr half]
+# In the 1.0 GHz grade, whose spares moved the placement, the macro tree brought one SRAM's clock pin 46 ps after
+# the registers (runs/grade_1ghz.rst), so each SRAM clock pin gets a buffer of its own (flow/macro_clock.tcl).
+set macro_clock_balance [expr {$::env(REVISION) eq "1ghz"}]
+# The registers' mean arrival rose 12.5 ps from the tree stage's estimate to the routed tile, and the SRAM pins'
+# buffered wires changed by -4.8 to +8.1 ps, so the SRAM pins aim 12 ps after the estimated mean.
+set macro_clock_offset 12.0
+set macro_clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set design_repair_options {}
 set repair_after_hold 0
 set clock_balance {}
