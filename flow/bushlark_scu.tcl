@@ -77,15 +77,28 @@ set clock_buffers {
 }
 # In the final revision the tree is bounded to 20 ps of skew: unbounded, the top's own registers spread over 30.0 ps at
 # FF on the routed layout, over the plan's 30 ps, and bounded over 14.4 ps. ECO 1 keeps the final revision's tree.
-# The 1.0 GHz grade's partitions have trees about 10 ps longer, and at 20 ps the top's registers came 13 ps over the
-# plan's insertion delay at SS; unbounded, the partitions' pins spread over 50 ps. It is bounded to 30 ps.
+# The 1.0 GHz grade's tree is bounded to 20 ps as well, and its own registers are then brought 30 ps ahead on the
+# tree's estimate (flow/register_lead.tcl): the builder puts them at the partitions' latest register or after it, and
+# with the spares they came up to 13.8 ps over the plan's insertion delay at SS (runs/grade_1ghz.rst, the clock
+# targets with spares, trials T9-1 to T9-7).
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
-  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 30} eco2 {-max_skew 30}} $::env(REVISION)]]
+  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20} eco2 {-max_skew 20}} $::env(REVISION)]]
+set register_lead [expr {$::env(REVISION) eq "1ghz" ? 30.0 : 0}]
+set register_lead_tolerance 5.0
+set lead_clock_ports {clk}
+# The grade's clock gates are held in place while the tree is built: with the spares, the builder moved two of the
+# readout's gates 70 to 86 um east of their registers, out of the spares' reach.
+set keep_clock_gates [expr {$::env(REVISION) eq "1ghz"}]
 set design_repair_options {}
 set repair_after_hold 0
 set clock_balance {ctrl_clk core_clk}
 set balance_cell BUFx2_ASAP7_75t_R
 set balance_step 10
+# In the grade the control clock aims 20 ps before the core clock's mean on the estimate: the core tree's long wires
+# come about 30 ps earlier once extracted and the control clock's chain of cells does not, so that on a routed trial
+# the control registers came 40 ps after the top's core registers and 1.1 ps over their insertion delay at SS. One
+# BUFx2 of the chain is 22.8 ps there.
+set balance_offset [expr {$::env(REVISION) eq "1ghz" ? 20 : 0}]
 set setup_margin 20
 set hold_margin 10
 

@@ -42,8 +42,26 @@ while {$found} {
 puts "dead cells: $removed removed"
 
 # clock tree
+# Where a level sets keep_clock_gates, the clock gates stay where placement put them, beside their enable logic and
+# the spare cells; the builder would otherwise move a gate toward the delay that it wants its branch to have.
+if {[info exists keep_clock_gates] && $keep_clock_gates} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "clock gates: $held held in place"
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis {*}$cts_options
+if {[info exists macro_clock_balance] && $macro_clock_balance} {
+  source $::env(FLOW_DIR)/macro_clock.tcl
+}
+if {[info exists register_lead] && $register_lead} {
+  source $::env(FLOW_DIR)/register_lead.tcl
+}
 
 # constraints against the tree
 # Port delays count from the mean arrival at the registers, which the constraints find once the tree
@@ -57,10 +75,13 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 # behind its port, until its mean arrival at the slow corner is within a buffer of the other's. Hold repair
 # would otherwise pad every path between the two clocks, the scan paths among them.
 estimate_parasitics -placement
+if {![info exists balance_offset]} {
+  set balance_offset 0
+}
 foreach {early late} $clock_balance {
   set root [get_nets -of_objects [get_property [get_clocks $early] sources]]
   set inserted 0
-  while {[mean_clock_arrival $late func_slow] - [mean_clock_arrival $early func_slow] > $balance_step} {
+  while {[mean_clock_arrival $late func_slow] - $balance_offset - [mean_clock_arrival $early func_slow] > $balance_step} {
     insert_buffer -buffer_cell $balance_cell -net $root -buffer_name ${early}_balance -net_name ${early}_balance
     estimate_parasitics -placement
     incr inserted
@@ -69,6 +90,13 @@ foreach {early late} $clock_balance {
 }
 
 # repair after the tree
+if {[info exists keep_clock_gates] && $keep_clock_gates} {
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design {*}$design_repair_options
 repair_setup $setup_margin
