@@ -1167,6 +1167,50 @@ counts the synthesized cells. ``make checks`` gives both figures for the grade a
 cells or more, RVT, tied and open while free, and within the reach (``scripts/spares.tcl``). The figures of the layout
 are in the grade's run record.
 
+Clock trees with spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout of the grade with spares (release run of 1.3) missed the own clock targets of
+``scripts/clock_targets.tcl`` where release 1.2 met them: in each tile one SRAM's clock pin came 46 ps after the
+registers (skew 61.9 ps against 20), and the top's registers reached 399.2 ps at SS (380) and 254.4 ps at FF (240). The
+causes, read on that layout and on trials (runs/grade_1ghz.rst, Clock targets with spares):
+
+* The tile's SRAM clock pins lie at the SRAMs' north-west corners, which no row reaches, since the SRAMs stand at the
+  north edge with a channel without rows to their west. The tree builder hangs the SRAMs on a macro tree of its own, and
+  with the placement moved round the spares one SRAM's last buffer came to stand at the far side of another SRAM, whose
+  wire then runs round it (112 um where the straight way is 28 um). The builder's estimate crosses the SRAM and does not
+  see it.
+* The top's tree balances the top's registers against each partition's pin plus the latency of the partition's view,
+  and puts them at the partitions' latest register or after it. On the estimate that the builder balances with, the long
+  trunk wires to the partitions read 22 to 25 ps slower than they are once extracted, and the buffers of the top's own
+  branches, which are cells, do not; so once routed the top's registers come after the partitions', where the plan's
+  targets put them 10 to 20 ps before (380 against 390 and 400 ps). The control clock, a chain of ``BUFx2`` balanced
+  to the core clock's mean on the same estimate, comes about 40 ps after the top's core registers for the same reason.
+
+The grade's clock-tree stage therefore takes three steps after the tree is built, all in the grade only, so that base,
+final and ECO 1 keep their trees:
+
+* Tile, ``flow/macro_clock.tcl``: each SRAM clock pin leaves the macro tree for a clock buffer of its own on the row
+  nearest the pin along a way that no SRAM blocks (beside the pin across the channel where rows stand there, else below
+  the channel's mouth). Its feed, from the tree's nets, and its size are those that bring the pin's estimated arrival
+  closest to the registers' mean plus 12 ps, since the registers' arrival rose 12.5 ps from this estimate to the routed
+  tile where the buffered SRAM wires kept theirs. The macro tree's buffers that then drive nothing go, and the tree
+  buffers whose load changed take the size that keeps their output arrival as built, so that the registers beside them
+  keep theirs.
+* Top, ``flow/register_lead.tcl``: in each subtree of the tree that reaches top registers and no partition, a buffer that
+  all of its registers lie behind and that is its driver's only load is taken out, or the subtree's root is fed from an
+  earlier ungated net of the tree, whichever brings the subtree's registers nearest 30 ps earlier on the estimate; a
+  subtree still more than 5 ps short gets one more round. Registers that share a leaf net with a partition's clock pin get
+  a leaf buffer of their own. A subtree behind a clock gate is never fed from outside it. The partitions' pins keep their
+  arrival, since nothing on their way changes. The tree is bounded to 20 ps of skew before the lead, so that the top's own
+  registers stay within their 35 ps once the subtrees have moved by slightly different amounts.
+* Top: the control clock's balance aims 20 ps before the core clock's mean on the estimate, one ``BUFx2`` (22.8 ps) less.
+
+The clock gates of the grade's top are held in place while the tree is built: on a trial the builder moved two of the
+readout's gates 70 to 86 um east of their registers, out of the spares' reach, which the spare check then failed. The
+point engine's tree is unchanged: bounded to 20 ps on a trial, its registers' spread fell from 35.2 to 28.7 ps but its
+latest register came 3 ps later, which the top balances against.
+
 RTL
 ~~~
 

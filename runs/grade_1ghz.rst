@@ -384,3 +384,97 @@ registers' spread and hold repair run after them, it should meet the tile's targ
 would go only where a module's registers are, or be tied off and joined to a leaf by the ECO that takes them.
 
 Release 1.2's grade stays buildable from commit e1cc785, whose flow has no spares.
+
+Clock targets with spares
+-------------------------
+
+A third attempt, on a copy of the grade's build (partitions and top from the release run of 1.3, each stage run again
+from the clock tree at four threads), found the causes that the plan's section Clock trees with spares gives and took
+the fixes there. Each trial was routed and extracted; the tile's figures alone are those of its routed layout at SS with
+propagated clocks (``report_arrival`` on the flow's extraction, the clock port ideal), and the flat figures are
+``make clock-tree REVISION=1ghz`` on parasitics written by ``signoff run --only parasitics`` for the trial's tile and top
+and the release run's point engine. These trial runs are not sign-off runs; the figures of the release are those of its
+release run.
+
+.. list-table:: Tile: SRAM clock pins (ps, SS)
+   :header-rows: 1
+
+   * - trial
+     - registers, tile alone
+     - SRAM clock pins, tile alone
+     - tile skew, flat SS / FF
+   * - release run of 1.3
+     - 191.9 to 209.5
+     - 188.5, 195.2, 253.2
+     - 61.9 / 62.8
+   * - T9-1: a buffer of its own for each SRAM pin on the nearest row along a free way, feed and size chosen by the
+       estimated arrival, aiming at the registers' mean
+     - 186.9 to 209.3
+     - 182.5, 186.4, 195.2
+     - not run
+   * - T9-2: as T9-1, aiming 12 ps after the mean (the registers' rise from estimate to routed wires in T9-1)
+     - 186.5 to 209.8
+     - 197.3, 201.2, 207.0
+     - 22.5 / 21.9
+   * - T9-3: the SRAM buffers placed before the tree, for the builder to balance
+     - the tree's estimate 197.4 to 211.4, 16 ps over T9-2's
+     - not routed
+     - not run
+   * - T9-4: SRAM pins held off the builder, then T9-2's buffers
+     - 197.7 to 222.5
+     - 197.1 to 205.0 on the estimate
+     - not run
+   * - T9-5: T9-2, and the tree buffers whose load the SRAMs' move changed take the size that keeps their output arrival
+     - 191.5 to 210.5
+     - 197.1, 199.5, 202.1
+     - 15.2 / 16.3
+
+In T9-2 the registers beside the removed macro-tree buffers came 5 to 8 ps early, since their buffer
+(``clkbuf_4_2__f_clk``) had lost two of its four loads; T9-5 resizes that buffer and the others whose output arrival
+moved by more than 1 ps (26 in two rounds), and is the tile that was kept. Tile alone after T9-5: setup +73.2 ps at SS,
+hold +10.1 ps at FF on a full ``signoff run`` of the trial (29 checks passed; ``record`` failed, as it must on figures that
+differ from ``runs/signoff.csv``).
+
+The point engine was tried bounded to 20 ps of skew: its registers' spread fell from 35.2 to 28.7 ps on its own, but
+its latest register came 3.2 ps later (256.0 to 259.2 ps) and its setup on the second group fell to +5.7 ps, so its tree
+was left as released.
+
+.. list-table:: Top: with T9-5's tile, flat, func mode (ps; targets top 380 / 240, skew 35 / 30; every sink 400 / 255,
+   skew 55 / 45; control 410 / 225)
+   :header-rows: 1
+
+   * - trial
+     - top ``core_clk``, SS
+     - top ``core_clk``, FF
+     - every sink, skew SS / FF
+     - ``ctrl_clk`` SS / FF
+   * - top rebuilt on T9-5's views, as released
+     - 363.6 to 393.8, skew 30.2
+     - 229.9 to 246.8
+     - 42.0 / 27.8
+     - 411.0 / 227.7
+   * - T9-6: clock gates held, lead of 20 ps (flow/register_lead.tcl)
+     - 351.6 to 382.1, skew 30.5
+     - 211.7 to 240.1
+     - 41.6 / 39.6
+     - 411.1 / 227.6
+   * - T9-7: lead of 25 ps with a second round, control clock 20 ps ahead
+     - 335.4 to 376.5, skew 41.1
+     - 200.1 to 236.7, skew 36.6
+     - 54.2 / 48.7
+     - 385.5 / 215.0
+   * - T9-8: T9-7 with a lead of 30 ps and the tree bounded to 20 ps
+     - 339.0 to 364.1, skew 25.1
+     - 208.3 to 223.6, skew 15.3
+     - 48.1 / 40.9
+     - 360.9 / 202.8
+
+The top rebuilt as released failed the spare check besides (``a register lies 42.7 um from the nearest cluster``): the
+builder had moved the readout's clock gates ``u_readout.u_skid_gate.u_icg`` and ``u_readout.u_main_gate.u_icg`` from
+(255, 89) to (326, 90) and (341, 105) um. Held in place (every trial from T9-6 on), the gates cost the tree about 12 ps on
+the estimate (mean 409.1 against 397 ps), which the lead takes back. Trials of the lead that took out buffers only where a
+chain of single-load buffers stood beside its load moved only part of the registers (4,468 of 4,694 in one, 1,276 in
+another) and spread the top's registers over 68 ps; the lead therefore also feeds a subtree's root from an earlier net. Two
+ideas were judged on the tree's estimate and dropped: spare registers of the top off the tree (the top's registers came
+19 ps later, 414 against 395 ps) and the trunk's buffers upsized (6 ps at most). T9-8's top and its ECO 2 were then run
+through sign-off on the copy: see the release run below.
