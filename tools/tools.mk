@@ -1,5 +1,7 @@
 SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+# the layout tool's trial commands, for layout scripts that try an edit and take it back
+export LAYOUT_TRIAL = tools/trial.tcl
 
 # equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so it runs in the real
