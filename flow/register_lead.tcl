@@ -103,6 +103,7 @@ proc lead_bypass {inst} {
   }
 }
 
+source $::env(LAYOUT_TRIAL)
 set block [ord::get_db_block]
 array unset lead_memo
 estimate_parasitics -placement
@@ -289,11 +290,11 @@ proc lead_subtree {root_name {aim {}} {depth 0}} {
   if {[llength $candidates]} {
     set start [lead_mean $pins]
     foreach name $candidates {
-      begin_trial
+      layout_trial_open
       lead_bypass [$block findInst $name]
       estimate_parasitics -placement
       set shift [expr {[lead_mean $pins] - $start}]
-      end_trial -undo
+      layout_trial_undo
       if {![llength $best] || abs($shift + $aim) < abs([lindex $best 1] + $aim)} {
         set best [list $name $shift]
       }
