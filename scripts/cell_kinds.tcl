@@ -8,7 +8,8 @@ file mkdir $results
 # Repair and the tree builder name the cells that they add by a prefix and a serial number, and synthesis
 # names its cells _N_ or after the RTL register and hierarchy. Tie cells are known by their master, since
 # repair names each copy after the instance it feeds. A clock gate outside the RTL's clock_gate wrapper
-# (u_icg) is a clone of the tree builder. The grade's spare cells, tie cells among them, are named by their
+# (u_icg) is a clone of the tree builder. The grade's SRAM clock buffers (macro_clkbuf_N) and the leaf buffers of its
+# register lead (lead_clkbuf_N) belong to the tree. The grade's spare cells, tie cells among them, are named by their
 # cluster. Each rule matches the master's type and name, then the
 # instance's name, and the first rule that matches decides.
 set kinds {
@@ -34,7 +35,7 @@ set rules {
   setup     {^CORE }                  {^(rebuffer|remap|split|clone)[0-9]+$}
   repeaters {^CORE }                  {^(load_slew|max_length|max_cap|wire)[0-9]+$|^scan_en_buffer_}
   ports     {^CORE }                  {^(input|output)[0-9]+$}
-  clock     {^CORE }                  {^clkbuf_|^clkload[0-9]+$|_balance[0-9]+$}
+  clock     {^CORE }                  {^clkbuf_|^clkload[0-9]+$|_balance[0-9]+$|^macro_clkbuf_[0-9]+$|^lead_clkbuf_[0-9]+$}
   clock     {^CORE ICG}               {^(?!.*\.u_icg$)}
   logic     {^CORE }                  {^_[0-9]+_$|[.$]}
 }
