@@ -28,19 +28,19 @@ bushlark_scu-eco1,synth_cells,13611
 bushlark_scu-eco1,timed_endpoints,21934
 bushlark_scu-eco1,wire_length_um,329838
 bushlark_scu-eco2,bench_cycles_per_observation,86.4
-bushlark_scu-eco2,cell_area_um2,3880.09
+bushlark_scu-eco2,cell_area_um2,3907.78
 bushlark_scu-eco2,core_area_um2,61678.8
 bushlark_scu-eco2,die_area_um2,62253.7
 bushlark_scu-eco2,excepted_endpoints,8
 bushlark_scu-eco2,exceptions,8
-bushlark_scu-eco2,hold_slack_ns,0.010729
+bushlark_scu-eco2,hold_slack_ns,0.008654
 bushlark_scu-eco2,max_delays_ns,1
 bushlark_scu-eco2,period_ns,1
-bushlark_scu-eco2,power_mw,126.684
-bushlark_scu-eco2,setup_slack_ns,0.009785
+bushlark_scu-eco2,power_mw,127.027
+bushlark_scu-eco2,setup_slack_ns,0.037943
 bushlark_scu-eco2,synth_cells,13231
-bushlark_scu-eco2,timed_endpoints,22068
-bushlark_scu-eco2,wire_length_um,316973
+bushlark_scu-eco2,timed_endpoints,22072
+bushlark_scu-eco2,wire_length_um,319699
 bushlark_scu-final,bench_cycles_per_observation,86.4
 bushlark_scu-final,cell_area_um2,3755.34
 bushlark_scu-final,core_area_um2,61678.8
@@ -56,19 +56,19 @@ bushlark_scu-final,synth_cells,13274
 bushlark_scu-final,timed_endpoints,21926
 bushlark_scu-final,wire_length_um,328658
 bushlark_scu_1ghz,bench_cycles_per_observation,86.4
-bushlark_scu_1ghz,cell_area_um2,3880.09
+bushlark_scu_1ghz,cell_area_um2,3907.78
 bushlark_scu_1ghz,core_area_um2,61678.8
 bushlark_scu_1ghz,die_area_um2,62253.7
 bushlark_scu_1ghz,excepted_endpoints,8
 bushlark_scu_1ghz,exceptions,8
-bushlark_scu_1ghz,hold_slack_ns,0.01073
+bushlark_scu_1ghz,hold_slack_ns,0.008654
 bushlark_scu_1ghz,max_delays_ns,1
 bushlark_scu_1ghz,period_ns,1
-bushlark_scu_1ghz,power_mw,126.683
-bushlark_scu_1ghz,setup_slack_ns,0.029229
+bushlark_scu_1ghz,power_mw,127.026
+bushlark_scu_1ghz,setup_slack_ns,0.050505
 bushlark_scu_1ghz,synth_cells,13255
-bushlark_scu_1ghz,timed_endpoints,22066
-bushlark_scu_1ghz,wire_length_um,316254
+bushlark_scu_1ghz,timed_endpoints,22070
+bushlark_scu_1ghz,wire_length_um,319011
 point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9
@@ -117,15 +117,15 @@ scatter_tile-base,setup_slack_ns,0.086495
 scatter_tile-base,synth_cells,17391
 scatter_tile-base,timed_endpoints,18660
 scatter_tile-base,wire_length_um,142213
-scatter_tile_1ghz,cell_area_um2,3381.2
+scatter_tile_1ghz,cell_area_um2,3358.44
 scatter_tile_1ghz,core_area_um2,7742.07
 scatter_tile_1ghz,die_area_um2,7935.28
 scatter_tile_1ghz,excepted_endpoints,0
 scatter_tile_1ghz,exceptions,4
-scatter_tile_1ghz,hold_slack_ns,0.010476
+scatter_tile_1ghz,hold_slack_ns,0.010104
 scatter_tile_1ghz,period_ns,1
-scatter_tile_1ghz,power_mw,22.4315
-scatter_tile_1ghz,setup_slack_ns,0.051832
+scatter_tile_1ghz,power_mw,22.4633
+scatter_tile_1ghz,setup_slack_ns,0.073244
 scatter_tile_1ghz,synth_cells,17460
 scatter_tile_1ghz,timed_endpoints,18724
-scatter_tile_1ghz,wire_length_um,145640
+scatter_tile_1ghz,wire_length_um,144876
