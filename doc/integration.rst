@@ -509,15 +509,15 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
      - the grade's own, from its routed layout; the chip's timing must read these, not ECO 1's
    * - clock insertion delay, mean at the registers, SS / FF
      - ECO 1: ``core_clk`` 354.4 / 222.4 ps, ``ctrl_clk`` 394.3 / 206.7 ps
-     - ``core_clk`` 352.3 / 221.7 ps, ``ctrl_clk`` 404.1 / 222.8 ps (every register and macro pin of the hierarchy,
-       ``make clock-tree``; the own targets are missed, README)
+     - ``core_clk`` 370.9 / 230.1 ps, ``ctrl_clk`` 358.4 / 201.3 ps (every register and macro pin of the hierarchy,
+       ``make clock-tree``; the top's own registers 353.0 / 215.6 ps, ahead of the partitions'; the own targets are met)
    * - Vt mix
      - LVT and RVT
-     - LVT and RVT, with SLVT on 137 of the top's 28,183 cells (0.5%), 422 of the point engine's 40,029 (1.1%) and none
+     - LVT and RVT, with SLVT on 486 of the top's 28,478 cells (1.7%), 422 of the point engine's 40,029 (1.1%) and none
        in the tile; spare clusters of RVT cells at every level
    * - power in func mode at TT
      - ECO 1: 115.83 mW (``make power-corners``)
-     - 135.31 mW; 115.71 mW at SS and 164.68 mW at FF
+     - 135.72 mW; 116.21 mW at SS and 165.28 mW at FF
 
 The grade's hand-off views are in ``build/handoff/1ghz/``.
 
@@ -534,7 +534,7 @@ Saturating OBS_COUNT); every other register, port and cycle is the grade's. For 
 * The Liberty views, the netlist and the SPEF are ECO 2's own (``build/handoff/eco2/``) and must replace the grade's in
   the chip's timing: the block's paths from ``obs_data`` and ``obs_valid`` to the counter have less setup slack, and the
   read data path has one more stage of delay. The constraints are the grade's (``func_1ghz.sdc``, ``shift.sdc``).
-* 25 of the top's 726 spare cells are used, and 635 spare gates and registers stay free at the top for a later change,
+* 25 of the top's 748 spare cells are used, and 655 spare gates and registers stay free at the top for a later change,
   beside those of the partitions.
 
 Views

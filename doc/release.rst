@@ -1,16 +1,17 @@
 Bushlark-SCU release 1.3
 ========================
 
-Release 1.3 delivers Bushlark-SCU at commit bdae8e6: the base revision; the final revision, which adds Huber weighting of
+Release 1.3 delivers Bushlark-SCU at commit 9df9d55: the base revision; the final revision, which adds Huber weighting of
 every observation in the point engine inside the base's outline and pins; ECO 1, made on the final revision's routed
 top, in which a write clears OBS_COUNT and FRAME_ERRORS and REVISION reads 2; the 1.0 GHz grade, ECO 1's function laid
 out anew at every level for a 1.000 ns core clock at SS, now with spare cells at every level; and ECO 2, made in metal
 alone on the grade's routed top from its spares, in which OBS_COUNT stops at 0xFFFFFFFF and REVISION reads 3. Every
 level was built from a fresh clone of that commit with an empty build folder by one ``make signoff`` run
-(``runs/signoff_release.rst``), and every level gave SIGNOFF PASS. The base, final and ECO 1 revisions are signed off,
-with sign-off figures equal to release 1.1's in every row of ``runs/signoff.csv``. The grade with spares and ECO 2 miss
-the project's own clock targets and are therefore not signed off (Open items). Release 1.2's grade, without spares,
-stays signed off and can be built from its commit e1cc785.
+(``runs/signoff_release.rst``), every level gave SIGNOFF PASS and every own check passed, so all five revisions are
+signed off. The base, final and ECO 1 revisions came out with sign-off figures equal to release 1.1's in every row of
+``runs/signoff.csv``. A first release run of 1.3, of commit bdae8e6, missed the own clock targets of the grade and of
+ECO 2; the grade's clock-tree stage now takes the three steps of the plan's section Clock trees with spares, and this
+run meets them. Release 1.2's grade, without spares, stays buildable from its commit e1cc785.
 
 Delivered
 ---------
@@ -27,12 +28,12 @@ Delivered
      - ``eco/``, ``flow/eco.tcl``, ``flow/eco_metal.tcl``; the records ``runs/eco1.rst`` and ``runs/eco2.rst``
    * - ECO 2's proof of the counter and the bench wrapper that loads it
      - ``tests/formal``, ``tests/eco2``, ``make eco2-formal eco2-saturation``
-   * - the 1.0 GHz grade: its constraints, its settings in the flow (``REVISION=1ghz``) with the spare cells, its sign-off
-       configurations
-     - ``constraints/*/func_1ghz.sdc``, ``flow/``, ``flow/spares.tcl``, ``signoff/*_1ghz.toml``; its record in
-       ``runs/grade_1ghz.rst``
-   * - specification: the plan with its floorplan, clocking, power, size, the grade, the spare cells and ECO 2; the
-       interface manual
+   * - the 1.0 GHz grade: its constraints, its settings in the flow (``REVISION=1ghz``) with the spare cells and the steps
+       of its clock trees, its sign-off configurations
+     - ``constraints/*/func_1ghz.sdc``, ``flow/``, ``flow/spares.tcl``, ``flow/macro_clock.tcl``,
+       ``flow/register_lead.tcl``, ``signoff/*_1ghz.toml``; its record in ``runs/grade_1ghz.rst``
+   * - specification: the plan with its floorplan, clocking, power, size, the grade, the spare cells, the grade's clock
+       trees with spares and ECO 2; the interface manual
      - ``doc/plan.rst``, ``doc/interface.rst``
    * - integration notes and design review
      - ``doc/integration.rst``, ``doc/design_review.rst``
@@ -40,8 +41,8 @@ Delivered
      - ``model/``, ``tb/``, ``tests/``
    * - constraints by level and mode, the layout flow, the project's own checks
      - ``constraints/``, ``flow/``, ``scripts/``, ``tools/``
-   * - sign-off configurations of every level and revision, and the open items
-     - ``signoff/``, ``signoff/pending``
+   * - sign-off configurations of every level and revision
+     - ``signoff/``
    * - hand-off views, written by ``make handoff`` from the layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at
        SS and FF, and the SDC of each mode
      - ``build/handoff/base/``, ``final/``, ``eco1/``, ``1ghz/``, ``eco2/`` (built, not committed)
@@ -49,7 +50,7 @@ Delivered
 Sign-off
 --------
 
-The release run, on a fresh clone of commit bdae8e6 with an empty build folder and the lock beside it::
+The release run, on a fresh clone of commit 9df9d55 with an empty build folder and the lock beside it::
 
     make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
     make handoff THREADS=8
@@ -58,9 +59,9 @@ The release run, on a fresh clone of commit bdae8e6 with an empty build folder a
     make cell-kinds REVISION=1ghz THREADS=4
     make cell-kinds REVISION=eco2 THREADS=4
 
-``make signoff`` exited 2 after 8,111 s, since the clock targets of the grade and of ECO 2 failed; ``make handoff``
-exited 0. The cell counts failed first on the spares and one repair buffer, which had no kind; after commits 20d8fa4
-and 46bcf33, on the same clone fast-forwarded, both passed with nothing rebuilt.
+``make signoff`` exited 0 after 7,908 s and ``make handoff`` exited 0. The cell counts failed first on the tile's three
+SRAM clock buffers, which had no kind; with the rule of the next commit, on the same clone, both passed with nothing
+rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -84,27 +85,35 @@ and 46bcf33, on the same clone fast-forwarded, both passed with nothing rebuilt.
      - bushlark_scu
      - ``SIGNOFF PASS bushlark_scu-eco2: 31 passed``
 
-The project's own checks passed for every revision in the same run, scan shift through every chain traced through the
-routed netlists, four-state reset on the RTL and the synthesized and routed netlists, and flat timing, with ECO 2's
-proof and its bench wrapper on the RTL and both netlists; the clock targets passed for base, final and ECO 1 and failed
-for the grade and ECO 2. ``make handoff`` compared the LEF views of the final revision, ECO 1, the grade and ECO 2 with
-the base's: 1,191 pins and the outline equal, PASS for each. CI on its own fresh clone of bdae8e6 with an empty HOME
-(``.ci/run``) passed 28 steps, 0 failed, in 1,011 s beside the release run, and on a fresh clone of ab11f20, whose later
-commits change only the cell counts, the picture rule and documents, 28 passed, 0 failed, in 974 s.
+The project's own checks passed for every revision in the same run: scan shift through every chain traced through the
+routed netlists, four-state reset on the RTL and the synthesized and routed netlists, flat timing, and the clock targets
+(the grade's top ``core_clk`` 339.0 to 364.1 ps at SS against 380, each tile's skew 15.2 ps against 20, every sink
+within 48.1 ps against 55), with ECO 2's proof and its bench wrapper on the RTL and both netlists. ``make handoff``
+compared the LEF views of the final revision, ECO 1, the grade and ECO 2 with the base's: 1,191 pins and the outline
+equal, PASS for each. CI on its own fresh clone of faf369d with an empty HOME (``.ci/run``), whose later commits change
+the layout script's trial commands, the cell rule and documents, passed 28 steps, 0 failed, in 1,430 s beside the
+release run.
+
+The first release run of 1.3
+----------------------------
+
+The note of release 1.3 first named commit bdae8e6. Its release run gave SIGNOFF PASS at every level but ``make signoff``
+exited 2, since the grade and ECO 2 missed the own clock targets (a tile SRAM's clock pin 46 ps after the registers,
+the top's registers at 399.2 ps at SS against 380); the grade and ECO 2 were therefore not signed off from it. Its base,
+final and ECO 1 figures equal this run's. ``runs/signoff_release.rst`` keeps both runs.
 
 Open items
 ----------
 
-* The grade with spares and ECO 2 miss the own clock targets: in each tile one SRAM's clock pin comes 46 ps after the
-  registers (skew 61.9 ps at SS against 20), and the top's ``core_clk`` reaches 399.2 ps at SS against 380 and 254.4 ps
-  at FF against 240. Sign-off timing and flat timing pass. Two attempts on the tile were not kept (``runs/grade_1ghz.rst``,
-  ``signoff/pending``).
 * Power and IR-drop figures rest on the SRAMs' typical-only views and the specification's 2.5 mW for each macro, so they
   are estimates; the power at each corner and mode (``make power-corners``) propagates the partitions' activity from
   their pins, which reads high, and the shift-mode activity is assumed.
 * The parasitics at SS, TT and FF are one extraction, so the corners differ only in the cells' views.
-* Hold margins at FF are 7.7 to 11 ps at every level, the grade's point engine the least; ECO 2's setup margin at SS is
-  +9.8 ps.
+* Hold margins at FF are 7.7 to 11 ps at every level, the grade's point engine the least; flat timing of ECO 2 leaves
+  +16.4 ps of setup at SS.
+* The grade's clock steps aim on the tree's estimate with offsets read off this layout's trials (12 ps for the tile's
+  SRAMs, a 30 ps lead and a 20 ps control-clock offset at the top); a grade laid out again must be checked against the
+  targets, as ``make signoff`` does.
 * Mutant survivors that no bench run catches are argued in ``runs/mutants.rst``, none by a formal proof. No mutant fell on
   ECO 1's or ECO 2's new logic, which their planted faults cover; the bench alone cannot tell ECO 2 from ECO 1 below the
   counter's maximum.

@@ -280,6 +280,67 @@ standard-cell area, without fill and taps.
      - 0
      - 3,880
      - PASS, release run of bdae8e6; 87 nets rerouted, no cell changed
+   * - 26
+     - scatter_tile (grade, T9-5)
+     - GDS
+     - +73.2
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 3,358
+     - 29 passed, FAIL record only (figures differ from runs/signoff.csv); a trial on a copy, SRAM clock buffers
+   * - 27
+     - bushlark_scu (grade, T9-8)
+     - GDS
+     - +50.5
+     - 0
+     - +8.7
+     - -
+     - 0
+     - 3,908
+     - 27 passed, FAIL record; power, ir and levels stopped on the tile's run folder, which a tile run beside it had
+       emptied; a trial on a copy, register lead
+   * - 28
+     - scatter_tile (grade)
+     - GDS
+     - +73.2
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 3,358
+     - PASS, release run of 9df9d55; the same layout as run 26
+   * - 29
+     - point_engine (grade)
+     - GDS
+     - +67.9
+     - 0
+     - +7.7
+     - -
+     - 0
+     - 6,652
+     - PASS, release run of 9df9d55; the same layout as in the first release run of 1.3
+   * - 30
+     - bushlark_scu (grade)
+     - GDS
+     - +50.5
+     - 0
+     - +8.7
+     - -
+     - 0
+     - 3,908
+     - PASS, release run of 9df9d55; the same layout as run 27; clock targets met
+   * - 31
+     - bushlark_scu (ECO 2, E10)
+     - GDS
+     - +37.9
+     - 0
+     - +8.7
+     - -
+     - 0
+     - 3,908
+     - PASS, release run of 9df9d55; 87 nets rerouted, no cell changed
 
 The records of the runs that decided something:
 

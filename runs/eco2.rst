@@ -5,15 +5,17 @@ ECO 2 (interface manual, Saturating OBS_COUNT) is made on the 1.0 GHz grade's ro
 stage: ``eco/eco2.tcl`` finds the counter, its hold and commit terms, the read data register and the spares by query,
 and ``flow/eco_metal.tcl`` routes the touched nets on M2 to M5 with every other wire held, splices them into the
 patched DEF and checks and times the result (plan, ECO 2). The stage takes about a minute with the GDS. The figures
-below come from the stage on the grade top of commit bdae8e6, which the release run rebuilt identically
-(``runs/signoff_release.rst``), and the sign-off figures from that release run.
+below come from the stage on the grade top of commit 9df9d55, whose clock-tree stage takes the fixes of the plan's
+section Clock trees with spares, as the release run rebuilt it (``runs/signoff_release.rst``), and the sign-off figures
+from that release run. The first release run of 1.3 (commit bdae8e6) made the same edits on that commit's grade top;
+its figures, where they differ, are given in brackets.
 
 Spares used
 -----------
 
 Each gate took the nearest free spare of its kind to the pins that it joins (``build/bushlark_scu/eco2/eco/
-spares_used.rpt``). Clusters c05, c09, c10, c11 and c18 lie round the counter in ``u_obs_input``, and c30 beside
-``u_control_regs``.
+spares_used.rpt``). Clusters c05, c09, c10, c11 and c18 lie round the counter in ``u_obs_input``, and c32 beside
+``u_control_regs`` (c30 in the first run).
 
 .. list-table::
    :header-rows: 1
@@ -25,57 +27,59 @@ spares_used.rpt``). Clusters c05, c09, c10, c11 and c18 lie round the counter in
    * - full flag register
      - ``SDFHx1``
      - ``spare_c05_ff_1``
-     - 4.6
+     - 4.0 (4.6)
    * - gating: the inverted hold term to its buffer, the hold term through its inverter
      - ``NOR2x1``, ``NOR2x1``
      - ``spare_c05_nor2_1``, ``spare_c05_nor2_0``
-     - 5.2, 5.7
+     - 4.1, 5.0 (5.2, 5.7)
    * - gating: flag and the reset and clear term, the inverted flag, bit 1's increment term
      - ``AND2x2``, ``INVx1``, ``AND2x2``
      - ``spare_c05_and2_0``, ``spare_c05_inv_1``, ``spare_c18_and2_0``
-     - 1.9, 3.0, 6.1
+     - 1.4, 3.7, 7.7 (1.9, 3.0, 6.1)
    * - detect, level one (bits 0 to 31, four each)
      - 8 ``OR4x1``
-     - c05 (2), c18 (2), c10 (2), c09 (2)
-     - 4.8, 5.9, 7.3, 9.1, 11.5, 13.4, 14.0, 20.9
+     - c05 (2), c10 (2), c18 (2), c09 (2)
+     - 4.8, 6.3, 7.9, 8.1, 7.4, 11.0, 14.9, 18.3 (4.8 to 20.9)
    * - detect, level two and the last OR
      - 2 ``OR4x1``, ``OR2x2``
      - ``spare_c11_or4_0``, ``spare_c11_or4_1``, ``spare_c18_or2_0``
-     - 21.6, 22.0, 7.7
+     - 23.3, 20.5, 8.1 (21.6, 22.0, 7.7)
    * - REVISION: address decode, read taken, read of 0x024
      - 2 ``OR4x1``, ``NOR2x1``, ``AND2x2``, ``AND4x1``
-     - c30
-     - 3.5, 4.0, 2.5, 5.6, 3.6
+     - c32
+     - 4.0, 4.4, 1.9, 4.8, 3.7
    * - REVISION: hold delay, bit 0
      - 2 ``BUFx2``, ``OR2x2``
-     - c30
-     - 0.5, 1.0, 3.2
+     - c32
+     - 0.6, 0.6, 3.3
 
 That is 25 spares, 24 gates and one register, against the plan's 21 gates with two buffers and a register; the four
-more are the gating found necessary below. The top keeps 635 free spares of 726.
+more are the gating found necessary below. The top keeps 655 of its 680 spare gates and registers free (748 cells with
+the tie cells, in 34 clusters; the first run's top had 726 in 33 and kept 635 free): its placement follows the
+partitions' new views, and the reach took one cluster more.
 
 Nets and layers
 ---------------
 
 The stage touched 87 nets: the 32 counter QN nets, the nets of the new gates, the hold and commit terms where they
-changed, the read address and handshake taps, the read data register's input, and the tie nets of the used spares.
-Two nets that the ECO taps run on M6, and were taken below it instead (``eco: net8855 runs above M5, tapped at
-net15566``, the reset and clear term behind its hold buffer, and the commit term ahead of its buffered M6/M7 wire).
-``scripts/def_layers.py`` on the grade top's DEF and ECO 2's:
+changed, the read address and handshake taps, the read data register's input, and the tie nets of the used spares. On
+the grade top of the first run two nets that the ECO taps ran on M6 and were taken below it (``eco: net8855 runs above
+M5, tapped at net15566``); on this one no tap needed that. ``scripts/def_layers.py`` on the grade top's DEF and ECO 2's
+(``build/bushlark_scu/eco2/eco/layers.rpt``):
 
 ::
 
     layer       nets +    nets -   special +   special -
-    M1             198       172           0           0
-    V1             198       172           0           0
-    M2            1110       780           0           0
-    V2             439       243           0           0
-    M3            1049       489           0           0
-    V3             209        41           0           0
-    M4             518        68           0           0
-    V4             118         0           0           0
-    M5             178         0           0           0
-    NETS: 87 entries differ, 29337 are byte-identical
+    M1             217       192           0           0
+    V1             217       192           0           0
+    M2            1137       866           0           0
+    V2             454       288           0           0
+    M3            1086       574           0           0
+    V3             215        54           0           0
+    M4             501        89           0           0
+    V4             106         2           0           0
+    M5             159         3           0           0
+    NETS: 87 entries differ, 29614 are byte-identical
     SPECIALNETS: 0 entries differ, 2 are byte-identical
     other sections that differ: none
 
@@ -95,31 +99,36 @@ extraction, with propagated clocks, in func mode.
    * - path
      - grade top (ps)
      - ECO 2 (ps)
-   * - setup at SS, ``obs_data[225]`` through the hold term to ``obs_count[8]``, the top's worst
-     - +36.2
-     - +16.0
+   * - setup at SS, the worst path into the counter (``obs_count[12]``)
+     - +78.3 (first run +36.2)
+     - +38.3 (+16.0)
    * - setup at SS, ``obs_valid`` to the counter
-     - +37.1
-     - +16.9
-   * - setup at SS, the increment, to ``obs_count[31]``
-     - +101.2
-     - +76.7
+     - +101.6 (+37.1)
+     - +61.6 (+16.9)
+   * - setup at SS, the increment, to ``obs_count[30]``
+     - +138.2 (+101.2 to ``obs_count[31]``)
+     - +112.6 (+76.7)
    * - setup at SS, read address to ``axi_rdata``
-     - +216.9
-     - +182.0
+     - +310.3 (+216.9)
+     - +263.8 (+182.0)
    * - hold at FF, into the counter
-     - +52.8
-     - +54.8
+     - +37.2 (+52.8)
+     - +45.7 (+54.8)
    * - hold at FF, read address to ``axi_rdata``
-     - +34.5
-     - +26.5 (``axi_rdata[0]``, behind the two spare buffers)
+     - +37.8 (+34.5)
+     - +36.6 (+26.5), ``axi_rdata[0]``, behind the two spare buffers
 
-The release run's sign-off of ECO 2 (``build/signoff/bushlark_scu-eco2``) gives setup +9.8 ps at SS and hold +10.7 ps at
-FF over every mode and corner, against +29.2 and +10.7 ps for the grade top, whose worst setup path lies elsewhere; ECO
-2's worst is ``obs_data[225]`` to ``obs_count[8]`` through the new NOR. Flat timing at 1.000 ns gives ECO 2 +21.4 ps
-setup at SS and +7.7 ps hold at FF, the grade +16.2 and +7.7 ps. The frozen table passed (12 of 12 items: base_layers,
-pins, pin_order, outline and the eight held layers) and the goals gave ``cells_added``, ``cells_removed``,
-``cells_moved`` and ``cells_resized`` 0 and ``nets_rerouted`` 87 (goal 160).
+Every setup path of the counter has more slack on this grade top than on the first run's; the two tops differ in the
+clock steps of the plan's section Clock trees with spares and in the placement, which followed the tile's new views.
+Why the counter's paths gained was not traced.
+
+The release run's sign-off of ECO 2 (``build/signoff/bushlark_scu-eco2``) gives setup +37.9 ps at SS and hold +8.7 ps at
+FF over every mode and corner, against +50.5 and +8.7 ps for the grade top (first run: +9.8 and +10.7 ps, grade top
++29.2 and +10.7 ps). Flat timing at 1.000 ns gives ECO 2 +16.4 ps setup at SS and +7.7 ps hold at FF, the grade +32.1
+and +7.7 ps. The frozen table passed (12 of 12 items: base_layers, pins, pin_order, outline and the eight held layers)
+and the goals gave ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0 and ``nets_rerouted`` 87
+(goal 160). The picture ``doc/images/bushlark_scu_eco2.png`` (``make picture LEVEL=bushlark_scu REVISION=eco2``) is
+drawn from this run's GDS, with the spare clusters marked.
 
 Runs that decided
 -----------------
@@ -159,6 +168,11 @@ minute; the figures are the stage's worst setup at SS in func mode.
        inverted flag after its gate, whose input runs on M6
      - +16.0 ps; equiv, rtl and slack pass (``--only equiv,rtl,slack``), and the same layout at eight threads
        (fresh clone, grade rebuilt from the base's DEFs) came out with the same spares and figures
+   * - E10
+     - E9's edits on the grade top with the clock steps of the plan's section Clock trees with spares (trial T9-8, then
+       the second release run of 1.3)
+     - +34.4 ps on the stage's own timing; the same kinds from the same clusters at other distances, 87 nets, no tap
+       above M5 needed; the final DEF of the trial and of the release run byte-identical; sign-off PASS
 
 The registered flag was the plan's choice from the start: a detect in series with the commit term would cost the three
 levels of ``OR4x1`` and their wires on a path with 36 ps.

@@ -330,7 +330,8 @@ longer SLVT. The tile's ``rtl`` check paired bits 47:46 of the other lane's prod
 ``[[retimed]]`` entry names the product registers of both lanes.
 
 The own clock targets (``make clock-tree REVISION=1ghz``, ``scripts/clock_targets.tcl``) are missed with spares,
-where release 1.2 met them, and the grade is therefore not signed off in this release (``signoff/pending``):
+where release 1.2 met them, so the grade was not signed off from the first release run of 1.3 (rows of
+``signoff/pending``, removed once the second run met the targets):
 
 .. list-table:: Clock insertion and skew at SS, func mode, every register and macro pin (ps)
    :header-rows: 1
@@ -478,3 +479,71 @@ another) and spread the top's registers over 68 ps; the lead therefore also feed
 ideas were judged on the tree's estimate and dropped: spare registers of the top off the tree (the top's registers came
 19 ps later, 414 against 395 ps) and the trunk's buffers upsized (6 ps at most). T9-8's top and its ECO 2 were then run
 through sign-off on the copy: see the release run below.
+
+Release run of 9df9d55
+~~~~~~~~~~~~~~~~~~~~~~
+
+The second release run of 1.3 (``runs/signoff_release.rst``) built the grade from its synthesis with these steps and
+came out as the trials did: the tile's final DEF is byte-identical to T9-5's, and the top's clock-tree database to
+T9-8's built again at eight threads. SIGNOFF PASS at the three levels (29, 29 and 30 checks), and every own check passed:
+
+.. list-table:: The grade with spares, release runs of 1.3 (``make clock-tree`` and sign-off)
+   :header-rows: 1
+
+   * - figure
+     - first run (bdae8e6)
+     - second run (9df9d55)
+     - target
+   * - top ``core_clk`` at SS / FF (ps)
+     - 369.4 to 399.2, skew 29.8 / 227.4 to 254.4, skew 27.0
+     - 339.0 to 364.1, skew 25.1 / 208.3 to 223.6, skew 15.3
+     - 380, 35 / 240, 30
+   * - each tile's skew at SS / FF (ps)
+     - 61.9 / 62.8
+     - 15.2 / 16.3
+     - 20 / 20
+   * - point engine at SS (ps)
+     - 350.6 to 380.5, skew 29.9
+     - 357.2 to 387.1, skew 29.9
+     - 390, 40
+   * - every ``core_clk`` sink at SS / FF (ps)
+     - 325.2 to 400.7, skew 75.5 / 200.6 to 278.5, skew 77.9
+     - 339.0 to 387.1, skew 48.1 / 208.3 to 249.2, skew 40.9
+     - 400, 55 / 255, 45
+   * - ``ctrl_clk`` at SS / FF (ps)
+     - 400.9 to 406.1 / 220.5 to 224.9
+     - 356.0 to 360.9 / 199.8 to 202.8
+     - 410 / 225
+   * - setup at SS, sign-off (ps): tile, point engine, top
+     - +51.8, +67.9, +29.2
+     - +73.2, +67.9, +50.5
+     - met
+   * - hold at FF, sign-off (ps): tile, point engine, top
+     - +10.5, +7.7, +10.7
+     - +10.1, +7.7, +8.7
+     - met
+   * - flat timing, setup SS / hold FF (ps)
+     - +16.2 / +7.7
+     - +32.1 / +7.7
+     - met
+   * - SLVT cells: tile, point engine, top
+     - 0, 422 (1.1%), 137 (0.5%)
+     - 0, 422 (1.1%), 486 (1.7%)
+     - at most 25%
+   * - spares: tile, point engine, top
+     - 352, 726, 726
+     - 352, 726, 748 (34 clusters)
+     - at least 1% of placed cells
+   * - static IR drop: tile, point engine, top
+     - 0.18%, 0.12%, 1.52%
+     - 0.14%, 0.13%, 1.52%
+     - 1%, 1%, 2%
+
+The point engine is the same layout as in the first run (its flow did not change). The top's placement follows the
+tile's new views: its spares took one cluster more for the reach, and the register lead took one buffer out and fed
+three subtree roots earlier (``register lead: 1 buffers taken out and 3 cells fed earlier for 4694 of 4694 registers, 8
+kept, their mean arrival 409.1 -> 377.1 ps``, the eight on leaf nets behind clock gates that also reach a partition);
+the control clock's balance took seven ``BUFx2`` where it had taken nine. The top's second setup round took 486 SLVT cells
+against 137 in the first run; which paths they serve was not traced. The flow's own timing of the top read -38.0 ps
+after the second round at the clock tree and -2.1 ps after the second round at global routing
+(``repair: setup slack -2.1 after the second round``), against +50.5 ps in sign-off on the extracted wires.

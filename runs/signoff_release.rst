@@ -228,5 +228,82 @@ ECO 2's were added.
      - FAIL: the grade's figures
 
 ECO 2's proof (``FORMAL PASS``) and its bench wrapper on the RTL, the synthesized and the final netlists (``SATURATION
-PASS`` on each) passed in the same run. The clock misses stand in ``signoff/pending``; their causes and the two attempts
+PASS`` on each) passed in the same run. The clock misses stood in ``signoff/pending`` until the run of 9df9d55; their causes and the two attempts
 made since are in ``runs/grade_1ghz.rst``.
+
+Release 1.3: run of 9df9d55
+---------------------------
+
+The grade's clock-tree stage was changed after the run of bdae8e6 (plan, Clock trees with spares; trials in
+``runs/grade_1ghz.rst``), and release 1.3 was run again on a fresh clone of commit 9df9d55 with an empty build folder
+and the lock beside it, with the same commands::
+
+    make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
+    make handoff THREADS=8
+    make power-corners REVISION=1ghz THREADS=4
+    make power-corners REVISION=eco2 THREADS=4
+    make cell-kinds REVISION=1ghz THREADS=4
+    make cell-kinds REVISION=eco2 THREADS=4
+
+``make signoff`` ran 7,908 s and exited 0: every level gave SIGNOFF PASS, and every own check passed, the clock
+targets of the grade and of ECO 2 among them. ``make handoff`` exited 0 and found every later revision's LEF equal to
+the base's (1,191 pins); the views had been written by the sign-off run. ``make power-corners`` exited 0 for both. ``make
+cell-kinds`` failed for both on the tile's three SRAM clock buffers, which matched no kind (``FAIL cells: scatter_tile: 3
+instances match no rule, among them macro_clkbuf_0``); with ``scripts/cell_kinds.tcl`` giving them the clock tree's
+kind, as the next commit does, both passed on the same clone with nothing rebuilt. CI on its own fresh clone of faf369d
+with an empty HOME (``.ci/run``), whose later commits change the layout script's trial commands, documents and this
+cell rule, passed 28 steps, 0 failed, in 1,430 s beside the release run.
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS point_engine-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco1: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS scatter_tile_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco2: 31 passed; not applicable: antenna, rebuilt, record
+
+With ``--record`` the record check is not run; it rewrote ``runs/signoff.csv``. The base, final and ECO 1 rows came out
+equal to the first run's (and so to release 1.1's) in every figure, and the grade's and ECO 2's changed with the new
+trees.
+
+.. list-table:: Own checks of the release run
+   :header-rows: 1
+
+   * - revision
+     - scan shift
+     - four-state reset
+     - flat timing, setup SS / hold FF (ps)
+     - clock targets
+   * - base
+     - PASS
+     - PASS
+     - +41.2 / +8.9
+     - PASS
+   * - final
+     - PASS
+     - PASS
+     - +60.2 / +8.8
+     - PASS
+   * - ECO 1
+     - PASS
+     - PASS
+     - +60.2 / +8.8
+     - PASS
+   * - grade with spares
+     - PASS
+     - PASS
+     - +32.1 / +7.7
+     - PASS: top ``core_clk`` 339.0 to 364.1 ps at SS, tiles' skew 15.2 ps, every sink within 48.1 ps
+   * - ECO 2
+     - PASS
+     - PASS
+     - +16.4 / +7.7
+     - PASS: the grade's figures, ``ctrl_clk`` 356.6 to 361.4 ps at SS
+
+ECO 2's proof (``FORMAL PASS``) and its bench wrapper on the RTL, the synthesized and the final netlists (``SATURATION
+PASS`` on each) passed in the same run. ``signoff/pending`` is empty and removed.
