@@ -480,6 +480,14 @@ ideas were judged on the tree's estimate and dropped: spare registers of the top
 19 ps later, 414 against 395 ps) and the trunk's buffers upsized (6 ps at most). T9-8's top and its ECO 2 were then run
 through sign-off on the copy: see the release run below.
 
+The two steps stop the flow where they cannot do what they are for, and were seen doing so on the way: the lead on a
+subtree with no buffer to take out and no earlier net (``register lead: 1697 registers under clkbuf_4_2__f_clk have no
+buffer to take out and no earlier net to take``), on a cell outside the tree taken as a subtree (``rebuffer1776 is taken
+as a subtree``), and on a count of registers brought ahead that did not add up (``4803 of 4694 registers were brought
+ahead``, which counted the control registers behind the test clock mux twice and now counts each register once). A
+cell behind a clock gate is never fed from an ungated net; an early version that did so, for single registers, was seen
+in a trial's log and stopped before routing.
+
 Release run of 9df9d55
 ~~~~~~~~~~~~~~~~~~~~~~
 
