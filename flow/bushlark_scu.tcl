@@ -80,7 +80,7 @@ set clock_buffers {
 # The 1.0 GHz grade's tree is bounded to 20 ps as well, and its own registers are then brought 30 ps ahead on the
 # tree's estimate (flow/register_lead.tcl): the builder puts them at the partitions' latest register or after it, and
 # with the spares they came up to 13.8 ps over the plan's insertion delay at SS (runs/grade_1ghz.rst, the clock
-# targets with spares, trials T9-1 to T9-7).
+# targets with spares, trials T9-1 to T9-8).
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
   {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20} eco2 {-max_skew 20}} $::env(REVISION)]]
 set register_lead [expr {$::env(REVISION) eq "1ghz" ? 30.0 : 0}]
