@@ -92,7 +92,7 @@ within 48.1 ps against 55), with ECO 2's proof and its bench wrapper on the RTL 
 compared the LEF views of the final revision, ECO 1, the grade and ECO 2 with the base's: 1,191 pins and the outline
 equal, PASS for each. CI on its own fresh clone of faf369d with an empty HOME (``.ci/run``), whose later commits change
 the layout script's trial commands, the cell rule and documents, passed 28 steps, 0 failed, in 1,430 s beside the
-release run.
+release run, and on a fresh clone of b9f1fac, the records of this release, 28 passed, 0 failed, in 922 s.
 
 The first release run of 1.3
 ----------------------------

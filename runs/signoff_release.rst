@@ -252,7 +252,8 @@ cell-kinds`` failed for both on the tile's three SRAM clock buffers, which match
 instances match no rule, among them macro_clkbuf_0``); with ``scripts/cell_kinds.tcl`` giving them the clock tree's
 kind, as the next commit does, both passed on the same clone with nothing rebuilt. CI on its own fresh clone of faf369d
 with an empty HOME (``.ci/run``), whose later commits change the layout script's trial commands, documents and this
-cell rule, passed 28 steps, 0 failed, in 1,430 s beside the release run.
+cell rule, passed 28 steps, 0 failed, in 1,430 s beside the release run, and on a fresh clone of b9f1fac, whose later
+commits change one record and one comment, 28 passed, 0 failed, in 922 s.
 
 .. code-block:: text
 
