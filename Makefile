@@ -17,19 +17,22 @@ LATE_VT_CELLS = $(if $(GRADE),*_ASAP7_75t_SL)
 # point engine.
 # ECO 2 patches ECO 1's copy in a folder of its own, and is made on the 1.0 GHz grade's routed top with the
 # grade's partitions.
-ECO_NAME = $(if $(filter eco2,$(REVISION)),eco2,eco1)
+# The low-power revision (lp) takes ECO 2's copy with a power patch of its own, and ECO 2's benches. Every
+# level of it is laid out anew at 1.000 ns, as the grade's are.
+ECO_NAME = $(if $(filter eco2 lp,$(REVISION)),$(REVISION),eco1)
 ECO_SOURCES = build/$(ECO_NAME)/src
-ECO_RTL_PATCH = eco/eco1_rtl.patch $(if $(filter eco2,$(REVISION)),eco/eco2_rtl.patch)
-ECO_BENCH_PATCH = eco/eco1_bench.patch $(if $(filter eco2,$(REVISION)),eco/eco2_bench.patch)
-SOURCE_ROOT = $(if $(filter eco1 1ghz eco2,$(REVISION)),$(ECO_SOURCES)/)
-SOURCE_REVISION = $(if $(filter eco1 1ghz eco2,$(REVISION)),final,$(REVISION))
-PARTITION_REVISION = $(if $(filter 1ghz eco2,$(REVISION)),1ghz,$(SOURCE_REVISION))
-TILE_REVISION = $(if $(filter 1ghz eco2,$(REVISION)),1ghz,base)
+ECO_RTL_PATCH = eco/eco1_rtl.patch $(if $(filter eco2 lp,$(REVISION)),eco/eco2_rtl.patch) $(if $(filter lp,$(REVISION)),eco/lp_rtl.patch)
+ECO_BENCH_PATCH = eco/eco1_bench.patch $(if $(filter eco2 lp,$(REVISION)),eco/eco2_bench.patch)
+SOURCE_ROOT = $(if $(filter eco1 1ghz eco2 lp,$(REVISION)),$(ECO_SOURCES)/)
+SOURCE_REVISION = $(if $(filter eco1 1ghz eco2 lp,$(REVISION)),final,$(REVISION))
+PARTITION_REVISION = $(if $(filter 1ghz eco2,$(REVISION)),1ghz,$(if $(filter lp,$(REVISION)),lp,$(SOURCE_REVISION)))
+TILE_REVISION = $(if $(filter 1ghz eco2,$(REVISION)),1ghz,$(if $(filter lp,$(REVISION)),lp,base))
 
 # The 1.0 GHz grade (revision 1ghz) has ECO 1's function at every level, built anew with its own constraints.
 # Its layout may also take SLVT cells, which synthesis and the first round of each repair leave out
-# (LATE_VT_CELLS): a path gets them only where LVT and RVT can't close it. ECO 2 keeps the grade's views.
-GRADE = $(filter 1ghz eco2,$(REVISION))
+# (LATE_VT_CELLS): a path gets them only where LVT and RVT can't close it. ECO 2 keeps the grade's views, and
+# the low-power revision has the grade's constraints and Vt rule.
+GRADE = $(filter 1ghz eco2 lp,$(REVISION))
 
 include flow/$(LEVEL).mk
 
@@ -255,13 +258,13 @@ ifeq ($(REVISION),eco1)
 export FLAT_RUN_point_engine ?= build/signoff/point_engine-final
 export CELL_DB_point_engine ?= build/point_engine/final/final/final.odb
 endif
-# The grade's sign-off runs carry the levels' names.
+# The sign-off runs of the grade and the low-power revision carry the levels' names.
 ifneq ($(GRADE),)
-export FLAT_RUN_scatter_tile = build/signoff/scatter_tile_1ghz
-export FLAT_RUN_point_engine = build/signoff/point_engine_1ghz
-export FLAT_RUN_bushlark_scu = build/signoff/bushlark_scu$(if $(filter eco2,$(REVISION)),-eco2,_1ghz)
-export CELL_DB_scatter_tile = build/scatter_tile/1ghz/final/final.odb
-export CELL_DB_point_engine = build/point_engine/1ghz/final/final.odb
+export FLAT_RUN_scatter_tile = build/signoff/scatter_tile_$(TILE_REVISION)
+export FLAT_RUN_point_engine = build/signoff/point_engine_$(PARTITION_REVISION)
+export FLAT_RUN_bushlark_scu = build/signoff/bushlark_scu$(if $(filter eco2,$(REVISION)),-eco2,_$(REVISION))
+export CELL_DB_scatter_tile = build/scatter_tile/$(TILE_REVISION)/final/final.odb
+export CELL_DB_point_engine = build/point_engine/$(PARTITION_REVISION)/final/final.odb
 endif
 
 .PHONY: scan-check reset-check flat-timing
@@ -322,21 +325,26 @@ reset-check: $(NETSIM_MODELS) $(if $(SOURCE_ROOT),$(ECO_SOURCES)/rtl.applied)
 	done; done; exit $$status
 
 # proof of ECO 2's saturating OBS_COUNT on the patched copy of the RTL
-# The copy is named for REVISION=eco2 whatever the revision of this call, so it is made by a call of its own.
+# The copy is ECO 2's whatever the revision of this call, but the low-power revision's own with REVISION=lp, so it
+# is made by a call of its own.
+ECO2_REVISION = $(if $(filter lp,$(REVISION)),lp,eco2)
+ECO2_RUN = ECO2_SOURCES=build/$(ECO2_REVISION)/src
 .PHONY: eco2-formal
 eco2-formal:
-	@$(MAKE) --no-print-directory REVISION=eco2 build/eco2/src/rtl.applied
-	@bash scripts/eco2_formal.sh
+	@$(MAKE) --no-print-directory REVISION=$(ECO2_REVISION) build/$(ECO2_REVISION)/src/rtl.applied
+	@$(ECO2_RUN) ECO2_FORMAL_OUT=build/$(ECO2_REVISION)/formal bash scripts/eco2_formal.sh
 
 # OBS_COUNT at its maximum, which no bench run reaches: a wrapper of the bench loads the counter on ECO 2's RTL
-# and on its synthesized and final netlists, with the grade's partitions
+# and on its synthesized and final netlists, with the grade's partitions, and with REVISION=lp on the low-power
+# revision's with its own partitions
 ECO2_NETSIM_MODELS = $(sort $(NETSIM_MODELS) $(NETSIM)/cells/cells_slvt.v $(NETSIM)/cells/physical_slvt.v)
+ECO2_RUN += $(if $(filter lp,$(REVISION)),ECO2_TOP_REVISION=lp ECO2_PARTITION_REVISION=lp ECO2_SATURATION_OUT=build/lp/saturation)
 
 .PHONY: eco2-saturation
 eco2-saturation: $(ECO2_NETSIM_MODELS)
-	@$(MAKE) --no-print-directory eco-sources REVISION=eco2 || exit 1; \
+	@$(MAKE) --no-print-directory eco-sources REVISION=$(ECO2_REVISION) || exit 1; \
 	status=0; for view in $(ECO2_VIEWS); do \
-	  SIMULATE="$(call SIMULATE,saturation_tb,1,)" scripts/eco2_saturation.sh $$view || status=1; \
+	  $(ECO2_RUN) SIMULATE="$(call SIMULATE,saturation_tb,1,)" scripts/eco2_saturation.sh $$view || status=1; \
 	done; exit $$status
 ECO2_VIEWS = rtl synth final
 
@@ -419,13 +427,13 @@ signoff-revision:
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-tree || status=1; \
-	$(if $(filter eco2,$(REVISION)),$(MAKE) eco2-formal || status=1; $(MAKE) eco2-saturation || status=1;) \
+	$(if $(filter eco2 lp,$(REVISION)),$(MAKE) eco2-formal || status=1; $(MAKE) eco2-saturation || status=1;) \
 	exit $$status
 
 # the hand-off views of each revision, from its signed-off layouts: GDS, LEF, Liberty at each corner, netlist,
 # SPEF at each sign-off corner and the SDC of each mode
 HANDOFF = build/handoff
-HANDOFF_RUN = build/signoff/bushlark_scu$(if $(filter 1ghz,$(REVISION)),_1ghz,-$(REVISION))
+HANDOFF_RUN = build/signoff/bushlark_scu$(if $(filter 1ghz lp,$(REVISION)),_$(REVISION),-$(REVISION))
 handoff:
 	@status=0; for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) handoff-revision REVISION=$$revision || status=1; \

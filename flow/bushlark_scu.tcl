@@ -57,10 +57,13 @@ set macro_connects {{M5 M6}}
 set place_density 0.60
 set scan_chains 4
 
+# revisions laid out at 1.000 ns
+set grade [expr {$::env(REVISION) in {1ghz lp}}]
+
 # spare cells
-# Only the 1.0 GHz grade has spares: a cluster for every 200 registers of a module, and more wherever a cell
+# Only the revisions at 1.000 ns have spares: a cluster for every 200 registers of a module, and more wherever a cell
 # would be farther than spare_reach from one.
-set spares [expr {$::env(REVISION) eq "1ghz"}]
+set spares $grade
 set spare_registers_per_cluster 200
 set spare_reach 25.0
 set unscanned_cells {DFFASRHQN*}
@@ -82,13 +85,13 @@ set clock_buffers {
 # with the spares they came up to 13.8 ps over the plan's insertion delay at SS (runs/grade_1ghz.rst, the clock
 # targets with spares, trials T9-1 to T9-8).
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
-  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20} eco2 {-max_skew 20}} $::env(REVISION)]]
-set register_lead [expr {$::env(REVISION) eq "1ghz" ? 30.0 : 0}]
+  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20} eco2 {-max_skew 20} lp {-max_skew 20}} $::env(REVISION)]]
+set register_lead [expr {$grade ? 30.0 : 0}]
 set register_lead_tolerance 5.0
 set lead_clock_ports {clk}
 # The grade's clock gates are held in place while the tree is built: with the spares, the builder moved two of the
 # readout's gates 70 to 86 um east of their registers, out of the spares' reach.
-set keep_clock_gates [expr {$::env(REVISION) eq "1ghz"}]
+set keep_clock_gates $grade
 set design_repair_options {}
 set repair_after_hold 0
 set clock_balance {ctrl_clk core_clk}
@@ -98,7 +101,7 @@ set balance_step 10
 # come about 30 ps earlier once extracted and the control clock's chain of cells does not, so that on a routed trial
 # the control registers came 40 ps after the top's core registers and 1.1 ps over their insertion delay at SS. One
 # BUFx2 of the chain is 22.8 ps there.
-set balance_offset [expr {$::env(REVISION) eq "1ghz" ? 20 : 0}]
+set balance_offset [expr {$grade ? 20 : 0}]
 set setup_margin 20
 set hold_margin 10
 
@@ -106,6 +109,6 @@ set hold_margin 10
 set layer_adjustments {M2-M7 0.3}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # the 1.0 GHz grade's SLVT cells need fillers of their own flavour beside them
-if {$::env(REVISION) eq "1ghz"} {
+if {$grade} {
   lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }

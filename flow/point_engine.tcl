@@ -38,10 +38,13 @@ set macro_connects {{M4 M5}}
 set place_density 0.68
 set scan_chains 4
 
+# revisions laid out at 1.000 ns
+set grade [expr {$::env(REVISION) in {1ghz lp}}]
+
 # spare cells
-# Only the 1.0 GHz grade has spares: a cluster for every 400 registers of a module, and more wherever a cell
+# Only the revisions at 1.000 ns have spares: a cluster for every 400 registers of a module, and more wherever a cell
 # would be farther than spare_reach from one.
-set spares [expr {$::env(REVISION) eq "1ghz"}]
+set spares $grade
 set spare_registers_per_cluster 400
 set spare_reach 25.0
 set unscanned_cells {}
@@ -57,8 +60,8 @@ set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -app
 # The final revision fills the outline to 56%, and its routed wires into the SRAMs' data inputs came out up to 4%
 # above the slew limit that repair had met on the estimate, with a hold buffer on the same net. Repair keeps 20% of
 # each slew limit in hand there (10% left one net over), and repairs again after the hold buffers.
-set design_repair_options [dict get {base {} final {-slew_margin 20} 1ghz {-slew_margin 20}} $::env(REVISION)]
-set repair_after_hold [dict get {base 0 final 1 1ghz 1} $::env(REVISION)]
+set design_repair_options [dict get {base {} final {-slew_margin 20} 1ghz {-slew_margin 20} lp {-slew_margin 20}} $::env(REVISION)]
+set repair_after_hold [dict get {base 0 final 1 1ghz 1 lp 1} $::env(REVISION)]
 set clock_balance {}
 set setup_margin 20
 set hold_margin 10
@@ -67,10 +70,10 @@ set hold_margin 10
 set layer_adjustments {M2-M5 0.3}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # the 1.0 GHz grade's SLVT cells need fillers of their own flavour beside them
-if {$::env(REVISION) eq "1ghz"} {
+if {$grade} {
   lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
 # targets
-set utilization_target {base 47 final 56 1ghz 56}
+set utilization_target {base 47 final 56 1ghz 56 lp 56}
 set utilization_tolerance 2

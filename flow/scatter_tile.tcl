@@ -39,10 +39,13 @@ set macro_connects {{M4 M5}}
 set place_density 0.68
 set scan_chains 4
 
+# revisions laid out at 1.000 ns
+set grade [expr {$::env(REVISION) in {1ghz lp}}]
+
 # spare cells
-# Only the 1.0 GHz grade has spares: a cluster for every 300 registers of a module, and more wherever a cell
+# Only the revisions at 1.000 ns have spares: a cluster for every 300 registers of a module, and more wherever a cell
 # would be farther than spare_reach from one.
-set spares [expr {$::env(REVISION) eq "1ghz"}]
+set spares $grade
 set spare_registers_per_cluster 300
 set spare_reach 25.0
 set unscanned_cells {}
@@ -59,7 +62,7 @@ set clock_buffers {
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr half]
 # In the 1.0 GHz grade, whose spares moved the placement, the macro tree brought one SRAM's clock pin 46 ps after
 # the registers (runs/grade_1ghz.rst), so each SRAM clock pin gets a buffer of its own (flow/macro_clock.tcl).
-set macro_clock_balance [expr {$::env(REVISION) eq "1ghz"}]
+set macro_clock_balance $grade
 # The registers' mean arrival rose 12.5 ps from the tree stage's estimate to the routed tile, and the SRAM pins'
 # buffered wires changed by -4.8 to +8.1 ps, so the SRAM pins aim 12 ps after the estimated mean.
 set macro_clock_offset 12.0
@@ -74,10 +77,10 @@ set hold_margin 10
 set layer_adjustments {M2-M5 0.3}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # the 1.0 GHz grade's SLVT cells need fillers of their own flavour beside them
-if {$::env(REVISION) eq "1ghz"} {
+if {$grade} {
   lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
 # targets
-set utilization_target {base 54 final 54 1ghz 54}
+set utilization_target {base 54 final 54 1ghz 54 lp 54}
 set utilization_tolerance 2

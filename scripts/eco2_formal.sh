@@ -2,10 +2,12 @@
 # proof of ECO 2's saturating OBS_COUNT on the patched copy of the RTL
 cd "$(dirname "$0")/.." || exit 1
 
-sby_file=tests/formal/obs_count.sby
-sources=build/eco2/src
-prefix=build/eco2/formal/obs_count
-log=build/eco2/formal/sby.log
+# ECO2_SOURCES and ECO2_FORMAL_OUT name another patched copy and its output folder, as for the low-power revision.
+sources=${ECO2_SOURCES:-build/eco2/src}
+out=${ECO2_FORMAL_OUT:-build/eco2/formal}
+sby_file=$out/obs_count.sby
+prefix=$out/obs_count
+log=$out/sby.log
 
 fail() {
   echo "FORMAL FAIL $*"
@@ -13,12 +15,16 @@ fail() {
 }
 
 command -v sby > /dev/null || fail "no sby on the path"
-test -f $sources/rtl.applied || fail "no $sources/rtl.applied (make REVISION=eco2 build/eco2/src/rtl.applied)"
+test -f $sources/rtl.applied || fail "no $sources/rtl.applied (make eco-sources for its revision)"
+
+# the proof's files from the copy named
+mkdir -p $out
+sed "s|^build/eco2/src/|$PWD/$sources/|; s|^tests/formal/|$PWD/tests/formal/|" tests/formal/obs_count.sby > $sby_file
+grep -q "^$PWD/$sources/rtl/top/obs_input.sv\$" $sby_file || fail "$sby_file does not read $sources"
 
 tasks=$(sby --dumptasks $sby_file 2> /dev/null)
 test -n "$tasks" || fail "no task in $sby_file"
 
-mkdir -p build/eco2/formal
 rm -rf $prefix ${prefix}_*
 start=$SECONDS
 timeout 1200 sby -f --prefix $prefix $sby_file > $log 2>&1

@@ -1,0 +1,61 @@
+include = "signoff/scatter_tile_lp.limits.toml"
+name = "scatter_tile_lp"
+design = "designs/scatter_tile_lp.json"
+
+# the low-power revision's tile: the tile's function with idle lane stages gated, laid out anew for a 1.000 ns
+# core clock
+[vars]
+variant = "lp"
+
+[files]
+synth = "build/scatter_tile/$variant/synth/netlist.v"
+def = "build/scatter_tile/$variant/final/final.def"
+gds = "build/scatter_tile/$variant/final/final.gds"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[frozen]
+start = "build/scatter_tile/base/final/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the low-power revision is a drop-in for the base: it keeps the base revision's outline and every pin's shape, layer and place"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scatter_tile/func_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scatter_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition carries test_mode for the top's test logic, and nothing inside it depends on the mode"
+
+[[retimed]]
+registers = ["g_lane[0].u_lane.u_fma.product_2", "g_lane[0].u_lane.u_fma.product_3", "g_lane[1].u_lane.u_fma.product_2", "g_lane[1].u_lane.u_fma.product_3"]
+reason = "as synthesized at 1.000 ns, bits 47:46 of the product registers of both lanes take next states that differ from the RTL's only in register states that are never reached, which the check cannot pair; the flow's equivalence check proves the placed netlist equal to the RTL with registers free, and equiv proves the final netlist equal to the synthesized one"
