@@ -1,13 +1,4 @@
 # SRAM clock pins on buffers of their own, chosen by arrival
-# Sourced by the clock-tree stage right after the tree is built, where a level sets macro_clock_balance. The tree
-# builder hangs the SRAMs on a macro tree of its own, whose last buffer can stand far from the clock pin: the pins
-# are at the SRAMs' north-west corners, which no row reaches, and a wire from a buffer on the wrong side of an SRAM
-# runs round it. Each SRAM clock pin is taken off that tree and driven by a clock buffer of its own, placed on the
-# row nearest the pin along a way that no SRAM blocks, and fed from the tree net, and built from the buffer size,
-# that bring the pin's arrival at the slow corner closest to the registers' mean arrival, plus macro_clock_offset:
-# the registers' arrival rises from this estimate to the routed wires, where the buffered SRAM wires keep theirs.
-# The macro tree's buffers that then drive nothing are removed, and the tree buffers whose load changed are resized
-# to keep their output arrival.
 
 proc macro_clock_arrival {pin} {
   with_output_to_variable text { report_arrival -scene func_slow -digits 2 $pin }

@@ -1,15 +1,4 @@
 # the top's own registers ahead of the partitions
-# Sourced by the clock-tree stage right after the tree is built, where a level sets register_lead (ps, at the slow
-# corner). The tree builder balances the top's registers against each partition's clock pin plus the latency that
-# the partition's view gives, and puts them at the partitions' latest register or after it: on the routed grade
-# with spares they came after every partition's, over the plan's insertion delay (runs/grade_1ghz.rst), where the
-# plan puts the top 10 to 20 ps ahead of the partitions. The top's registers hang on subtrees that reach no
-# partition. In each such subtree one buffer that every register of the subtree lies behind, and that is the only
-# load of its driver, is taken out, its driver taking over its loads: of the candidates, the one that brings the
-# subtree's registers earlier by the amount nearest register_lead, judged on the estimate. Where no such buffer comes
-# within register_lead_tolerance, the subtree's root fed from an earlier ungated net of the tree is tried as well, and
-# a subtree still short of its lead gets one more round. Registers that share a leaf net with a partition's clock
-# pin get a leaf buffer of their own, fed early. A subtree behind a clock gate is never fed from outside it.
 
 proc lead_output {inst} {
   foreach term [$inst getITerms] {

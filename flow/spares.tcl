@@ -1,9 +1,4 @@
 # spare cells
-# Clusters of spare gates and registers go where the level's registers are, module by module, and more are
-# added wherever a register would otherwise lie farther than spare_reach from the nearest cluster. Registers
-# stand for the logic around them; the buffers of long wires between blocks need no spares of their own. Gate inputs and
-# the registers' data inputs are tied low, the gates' outputs stay open, and the gates are kept from repair. The
-# spare registers are clocked by the clock of their nearest register and join the scan chains like any other.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
