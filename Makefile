@@ -189,13 +189,16 @@ $(RESULTS)/%.odb:
 # a picture of the final layout, drawn from its GDS by KLayout
 # The straps drawn are those of M8 and M9 at the top and of M5 in a partition, as GDS layer and datatype.
 PICTURE_LAYERS = $(if $(filter bushlark_scu,$(LEVEL)),80/0 90/0,50/0)
-# The grade's pictures mark its spare cells instead, and carry the revision in their names.
+# The grade's pictures mark its spare cells instead, and carry the revision in their names. ECO 2's marks the
+# spares that it took in a colour of their own.
 PICTURE_MARK = $(if $(GRADE),'spare_c',$(if $(filter bushlark_scu,$(LEVEL)),'u_map_pipe\.'))
+PICTURE_TAKEN = $(if $(filter eco2,$(REVISION)),$(RESULTS)/eco/spares_used.rpt)
 picture: $(RESULTS)/final/final.gds flow/picture.py
 	@mkdir -p doc/images
 	$(PYTHON_EXE) flow/picture.py $< doc/images/$(TOP)$(if $(GRADE),_$(REVISION)).png \
 	  --width $(if $(filter bushlark_scu,$(LEVEL)),720,400) \
-	  --macro-lefs $(PLATFORM_DIR)/lef --straps $(PICTURE_LAYERS) $(if $(PICTURE_MARK),--mark $(PICTURE_MARK))
+	  --macro-lefs $(PLATFORM_DIR)/lef --straps $(PICTURE_LAYERS) $(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) \
+	  $(if $(PICTURE_TAKEN),--taken $(PICTURE_TAKEN))
 
 # a trial global route of the placed design, for congestion
 congestion: $(RESULTS)/place/place.odb

@@ -14,6 +14,7 @@ parser.add_argument("--width", type=int, required=True)
 parser.add_argument("--macro-lefs", required=True)
 parser.add_argument("--straps", nargs="+", required=True)
 parser.add_argument("--mark", default="")
+parser.add_argument("--taken", default="", help="a report whose words name the marked cells that a change took")
 arguments = parser.parse_args()
 
 OVERSAMPLING = 3
@@ -59,6 +60,7 @@ height = round(window.height() * scale)
 outline_layer = layout.layer(db.LayerInfo("outline"))
 macro_layer = layout.layer(db.LayerInfo("macro"))
 mark_layer = layout.layer(db.LayerInfo("mark"))
+taken_layer = layout.layer(db.LayerInfo("taken"))
 strap_layer = layout.layer(db.LayerInfo("strap"))
 density_layers = [layout.layer(db.LayerInfo(f"density{step}")) for step in range(len(DENSITY_STEPS))]
 
@@ -96,6 +98,12 @@ strap_layers = [layout.find_layer(*map(int, text.split("/"))) for text in argume
 line = 0.1 / scale / OVERSAMPLING
 marked = 0
 straps = 0
+taken = set()
+if arguments.taken:
+    taken = {word for word in Path(arguments.taken).read_text().split() if arguments.mark and re.match(arguments.mark, word)}
+    if not taken:
+        raise SystemExit(f"{arguments.taken} names no cell like {arguments.mark}")
+found = set()
 for block in blocks:
     area = block.dbbox()
     block.shapes(outline_layer).insert(area)
@@ -123,6 +131,10 @@ for block in blocks:
         if arguments.mark and name is not None and re.match(arguments.mark, str(name)):
             block.shapes(mark_layer).insert(box)
             marked += 1
+            # A taken cell is drawn 2 um larger all round, since one cell is under a pixel wide.
+            if str(name) in taken and block is top:
+                block.shapes(taken_layer).insert(box.enlarged(2.0, 2.0))
+                found.add(str(name))
     if logic == 0:
         raise SystemExit(f"no standard cells in {block.name}")
 
@@ -156,6 +168,8 @@ for block in blocks:
 
 if arguments.mark and marked == 0:
     raise SystemExit(f"no cell named like {arguments.mark}")
+if taken - found:
+    raise SystemExit(f"{len(taken - found)} taken cells are not in the top, among them {sorted(taken - found)[:3]}")
 if straps == 0:
     raise SystemExit(f"no straps on {' '.join(arguments.straps)}")
 
@@ -189,6 +203,7 @@ for step, index in enumerate(density_layers):
     show(index, OWN_SHADES[step], levels=(0, 1))
 show(macro_layer, 0x2f6fc4, frame=0x9cc4ff)
 show(mark_layer, 0xff4fc8)
+show(taken_layer, 0x7dff6a, levels=(0, 1))
 show(strap_layer, 0x58b4c4, width=1)
 show(outline_layer, 0x7a7a7a, pattern=1, levels=(0, 1))
 show(outline_layer, 0xf2f2f2, pattern=1, width=2 * OVERSAMPLING, levels=(1, 2))
