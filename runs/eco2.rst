@@ -129,7 +129,7 @@ and +7.7 ps. The frozen table passed (12 of 12 items: base_layers, pins, pin_ord
 and the goals gave ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0 and ``nets_rerouted`` 87
 (goal 160). The picture ``doc/images/bushlark_scu_eco2.png`` (``make picture LEVEL=bushlark_scu REVISION=eco2``) is
 drawn from this run's GDS with the spare clusters marked in pink and the 25 spares that ECO 2 took
-(``eco/spares_used.rpt`` of the run) in green, each drawn 2 um larger all round. They lie in the west strip, by the
+(``eco/spares_used.rpt`` of the run) in green, each drawn 2 um larger all round. They lie in the north of the west strip, by the
 observation input and the control registers.
 
 Runs that decided
