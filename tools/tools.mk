@@ -49,3 +49,11 @@ base-equivalence:
 # four-state simulation of a file list, as in $(call SIMULATE,TOP,SEED,FILE_LIST)
 # Poppy starts every register at X and exits 1 on $error or a failed assertion.
 SIMULATE = poppy sim --threads $(THREADS) --top $(1) --seed $(2) -f $(3)
+
+# a bench run that writes the toggle counts of every net under a scope as SAIF, for the window after time
+# FROM up to time END (ps, both whole numbers), as in $(call SIMULATE_ACTIVITY,TOP,SEED,FILE_LIST,SCOPE,FROM,END,SAIF,PLUSARGS)
+# Poppy writes the file when the run ends, so the run is stopped at END by its timeout, and exits 1 then.
+SIMULATE_ACTIVITY = tools/sim_activity.sh $(THREADS) $(1) $(2) $(3) $(4) $(5) $(6) $(7) $(8)
+# options of SIMULATE_ACTIVITY that run every instance of a module in two states from a random start, as in
+# $(call SIMULATE_RANDOM_START,SEED,MODULE); Poppy 2026-12-14 calls this a trial
+SIMULATE_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
