@@ -404,6 +404,77 @@ power-corners:
 
 .PHONY: power-corners
 
+# power of the flat hierarchy measured on the sustained workload, as in make power-run REVISION=eco2
+# The top's bench runs on the routed netlists of every level, taken from the same sign-off runs as the flat
+# design (FLAT_RUN_<level>), and every net's toggles are counted over the bench's sustained window. ECO 1 and
+# the grade run ECO 1's bench, ECO 2 and later revisions ECO 2's, whose workload cases are the same.
+# POWER_START=random starts the design in two states at random values, as silicon starts. By default it
+# starts unknown, and a register that no reset or write reaches stays unknown and counts no toggles.
+POWER_START = unknown
+POWER_RUN = $(NETSIM_RUN)/power_run$(if $(filter random,$(POWER_START)),_random)
+POWER_BENCH = $(if $(filter eco1 1ghz,$(REVISION)),eco1,eco2)
+POWER_TEST = $(POWER_BENCH)_workload
+POWER_PERIOD_NS = $(if $(filter eco1,$(REVISION)),1.111,1)
+POWER_SEED = 1
+POWER_SCOPE = bushlark_scu_tb.dut
+# The window runs from the rising edge at which the measured stream starts to the one of the readout's first
+# beat, as the bench prints them. The simulation stops at the window's end, so the readout that follows is
+# not checked here.
+POWER_WINDOW_FIRST = 327
+POWER_WINDOW_LAST = 87077
+POWER_MODELS = $(ECO2_NETSIM_MODELS)
+POWER_START_OPTIONS = $(if $(filter random,$(POWER_START)),$(call SIMULATE_RANDOM_START,$(POWER_SEED),bushlark_scu))
+# The bench's half period is rounded to the simulator's 1 ps, upward for 1.111 ns (556 ps), so the window is
+# timed from the rounded half period.
+
+.PHONY: power-run power-run-sim power-run-corners
+
+power-run: power-run-sim
+	@$(POWER_CORNERS_RUN)
+
+power-run-sim: $(POWER_MODELS)
+	@$(MAKE) --no-print-directory REVISION=$(POWER_BENCH) build/$(POWER_BENCH)/src/tb.applied || exit 1; \
+	mkdir -p $(POWER_RUN); \
+	netlists=; for level in scatter_tile point_engine bushlark_scu; do \
+	  run_variable=FLAT_RUN_$$level; run=$${!run_variable:-build/signoff/$$level-$(REVISION)}; \
+	  test -f $$run/layout/final.v || { echo "power-run: no routed netlist $$run/layout/final.v"; exit 1; }; \
+	  netlists="$$netlists $$run/layout/final.v"; \
+	done; \
+	rm -f $(POWER_RUN)/window.txt; \
+	printf '%s\n' $(POWER_MODELS) $$netlists build/$(POWER_BENCH)/src/tb/bushlark_scu_tb.sv > $(POWER_RUN)/files.f; \
+	half=$$(awk -v period=$(POWER_PERIOD_NS) 'BEGIN { printf "%d", period * 500 + 0.5 + 1e-9 }'); \
+	from=$$((half + 2 * half * $(POWER_WINDOW_FIRST))); end=$$((half + 2 * half * $(POWER_WINDOW_LAST))); \
+	log=$(POWER_RUN)/sim.log; start=$$(date +%s); \
+	$(call SIMULATE_ACTIVITY,bushlark_scu_tb,$(POWER_SEED),$(POWER_RUN)/files.f,$(POWER_SCOPE),$$from,$$end,$(POWER_RUN)/activity.saif,+test=$(POWER_TEST) +period_ns=$(POWER_PERIOD_NS) $(POWER_START_OPTIONS)) \
+	  > $$log 2>&1; code=$$?; \
+	echo "power-run simulation: $(POWER_TEST) at $(POWER_PERIOD_NS) ns, $$(( $$(date +%s) - start )) s, exit $$code ($$log)"; \
+	test $$code -eq 0 || { tail -3 $$log; exit 1; }; \
+	if ! grep -q -x -E "[0-9]+ observations from cycle $(POWER_WINDOW_FIRST) to the readout.s first beat at cycle $(POWER_WINDOW_LAST)" $$log \
+	  || grep -q -E '^(error|BENCH FAIL)' $$log; then \
+	  echo "power-run: the bench failed, or its window is not cycles $(POWER_WINDOW_FIRST) to $(POWER_WINDOW_LAST):"; \
+	  grep -E '^(error|BENCH FAIL|[0-9]+ observations)' $$log | head -5; exit 1; \
+	fi; \
+	grep -E '^[0-9]+ observations' $$log | sed 's/^/power-run window: /'; \
+	echo "$(POWER_TEST) $(POWER_PERIOD_NS) $(POWER_WINDOW_FIRST) $(POWER_WINDOW_LAST) $$((2 * half)) $$from $$end" > $(POWER_RUN)/window.txt
+
+# Each corner is a session of its own.
+define POWER_CORNERS_RUN
+test -f $(POWER_RUN)/window.txt || { echo "power-run: no simulated window in $(POWER_RUN), run power-run-sim"; exit 1; }; \
+rm -f $(POWER_RUN)/power_run_*.row $(POWER_RUN)/power_run.rst; \
+status=0; for mode in func; do for corner in $(POWER_CORNERS); do \
+  log=$(POWER_RUN)/$${mode}_$$corner.log; start=$$(date +%s); \
+  $(FLAT_SESSION) FLAT_RESULTS=$(POWER_RUN) POWER_SCOPE=$(POWER_SCOPE) POWER_START=$(POWER_START) \
+    $(LAYOUT) scripts/power_run.tcl > $$log 2>&1 || status=1; \
+  grep -q "^PASS power-run $$corner$$" $$log || status=1; \
+  grep -E '^(power-run|PASS|FAIL|Error)' $$log; \
+  echo "power-run $$corner: $$(( $$(date +%s) - start )) s ($$log)"; \
+done; done; \
+if [ $$status -eq 0 ]; then echo "PASS power-run $(REVISION)"; else echo "FAIL power-run $(REVISION)"; fi; exit $$status
+endef
+
+power-run-corners:
+	@$(POWER_CORNERS_RUN)
+
 # every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
 # checks; the base revision first, since a later one starts from the base's layouts, and ECO 2 with its proof and
 # the bench wrapper at the counter's maximum
