@@ -1301,3 +1301,210 @@ its own the design is read from the patched DEF with every other net made specia
 the router treats them as fixed; the touched nets are routed on M2 to M5 and their wires spliced into the patched DEF
 (``flow/eco_metal.tcl``). The sign-off's frozen table then holds the cells (base_layers), the pins, the outline and the
 layers V5 to M9 against the grade's final DEF.
+
+Low-power revision
+------------------
+
+The low-power revision (``REVISION=lp``) is the next full-mask tapeout of the 1.0 GHz part. It has ECO 2's function
+(``OBS_COUNT`` stops at its maximum, ``REVISION`` reads 3), taken into its RTL from ECO 1's copy with ECO 2's RTL patch
+and a power patch of its own (``eco/lp_rtl.patch``), and every level is laid out anew at 1.000 ns with the grade's
+constraints, in the base outline with the base pins and pin order, and with spare cells as the grade has them. Its benches
+are ECO 2's and run the same cases. Its target is power: the cells' power of the whole hierarchy at TT in the sustained
+workload, SRAMs left out, at most 80% of the grade with spares', both measured as below, with every level signed off at
+1.000 ns and the grade's own checks passing.
+
+Power
+~~~~~
+
+Power is measured on the whole hierarchy in the sustained workload (``make power-run``). The top's bench runs
+``eco2_workload`` (``eco1_workload`` for ECO 1 and the grade, whose case files are the same) on the routed netlists of
+the top, the point engine and the four tiles, linked together, in four states from an unknown start. Every net's toggles
+over the observations' window, the rising edges of cycles 327 to 87,077 (86,750 cycles, 1,004 observations at 86.40
+cycles each), are read into the power analysis of the flat design with each level's extracted parasitics, in func mode
+at SS, TT and FF, each corner in a session of its own. Every pin is annotated from the simulation; the pins on ungated
+clock nets take their clock's activity, which the script holds to the simulated toggles within 1%. Each SRAM counts as
+the specification's 2.5 mW and is left out of the cells' figure, since its Liberty view charges 1.345 pJ on every clock
+edge whether it is enabled or not, and gating its clock would lower that figure without lowering a compiled memory's
+power. The activity is that of a zero-delay run, so glitches are not counted, and one extraction serves every corner.
+
+.. list-table:: Cells' power in the sustained workload, func mode (mW; SRAMs 37.5 mW apart)
+   :header-rows: 1
+
+   * - revision
+     - SS
+     - TT
+     - FF
+     - leakage at SS
+   * - ECO 1, 900 MHz
+     - 31.82
+     - 39.71
+     - 51.38
+     - 0.459
+   * - grade with spares, 1.000 ns
+     - 35.82
+     - 44.47
+     - 57.51
+     - 0.619
+   * - ECO 2
+     - 35.82
+     - 44.47
+     - 57.51
+     - 0.619
+
+ECO 2 changes metal on the counter's saturation alone, which the workload never reaches, so its figures are the grade's.
+At TT the grade's 44.47 mW are 7.59 mW in the top's own cells, 13.74 mW in the point engine and 5.71 to 5.88 mW in each
+tile, and by kind 20.73 mW in registers, 9.07 mW in the clock trees, 9.07 mW in other logic, 5.29 mW in repair and hold
+buffers and 0.32 mW in spares. Leakage is 0.06 mW at TT, and SLVT cells draw 0.31 mW. The sign-off's own figures of
+each level (``power_mw`` less the SRAMs' Liberty power) come from each level's own bench, whose cases work the tile's lanes
+harder than the sustained workload does: 6.45 mW in each tile, 13.50 mW in the point engine and 7.57 mW in the top's
+cells.
+
+.. list-table:: Largest units of the grade, TT (mW; the four tiles together)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - mW
+     - share
+     - register changes a cycle
+     - registers clocked a cycle
+   * - tiles' two FMA lanes (``g_lane[*].u_lane.u_fma``)
+     - 6,132
+     - 14.53
+     - 32.7%
+     - 0.15
+     - 1.00
+   * - tiles' clock trees
+     - 0
+     - 4.85
+     - 10.9%
+     -
+     -
+   * - map pass-through (``u_map_pipe``)
+     - 864
+     - 4.17
+     - 9.4%
+     - 0.50
+     - 1.00
+   * - point engine's clock tree
+     - 0
+     - 2.67
+     - 6.0%
+     -
+     -
+   * - point engine's two FMA lanes
+     - 1,524
+     - 5.18
+     - 11.7%
+     - 0.26 to 0.28
+     - 1.00
+   * - point engine's weighting FMA (``u_input.g_weight.u_weight.u_fma``)
+     - 762
+     - 1.46
+     - 3.3%
+     - 0.09
+     - 1.00
+   * - top's clock tree
+     - 0
+     - 1.45
+     - 3.2%
+     -
+     -
+   * - tiles' lanes outside the FMA (``g_lane[*].u_lane``)
+     - 1,476
+     - 2.22
+     - 5.0%
+     - 0.04
+     - 1.00
+
+A unit's cells are those named in its instance, and a cell without a unit's name takes the unit of most of its loads.
+The FMA registers of both partitions are clocked on every cycle and change on 9 to 28% of them, since a lane loads its
+stages whether or not they hold a valid operation. For a landmark seen by six keyframes the four tiles' eight lanes issue
+2,484 operations in about 520 cycles, so they idle about 40% of the time, and more for landmarks seen by fewer
+keyframes; the point engine's lanes are busy about 75 of the 86.4 cycles of an observation. Their clock pins, the leaf buffers that drive them, and the logic between stages,
+which an idle stage's changing operands keep switching, are the power that the revision recovers. The map pass-through
+carries a new random word on every cycle of the workload, and its three stages without a handshake are the
+specification's, so it stays as it is. The operand buffers of the tiles, the point engine's context, camera, product and
+observation stores and the top's links already load behind clock gates, and are clocked in under 30% of the cycles.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each pipeline stage of the FMA lanes loads only when the operation entering it is valid. ``fp32_fma`` takes a clock for
+each of its eight stages, and each user gates stage s with the valid bit of the operation in its cycle s, through a
+``clock_gate`` whose test enable is ``scan_en``:
+
+.. list-table:: Stage gates of the low-power revision
+   :header-rows: 1
+
+   * - unit
+     - enable of stage s
+     - registers behind the gates
+   * - tile lane (two a tile), stages 0 to 7
+     - ``valid[s]`` of the issue line
+     - 826, with the row address of each stage
+   * - tile lane, odd word, even and odd results
+     - the element's valid, first or last pass and parity
+     - 104
+   * - point-engine lane (two), stages 0 to 7 and the delayed result
+     - ``select != 0``, carried down a new 8-bit valid pipe with reset
+     - 862 of 950
+   * - weighting FMA, stages 0 to 7
+     - any select bit set, carried down a new 7-bit valid pipe with reset
+     - 762
+
+The tiles' lanes then have every register behind a gate (97% of the tile's registers) and the point engine 87%. The
+accumulate-and-forward loop keeps its six stages and its one-cycle compare and select. Its consumer reads ``result``
+one cycle after the valid producer loaded it, and issue within an item is continuous, so a held stage is never read by
+a valid operation; the row-address compare and the write-back take an address only with the same operation's valid bit.
+The new valid pipes are on the free clock with the lane's reset, the tags keep theirs, and no gated register has a reset.
+In shift mode ``scan_en`` opens every gate, so the chains shift as before, and every gate's enable is a register output or
+a small function of register outputs.
+
+Flow timing against the sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's flow read its top at -166.4 ps at placement, -38.0 ps after the clock tree and -2.1 ps after global routing
+where the sign-off gave +50.5 ps, and its second setup round took 486 SLVT cells for that. Timed on the same worst
+endpoints (the union of each side's worst 200, matched by pin name), the flow's timer on the sign-off's own extraction
+agrees with the sign-off within 1.4 ps at the tile and the point engine and 4.9 ps at the top's registers, and both apply
+the same 5% derate and 33 ps uncertainty. The gap comes from three things:
+
+* The global route's estimate holds 15 to 17% more wire capacitance than the extraction and 15 to 22% more resistance a
+  micron, and its routes are 18 to 34% longer than the detailed router's. On the routed netlists it reads the worst
+  endpoints 17.4 ps (tile), 25.5 ps (point engine) and 25.8 ps (top) worse than the sign-off, the clock's launch latency
+  among it, and the placement estimate with propagated clocks 9 to 27 ps worse.
+* Placement times ideal clocks on a netlist that is not yet repaired: the top's -166.4 ps is a scan input of a tile whose
+  path the clock-tree stage's repair later halves.
+* Port delays that count from a register's clock (``at_mean_arrival``) are taken from that register's early arrival
+  with pessimism removal by the flow's timer, and from its late arrival without it by the sign-off. Every port of the top
+  reads 36.4 ps worse in the flow for it, and the partitions' ports as much, so the flow's worst path of each level is a
+  port's (the grade's tile reads +34.2 ps in the flow's final report against +73.2 ps at sign-off).
+
+The 486 SLVT cells came in the second setup round at the clock tree (361) and after global routing (268, with 218 of the
+first left). They are repair buffers, each on a path with at least +50.5 ps at sign-off (median +121.2 ps); swapped back
+to LVT on the routed top, only 30 of them lie on paths that then fail (12 pair-scheduler endpoints, -11.4 ps).
+
+The low-power revision therefore scales the estimate's layer and wire values to the extraction, 0.85 in resistance and
+0.86 in capacitance (``wire_rc_scale``, ``flow/rc.tcl``), which brings the global route's mean on the routed netlists to
+within 7.2 to 7.9 ps of the sign-off, and repairs to 15 ps of setup after global routing, the top's registers' mean plus
+two standard deviations on the scaled estimate. The clock-tree stage keeps 20 ps, its mean plus two deviations at the point
+engine (22.6 ps), and placement keeps none. The port delays' 36 ps stay in the flow's reading, which leaves the ports that
+margin at sign-off. On the point engine from the grade's power grid through global routing, these settings met both
+rounds' margins with no SLVT cell, 5,357 LVT cells against 5,681 and 0.5% less cell area.
+
+Cost
+~~~~
+
+The gates add 22 clock gates to each tile and 26 to the point engine, and the valid pipes 30 registers. Synthesized, the
+tile has 17,214 cells and 4,792 um2 against the grade's 17,463 and 4,808 um2, and the point engine 33,815 cells and
+9,937 um2 against 33,850 and 9,919 um2, since the hold multiplexers of the registers that had an enable go behind the gates.
+The gated branches of each tree start at a gate that the tree builder balances against the free branches, within the
+tile's 20 ps of skew. Each enable is a register output or a few gates after one, and must reach the gate before the
+gate's clock edge, which comes earlier than the registers' by the gated branch's buffers; the sign-off times that as a
+gating check, and hold at the gates only grows. Test loses nothing: every gate is transparent in shift, the chains and
+their order stay, and the reset check covers the new valid pipes. The saving follows the lanes' idle share: with the
+tiles' lanes idle about 40% or more of the workload and the point engine's about 13%, the gates should take about 40% of
+the tiles' FMA, lane and leaf-tree power (about 8 mW of 21.6) and a few tenths of a milliwatt to 1.5 mW in the point
+engine, about 20% of the cells' power. The flow's margins should spare some repair buffers and the SLVT cells, and the
+post-route recovery trades the slack that the sign-off leaves for higher Vt and smaller drive.
