@@ -103,6 +103,13 @@ set balance_step 10
 # BUFx2 of the chain is 22.8 ps there.
 set balance_offset [expr {$grade ? 20 : 0}]
 set setup_margin 20
+# The low-power revision repairs to 15 ps of setup after global routing, on estimated wires scaled to the
+# extraction (wire_rc_scale, flow/rc.tcl), since its power is spent on margins that the sign-off does not need
+# (plan, Power: flow timing against the sign-off's).
+set route_setup_margin [expr {$::env(REVISION) eq "lp" ? 15 : $setup_margin}]
+if {$::env(REVISION) eq "lp"} {
+  set wire_rc_scale {0.85 0.86}
+}
 set hold_margin 10
 
 # routing and fill

@@ -13,7 +13,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 
 read_db $stage_input
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 # modes and scenes
 # From the clock tree on, every stage times func and shift at the slow and the fast corner, so that hold

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS)/pdn/pdn.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set results $::env(RESULTS)/place
 
 # constraints

@@ -71,6 +71,13 @@ set design_repair_options {}
 set repair_after_hold 0
 set clock_balance {}
 set setup_margin 20
+# The low-power revision repairs to 15 ps of setup after global routing, on estimated wires scaled to the
+# extraction (wire_rc_scale, flow/rc.tcl), since its power is spent on margins that the sign-off does not need
+# (plan, Power: flow timing against the sign-off's).
+set route_setup_margin [expr {$::env(REVISION) eq "lp" ? 15 : $setup_margin}]
+if {$::env(REVISION) eq "lp"} {
+  set wire_rc_scale {0.85 0.86}
+}
 set hold_margin 10
 
 # routing and fill
