@@ -10,6 +10,24 @@ proc macro_clock_arrival {pin} {
   error "macro clock: no rising clock arrival at $pin"
 }
 
+# whether a clock net is reached from the clock port through buffers alone, with no clock gate on the way
+proc macro_clock_ungated {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
 proc macro_clock_point {x y} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -94,9 +112,15 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     lassign [[$driver getInst] getLocation] dx dy
     lappend candidates [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
   }
-  set candidates [lrange [lsort -integer -index 0 $candidates] 0 11]
+  # A net behind a clock gate would stop the SRAM's clock with the gate's registers, so it is never a feed.
+  set candidates [lmap candidate [lrange [lsort -integer -index 0 $candidates] 0 11] {
+    if {![macro_clock_ungated [lindex $candidate 1]]} {
+      continue
+    }
+    set candidate
+  }]
   if {![llength $candidates]} {
-    error "macro clock: no tree net to feed $name"
+    error "macro clock: no ungated tree net to feed $name"
   }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_clock_buffers 0]] macro_clkbuf_$macro_count]
