@@ -50,6 +50,8 @@ LIB_FILES = $(KIT_LIBS) $(VIEW_LIBS)
 LEF_FILES = $(KIT_LEFS) $(VIEW_LEFS)
 # From the clock tree on, layout times the fast corner beside the slow one.
 FAST_LIB_FILES = $(subst _SS_,_FF_,$(KIT_LIBS)) $(subst _slow.lib,_fast.lib,$(VIEW_LIBS))
+# Power recovery also reports power at the typical corner.
+TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(KIT_LIBS)) $(subst _slow.lib,_typical.lib,$(VIEW_LIBS))
 PYTHON_EXE ?= python3
 KIT_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -63,12 +65,16 @@ SDC_FUNC = constraints/$(LEVEL)/func$(if $(GRADE),_1ghz).sdc
 SDC_SHIFT = constraints/$(LEVEL)/shift.sdc
 
 export FROZEN_START
-export LEVEL REVISION THREADS TOP RESULTS PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS SDC_FUNC SDC_SHIFT
+export LEVEL REVISION THREADS TOP RESULTS PLATFORM_DIR LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES LEF_FILES DONT_USE_CELLS SDC_FUNC
+export SDC_SHIFT
 export LATE_VT_CELLS
 export FLOW_DIR = flow
 export LEVEL_SETTINGS = flow/$(LEVEL).tcl
 
-.PHONY: synth floorplan pdn place cts route final views picture congestion checks equivalence ci clean eco-sources
+# The low-power revision recovers power between routing and fill (flow/recover.tcl).
+export FINAL_INPUT = $(RESULTS)/$(if $(filter lp,$(REVISION)),recover/recover,route/route).odb
+
+.PHONY: synth floorplan pdn place cts route recover final views picture congestion checks equivalence ci clean eco-sources
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
@@ -80,6 +86,7 @@ pdn: $(RESULTS)/pdn/pdn.odb
 place: $(RESULTS)/place/place.odb
 cts: $(RESULTS)/cts/cts.odb
 route: $(RESULTS)/route/route.odb
+recover: $(RESULTS)/recover/recover.odb
 final: $(RESULTS)/final/final.gds
 views: $(RESULTS)/views/$(TOP).lef
 
@@ -123,6 +130,7 @@ $(RESULTS)/place/place.odb: $(RESULTS)/pdn/pdn.odb flow/place.tcl flow/scan_stit
 $(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/repair.tcl flow/corners.tcl flow/report.tcl $(SDC_SHIFT) $(LEVEL_SETTINGS) \
   $(if $(GRADE),flow/macro_clock.tcl flow/register_lead.tcl tools/trial.tcl)
 $(RESULTS)/route/route.odb: $(RESULTS)/cts/cts.odb flow/route.tcl flow/repair.tcl
+$(RESULTS)/recover/recover.odb: $(RESULTS)/route/route.odb flow/recover.tcl flow/corners.tcl $(LEVEL_SETTINGS)
 ifeq ($(REVISION),eco1)
 # ECO 1 starts from the final revision's routed top and runs as a stage of its own, which writes the final
 # database; the patched RTL is synthesized beside it for the sign-off's equivalence.
@@ -163,7 +171,7 @@ $(RESULTS)/final/final.odb: $(ECO_START)/final.odb $(RESULTS)/synth/netlist.v fl
 $(ECO_START)/final.odb:
 	$(MAKE) final LEVEL=$(LEVEL) REVISION=1ghz
 else
-$(RESULTS)/final/final.odb: $(RESULTS)/route/route.odb flow/final.tcl
+$(RESULTS)/final/final.odb: $(FINAL_INPUT) flow/final.tcl
 endif
 # The GDS takes every cell's drawing from the kit and the partitions. Macros without one stay empty cells.
 $(RESULTS)/final/final.gds: $(RESULTS)/final/final.odb flow/gds.py $(VIEW_GDS)

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(RESULTS)/route/route.odb
+set stage_input $::env(FINAL_INPUT)
 source $::env(FLOW_DIR)/corners.tcl
 set results $::env(RESULTS)/final
 

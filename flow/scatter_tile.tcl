@@ -88,6 +88,13 @@ if {$grade} {
   lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
+# power recovery after routing
+# In the low-power revision, cells off the late paths go to a higher Vt while the worst setup slack through each
+# stays at this margin on the extracted wires, as repair keeps on the estimates. The batch is the number of cells
+# tried between two timings of the whole design.
+set recover_setup_margin 20
+set recover_batch 500
+
 # targets
 set utilization_target {base 54 final 54 1ghz 54 lp 54}
 set utilization_tolerance 2
