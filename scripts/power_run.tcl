@@ -457,6 +457,65 @@ foreach cell $leaf_cells {
   dict set register_stats $name [list $changes $clocked]
 }
 
+# clock gates
+# A gate's registers are those that its output reaches through the tree's buffers and inverters; a register
+# behind a second gate counts for the nearer one. The gate's mean enable is half its output's transitions a
+# cycle, and each of its registers must have been clocked in that share of the cycles, within 1%.
+set gate_rows {}
+set gated_registers {}
+foreach {name value} $info {
+  lassign $value level local master group
+  if {$group ne "clock" || ![string match ICG* $master]} {
+    continue
+  }
+  set cell_pins [dict get $outputs $name]
+  if {[llength $cell_pins] != 1} {
+    error "power-run $corner: the clock gate $name has [llength $cell_pins] outputs"
+  }
+  set enable [expr {[lindex [get_property [lindex $cell_pins 0] activity] 0] * $cycle_seconds / 2.0}]
+  if {![finite $enable] || $enable > 1.01} {
+    error "power-run $corner: the clock gate $name reads a mean enable of $enable"
+  }
+  set registers {}
+  set frontier [expr {[dict exists $loads $name] ? [dict get $loads $name] : {}}]
+  while {[llength $frontier]} {
+    set next {}
+    foreach load $frontier {
+      lassign [dict get $info $load] - - load_master load_group - load_buffer
+      if {$load_group eq "registers"} {
+        lappend registers $load
+      } elseif {$load_group eq "clock" && $load_buffer && [dict exists $loads $load]} {
+        lappend next {*}[dict get $loads $load]
+      }
+    }
+    set frontier $next
+  }
+  foreach register $registers {
+    set clocked [lindex [dict get $register_stats $register] 1]
+    if {abs($clocked - $enable) > 0.01 * max($enable, 0.01)} {
+      error "power-run $corner: $register behind the clock gate $name was clocked in [format %.4f $clocked] of the cycles, its gate enabled in [format %.4f $enable]"
+    }
+    dict set gated_registers $register $name
+  }
+  dict set gate_rows $name [list $level $local [llength $registers] $enable]
+}
+set register_count [dict size $register_stats]
+set gated_count [dict size $gated_registers]
+set enabled_sum 0.0
+foreach register [dict keys $gated_registers] {
+  set enabled_sum [expr {$enabled_sum + [lindex [dict get $register_stats $register] 1]}]
+}
+set mean_enable [expr {$gated_count ? $enabled_sum / $gated_count : 0.0}]
+puts [format "power-run clock gates: %d gates, %d of %d registers behind them (%.1f%%), clocked in %.3f of the cycles on average" \
+  [dict size $gate_rows] $gated_count $register_count [expr {100.0 * $gated_count / max($register_count, 1)}] $mean_enable]
+set file [open $results/gates_$corner.tsv w]
+puts $file [join {level gate registers mean_enable} \t]
+foreach {name row} $gate_rows {
+  lassign $row level local count enable
+  puts $file [join [list $level $local $count [format %.4f $enable]] \t]
+}
+close $file
+
 # power of every cell
 # The SRAMs' Liberty power is set aside, and each macro counts with the specification's 2.5 mW.
 set sram_mw 2.5
@@ -587,7 +646,8 @@ puts "power-run units: [dict size $unit_rows] units in $results/units_$corner.ts
 
 # results table
 # Each session writes its own row, and the table is rebuilt from every row in the folder.
-set row [list corner $corner share $share unknown $unknown_share total $total_mw cells $cells_mw dynamic $sum_dynamic(all) leakage $sum_leakage(all) sram_mw $srams_mw]
+set row [list corner $corner share $share unknown $unknown_share total $total_mw cells $cells_mw dynamic $sum_dynamic(all) leakage $sum_leakage(all) sram_mw $srams_mw \
+  gate_count [dict size $gate_rows] gated_count $gated_count register_count $register_count mean_enable $mean_enable]
 foreach key [concat $levels $groups $vts] {
   lappend row $key [list [expr {$sum_dynamic($key) + $sum_leakage($key)}] $sum_dynamic($key) $sum_leakage($key) $sum_cells($key) $sum_srams($key)]
 }
@@ -625,6 +685,14 @@ foreach row $rows {
 }
 table $file "Power of the flat hierarchy in func mode, revision $revision (mW)" \
   {corner total cells "cells, dynamic" "cells, leakage" SRAMs "annotated pins (%)" "pin time unknown (%)"} $lines
+set lines {}
+foreach row $rows {
+  lappend lines [list [dict get $row corner] [dict get $row gate_count] [dict get $row gated_count] [dict get $row register_count] \
+    [format %.1f [expr {100.0 * [dict get $row gated_count] / max([dict get $row register_count], 1)}]] \
+    [format %.3f [dict get $row mean_enable]]]
+}
+table $file "Registers behind clock gates, revision $revision" \
+  {corner "clock gates" "registers behind a gate" registers "share (%)" "mean enable"} $lines
 foreach {title keys names} [list \
   "Power by level, cells and SRAMs, revision $revision (mW)" $levels {top "point engine" "tile 0" "tile 1" "tile 2" "tile 3"} \
   "Power by group, revision $revision (mW)" $groups [lmap group $groups { dict get $group_title $group }] \
