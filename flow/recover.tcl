@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
 # early arrival with pessimism removed, where the sign-off takes its late arrival, so input paths read up to
 # 36 ps better here than at sign-off (plan, Flow timing against the sign-off's).
 set input_cone {}
-foreach cell [all_fanout -from [all_inputs -no_clocks] -flat -only_cells] {
+foreach cell [get_fanout -from [all_inputs -no_clocks] -only_cells] {
   dict set input_cone [get_full_name $cell] 1
 }
 set candidates [lmap cell $candidates { expr {[dict exists $input_cone [get_full_name $cell]] ? [continue] : $cell} }]
