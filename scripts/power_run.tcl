@@ -459,8 +459,9 @@ foreach cell $leaf_cells {
 
 # clock gates
 # A gate's registers are those that its output reaches through the tree's buffers and inverters; a register
-# behind a second gate counts for the nearer one. The gate's mean enable is half its output's transitions a
-# cycle, and each of its registers must have been clocked in that share of the cycles, within 1%.
+# behind a second gate counts for the nearer one. The power analysis gives a gate's output the clock times its
+# enable input's simulated share of time high, the gate's mean enable, and each of its registers must have been
+# clocked in that share of the cycles by its own clock pin's simulated toggles, within 1%.
 set gate_rows {}
 set gated_registers {}
 foreach {name value} $info {
