@@ -481,3 +481,111 @@ core reset and in test mode, the detect's own path and the REVISION path, hold o
 registers' cost in clock power and scan. A counter clear must last two ``clk`` edges for the flag to fall before
 counting resumes, which holds in func mode since the clear is a ``ctrl_clk`` register; with ``test_mode`` high the
 control domain runs on ``clk`` and the counter clears are not specified (interface manual, Counter clears).
+
+Low-power revision
+------------------
+
+The plan's section on the low-power revision (plan, Low-power revision: Power, Clock gating, Flow timing against the
+sign-off's, Cost) was read independently before the power patch was taken into the revision, with only the requirements
+and the plan. A draft of the patch had by then been simulated and laid out once on the tile, as a trial. The reading
+worked through the design's hazards: a gated stage's stale value, the accumulate-and-forward loop with an idle cycle or a
+stolen slot, a gate's enable against its early clock, scan shift and reset through gated registers, hold at the gates, a
+stage that keeps loading while the next one stalls, the clock targets, the power measurement and the flow's new margins.
+The covering runs are the low-power revision's sign-off and own checks (``runs/lp.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - L1
+     - The flow's timer takes a port delay's reference register at its early arrival with pessimism removed, the
+       sign-off at its late arrival. That makes output setup and input hold pessimistic in the flow and input setup
+       and output hold optimistic by about as much. An input path repaired to +15 ps on the scaled estimate, with
+       7.5 ps of estimate pessimism left, reads about -14 ps at sign-off.
+     - high
+     - The plan no longer counts the 36 ps as margin kept at the ports. The power recovery keeps every cell in an input
+       port's cone at its Vt, and the sign-off judges every port path at both corners.
+     - the sign-off's slack at SS and FF at every level, flat timing
+     - see L1 in ``runs/lp.rst``
+   * - L2
+     - The 15 ps margin after global routing is a mean plus two deviations of the estimate's error on the top's
+       registers, which leaves about one endpoint in 44 beyond it, and it rests on one partition's trial.
+     - medium
+     - The first layout of every level is signed off, and the flow's slack at each stage is set beside the sign-off's
+       in the run record.
+     - the sign-off's slack at every level, ``runs/lp.rst``
+     - see L2 in ``runs/lp.rst``
+   * - L3
+     - The post-route recovery trades slack that the sign-off leaves, with the flow's timer up to 4.9 ps from the
+       sign-off's on the top's registers, and a smaller drive moves slews, gating checks and hold.
+     - medium
+     - The recovery keeps 20 ps of setup on the extracted wires, the level's hold margin and every limit, swaps Vt alone
+       (no drive change), and leaves clock cells, clock gates and the inputs' cones as they are.
+     - the sign-off's slack and electrical checks after recovery
+     - see L3 in ``runs/lp.rst``
+   * - L4
+     - The grade's clock steps (register lead 30 ps, control clock 20 ps ahead, SRAM pins 12 ps after the registers)
+       were set on the unscaled estimate, and the scale also reaches clock wires, so the top's and the control
+       registers could land 20 to 25 ps earlier than meant.
+     - medium
+     - The clock targets are measured on the revision's routed layouts, and an offset is set again from that layout
+       where a target is missed.
+     - ``make clock-tree REVISION=lp``, flat hold between the clocks
+     - see L4 in ``runs/lp.rst``
+   * - L5
+     - Were the tile's valid bits behind a stage's gate, a stage after an item's last operation would reload it and
+       write a stale row back over a later update.
+     - medium
+     - The tile's valid line stays on the free clock with the lane's reset, as the point engine's new valid pipes are;
+       930 of each tile lane's 951 registers are gated, the valid and item fields are not.
+     - the benches on RTL and netlists, the sign-off's gatesim
+     - met
+   * - L6
+     - A gate's clock leads its registers by the gated branch, and no enable budget is given; the point engine's stage 0
+       enable is a function of the lane's select.
+     - medium
+     - The sign-off times every gate's enable as a gating check at both corners in both modes.
+     - the sign-off's slack (gating) at every level
+     - see L6 in ``runs/lp.rst``
+   * - L7
+     - The partitions' new gates are not held in place while the tree is built, so a moved gate could leave the spares'
+       reach or lengthen its branch, and the tiles' 20 ps of skew is not shown with gated branches.
+     - medium
+     - The clock targets and the spare check are run on the revision's layouts.
+     - ``make clock-tree REVISION=lp``, ``make checks`` (spares)
+     - see L7 in ``runs/lp.rst``
+   * - L8
+     - The target needs 8.89 mW saved (44.47 mW less 80%), and the plan's estimate is 8.3 to 9.5 mW.
+     - medium
+     - The saving is measured on the revision's first layout before more is changed.
+     - ``make power-run REVISION=lp``
+     - see L8 in ``runs/lp.rst``
+   * - L9
+     - Only the ungated clock nets are held to the simulation; the gated ones, which carry the saving, are not, and the
+       revision's window is taken from ECO 2's bench.
+     - medium
+     - The measurement reports each gate's mean enable from its output's toggles and the registers behind it, and the
+       window is checked against the bench's own line (1,004 observations from cycle 327 to 87,077).
+     - ``make power-run REVISION=lp``
+     - see L9 in ``runs/lp.rst``
+   * - L10
+     - Only the cells' power at TT is the target; integration also needs the totals with SRAMs at every corner, shift
+       mode and the load step when the lanes resume.
+     - low
+     - The measurement gives cells and totals at SS, TT and FF, the integration notes give them per mode, and shift
+       mode stays the estimate of ``make power-corners``.
+     - ``make power-run``, ``make power-corners``, doc/integration.rst
+     - see L10 in ``runs/lp.rst``
+   * - L11
+     - The valid pipes are 23 registers, not 30; not every lane register is gated; the chains are stitched anew by
+       place, so their order does not stay.
+     - low
+     - The figures and wording are corrected in the plan.
+     - the scan shift check through every chain
+     - text fixed

@@ -1453,7 +1453,8 @@ each of its eight stages, and each user gates stage s with the valid bit of the 
      - any select bit set, carried down a new 7-bit valid pipe with reset
      - 762
 
-The tiles' lanes then have every register behind a gate (97% of the tile's registers) and the point engine 87%. The
+930 of each tile lane's 951 registers are then behind a gate (97% of the tile's registers with the operand buffers),
+and 87% of the point engine's; the tile's valid line and item fields stay on the free clock with their reset. The
 accumulate-and-forward loop keeps its six stages and its one-cycle compare and select. Its consumer reads ``result``
 one cycle after the valid producer loaded it, and issue within an item is continuous, so a held stage is never read by
 a valid operation; the row-address compare and the write-back take an address only with the same operation's valid bit.
@@ -1489,21 +1490,22 @@ The low-power revision therefore scales the estimate's layer and wire values to 
 0.86 in capacitance (``wire_rc_scale``, ``flow/rc.tcl``), which brings the global route's mean on the routed netlists to
 within 7.2 to 7.9 ps of the sign-off, and repairs to 15 ps of setup after global routing, the top's registers' mean plus
 two standard deviations on the scaled estimate. The clock-tree stage keeps 20 ps, its mean plus two deviations at the point
-engine (22.6 ps), and placement keeps none. The port delays' 36 ps stay in the flow's reading, which leaves the ports that
-margin at sign-off. On the point engine from the grade's power grid through global routing, these settings met both
+engine (22.6 ps), and placement keeps none. The port delays' reference shifts the flow's reading both ways: output setup and input hold read about 36 ps
+worse than at sign-off, and input setup and output hold about as much better, so the sign-off alone judges the ports, and
+the power recovery leaves the inputs' cones as they are. On the point engine from the grade's power grid through global routing, these settings met both
 rounds' margins with no SLVT cell, 5,357 LVT cells against 5,681 and 0.5% less cell area.
 
 Cost
 ~~~~
 
-The gates add 22 clock gates to each tile and 26 to the point engine, and the valid pipes 30 registers. Synthesized, the
+The gates add 22 clock gates to each tile and 26 to the point engine, and the valid pipes 23 registers. Synthesized, the
 tile has 17,214 cells and 4,792 um2 against the grade's 17,463 and 4,808 um2, and the point engine 33,815 cells and
 9,937 um2 against 33,850 and 9,919 um2, since the hold multiplexers of the registers that had an enable go behind the gates.
 The gated branches of each tree start at a gate that the tree builder balances against the free branches, within the
 tile's 20 ps of skew. Each enable is a register output or a few gates after one, and must reach the gate before the
 gate's clock edge, which comes earlier than the registers' by the gated branch's buffers; the sign-off times that as a
-gating check, and hold at the gates only grows. Test loses nothing: every gate is transparent in shift, the chains and
-their order stay, and the reset check covers the new valid pipes. The saving follows the lanes' idle share: with the
+gating check, and hold at the gates only grows. Test loses nothing: every gate is transparent in shift, every register stays on a chain
+(stitched by place, as in every layout), and the reset check covers the new valid pipes. The saving follows the lanes' idle share: with the
 tiles' lanes idle about 40% or more of the workload and the point engine's about 13%, the gates should take about 40% of
 the tiles' FMA, lane and leaf-tree power (about 8 mW of 21.6) and a few tenths of a milliwatt to 1.5 mW in the point
 engine, about 20% of the cells' power. The flow's margins should spare some repair buffers and the SLVT cells, and the
