@@ -484,9 +484,9 @@ power-run-corners:
 	@$(POWER_CORNERS_RUN)
 
 # every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
-# checks; the base revision first, since a later one starts from the base's layouts, and ECO 2 with its proof and
-# the bench wrapper at the counter's maximum
-SIGNOFF_REVISIONS = base final eco1 1ghz eco2
+# checks; the base revision first, since a later one starts from the base's layouts, and ECO 2 and the low-power
+# revision with ECO 2's proof and the bench wrapper at the counter's maximum
+SIGNOFF_REVISIONS = base final eco1 1ghz eco2 lp
 SIGNOFF_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
 # The sign-off command's cores, pinned so that runs repeat; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the figures.
