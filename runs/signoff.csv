@@ -69,6 +69,21 @@ bushlark_scu_1ghz,setup_slack_ns,0.050505
 bushlark_scu_1ghz,synth_cells,13255
 bushlark_scu_1ghz,timed_endpoints,22070
 bushlark_scu_1ghz,wire_length_um,319011
+bushlark_scu_lp,bench_cycles_per_observation,86.4
+bushlark_scu_lp,cell_area_um2,3736.53
+bushlark_scu_lp,cells_power_mw,7.07793
+bushlark_scu_lp,core_area_um2,61678.8
+bushlark_scu_lp,die_area_um2,62253.7
+bushlark_scu_lp,excepted_endpoints,8
+bushlark_scu_lp,exceptions,8
+bushlark_scu_lp,hold_slack_ns,0.010713
+bushlark_scu_lp,max_delays_ns,1
+bushlark_scu_lp,period_ns,1
+bushlark_scu_lp,power_mw,120.594
+bushlark_scu_lp,setup_slack_ns,0.018432
+bushlark_scu_lp,synth_cells,13231
+bushlark_scu_lp,timed_endpoints,22066
+bushlark_scu_lp,wire_length_um,316621
 point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9
@@ -105,6 +120,19 @@ point_engine_1ghz,setup_slack_ns,0.067898
 point_engine_1ghz,synth_cells,33847
 point_engine_1ghz,timed_endpoints,38978
 point_engine_1ghz,wire_length_um,329267
+point_engine_lp,cell_area_um2,6713.38
+point_engine_lp,cells_power_mw,12.3342
+point_engine_lp,core_area_um2,15383.6
+point_engine_lp,die_area_um2,15662.9
+point_engine_lp,excepted_endpoints,0
+point_engine_lp,exceptions,4
+point_engine_lp,hold_slack_ns,0.004928
+point_engine_lp,period_ns,1
+point_engine_lp,power_mw,28.4338
+point_engine_lp,setup_slack_ns,0.027283
+point_engine_lp,synth_cells,33812
+point_engine_lp,timed_endpoints,39122
+point_engine_lp,wire_length_um,318218
 scatter_tile-base,cell_area_um2,3351.66
 scatter_tile-base,core_area_um2,7742.07
 scatter_tile-base,die_area_um2,7935.28
@@ -129,3 +157,16 @@ scatter_tile_1ghz,setup_slack_ns,0.073244
 scatter_tile_1ghz,synth_cells,17460
 scatter_tile_1ghz,timed_endpoints,18724
 scatter_tile_1ghz,wire_length_um,144876
+scatter_tile_lp,cell_area_um2,3378.3
+scatter_tile_lp,cells_power_mw,5.25455
+scatter_tile_lp,core_area_um2,7742.07
+scatter_tile_lp,die_area_um2,7935.28
+scatter_tile_lp,excepted_endpoints,0
+scatter_tile_lp,exceptions,4
+scatter_tile_lp,hold_slack_ns,0.009637
+scatter_tile_lp,period_ns,1
+scatter_tile_lp,power_mw,21.2705
+scatter_tile_lp,setup_slack_ns,0.02694
+scatter_tile_lp,synth_cells,17211
+scatter_tile_lp,timed_endpoints,18768
+scatter_tile_lp,wire_length_um,143050
