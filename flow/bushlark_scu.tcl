@@ -86,7 +86,10 @@ set clock_buffers {
 # targets with spares, trials T9-1 to T9-8).
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
   {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20} eco2 {-max_skew 20} lp {-max_skew 20}} $::env(REVISION)]]
-set register_lead [expr {$grade ? 30.0 : 0}]
+# The low-power revision's estimate is scaled to the extraction, so its top's registers came 30 ps ahead of the
+# partitions' once routed: the whole tree then spread over 46.4 ps at FF (45) and a path from the point engine
+# to the readout missed flat setup by 4.0 ps. Its lead is 20 ps (runs/lp.rst).
+set register_lead [expr {$grade ? ($::env(REVISION) eq "lp" ? 20.0 : 30.0) : 0}]
 set register_lead_tolerance 5.0
 set lead_clock_ports {clk}
 # The grade's clock gates are held in place while the tree is built: with the spares, the builder moved two of the
