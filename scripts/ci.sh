@@ -51,9 +51,9 @@ early() {
 
 # lanes
 # Lanes run side by side, and the steps of a lane in series. Every step's cores are pinned: three each for
-# the top's four function checks, which take most of the time, and two for each of the other lanes. That
-# asks for 18 cores of the machine's 15 while every lane runs, and the three short lanes end in the first
-# half of the run. The equivalence checker keeps its own four threads for its minute or two.
+# the top's five function checks, which take most of the time, and two for each of the other lanes. That
+# asks for 23 cores of the machine's 15 while every lane runs, and the short lanes end in the first half of
+# the run. The equivalence checker keeps its own four threads for its minute or two.
 
 top_base_lane() {
   step function_bushlark_scu function_checks 3 bushlark_scu
@@ -75,13 +75,27 @@ top_eco2_lane() {
   step eco2_saturation_rtl --after eco2_sources make eco2-saturation ECO2_VIEWS=rtl
 }
 
+# The low-power revision changes the partitions' RTL, so its tile and point engine are checked beside its top,
+# with ECO 2's proof and bench wrapper on its copy of the RTL.
+top_lp_lane() {
+  step function_bushlark_scu_lp --after lp_sources function_checks 3 bushlark_scu_lp
+  step lp_formal --after lp_sources make eco2-formal REVISION=lp
+  step lp_saturation_rtl --after lp_sources make eco2-saturation REVISION=lp ECO2_VIEWS=rtl
+}
+
+partition_lp_lane() {
+  step function_scatter_tile_lp --after lp_sources function_checks 2 scatter_tile_lp
+  step function_point_engine_lp --after lp_sources function_checks 2 point_engine_lp
+}
+
 point_engine_lane() {
   step function_point_engine function_checks 2 point_engine
   step function_point_engine_final function_checks 2 point_engine_final
 }
 
 # the point engine and the tile through placement, with the flow's own checks, then each placed netlist
-# against its RTL and its constraints and taps
+# against its RTL and its constraints and taps, and the low-power tile through placement, which starts from the
+# base tile's final layout
 layout_lane() {
   step flow_point_engine make place checks LEVEL=point_engine THREADS=2
   step equivalence_point_engine --after flow_point_engine make equivalence LEVEL=point_engine THREADS=2
@@ -89,6 +103,7 @@ layout_lane() {
   step flow_scatter_tile make place checks LEVEL=scatter_tile THREADS=2
   step equivalence_scatter_tile --after flow_scatter_tile make equivalence LEVEL=scatter_tile THREADS=2
   step early_scatter_tile --after flow_scatter_tile early 2 scatter_tile build/scatter_tile/base/place/place.def
+  step flow_scatter_tile_lp --after lp_sources make place checks LEVEL=scatter_tile REVISION=lp THREADS=2
 }
 
 # The base top and every level of the 1.0 GHz grade are judged early on their synthesized netlists. The
@@ -107,20 +122,22 @@ netlist_lane() {
   done
 }
 
-lanes=(netlist_lane top_base_lane top_final_lane top_eco1_lane top_eco2_lane point_engine_lane layout_lane)
+lanes=(netlist_lane top_base_lane top_final_lane top_eco1_lane top_eco2_lane top_lp_lane partition_lp_lane point_engine_lane
+  layout_lane)
 
 # every step is listed before any runs, so that one whose lane dies is still counted
-steps=(eco_sources eco2_sources)
+steps=(eco_sources eco2_sources lp_sources)
 listing=1
 for lane in "${lanes[@]}"; do
   "$lane"
 done
 listing=0
 
-# ECO 1's and ECO 2's function checks and the grade's synthesis read the patched copies of the sources, which
-# are made once before the lanes start so that no two steps patch them at the same time.
+# The function checks of ECO 1, ECO 2 and the low-power revision and the grade's synthesis read the patched copies
+# of the sources, which are made once before the lanes start so that no two steps patch them at the same time.
 step eco_sources make eco-sources
 step eco2_sources make eco-sources REVISION=eco2
+step lp_sources make eco-sources REVISION=lp
 
 lane_ids=()
 for lane in "${lanes[@]}"; do
