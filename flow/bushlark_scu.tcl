@@ -86,10 +86,7 @@ set clock_buffers {
 # targets with spares, trials T9-1 to T9-8).
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
   {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20} eco2 {-max_skew 20} lp {-max_skew 20}} $::env(REVISION)]]
-# The low-power revision's estimate is scaled to the extraction, so its top's registers came 30 ps ahead of the
-# partitions' once routed: the whole tree then spread over 46.4 ps at FF (45) and a path from the point engine
-# to the readout missed flat setup by 4.0 ps. Its lead is 20 ps (runs/lp.rst).
-set register_lead [expr {$grade ? ($::env(REVISION) eq "lp" ? 20.0 : 30.0) : 0}]
+set register_lead [expr {$grade ? 30.0 : 0}]
 set register_lead_tolerance 5.0
 set lead_clock_ports {clk}
 # The grade's clock gates are held in place while the tree is built: with the spares, the builder moved two of the
@@ -106,13 +103,11 @@ set balance_step 10
 # BUFx2 of the chain is 22.8 ps there.
 set balance_offset [expr {$grade ? 20 : 0}]
 set setup_margin 20
-# The low-power revision repairs to 15 ps of setup after global routing, on estimated wires scaled to the
-# extraction (wire_rc_scale, flow/rc.tcl), since its power is spent on margins that the sign-off does not need
-# (plan, Power: flow timing against the sign-off's).
-set route_setup_margin [expr {$::env(REVISION) eq "lp" ? 15 : $setup_margin}]
-if {$::env(REVISION) eq "lp"} {
-  set wire_rc_scale {0.85 0.86}
-}
+# The low-power revision's top keeps the grade's estimate and margins. With the estimate scaled to the extraction, as
+# in its partitions, the grade's clock steps, set on the unscaled estimate, brought the top's earliest registers too
+# far ahead (every sink within 46.4 and 47.8 ps at FF against 45, with a lead of 30 and of 20 ps), and flat setup from
+# the point engine to the readout missed by 4.0 and 7.1 ps (runs/lp.rst, P5 and P6).
+set route_setup_margin $setup_margin
 set hold_margin 10
 
 # routing and fill
@@ -129,3 +124,6 @@ if {$grade} {
 # tried between two timings of the whole design.
 set recover_setup_margin 20
 set recover_batch 500
+# The top swaps no cell: its paths from the partitions are timed through the partitions' views, which read them up to
+# 38 ps better than flat timing does, and a swap on them took 4.0 ps of flat setup on P5 (runs/lp.rst).
+set recover_cells 0

@@ -87,6 +87,7 @@ if {$grade} {
 # tried between two timings of the whole design.
 set recover_setup_margin 20
 set recover_batch 500
+set recover_cells 1
 
 # targets
 set utilization_target {base 47 final 56 1ghz 56 lp 56}

@@ -129,6 +129,10 @@ foreach cell [get_fanout -from [all_inputs -no_clocks] -only_cells] {
   dict set input_cone [get_full_name $cell] 1
 }
 set candidates [lmap cell $candidates { expr {[dict exists $input_cone [get_full_name $cell]] ? [continue] : $cell} }]
+if {!$recover_cells} {
+  puts "recover: the level swaps no cell"
+  set candidates {}
+}
 set candidates [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $candidates]
 puts "recover: [llength $candidates] cells of lower Vt may change, [dict size $input_cone] cells in the inputs' cones kept"
 

@@ -94,6 +94,7 @@ if {$grade} {
 # tried between two timings of the whole design.
 set recover_setup_margin 20
 set recover_batch 500
+set recover_cells 1
 
 # targets
 set utilization_target {base 54 final 54 1ghz 54 lp 54}
