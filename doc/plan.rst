@@ -1486,10 +1486,13 @@ The 486 SLVT cells came in the second setup round at the clock tree (361) and af
 first left). They are repair buffers, each on a path with at least +50.5 ps at sign-off (median +121.2 ps); swapped back
 to LVT on the routed top, only 30 of them lie on paths that then fail (12 pair-scheduler endpoints, -11.4 ps).
 
-The low-power revision therefore scales the estimate's layer and wire values to the extraction, 0.85 in resistance and
-0.86 in capacitance (``wire_rc_scale``, ``flow/rc.tcl``), which brings the global route's mean on the routed netlists to
-within 7.2 to 7.9 ps of the sign-off, and repairs to 15 ps of setup after global routing, the top's registers' mean plus
-two standard deviations on the scaled estimate. The clock-tree stage keeps 20 ps, its mean plus two deviations at the point
+The low-power revision's partitions therefore scale the estimate's layer and wire values to the extraction, 0.85 in
+resistance and 0.86 in capacitance (``wire_rc_scale``, ``flow/rc.tcl``), which brings the global route's mean on the
+routed netlists to within 7.2 to 7.9 ps of the sign-off, and repair to 15 ps of setup after global routing, the top's
+registers' mean plus two standard deviations on the scaled estimate. The top keeps the grade's estimate and margins:
+its clock steps were set on the unscaled estimate, and with the scaled one its earliest registers came too far ahead of
+the partitions' for the whole tree's 45 ps at FF, and paths from the point engine to the readout, which the top times
+through the point engine's view up to 38 ps better than flat timing does, missed flat setup (``runs/lp.rst``). The clock-tree stage keeps 20 ps, its mean plus two deviations at the point
 engine (22.6 ps), and placement keeps none. The port delays' reference shifts the flow's reading both ways: output setup and input hold read about 36 ps
 worse than at sign-off, and input setup and output hold about as much better, so the sign-off alone judges the ports, and
 the power recovery leaves the inputs' cones as they are. On the point engine from the grade's power grid through global routing, these settings met both
