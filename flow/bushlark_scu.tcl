@@ -103,11 +103,13 @@ set balance_step 10
 # BUFx2 of the chain is 22.8 ps there.
 set balance_offset [expr {$grade ? 20 : 0}]
 set setup_margin 20
-# The low-power revision's top keeps the grade's estimate and margins. With the estimate scaled to the extraction, as
-# in its partitions, the grade's clock steps, set on the unscaled estimate, brought the top's earliest registers too
-# far ahead (every sink within 46.4 and 47.8 ps at FF against 45, with a lead of 30 and of 20 ps), and flat setup from
-# the point engine to the readout missed by 4.0 and 7.1 ps (runs/lp.rst, P5 and P6).
-set route_setup_margin $setup_margin
+# The low-power revision repairs to 15 ps of setup after global routing, on estimated wires scaled to the
+# extraction (wire_rc_scale, flow/rc.tcl), as its partitions do. With the grade's estimate and margins at the top, its
+# partitions' pins came 10 ps later and every sink spread over 51.2 ps at FF against 45 (runs/lp.rst, P7).
+set route_setup_margin [expr {$::env(REVISION) eq "lp" ? 15 : $setup_margin}]
+if {$::env(REVISION) eq "lp"} {
+  set wire_rc_scale {0.85 0.86}
+}
 set hold_margin 10
 
 # routing and fill
@@ -125,5 +127,5 @@ if {$grade} {
 set recover_setup_margin 20
 set recover_batch 500
 # The top swaps no cell: its paths from the partitions are timed through the partitions' views, which read them up to
-# 38 ps better than flat timing does, and a swap on them took 4.0 ps of flat setup on P5 (runs/lp.rst).
+# 38 ps better than flat timing does, and the swaps left flat setup at -4.0 ps on P5 (runs/lp.rst).
 set recover_cells 0
