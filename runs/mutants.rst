@@ -552,3 +552,15 @@ patches in ``eco/faults/``):
 
 The bench wrapper at the maximum (``make eco2-saturation``) fails on each of the five as well. The proof does not cover
 REVISION, and the bench alone cannot tell the counter of ECO 2 from ECO 1's below the maximum.
+
+Low-power revision
+------------------
+
+The low-power revision's RTL changes the FMA lanes' clocking, so its sign-off runs draw other mutants than the grade's
+(``build/signoff/LEVEL_lp/mutants/mutants.csv`` of the runs in ``runs/lp.rst``): tile 96.7% (controls 100%), point engine
+96.7% (95%), top 90.0% (80%). The survivors at the tile (2, ``tile_sequencer.sv:94``) and the point engine (12,
+``fp32_leading_zeros.sv:20`` in the weighting FMA, and 99, ``pe_landmark.sv:422``) are those argued above, as are the
+top's 6, 9, 91, 98, 100 and 109. The top's survivor 14 is new: ``b_q[22:0] != 23'd0`` inverted in the NaN detect of
+``fp32_fma`` (line 39), which swaps an infinite and a NaN multiplier. The top's workload carries no infinite or NaN
+operand, so no top bench run reaches it; the point engine's bench has special operands in its ``final_special`` case,
+but whether that case catches this mutant was not run. The survivor is listed, not argued.
