@@ -512,7 +512,7 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - The plan no longer counts the 36 ps as margin kept at the ports. The power recovery keeps every cell in an input
        port's cone at its Vt, and the sign-off judges every port path at both corners.
      - the sign-off's slack at SS and FF at every level, flat timing
-     - see L1 in ``runs/lp.rst``
+     - met, sign-off at every level and flat +18.0 ps setup, +4.9 ps hold
    * - L2
      - The 15 ps margin after global routing is a mean plus two deviations of the estimate's error on the top's
        registers, which leaves about one endpoint in 44 beyond it, and it rests on one partition's trial.
@@ -520,7 +520,7 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - The first layout of every level is signed off, and the flow's slack at each stage is set beside the sign-off's
        in the run record.
      - the sign-off's slack at every level, ``runs/lp.rst``
-     - see L2 in ``runs/lp.rst``
+     - met, the tile's flow read 9.2 ps optimistic against its 15 ps
    * - L3
      - The post-route recovery trades slack that the sign-off leaves, with the flow's timer up to 4.9 ps from the
        sign-off's on the top's registers, and a smaller drive moves slews, gating checks and hold.
@@ -528,7 +528,7 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - The recovery keeps 20 ps of setup on the extracted wires, the level's hold margin and every limit, swaps Vt alone
        (no drive change), and leaves clock cells, clock gates and the inputs' cones as they are.
      - the sign-off's slack and electrical checks after recovery
-     - see L3 in ``runs/lp.rst``
+     - met, the partitions alone swap; the top's recovery is off
    * - L4
      - The grade's clock steps (register lead 30 ps, control clock 20 ps ahead, SRAM pins 12 ps after the registers)
        were set on the unscaled estimate, and the scale also reaches clock wires, so the top's and the control
@@ -537,7 +537,7 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - The clock targets are measured on the revision's routed layouts, and an offset is set again from that layout
        where a target is missed.
      - ``make clock-tree REVISION=lp``, flat hold between the clocks
-     - see L4 in ``runs/lp.rst``
+     - open, every sink 46.4 ps at FF against 45 (``signoff/pending``)
    * - L5
      - Were the tile's valid bits behind a stage's gate, a stage after an item's last operation would reload it and
        write a stale row back over a later update.
@@ -552,20 +552,20 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - medium
      - The sign-off times every gate's enable as a gating check at both corners in both modes.
      - the sign-off's slack (gating) at every level
-     - see L6 in ``runs/lp.rst``
+     - met, gating checks pass at every level
    * - L7
      - The partitions' new gates are not held in place while the tree is built, so a moved gate could leave the spares'
        reach or lengthen its branch, and the tiles' 20 ps of skew is not shown with gated branches.
      - medium
      - The clock targets and the spare check are run on the revision's layouts.
      - ``make clock-tree REVISION=lp``, ``make checks`` (spares)
-     - see L7 in ``runs/lp.rst``
+     - met for the tiles (19.2 ps at FF) and the spares; see L4
    * - L8
      - The target needs 8.89 mW saved (44.47 mW less 80%), and the plan's estimate is 8.3 to 9.5 mW.
      - medium
      - The saving is measured on the revision's first layout before more is changed.
      - ``make power-run REVISION=lp``
-     - see L8 in ``runs/lp.rst``
+     - open, the target is missed (``signoff/pending``)
    * - L9
      - Only the ungated clock nets are held to the simulation; the gated ones, which carry the saving, are not, and the
        revision's window is taken from ECO 2's bench.
@@ -573,7 +573,7 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - The measurement reports each gate's mean enable from its output's toggles and the registers behind it, and the
        window is checked against the bench's own line (1,004 observations from cycle 327 to 87,077).
      - ``make power-run REVISION=lp``
-     - see L9 in ``runs/lp.rst``
+     - met
    * - L10
      - Only the cells' power at TT is the target; integration also needs the totals with SRAMs at every corner, shift
        mode and the load step when the lanes resume.
@@ -581,7 +581,7 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - The measurement gives cells and totals at SS, TT and FF, the integration notes give them per mode, and shift
        mode stays the estimate of ``make power-corners``.
      - ``make power-run``, ``make power-corners``, doc/integration.rst
-     - see L10 in ``runs/lp.rst``
+     - met; shift mode stays an estimate
    * - L11
      - The valid pipes are 23 registers, not 30; not every lane register is gated; the chains are stitched anew by
        place, so their order does not stay.
