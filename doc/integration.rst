@@ -1,12 +1,14 @@
 Bushlark-SCU integration notes
 ==============================
 
-Bushlark-SCU is delivered as a hard macro of 360.828 x 172.53 um in three revisions and a faster speed grade, all
-signed off. The final revision adds the Huber weighting stage to the point engine and keeps the base revision's outline,
-every block pin and the outlines and places of the partitions. ECO 1 changes the final revision's top on its routed
-layout, so that a write clears OBS_COUNT and FRAME_ERRORS, and keeps the same outline and pins. The 1.0 GHz grade is
-ECO 1's function laid out anew for a 1.000 ns core clock, with the same outline and pins. Any of the four drops into the
-same place in the chip. This page gives
+Bushlark-SCU is delivered as a hard macro of 360.828 x 172.53 um in three revisions, a faster speed grade with its
+ECO, and a low-power revision of that grade. The final revision adds the Huber weighting stage to the point engine and
+keeps the base revision's outline, every block pin and the outlines and places of the partitions. ECO 1 changes the final
+revision's top on its routed layout, so that a write clears OBS_COUNT and FRAME_ERRORS, and keeps the same outline and
+pins. The 1.0 GHz grade is ECO 1's function laid out anew for a 1.000 ns core clock, with the same outline and pins, and
+ECO 2 changes it in metal alone. The low-power revision is ECO 2's function laid out anew at 1.000 ns with its FMA lanes'
+stages behind clock gates; it misses two of its own targets (the power target and one clock skew figure, listed under
+Low-power revision). Each drops into the same place in the chip. This page gives
 what the chip must provide at the block's boundary and what it receives. Where the revisions differ, both are given, and
 the differences are collected under Revisions.
 
@@ -122,6 +124,151 @@ Pins
 
 Signal pins lie on M4 on the west and east edges and on M5 on the south and north edges, 0.024 um wide and 0.084 um
 deep. VDD and VSS are the M9 straps of the power mesh (Supply and IR drop). The table gives each group with its place
+along its edge, as the LEF view of the base revision's clean sign-off run holds it (1,189 signal pins and the two supply
+pins). The final revision copies every pin of the base revision in shape, layer and place. ``make handoff`` checks this
+by comparing the LEF views of both revisions (``scripts/compare_lef.py``), pin by pin, with the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - direction
+     - count
+     - place along the edge (um)
+   * - west
+     - ``obs_data[255:0]``
+     - in
+     - 256
+     - y 0.732 to 171.708
+   * - west
+     - ``obs_valid``, ``obs_ready``
+     - in, out
+     - 2
+     - y 95.292, 128.796
+   * - east
+     - ``readout_data[191:0]``
+     - out
+     - 192
+     - y 89.148 to 120.156
+   * - east
+     - ``readout_valid``, ``readout_ready``, ``readout_last``
+     - out, in, out
+     - 3
+     - y 90.780, 91.164, 92.028
+   * - south
+     - ``map_in[287:0]``
+     - in
+     - 288
+     - x 199.644 to 246.012
+   * - south
+     - ``scan_in[23:0]``
+     - in
+     - 24
+     - x 0.732 to 59.964
+   * - south
+     - ``scan_out[23:0]``
+     - out
+     - 24
+     - x 19.452 to 58.428
+   * - south
+     - ``scan_en``, ``ctrl_rst_n``, ``clk``, ``rst_n``, ``test_mode``
+     - in
+     - 5
+     - x 19.260, 19.356, 20.604, 27.324, 32.892
+   * - north
+     - ``map_out[287:0]``
+     - out
+     - 288
+     - x 202.428 to 248.412
+   * - north
+     - AXI4-Lite ``axi_*``
+     - 65 in, 41 out
+     - 106
+     - x 0.732 to 99.996
+   * - north
+     - ``ctrl_clk``
+     - in
+     - 1
+     - x 23.388
+   * - all, M9
+     - VDD, VSS
+     - supply
+     - 2
+     - straps across the full height (Supply and IR drop)
+
+Power
+-----
+
+The power in func mode is measured on the whole block in the sustained workload (``make power-run``): the top's bench
+runs its workload on the routed netlists of the top, the point engine and the four tiles, and the toggles of every net
+over the 86,750 cycles of the observations are read into the power analysis with each level's extracted parasitics,
+each corner in a session of its own. Every SRAM macro counts as the specification's 2.5 mW in all, leakage included, in
+place of the power in its Liberty view. That view is a single one for every corner, and its power figures cannot be
+relied on. The 15 macros therefore add 37.5 mW at every corner and in both modes. The activity is that of a zero-delay
+simulation, so glitches are not counted, and one extraction serves every corner, so the corners differ in the cells'
+Liberty alone (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C).
+
+.. list-table:: Power in func mode, measured in the sustained workload (mW)
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - cells, dynamic
+     - cells, leakage
+     - SRAMs
+     - total
+   * - ECO 1, 900 MHz (the final revision's partitions)
+     - SS
+     - 31.36
+     - 0.459
+     - 37.50
+     - 69.32
+   * - ECO 1
+     - TT
+     - 39.67
+     - 0.038
+     - 37.50
+     - 77.21
+   * - ECO 1
+     - FF
+     - 51.36
+     - 0.024
+     - 37.50
+     - 88.88
+   * - 1.0 GHz grade and ECO 2
+     - SS
+     - 35.21
+     - 0.619
+     - 37.50
+     - 73.32
+   * - 1.0 GHz grade and ECO 2
+     - TT
+     - 44.41
+     - 0.060
+     - 37.50
+     - 81.97
+   * - 1.0 GHz grade and ECO 2
+     - FF
+     - 57.47
+     - 0.036
+     - 37.50
+     - 95.01
+@LP_POWER_ROWS@
+
+The base and final revisions were not measured this way, since the measurement runs ECO 1's or ECO 2's bench. The final
+revision's cells are ECO 1's but for the 90 cells of ECO 1's counter clears, so ECO 1's figures are a close bound for it;
+the base revision has no measured figure. Scan shift was not
+simulated: ``make power-corners`` gives an estimate in which every scan register and scan input toggles at half the
+shift rate, 0.5 transitions in each 10 ns cycle, as random fill gives, while every other input holds still with the
+resets released and every clock gate open. It gave 16.17 mW of cells' dynamic power at TT for the base revision and 17.26
+mW for the final one (53.70 and 54.79 mW with the SRAMs), and the grade's shift power is of the same order, since scan
+runs at 100 MHz in every revision.
+
+The sign-off's own power figure of each level comes from that level's own bench, and counts each SRAM at its Liberty
+power (about 5.3 mW); its figures are therefore not the block's power.
+
+Supply and IR drop). The table gives each group with its place
 along its edge, as the LEF view of the base revision's clean sign-off run holds it (1,189 signal pins and the two supply
 pins). The final revision copies every pin of the base revision in shape, layer and place. ``make handoff`` checks this
 by comparing the LEF views of both revisions (``scripts/compare_lef.py``), pin by pin, with the outline.
@@ -515,9 +662,9 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
      - LVT and RVT
      - LVT and RVT, with SLVT on 486 of the top's 28,478 cells (1.7%), 422 of the point engine's 40,029 (1.1%) and none
        in the tile; spare clusters of RVT cells at every level
-   * - power in func mode at TT
-     - ECO 1: 115.83 mW (``make power-corners``)
-     - 135.72 mW; 116.21 mW at SS and 165.28 mW at FF
+   * - power in func mode at TT, measured in the sustained workload
+     - ECO 1: 77.21 mW, 39.71 mW of it in cells
+     - 81.97 mW, 44.47 mW of it in cells; 73.32 mW at SS and 95.01 mW at FF
 
 The grade's hand-off views are in ``build/handoff/1ghz/``.
 
@@ -537,8 +684,30 @@ Saturating OBS_COUNT); every other register, port and cycle is the grade's. For 
 * 25 of the top's 748 spare cells are used, and 655 spare gates and registers stay free at the top for a later change,
   beside those of the partitions.
 
+Low-power revision
+------------------
+
+The low-power revision has ECO 2's function, registers and cycle timing (REVISION reads 3, OBS_COUNT stops at
+0xFFFFFFFF), and the grade's clocks, port budgets and constraints (``func_1ghz.sdc``, ``shift.sdc``). Its FMA lanes load
+their pipeline stages through clock gates only while a stage holds an operation. For the chip:
+
+* The LEF view equals the base's in outline and pins (``make handoff``), so the floorplan and the chip's routing are
+  unchanged; the GDS, netlist, Liberty and SPEF are its own (``build/handoff/lp/``) and replace the grade's.
+* Its func power at TT in the sustained workload is @LPTOTAL@ mW with the SRAMs (@LPCELLS@ mW in cells), against the
+  grade's 81.97 mW; the table under Power gives every corner.
+* The current steps more than the grade's between idle and busy: the tiles' gated lanes draw about 11 mW of the cells'
+  power while they run about half the cycles, so when all eight lanes start from idle the block's current rises by up to
+  about 20 mW (about 5 mW a tile) within the eight cycles that a lane takes to fill; the grade's lanes draw much of that
+  while idle. This is an estimate from the measurement's figures, not a simulation with delays.
+* Clock insertion delay at SS: the top's ``core_clk`` registers 339.8 to 358.3 ps, the point engine's 342.9 to 379.2 ps,
+  the tiles' 363 to 384 ps, ``ctrl_clk`` 348.3 to 350.7 ps; at FF every ``core_clk`` sink lies within 206.1 to 252.5 ps,
+  46.4 ps apart against the plan's 45 ps, which is listed open.
+* Vt mix: SLVT on 153 of the top's 26,420 cells (0.6%) and none in the partitions; hold at FF is +4.9 ps inside the
+  point engine, flat as alone.
+* Static IR drop: 1.46% at the top, 0.19% in the point engine and 0.15% in a tile at the sign-off's power.
+
 Views
 -----
 
-``make handoff`` builds the views of each revision in build/handoff: GDS, LEF, Liberty for the slow, typical and fast
-corners, the netlist, SPEF at SS and FF, and the SDC of each mode.
+``make handoff`` builds the views of each revision in build/handoff, the low-power revision's in build/handoff/lp: GDS,
+LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF at SS and FF, and the SDC of each mode.

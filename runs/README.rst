@@ -341,6 +341,86 @@ standard-cell area, without fill and taps.
      - 0
      - 3,908
      - PASS, release run of 9df9d55; 87 nets rerouted, no cell changed
+   * - 32
+     - scatter_tile (low-power, P4)
+     - GDS
+     - +41.9
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 3,378
+     - FAIL (record only, no row yet); cells 5.27 mW on its bench
+   * - 33
+     - point_engine (low-power, P4)
+     - GDS
+     - +32.2
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 6,713
+     - FAIL (record only); cells 12.39 mW
+   * - 34
+     - bushlark_scu (low-power, P4)
+     - GDS
+     - +32.7
+     - 0
+     - +10.7
+     - -
+     - 0
+     - 3,737
+     - FAIL (levels, record only); hierarchy 37.37 mW of cells at TT
+   * - 35
+     - scatter_tile (low-power, P5, recovery)
+     - GDS
+     - +26.9
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 3,378
+     - PASS; 1,656 cells to RVT
+   * - 36
+     - point_engine (low-power, P5, recovery)
+     - GDS
+     - +27.3
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 6,713
+     - PASS; 4,525 cells to RVT
+   * - 37
+     - bushlark_scu (low-power, P5 and P6)
+     - GDS
+     - -
+     - 0
+     - -
+     - -
+     - 0
+     - -
+     - PASS both; every sink 46.4 and 47.8 ps at FF (45), flat setup -4.0 and -7.1 ps
+   * - 38
+     - bushlark_scu (low-power, P7)
+     - GDS
+     - -
+     - 0
+     - -
+     - -
+     - 0
+     - -
+     - PASS; the point engine's registers to 396.1 ps (390), every sink 51.2 ps at FF, flat -20.7 ps setup
+   * - 39
+     - bushlark_scu (low-power, P8)
+     - GDS
+     - +32.7
+     - 0
+     - +10.7
+     - -
+     - 0
+     - 3,737
+     - PASS; flat +18.0 / +4.9 ps; every sink 46.4 ps at FF (45), open
 
 The records of the runs that decided something:
 
@@ -353,3 +433,4 @@ The records of the runs that decided something:
 * ``grade_1ghz.rst``: the 1.0 GHz grade, from the released layouts' timing at 1.000 ns to its release run, and the grade
   with spares.
 * ``eco2.rst``: ECO 2, the metal-only change of the grade's routed top from its spares.
+* ``lp.rst``: the power of the released revisions measured in the sustained workload, and the low-power revision.
