@@ -186,9 +186,10 @@ $(RESULTS)/views/$(TOP).lef: $(RESULTS)/final/final.odb flow/views.tcl
 	  LIB_FILES="$(subst _SS_,_$${corner#*:}_,$(subst _slow.lib,_$${corner%:*}.lib,$(LIB_FILES)))" VIEW_CORNER=$${corner%:*} \
 	  $(LAYOUT) flow/views.tcl > $(@D)/views_$${corner%:*}.log 2>&1 || exit 1; \
 	done
+# FROZEN_START is cleared for the base revision's own call, which would otherwise inherit it from this one.
 ifneq ($(REVISION),base)
 $(FROZEN_START):
-	$(MAKE) final LEVEL=$(LEVEL) REVISION=base
+	$(MAKE) final LEVEL=$(LEVEL) REVISION=base FROZEN_START=
 endif
 $(RESULTS)/%.odb:
 	@mkdir -p $(@D)
