@@ -254,7 +254,24 @@ Liberty alone (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C).
      - 0.036
      - 37.50
      - 95.01
-@LP_POWER_ROWS@
+   * - low-power revision
+     - SS
+     - 29.47
+     - 0.466
+     - 37.50
+     - 67.43
+   * - low-power revision
+     - TT
+     - 37.21
+     - 0.039
+     - 37.50
+     - 74.75
+   * - low-power revision
+     - FF
+     - 48.24
+     - 0.025
+     - 37.50
+     - 85.76
 
 The base and final revisions were not measured this way, since the measurement runs ECO 1's or ECO 2's bench. The final
 revision's cells are ECO 1's but for the 90 cells of ECO 1's counter clears, so ECO 1's figures are a close bound for it;
@@ -693,7 +710,7 @@ their pipeline stages through clock gates only while a stage holds an operation.
 
 * The LEF view equals the base's in outline and pins (``make handoff``), so the floorplan and the chip's routing are
   unchanged; the GDS, netlist, Liberty and SPEF are its own (``build/handoff/lp/``) and replace the grade's.
-* Its func power at TT in the sustained workload is @LPTOTAL@ mW with the SRAMs (@LPCELLS@ mW in cells), against the
+* Its func power at TT in the sustained workload is 74.75 mW with the SRAMs (37.25 mW in cells), against the
   grade's 81.97 mW; the table under Power gives every corner.
 * The current steps more than the grade's between idle and busy: the tiles' gated lanes draw about 11 mW of the cells'
   power while they run about half the cycles, so when all eight lanes start from idle the block's current rises by up to

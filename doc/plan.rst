@@ -1513,3 +1513,9 @@ tiles' lanes idle about 40% or more of the workload and the point engine's about
 the tiles' FMA, lane and leaf-tree power (about 8 mW of 21.6) and a few tenths of a milliwatt to 1.5 mW in the point
 engine, about 20% of the cells' power. The flow's margins should spare some repair buffers and the SLVT cells, and the
 post-route recovery trades the slack that the sign-off leaves for higher Vt and smaller drive.
+
+As built, the revision's cells draw 37.25 mW at TT in the sustained workload, 83.8% of the grade's 44.47 mW, so the 80%
+target is missed (``runs/lp.rst``). The tiles' cells fell 24%, but the point engine's only 8% and the top's 6%: the gated
+FMA stages are clocked in about half the cycles, and the logic between them switches as before while they hold
+operations. The saving is the lanes' idle share of their registers' clock pins, leaf buffers and idle switching, as
+planned, but the lanes idle less in the sustained workload than a single landmark's count suggests.

@@ -236,6 +236,42 @@ met, the spare check passes at every level; L8: the saving is measured below and
 reports each gate and checks every gated register against its gate; L10: the integration notes give cells and totals at
 three corners, shift mode stays an estimate.
 
+Measured power
+--------------
+
+``make power-run REVISION=lp`` on these sign-off runs: the simulation took 2,506 s at two threads beside the release run,
+every pin took its activity from the simulation, and the window line matched (1,004 observations from cycle 327 to
+87,077). 339 clock gates hold 28,640 of the 31,820 registers (90.0%, against 18,714 behind 225 gates in the grade), clocked
+in 19.2% of the cycles on average; every gated register's clock toggles matched its gate's enable within 1%.
+
+.. list-table:: The low-power revision against the grade, func mode (mW)
+   :header-rows: 1
+
+   * - figure
+     - grade
+     - low-power revision
+   * - cells at SS / TT / FF
+     - 35.82 / 44.47 / 57.51
+     - 29.93 / 37.25 / 48.26
+   * - total with the SRAMs at SS / TT / FF
+     - 73.32 / 81.97 / 95.01
+     - 67.43 / 74.75 / 85.76
+   * - cells' leakage at SS / TT
+     - 0.619 / 0.060
+     - 0.466 / 0.039
+   * - top's cells, point engine's, each tile's at TT
+     - 7.59, 13.74, 5.71 to 5.88
+     - 7.11, 12.64, 4.25 to 4.52
+   * - clock tree, registers, other logic, repair and hold, spares at TT
+     - 9.07, 20.73, 9.07, 5.29, 0.32
+     - 7.98, 15.38, 8.76, 4.81, 0.31
+   * - LVT, RVT, SLVT cells' power at TT
+     - 13.33, 30.83, 0.31
+     - 9.79, 27.41, 0.05
+
+Against ECO 1 at 900 MHz (39.71 mW of cells at TT, 77.21 mW in all), the low-power revision at 1.0 GHz draws 6% less in
+its cells and 3% less in all.
+
 Power target
 ------------
 
@@ -251,9 +287,9 @@ The target is the cells' power of the whole hierarchy at TT in the sustained wor
    * - 1: stage clock gates with the flow's new margins (P4)
      - 37.37
      - 84.0%
-   * - 2: with the post-route Vt recovery (@RUN2@)
-     - @TT2@
-     - @SHARE2@
+   * - 2: with the post-route Vt recovery in the partitions (P5's partitions, P8's top)
+     - 37.25
+     - 83.8%
    * - 3: smaller clock buffers in the tiles (C1, trial on one tile)
      - about 0.3 mW less than attempt 2
      - about 83%
