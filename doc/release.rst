@@ -1,17 +1,34 @@
 Bushlark-SCU release 1.3
 ========================
 
-Release 1.3 delivers Bushlark-SCU at commit 9df9d55: the base revision; the final revision, which adds Huber weighting of
+Release 1.3 delivers Bushlark-SCU at commit dbc0c94: the base revision; the final revision, which adds Huber weighting of
 every observation in the point engine inside the base's outline and pins; ECO 1, made on the final revision's routed
 top, in which a write clears OBS_COUNT and FRAME_ERRORS and REVISION reads 2; the 1.0 GHz grade, ECO 1's function laid
 out anew at every level for a 1.000 ns core clock at SS, now with spare cells at every level; and ECO 2, made in metal
 alone on the grade's routed top from its spares, in which OBS_COUNT stops at 0xFFFFFFFF and REVISION reads 3. Every
-level was built from a fresh clone of that commit with an empty build folder by one ``make signoff`` run
-(``runs/signoff_release.rst``), every level gave SIGNOFF PASS and every own check passed, so all five revisions are
-signed off. The base, final and ECO 1 revisions came out with sign-off figures equal to release 1.1's in every row of
+level was built from a fresh clone of commit 9df9d55 with an empty build folder by one ``make signoff`` run
+(``runs/signoff_release.rst``), in which every level gave SIGNOFF PASS and every own check passed, so all five
+revisions are signed off. Commit dbc0c94 follows it with the rule that counts the grade's new clock buffers as clock
+tree (``scripts/cell_kinds.tcl``) and without the first run's two pending rows, which are the project's own and which no
+check reads; ``make cell-kinds`` was run at dbc0c94 on the same clone with nothing rebuilt and passed, and the other
+commands below were run at 9df9d55 and read nothing that dbc0c94 changed. An earlier text of this note named 9df9d55,
+at which ``make cell-kinds`` fails. The base, final and ECO 1 revisions came out with sign-off figures equal to release 1.1's in every row of
 ``runs/signoff.csv``. A first release run of 1.3, of commit bdae8e6, missed the own clock targets of the grade and of
 ECO 2; the grade's clock-tree stage now takes the three steps of the plan's section Clock trees with spares, and this
 run meets them. Release 1.2's grade, without spares, stays buildable from its commit e1cc785.
+
+Release 1.4, not complete
+-------------------------
+
+Release 1.4 is to add the low-power revision (``REVISION=lp``): ECO 2's function with the FMA lanes' pipeline stages
+behind clock gates, laid out anew at 1.000 ns (plan, Low-power revision). Its three levels gave SIGNOFF PASS in the
+working build at commit e03beca, and its own checks passed (scan shift, four-state reset, flat timing, ECO 2's proof and
+bench wrapper, spares, cell kinds) but every sink's clock skew at FF (46.4 ps against 45); its power target is missed
+(37.25 mW of cells at TT, 83.8% of the grade's against 80%). Both stand in ``signoff/pending`` (``runs/lp.rst``). The
+power of ECO 1, the grade and ECO 2 measured in the sustained workload (``make power-run``) replaces the propagated
+figures of ``make power-corners``. A release run of e03beca on a fresh clone with an empty build folder was under way
+when this was written (``runs/signoff_release.rst``), and ``make handoff`` with the low-power views has not been run, so
+release 1.4 names no commit yet.
 
 Delivered
 ---------
