@@ -71,7 +71,7 @@ bushlark_scu_1ghz,timed_endpoints,22070
 bushlark_scu_1ghz,wire_length_um,319011
 bushlark_scu_lp,bench_cycles_per_observation,86.4
 bushlark_scu_lp,cell_area_um2,3736.53
-bushlark_scu_lp,cells_power_mw,7.07793
+bushlark_scu_lp,cells_power_mw,7.09383
 bushlark_scu_lp,core_area_um2,61678.8
 bushlark_scu_lp,die_area_um2,62253.7
 bushlark_scu_lp,excepted_endpoints,8
@@ -79,8 +79,8 @@ bushlark_scu_lp,exceptions,8
 bushlark_scu_lp,hold_slack_ns,0.010713
 bushlark_scu_lp,max_delays_ns,1
 bushlark_scu_lp,period_ns,1
-bushlark_scu_lp,power_mw,120.594
-bushlark_scu_lp,setup_slack_ns,0.018432
+bushlark_scu_lp,power_mw,120.61
+bushlark_scu_lp,setup_slack_ns,0.032745
 bushlark_scu_lp,synth_cells,13231
 bushlark_scu_lp,timed_endpoints,22066
 bushlark_scu_lp,wire_length_um,316621
