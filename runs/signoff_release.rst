@@ -308,3 +308,42 @@ trees.
 
 ECO 2's proof (``FORMAL PASS``) and its bench wrapper on the RTL, the synthesized and the final netlists (``SATURATION
 PASS`` on each) passed in the same run. ``signoff/pending`` is empty and removed.
+
+Release 1.4: run of e03beca, not complete
+-----------------------------------------
+
+The release run of 1.4 was started on a fresh clone of commit c0079aa with an empty build folder and the lock beside it::
+
+    make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
+
+While the grade's tile was in its clock-tree stage, the clone was moved to commit e03beca, whose changes from c0079aa
+are the low-power revision's top settings, its recovery switch and the plan. Every stage after that read e03beca's
+files and every one before it c0079aa's, which differ only in what the low-power revision reads; the grade's and ECO 2's
+figures came out equal to release 1.3's. By the time this
+record was written the run had given SIGNOFF PASS at the ten levels of base, final, ECO 1, the grade and ECO 2, with
+every own check of those revisions passing (the grade's top ``core_clk`` 339.0 to 364.1 ps at SS, every sink within
+48.1 ps at SS and 40.9 ps at FF, as in release 1.3), and ``--record`` rewrote their rows of ``runs/signoff.csv`` unchanged.
+@LPSTATE@ ``make handoff`` was not run on this clone. CI on a fresh clone of 59220dd with an empty HOME (``.ci/run``),
+beside the release run, passed 35 steps, 0 failed, in 1,496 s; the first CI run, of e03beca, failed its new low-power
+tile step on a start layout that the base revision's call could not make from an empty folder, which a9929f6 mends.
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS point_engine-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco1: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS scatter_tile_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco2: 31 passed; not applicable: antenna, rebuilt, record
+
+The low-power revision's levels, signed off in the working build at e03beca (``runs/lp.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
