@@ -537,7 +537,7 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - The clock targets are measured on the revision's routed layouts, and an offset is set again from that layout
        where a target is missed.
      - ``make clock-tree REVISION=lp``, flat hold between the clocks
-     - open, every sink 46.4 ps at FF against 45 (``signoff/pending``)
+     - open, every sink 69.3 ps at SS and 54.1 ps at FF in the release run (``signoff/pending``)
    * - L5
      - Were the tile's valid bits behind a stage's gate, a stage after an item's last operation would reload it and
        write a stale row back over a later update.
@@ -559,7 +559,7 @@ The covering runs are the low-power revision's sign-off and own checks (``runs/l
      - medium
      - The clock targets and the spare check are run on the revision's layouts.
      - ``make clock-tree REVISION=lp``, ``make checks`` (spares)
-     - met for the tiles (19.2 ps at FF) and the spares; see L4
+     - the tiles' skew (19.2 ps at FF) and the spares met; their latency missed, see L4
    * - L8
      - The target needs 8.89 mW saved (44.47 mW less 80%), and the plan's estimate is 8.3 to 9.5 mW.
      - medium

@@ -7,7 +7,7 @@ keeps the base revision's outline, every block pin and the outlines and places o
 revision's top on its routed layout, so that a write clears OBS_COUNT and FRAME_ERRORS, and keeps the same outline and
 pins. The 1.0 GHz grade is ECO 1's function laid out anew for a 1.000 ns core clock, with the same outline and pins, and
 ECO 2 changes it in metal alone. The low-power revision is ECO 2's function laid out anew at 1.000 ns with its FMA lanes'
-stages behind clock gates; it misses two of its own targets (the power target and one clock skew figure, listed under
+stages behind clock gates; it misses two of its own targets (the power target and the clock targets, listed under
 Low-power revision). Each drops into the same place in the chip. This page gives
 what the chip must provide at the block's boundary and what it receives. Where the revisions differ, both are given, and
 the differences are collected under Revisions.
@@ -716,9 +716,10 @@ their pipeline stages through clock gates only while a stage holds an operation.
   power while they run about half the cycles, so when all eight lanes start from idle the block's current rises by up to
   about 20 mW (about 5 mW a tile) within the eight cycles that a lane takes to fill; the grade's lanes draw much of that
   while idle. This is an estimate from the measurement's figures, not a simulation with delays.
-* Clock insertion delay at SS: the top's ``core_clk`` registers 339.8 to 358.3 ps, the point engine's 342.9 to 379.2 ps,
-  the tiles' 363 to 384 ps, ``ctrl_clk`` 348.3 to 350.7 ps; at FF every ``core_clk`` sink lies within 206.1 to 252.5 ps,
-  46.4 ps apart against the plan's 45 ps, which is listed open.
+* Clock insertion delay at SS, as the release run built it: the top's ``core_clk`` registers 332.2 to 368.3 ps, the
+  point engine's 361.3 to 397.7 ps, the tiles' 374.0 to 401.4 ps, ``ctrl_clk`` 342.2 to 345.9 ps; at FF every
+  ``core_clk`` sink lies within 209.2 to 263.3 ps. These miss the plan's targets (every sink within 55 ps at SS and 45 ps
+  at FF, the partitions' latest at 390 and 400 ps), which is listed open; the chip's clock must allow for them.
 * Vt mix: SLVT on 153 of the top's 26,420 cells (0.6%) and none in the partitions; hold at FF is +4.9 ps inside the
   point engine, flat as alone.
 * Static IR drop: 1.46% at the top, 0.19% in the point engine and 0.15% in a tile at the sign-off's power.

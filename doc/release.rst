@@ -22,13 +22,15 @@ Release 1.4, not complete
 
 Release 1.4 is to add the low-power revision (``REVISION=lp``): ECO 2's function with the FMA lanes' pipeline stages
 behind clock gates, laid out anew at 1.000 ns (plan, Low-power revision). Its three levels gave SIGNOFF PASS in the
-working build at commit e03beca, and its own checks passed (scan shift, four-state reset, flat timing, ECO 2's proof and
-bench wrapper, spares, cell kinds) but every sink's clock skew at FF (46.4 ps against 45); its power target is missed
-(37.25 mW of cells at TT, 83.8% of the grade's against 80%). Both stand in ``signoff/pending`` (``runs/lp.rst``). The
+working build at commit e03beca and in a release run of that commit; its own checks passed (scan shift, four-state
+reset, flat timing, ECO 2's proof and bench wrapper, spares, cell kinds) but the clock targets, which the release run
+misses widely (every sink within 69.3 ps at SS against 55); its power target is missed (37.25 mW of cells at TT, 83.8%
+of the grade's against 80%). Both stand in ``signoff/pending`` (``runs/lp.rst``). The
 power of ECO 1, the grade and ECO 2 measured in the sustained workload (``make power-run``) replaces the propagated
-figures of ``make power-corners``. A release run of e03beca on a fresh clone with an empty build folder was under way
-when this was written (``runs/signoff_release.rst``), and ``make handoff`` with the low-power views has not been run, so
-release 1.4 names no commit yet.
+figures of ``make power-corners``. The release run of e03beca on a fresh clone with an empty build folder gave SIGNOFF PASS
+at all 16 levels and every own check of the five earlier revisions with release 1.3's figures, and exited 2 on the
+low-power revision's clock targets (``runs/signoff_release.rst``); ``make handoff`` with the low-power views has not
+been run on it, so release 1.4 names no commit yet.
 
 Delivered
 ---------

@@ -168,7 +168,14 @@ Sign-off and own checks
 -----------------------
 
 The revision is P5's partitions with P8's top, built at commit e03beca in the working build; its sign-off runs are
-those of ``signoff run --record`` on each level (``runs/signoff.csv``).
+those of ``signoff run --record`` on each level. make rebuilds a partition's timing views only when they are missing, so
+the working build's tops P5 to P8 were built and signed off against the views of P4's partitions, written before the
+recovery; flat timing, which reads the partitions' netlists and parasitics, is not affected. The release run of e03beca
+(``runs/signoff_release.rst``), from an empty folder, built the same partitions byte for byte but a different top: it
+signed off with +37.0 ps of setup and +5.9 ps of hold (7.27 mW of its cells on its own bench against 7.09 mW), and its
+clock targets failed widely (every sink within 69.3 ps at SS and 54.1 ps at FF, the point engine's latest register at
+397.7 ps, tiles 1 and 3 at 401.4 ps, the top's own skew 36.1 ps). The clock figures and the power below are those of the
+working build's top; the release run's are the revision's as it builds from the repository.
 
 .. list-table::
    :header-rows: 1

@@ -70,20 +70,20 @@ bushlark_scu_1ghz,synth_cells,13255
 bushlark_scu_1ghz,timed_endpoints,22070
 bushlark_scu_1ghz,wire_length_um,319011
 bushlark_scu_lp,bench_cycles_per_observation,86.4
-bushlark_scu_lp,cell_area_um2,3736.53
-bushlark_scu_lp,cells_power_mw,7.09383
+bushlark_scu_lp,cell_area_um2,3788.7
+bushlark_scu_lp,cells_power_mw,7.26911
 bushlark_scu_lp,core_area_um2,61678.8
 bushlark_scu_lp,die_area_um2,62253.7
 bushlark_scu_lp,excepted_endpoints,8
 bushlark_scu_lp,exceptions,8
-bushlark_scu_lp,hold_slack_ns,0.010713
+bushlark_scu_lp,hold_slack_ns,0.005921
 bushlark_scu_lp,max_delays_ns,1
 bushlark_scu_lp,period_ns,1
-bushlark_scu_lp,power_mw,120.61
-bushlark_scu_lp,setup_slack_ns,0.032745
+bushlark_scu_lp,power_mw,120.785
+bushlark_scu_lp,setup_slack_ns,0.036988
 bushlark_scu_lp,synth_cells,13231
-bushlark_scu_lp,timed_endpoints,22066
-bushlark_scu_lp,wire_length_um,316621
+bushlark_scu_lp,timed_endpoints,22070
+bushlark_scu_lp,wire_length_um,316764
 point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9

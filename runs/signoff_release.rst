@@ -319,11 +319,16 @@ The release run of 1.4 was started on a fresh clone of commit c0079aa with an em
 While the grade's tile was in its clock-tree stage, the clone was moved to commit e03beca, whose changes from c0079aa
 are the low-power revision's top settings, its recovery switch and the plan. Every stage after that read e03beca's
 files and every one before it c0079aa's, which differ only in what the low-power revision reads; the grade's and ECO 2's
-figures came out equal to release 1.3's. By the time this
-record was written the run had given SIGNOFF PASS at the ten levels of base, final, ECO 1, the grade and ECO 2, with
-every own check of those revisions passing (the grade's top ``core_clk`` 339.0 to 364.1 ps at SS, every sink within
-48.1 ps at SS and 40.9 ps at FF, as in release 1.3), and ``--record`` rewrote their rows of ``runs/signoff.csv`` unchanged.
-@LPSTATE@ ``make handoff`` was not run on this clone. CI on a fresh clone of 59220dd with an empty HOME (``.ci/run``),
+figures came out equal to release 1.3's. ``make signoff`` exited 2 after 11,254 s. Every one of the 16 levels
+gave SIGNOFF PASS, and every own check of base, final, ECO 1, the grade and ECO 2 passed (the grade's top ``core_clk``
+339.0 to 364.1 ps at SS, every sink within 48.1 ps at SS and 40.9 ps at FF, as in release 1.3); ``--record`` rewrote
+their rows of ``runs/signoff.csv`` unchanged. The low-power revision's partitions came out byte for byte as in the working
+build, and its scan shift, four-state reset, flat timing (+12.7 ps setup at SS, +4.9 ps hold at FF), ECO 2's proof and
+bench wrapper passed, but its clock targets failed: the top's own skew 36.1 ps at SS (35), the point engine's latest
+register 397.7 ps (390), tiles 1 and 3 up to 401.4 ps (400), every sink within 69.3 ps at SS (55) and 54.1 ps at FF (45).
+Its top differs from the working build's, whose top had been built against partition views left from an earlier layout
+(``runs/lp.rst``); the release run's top signed off with +37.0 ps of setup and +5.9 ps of hold. ``make handoff`` was not
+run on this clone, so release 1.4 is not made. CI on a fresh clone of 59220dd with an empty HOME (``.ci/run``),
 beside the release run, passed 35 steps, 0 failed, in 1,496 s; the first CI run, of e03beca, failed its new low-power
 tile step on a start layout that the base revision's call could not make from an empty folder, which a9929f6 mends.
 
@@ -340,10 +345,7 @@ tile step on a start layout that the base revision's call could not make from an
    SIGNOFF PASS bushlark_scu_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS bushlark_scu-eco2: 31 passed; not applicable: antenna, rebuilt, record
 
-The low-power revision's levels, signed off in the working build at e03beca (``runs/lp.rst``):
-
-.. code-block:: text
-
    SIGNOFF PASS scatter_tile_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS point_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bushlark_scu_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+   FAIL clock func SS: core_clk top, core_clk u_point_engine, core_clk u_tile1, core_clk u_tile3, core_clk all over the limits
