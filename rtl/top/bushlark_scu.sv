@@ -230,6 +230,10 @@ module bushlark_scu (
   logic [1:0] answer_op;
   logic [5:0] answer_slot;
   logic scheduler_idle;
+  logic [3:0] tile_link_valid;
+  logic [3:0] tile_link_ready;
+  logic [3:0] tile_link_last;
+  logic [3:0] answer_delivered;
 
   pair_scheduler u_pair_scheduler (
     .clk(clk),
@@ -256,6 +260,7 @@ module bushlark_scu (
     .answer_tile(answer_tile),
     .answer_op(answer_op),
     .answer_slot(answer_slot),
+    .answer_delivered(answer_delivered),
     .idle(scheduler_idle)
   );
 
@@ -316,6 +321,7 @@ module bushlark_scu (
   logic [1:0] head_op;
   logic [5:0] head_slot;
   logic [191:0] head_data;
+  logic head_last;
   logic head_occupied;
   logic [3:0] tile_ready;
   logic [3:0] tile_empty;
@@ -330,6 +336,7 @@ module bushlark_scu (
     .answer_op(answer_op),
     .answer_slot(answer_slot),
     .answer_data(opr_data),
+    .answer_last(opr_last),
     .readout_owns(links_owned),
     .readout_valid(readout_link_valid),
     .readout_ready(readout_link_ready),
@@ -342,6 +349,7 @@ module bushlark_scu (
     .out_op(head_op),
     .out_slot(head_slot),
     .out_data(head_data),
+    .out_last(head_last),
     .occupied(head_occupied)
   );
 
@@ -349,11 +357,12 @@ module bushlark_scu (
   assign links_empty = ~head_occupied & (&tile_empty);
 
   // tile links and scatter tiles
-  logic [3:0] tile_link_valid;
-  logic [3:0] tile_link_ready;
   logic [1:0] tile_link_op [TILES];
   logic [5:0] tile_link_slot [TILES];
   logic [191:0] tile_link_data [TILES];
+
+  // the last beat of an answer taken by its tile returns the tile's credit to the scheduler
+  assign answer_delivered = tile_link_valid & tile_link_ready & tile_link_last;
 
   tile_link u_tile_link0 (
     .clk(clk),
@@ -366,11 +375,13 @@ module bushlark_scu (
     .head_op(head_op),
     .head_slot(head_slot),
     .head_data(head_data),
+    .head_last(head_last),
     .link_valid(tile_link_valid[0]),
     .link_ready(tile_link_ready[0]),
     .link_op(tile_link_op[0]),
     .link_slot(tile_link_slot[0]),
     .link_data(tile_link_data[0]),
+    .link_last(tile_link_last[0]),
     .empty(tile_empty[0])
   );
 
@@ -385,11 +396,13 @@ module bushlark_scu (
     .head_op(head_op),
     .head_slot(head_slot),
     .head_data(head_data),
+    .head_last(head_last),
     .link_valid(tile_link_valid[1]),
     .link_ready(tile_link_ready[1]),
     .link_op(tile_link_op[1]),
     .link_slot(tile_link_slot[1]),
     .link_data(tile_link_data[1]),
+    .link_last(tile_link_last[1]),
     .empty(tile_empty[1])
   );
 
@@ -404,11 +417,13 @@ module bushlark_scu (
     .head_op(head_op),
     .head_slot(head_slot),
     .head_data(head_data),
+    .head_last(head_last),
     .link_valid(tile_link_valid[2]),
     .link_ready(tile_link_ready[2]),
     .link_op(tile_link_op[2]),
     .link_slot(tile_link_slot[2]),
     .link_data(tile_link_data[2]),
+    .link_last(tile_link_last[2]),
     .empty(tile_empty[2])
   );
 
@@ -423,11 +438,13 @@ module bushlark_scu (
     .head_op(head_op),
     .head_slot(head_slot),
     .head_data(head_data),
+    .head_last(head_last),
     .link_valid(tile_link_valid[3]),
     .link_ready(tile_link_ready[3]),
     .link_op(tile_link_op[3]),
     .link_slot(tile_link_slot[3]),
     .link_data(tile_link_data[3]),
+    .link_last(tile_link_last[3]),
     .empty(tile_empty[3])
   );
 

@@ -23,6 +23,7 @@ module pair_scheduler (
   output logic [1:0]  answer_tile,
   output logic [1:0]  answer_op,
   output logic [5:0]  answer_slot,
+  input  logic [3:0]  answer_delivered,
   output logic        idle
 );
 
@@ -111,6 +112,23 @@ module pair_scheduler (
 
   assign load_entry = entries[read_index];
 
+  // one answer a tile
+  // A tile's next item is requested only once the tile has taken the last beat of its answer before. Its link
+  // then holds the whole answer while the tile's operand entries are full, so a busy tile never stalls the shared
+  // link head and the answers to the other tiles.
+  logic [TILES-1:0] delivering;
+  logic [TILES-1:0] eligible;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivering <= '0;
+    end else begin
+      delivering <= item_take | (delivering & ~answer_delivered);
+    end
+  end
+
+  assign eligible = item_valid & ~delivering;
+
   // operand requests, round robin over the tiles
   logic request_valid;
   logic request_free;
@@ -124,7 +142,7 @@ module pair_scheduler (
     pick_valid = 1'b0;
     pick = 2'd0;
     for (int step = TILES; step >= 1; step--) begin
-      if (item_valid[2'(last_tag + 2'(step))]) begin
+      if (eligible[2'(last_tag + 2'(step))]) begin
         pick_valid = 1'b1;
         pick = 2'(last_tag + 2'(step));
       end
