@@ -3,25 +3,29 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # the layout tool's trial commands, for layout scripts that try an edit and take it back
 export LAYOUT_TRIAL = tools/trial.tcl
 
-# equivalence of the placed netlist with the RTL
+# equivalence of a stage's netlist with the RTL, the placed one by default and the final one for sign-off
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so it runs in the real
 # build folder with its inputs one folder below. Only exit 0 is a pass. With two clocks the control rule
 # is off, and glitches and crossings are then left to the timing and crossing checks.
 # The synthesis stages are copied beside the inputs because eqcheck skips a hint path with '..', and
 # without them it finds no relation between the registers of the final point engine (INCONCLUSIVE).
-equivalence: $(RESULTS)/place/place.odb
-	@set -e; real=$$(readlink -f $(RESULTS)); rm -rf $$real/equiv; mkdir -p $$real/equiv/in; \
-	cp -r $$real/synth/stages $$real/equiv/in/stages; \
-	EQUIV_NETLIST=$$real/equiv/in/net.v $(LAYOUT) flow/netlist.tcl > $$real/equiv/netlist.log 2>&1; \
+EQUIV_STAGE ?= place
+EQUIV_DIR = equiv$(if $(filter-out place,$(EQUIV_STAGE)),_$(EQUIV_STAGE))
+export EQUIV_STAGE
+
+equivalence: $(RESULTS)/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb
+	@set -e; real=$$(readlink -f $(RESULTS)); real_dir=$$real/$(EQUIV_DIR); rm -rf $$real_dir; mkdir -p $$real_dir/in; \
+	cp -r $$real/synth/stages $$real_dir/in/stages; \
+	EQUIV_NETLIST=$$real_dir/in/net.v $(LAYOUT) flow/netlist.tcl > $$real_dir/netlist.log 2>&1; \
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
-	  --remove-port scan_out --findings $$real/equiv/in/ref.found -o $$real/equiv/in/ref.v $(RTL_FILES) \
-	  > $$real/equiv/ref.log 2>&1; \
+	  --remove-port scan_out --findings $$real_dir/in/ref.found -o $$real_dir/in/ref.v $(RTL_FILES) \
+	  > $$real_dir/ref.log 2>&1; \
 	libs=$$(for lib in $(KIT_LIBS); do printf "'%s', " $$lib; done); \
 	clocks=$$(for clock in $(CLOCK_PORTS); do printf "'%s', " $$clock; done); \
 	rule=$$(test $(words $(CLOCK_PORTS)) -gt 1 && printf '\\ncontrol_rule: off' || true); \
 	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" -e "s|@RULE@|$$rule|" \
-	  tools/equivalence.yaml > $$real/equiv/job.yaml; \
-	cd $$real/equiv; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; tail -1 run.log; exit $$status
+	  tools/equivalence.yaml > $$real_dir/job.yaml; \
+	cd $$real_dir; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; tail -1 run.log; exit $$status
 
 # equivalence of the base revision synthesized from the current sources with the frozen base netlist, as in
 # make base-equivalence LEVEL=point_engine RESULTS=build/pe_final/base
