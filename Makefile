@@ -487,6 +487,8 @@ power-run-corners:
 # every level of each revision from its sources to GDS, the sign-off command on each, and the project's own
 # checks; the base revision first, since a later one starts from the base's layouts, and ECO 2 and the low-power
 # revision with ECO 2's proof and the bench wrapper at the counter's maximum
+# A level whose sign-off lists retimed register bits has its final netlist proved equal to the RTL by the flow's
+# equivalence check as well, since the sign-off's own comparison leaves those bits to random runs.
 SIGNOFF_REVISIONS = base final eco1 1ghz eco2 lp
 SIGNOFF_SUFFIX = $(if $(filter base,$(REVISION)),,_$(REVISION))
 # The sign-off command's cores, pinned so that runs repeat; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
@@ -505,6 +507,9 @@ signoff-revision:
 	status=0; for level in $(REVISION_LEVELS); do \
 	  $(MAKE) final views checks LEVEL=$$level || exit 1; \
 	  signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$${level}$(SIGNOFF_SUFFIX).toml || status=1; \
+	  if grep -q '^\[\[retimed\]\]' signoff/$${level}$(SIGNOFF_SUFFIX).toml; then \
+	    $(MAKE) equivalence LEVEL=$$level EQUIV_STAGE=final || status=1; \
+	  fi; \
 	done; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) reset-check || status=1; \

@@ -17,5 +17,12 @@ partition_views = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partitio
 VIEW_LEFS = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/views/$(firstword $(subst :, ,$(partition))).lef)
 VIEW_LIBS = $(foreach partition,$(PARTITIONS),build/$(subst :,/,$(partition))/views/$(firstword $(subst :, ,$(partition)))_slow.lib)
 VIEW_GDS = $(call partition_views,final/final.gds)
-$(VIEW_LEFS) $(VIEW_LIBS) $(VIEW_GDS):
-	$(MAKE) views final LEVEL=$(word 2,$(subst /, ,$@)) REVISION=$(word 3,$(subst /, ,$@))
+# The partition's own make decides whether its views are current, so a changed partition is never read
+# through the views of its earlier layout.
+$(VIEW_LEFS) $(VIEW_LIBS) $(VIEW_GDS): partition-views-current
+	@true
+
+.PHONY: partition-views-current
+partition-views-current:
+	$(foreach partition,$(PARTITIONS),$(MAKE) views final LEVEL=$(firstword $(subst :, ,$(partition))) \
+	  REVISION=$(lastword $(subst :, ,$(partition))) &&) true

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(RESULTS)/place/place.odb
+read_db $::env(RESULTS)/$::env(EQUIV_STAGE)/$::env(EQUIV_STAGE).odb
 
 # netlist for the equivalence check
 # The scan outputs are tied low in the RTL and driven by the chains here, so they leave both sides of the

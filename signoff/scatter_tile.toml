@@ -50,5 +50,5 @@ names = ["test_mode"]
 reason = "the partition carries test_mode for the top's test logic, and nothing inside it depends on the mode"
 
 [[retimed]]
-registers = ["g_lane[0].u_lane.u_fma.rows_1", "g_lane[0].u_lane.u_fma.product_2"]
-reason = "synthesis finds bit 46 of the last partial-product row of lane 0 constant and ties the register's input low, which the proof cannot pair; the placed netlist is proved equal to the RTL by the equivalence check of the flow, and the final one to the synthesized one by equiv"
+registers = ["g_lane[0].u_lane.u_fma.product_2[46]", "g_lane[0].u_lane.u_fma.product_2[47]", "g_lane[0].u_lane.u_fma.product_3[46]", "g_lane[0].u_lane.u_fma.product_3[47]", "g_lane[1].u_lane.u_fma.product_2[46]", "g_lane[1].u_lane.u_fma.product_2[47]"]
+reason = "synthesis finds bit 46 of lane 0's last partial-product row constant and drops it, and bits 47:46 of the product registers then take next states that differ from the RTL's only in register states that are never reached, which this comparison cannot pair; make signoff proves the final netlist equal to the RTL with the flow's equivalence check"

@@ -55,6 +55,3 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition carries test_mode for the top's test logic, and nothing inside it depends on the mode"
 
-[[retimed]]
-registers = ["g_lane[0].u_lane.u_fma.product_2", "g_lane[0].u_lane.u_fma.product_3", "g_lane[1].u_lane.u_fma.product_2", "g_lane[1].u_lane.u_fma.product_3"]
-reason = "as synthesized at 1.000 ns, bits 47:46 of the product registers of both lanes take next states that differ from the RTL's only in register states that are never reached, which the check cannot pair; the flow's equivalence check proves the placed netlist equal to the RTL with registers free, and equiv proves the final netlist equal to the synthesized one"
