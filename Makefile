@@ -57,8 +57,11 @@ KIT_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 
 # A later revision keeps the base revision's outline and pins, which its floorplan copies from the base's
 # layout of the same level.
+# The base clears it, since a partition's make called from a later revision's top inherits the top's.
 ifneq ($(REVISION),base)
 FROZEN_START = build/$(LEVEL)/base/final/final.def
+else
+FROZEN_START =
 endif
 
 SDC_FUNC = constraints/$(LEVEL)/func$(if $(GRADE),_1ghz).sdc

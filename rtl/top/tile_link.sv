@@ -85,6 +85,18 @@ module tile_link (
     assign entries[e] = entry;
   end
 
+  // oldest queued beat, read by an explicit select since the index has eight codes for five entries
+  logic [200:0] queued_beat;
+
+  always_comb begin
+    queued_beat = entries[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (read_index == 3'(e)) begin
+        queued_beat = entries[e];
+      end
+    end
+  end
+
   // output register
   logic beat_clk;
 
@@ -96,7 +108,7 @@ module tile_link (
   );
 
   always_ff @(posedge beat_clk) begin
-    {link_last, link_op, link_slot, link_data} <= pop ? entries[read_index] : head_beat;
+    {link_last, link_op, link_slot, link_data} <= pop ? queued_beat : head_beat;
   end
 
   assign empty = ~link_valid & (count == 3'd0);
