@@ -51,6 +51,11 @@ Resets
 
 Either reset may be applied alone. A core reset leaves S undefined for software, so S must be cleared before the next window.
 
+The core reset gates ``obs_ready``, ``readout_valid`` and ``readout_last`` low, and the control reset gates
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``. When its reset is asserted, each of
+these outputs falls at once, not at a clock edge; a receiver that keeps running through the block's reset must take that
+fall as asynchronous.
+
 Port timing
 -----------
 
@@ -619,8 +624,7 @@ base tile's.
      - as final
    * - ``obs_ready``
      - low while the input registers are full
-     - also low from the acceptance of beat 2 until the weighted observation is taken, so at most one beat 0 is accepted
-       every 69 cycles, or 81 after a landmark's first observation
+     - also low while the top's input registers hold an observation that the weighting stage cannot yet take
      - as final
    * - sustained workload (cycles per observation, target 96)
      - 83.57

@@ -11,7 +11,8 @@ Conventions
 Every data word is an IEEE 754 binary32 value (FP32). A vector of words is packed little end first, so word ``i`` of a bus
 lies in bits ``32*i+31 : 32*i``. Every valid/ready interface transfers a beat in each cycle in which both are high at the
 rising edge of its clock. Once valid is high it stays high, with its data unchanged, until the beat is taken. Ready may
-depend on valid. Bits marked reserved are written as zero and ignored when read.
+depend on valid. Bits marked reserved are written as zero and ignored when read. Bits that a register's row does not
+name read as 0.
 
 Top-level ports
 ---------------
@@ -189,9 +190,10 @@ Framing. The block keeps the position of the next expected beat. A beat whose ``
 dropped, the observation it belonged to is dropped, and FRAME_ERRORS counts one. The block then drops every beat until it
 accepts a beat 0 with ``first`` set. A landmark with an accepted observation stays open through this, and the next first
 observation closes it as truncated, so a clear or readout requested meanwhile waits for that observation and for the end of
-its landmark. The same search for a
-first beat follows every core reset, so a source that was not reset may continue its transfer: the rest of its landmark is dropped (without a count) and framing is regained at the next landmark, and an
-observation whose beat 0 has ``first`` clear outside a landmark is dropped without a count. A beat 0 with ``first`` set while
+its landmark. The same search for a first beat follows every core reset, so a source that was not reset may continue its
+transfer: the rest of its landmark is dropped (without a count) and framing is regained at the next landmark. An
+observation whose beat 0 has ``first`` clear outside a landmark is dropped without a count. The block keeps the beat
+position through such an observation, so a misaligned beat in it counts in FRAME_ERRORS. A beat 0 with ``first`` set while
 a landmark is open closes that landmark as truncated once the new observation has been accepted whole, and the new landmark
 starts. A truncated landmark is discarded and counted in ERRORS bits 7:0.
 
@@ -242,7 +244,7 @@ bits 0 and 1 only if byte 0 is enabled.
      - RW1S
      - 0
      - bit 0 CLEAR and bit 1 READOUT: writing 1 requests the operation; a bit reads 1 while its request is pending
-       and falls when the operation has ended
+       and falls within 11 ``clk`` cycles after the operation ends (a clear's last write, a readout's last beat)
    * - 0x008
      - STATUS
      - RO
@@ -287,11 +289,17 @@ bits 0 and 1 only if byte 0 is enabled.
      - 0 base, 1 final, 2 ECO 1 and the 1.0 GHz grade, 3 ECO 2
      - constant
 
-STATUS bits are sampled from the core domain. S_VALID is 0 after a core reset, is set when a clear ends and stays set until
-the next core reset; a complete readout keeps it. IDLE is 1 when every accepted observation has been applied to S or
-discarded and no clear or readout is running; it rises at most 64 ``clk`` cycles after the last write of the last update to
-the tile SRAMs, which precedes the first beat of any readout requested after that update. CORE_RESET is 1 while the core domain is in reset. INPUT_CLOSED is 1 while ``obs_ready`` is held low for a
-pending or running clear or readout.
+STATUS bits are sampled from the core domain, and each shows the core's state of at most 1 ``clk`` cycle before the read
+is accepted. S_VALID is 0 after a core reset, is set when a clear ends and stays set until the next core reset; a complete
+readout keeps it. IDLE is 1 when every accepted observation has been applied to S or discarded and no clear or readout is
+running; it rises at most 64 ``clk`` cycles after the last write of the last update to the tile SRAMs, which precedes the
+first beat of any readout requested after that update. CORE_RESET is 1 while the core domain is in reset. INPUT_CLOSED is 1
+while ``obs_ready`` is held low for a pending or running clear or readout.
+
+OBS_COUNT and FRAME_ERRORS are core-domain registers. Each counts an event at the rising edge of ``clk`` at which the
+event's beat is accepted, so the counter holds it from that edge on. An event is an observation that OBS_COUNT counts, at
+the edge where its beat 2 is accepted, or a misaligned beat (FRAME_ERRORS), at the edge where it is accepted. A read
+accepted at a rising edge of ``ctrl_clk`` returns the counter as it stands after the rising edge of ``clk`` before it.
 
 The priority of the landmark checks, highest first: more than 16 observations or truncated, camera outside the window,
 repeated camera, singular or non-finite point block. A landmark whose 17th observation arrives is discarded when its last
@@ -310,11 +318,6 @@ of the final revision except the following, which the base and final revisions d
 
 A counter clear has nothing to do with CTRL.CLEAR: it is never held pending, does not close the input or lower
 ``obs_ready``, and CTRL.CLEAR changes neither counter. A write to one counter leaves the other counting.
-
-Both counters are core-domain registers. Each counts an event at the rising edge of ``clk`` at which the event's beat is
-accepted, so the counter holds it from that edge on. An event is an observation that OBS_COUNT counts, at the edge where
-its beat 2 is accepted, or a misaligned beat (FRAME_ERRORS), at the edge where it is accepted. A read accepted at a
-rising edge of ``ctrl_clk`` returns the counter as it stands after the rising edge of ``clk`` before it.
 
 Let W be the rising edge of ``ctrl_clk`` at which the clearing write is accepted (``axi_awvalid``, ``axi_awready``,
 ``axi_wvalid`` and ``axi_wready`` all high). Since the rising edges of the two clocks are aligned, W is also a rising edge
@@ -416,16 +419,18 @@ Normal sequence. Software writes CTRL.CLEAR and waits for it to read 0, writes D
 HUBER_THRESHOLD), streams landmarks on ``obs_data``, and then writes CTRL.READOUT and takes 816 beats from the readout port.
 
 Clear and readout. A request written to CTRL is held until the input is at a landmark boundary. If a landmark is open,
-the input does not close until the beats of its last observation have been accepted, and closes after them. Meanwhile
-``obs_ready`` can still fall for flow control, as at any time. In the final revision it is low for most of each
-observation while the observation is weighted, and INPUT_CLOSED stays 0 through these cycles. With the input closed, the
-operation waits until every accepted observation has been applied to S or discarded, runs, and then releases the input.
-``obs_ready`` is low from the close of the input until the operation ends. A clear writes +0 to every element of S. A
-readout sends the blocks as above. If CLEAR and READOUT are both pending when the input closes, the clear runs first and the
-readout follows it, so the readout sends zeros. A request written while the same operation is pending or running is merged
-with it. The core takes a request within 4 ``ctrl_clk`` cycles of its write, even while it waits for a landmark
-boundary, unless the core is in reset. A request written while the core is in reset is held and is taken when the core
-reset ends.
+the input does not close until the beats of its last observation have been accepted, and closes after them. The input
+closes only between observations. Meanwhile ``obs_ready`` can still fall for flow control, as at any time. In the final
+revision it is also low while the top's input registers hold an observation that the weighting stage cannot yet take, and
+INPUT_CLOSED stays 0 through these cycles. With the input closed, the operation waits until every accepted observation
+has been applied to S or discarded, runs, and then releases the input. ``obs_ready`` is low from the close of the input
+until the operation ends. A clear writes +0 to every element of S. A readout sends the blocks as above. The core takes a
+request within 4 ``ctrl_clk`` cycles of its write, even while it waits for a landmark boundary, unless the core is in
+reset. A request written while the core is in reset is held and is taken when the core reset ends. If the core has taken
+both CLEAR and READOUT when the input closes, the clear runs first and the readout follows it, so the readout sends zeros;
+a request written in the 4 ``ctrl_clk`` cycles before the close may run after the other. A request is merged when the core
+takes it while the same operation is pending or running; one written in the last 4 ``ctrl_clk`` cycles of a readout may
+start another.
 
 Configuration. DAMPING and HUBER_THRESHOLD are sampled when beat 0 of the first observation of a landmark is accepted and
 hold for that landmark. A write takes effect for a landmark whose beat 0 is accepted at a later rising edge of ``clk``
@@ -495,19 +500,24 @@ Requests that meet
    * - AXI4-Lite read and write in the same cycle
      - both are served; the read returns the value before the write
    * - AXI4-Lite write address and write data
-     - taken together, in the cycle after the first cycle in which both are valid and no write response is waiting
+     - taken together, in the cycle after the first cycle in which both are valid and no write response is waiting (a
+       response taken in that cycle still counts as waiting)
    * - core reset during an observation transfer
      - the transfer is dropped; the input searches for a first beat (Framing)
    * - core reset during a readout
      - the readout stops and ``readout_valid`` falls; the request stays pending in CTRL and the readout starts again from
-       its first beat after the core reset (S_VALID is 0, so the data are undefined)
+       its first beat after the core reset (S_VALID is 0, so the data are undefined). A readout has ended once its last
+       beat is taken; a core reset after that starts no other.
    * - core reset during a clear, or with a request pending
      - the operation stops; the request stays pending and runs from its start after the core reset
    * - control reset during a landmark
-     - the landmark keeps its sampled DAMPING and HUBER_THRESHOLD; later landmarks use the reset values
+     - DAMPING and HUBER_THRESHOLD take their reset values at the first rising edge of ``ctrl_clk`` after ``ctrl_rst_n``
+       falls; a landmark whose beat 0 is accepted at or before that edge keeps the earlier values
    * - control reset with a request pending
      - a request that the core has taken completes, and CTRL reads 0 from the end of the control reset on; one written
        in the last 4 ``ctrl_clk`` cycles before the reset may be lost
+   * - control reset, then core reset, before a taken request has run
+     - the request is lost; CTRL and S_VALID read 0
    * - control reset during an AXI4-Lite transfer
      - the transfer is lost; no response is given for it
 

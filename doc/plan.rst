@@ -502,8 +502,9 @@ for one keyframe, with the stage's own figure beside each.
 
 The estimate takes the stage and the lanes as overlapping perfectly. They do not quite, because nothing buffers between
 the stage and the landmark checks. An observation that the stage finishes while the observation registers are still full
-waits in the input registers, and the next one cannot enter the stage meanwhile. On the same beats the final revision
-therefore takes 0.5 to 3.7 cycles per observation more than the base, within the target. The figures below are those
+waits in the input registers, and the next one cannot enter the stage meanwhile. The final revision's rate against the
+base's therefore depends on the landmarks. In the bench runs of the table below it takes 0.5 to 3.7 cycles per
+observation more than the base on the same beats, within the target. The figures below are those
 that the top-level testbench prints as ``FIGURE cycles_per_observation`` in each revision's bench. The final revision's
 tests carry the prefix ``final_`` and differ from the base's only by a threshold of 1.0 written before the first beat.
 
