@@ -182,8 +182,8 @@ its bound over 3 million sampled cases (the lowest -3.280e-5), and the reset thr
 bit for bit.
 
 As built, the stage takes 69n + 12 cycles a landmark, and the lanes do wait for it at times, since nothing buffers between
-the stage and the landmark checks: the final revision's bench measures 0.5 to 3.7 cycles per observation above the base on
-the same beats, at most 93.08, within the target (plan, Throughput).
+the stage and the landmark checks. How far the final revision's rate lies from the base's depends on the landmarks (plan,
+Throughput).
 
 ECO 1
 -----

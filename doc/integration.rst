@@ -290,204 +290,6 @@ runs at 100 MHz in every revision.
 The sign-off's own power figure of each level comes from that level's own bench, and counts each SRAM at its Liberty
 power (about 5.3 mW); its figures are therefore not the block's power.
 
-Supply and IR drop). The table gives each group with its place
-along its edge, as the LEF view of the base revision's clean sign-off run holds it (1,189 signal pins and the two supply
-pins). The final revision copies every pin of the base revision in shape, layer and place. ``make handoff`` checks this
-by comparing the LEF views of both revisions (``scripts/compare_lef.py``), pin by pin, with the outline.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-     - direction
-     - count
-     - place along the edge (um)
-   * - west
-     - ``obs_data[255:0]``
-     - in
-     - 256
-     - y 0.732 to 171.708
-   * - west
-     - ``obs_valid``, ``obs_ready``
-     - in, out
-     - 2
-     - y 95.292, 128.796
-   * - east
-     - ``readout_data[191:0]``
-     - out
-     - 192
-     - y 89.148 to 120.156
-   * - east
-     - ``readout_valid``, ``readout_ready``, ``readout_last``
-     - out, in, out
-     - 3
-     - y 90.780, 91.164, 92.028
-   * - south
-     - ``map_in[287:0]``
-     - in
-     - 288
-     - x 199.644 to 246.012
-   * - south
-     - ``scan_in[23:0]``
-     - in
-     - 24
-     - x 0.732 to 59.964
-   * - south
-     - ``scan_out[23:0]``
-     - out
-     - 24
-     - x 19.452 to 58.428
-   * - south
-     - ``scan_en``, ``ctrl_rst_n``, ``clk``, ``rst_n``, ``test_mode``
-     - in
-     - 5
-     - x 19.260, 19.356, 20.604, 27.324, 32.892
-   * - north
-     - ``map_out[287:0]``
-     - out
-     - 288
-     - x 202.428 to 248.412
-   * - north
-     - AXI4-Lite ``axi_*``
-     - 65 in, 41 out
-     - 106
-     - x 0.732 to 99.996
-   * - north
-     - ``ctrl_clk``
-     - in
-     - 1
-     - x 23.388
-   * - all, M9
-     - VDD, VSS
-     - supply
-     - 2
-     - straps across the full height (Supply and IR drop)
-
-Power
------
-
-The table gives the power of the whole block, flat over the top, the point engine and the four tiles, each with the
-routed netlist and parasitics of its own sign-off run, from ``make power-corners`` on the clean sign-off runs of the base
-revision (commit 51eae39) and of the final revision (commit b0ae183). Each mode and corner is computed in a session of its own, with the clocks of the mode's
-constraints. Every SRAM macro counts as the specification's 2.5 mW in all, leakage included, in place of the power in its
-Liberty view. That view is a single one for every corner, and its power figures cannot be relied on. The 15 macros
-therefore add 37.5 mW at every corner and in both modes.
-
-.. list-table:: Power (mW)
-   :header-rows: 1
-
-   * - revision
-     - mode
-     - corner
-     - cells, dynamic
-     - cells, leakage
-     - SRAMs
-     - total
-   * - base
-     - func
-     - SS
-     - 59.46
-     - 0.446
-     - 37.50
-     - 97.40
-   * - base
-     - func
-     - TT
-     - 75.31
-     - 0.037
-     - 37.50
-     - 112.85
-   * - base
-     - func
-     - FF
-     - 97.83
-     - 0.022
-     - 37.50
-     - 135.35
-   * - base
-     - shift, estimate
-     - SS
-     - 12.79
-     - 0.393
-     - 37.50
-     - 50.68
-   * - base
-     - shift, estimate
-     - TT
-     - 16.17
-     - 0.032
-     - 37.50
-     - 53.70
-   * - base
-     - shift, estimate
-     - FF
-     - 21.07
-     - 0.020
-     - 37.50
-     - 58.59
-   * - final
-     - func
-     - SS
-     - 61.83
-     - 0.487
-     - 37.50
-     - 99.81
-   * - final
-     - func
-     - TT
-     - 78.29
-     - 0.040
-     - 37.50
-     - 115.83
-   * - final
-     - func
-     - FF
-     - 101.73
-     - 0.025
-     - 37.50
-     - 139.25
-   * - final
-     - shift, estimate
-     - SS
-     - 13.65
-     - 0.420
-     - 37.50
-     - 51.57
-   * - final
-     - shift, estimate
-     - TT
-     - 17.26
-     - 0.035
-     - 37.50
-     - 54.79
-   * - final
-     - shift, estimate
-     - FF
-     - 22.50
-     - 0.022
-     - 37.50
-     - 60.02
-
-In func mode the top's sign-off run gives the toggle rate and static probability of every pin of the top's own cells and
-of every port, recorded on the bench's sustained workload, and these are set as recorded. Nothing is recorded inside the
-partitions, so their cells take the activity that propagates from their pins and the clocks. At TT the top's own cells
-draw 6.28 mW, the point engine 22.46 mW and each tile 20.94 to 21.12 mW, SRAMs included. The top's cells match its
-sign-off run (6.27 mW), which reads the same record. The propagated activity inside the partitions is higher than
-simulation gives. The partitions' own sign-off runs, which record every pin on their own benches, put the point engine's
-cells at 9.66 mW and a tile's at 5.99 mW, where propagation gives 14.96 and 13.45 mW. The cell figures above are
-therefore likely high, although the partitions' benches do not run the top's workload. The SRAMs' read data carry no
-activity in the propagation, so the logic that they feed takes its activity from its other inputs alone. The sign-off
-command reports 115.93 mW for the top at TT, because it counts each SRAM with its Liberty power (about 2.6 mW) on top of
-the 2.5 mW.
-
-The shift figures are an estimate. Every scan register and scan input is taken to toggle at half the shift rate, 0.5
-transitions in each 10 ns cycle, as random fill gives, while every other input holds still with the resets released. The
-clock gates pass the clock, since ``scan_en`` enables them. The SRAMs keep their 2.5 mW as a bound.
-
-The parasitics of each sign-off run are one extraction written under every corner's name, so the corners differ in the
-cells' Liberty alone (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C). Glitches are not counted.
-
 Supply and IR drop
 ------------------
 
@@ -624,7 +426,10 @@ base tile's.
      - as final
    * - ``obs_ready``
      - low while the input registers are full
-     - also low while the top's input registers hold an observation that the weighting stage cannot yet take
+     - also low while the top's input registers hold an observation that the weighting stage cannot yet take. With
+       ``obs_valid`` high in every cycle, a second observation after an idle input is taken at once, and each later beat 0
+       is accepted no sooner than 69 cycles after the one before, or 81 when the observation two before it is a
+       landmark's first.
      - as final
    * - sustained workload (cycles per observation, target 96)
      - 83.57
@@ -642,10 +447,10 @@ base tile's.
      - as in Pins
      - the same
      - the same
-   * - power
+   * - power in func mode
+     - not measured
+     - ECO 1's is a close bound (Power)
      - as in Power
-     - as in Power: 115.83 mW against 112.85 mW in func mode at TT
-     - 115.83 mW in func mode at TT (``make power-corners``, release 1.2), as the final revision's
 
 1.0 GHz grade
 -------------
