@@ -2,6 +2,7 @@ package scu_pkg;
 
   // sizing
   localparam int TILE_LANES = 2;
+  localparam int OPERAND_ENTRIES = 3;
   localparam int TILES = 4;
 
   // window and storage

@@ -36,17 +36,17 @@ module scatter_tile (
   end
 
   // link intake and issue order
-  logic [11:0] beat_load;
+  logic [6 * OPERAND_ENTRIES-1:0] beat_load;
   logic        issue;
   logic        issue_pair;
-  logic        issue_entry;
+  logic [1:0]  issue_entry;
   logic [2:0]  issue_step;
   logic [1:0]  issue_pass;
   logic [2:0]  issue_element;
   logic [7:0]  issue_base;
   logic        issue_last;
   logic        release_valid;
-  logic        release_entry;
+  logic [1:0]  release_entry;
   logic        command_start;
   logic        command_read;
   logic [7:0]  command_base;
@@ -77,7 +77,7 @@ module scatter_tile (
     .idle(status_idle)
   );
 
-  logic [191:0] beats [2][6];
+  logic [191:0] beats [OPERAND_ENTRIES][6];
 
   tile_operand_buffer u_operands (
     .clk(clk),
@@ -123,7 +123,7 @@ module scatter_tile (
 
   // item fields, needed only up to the last lane's issue
   logic       line_pair [OFFSET + 1];
-  logic       line_entry [OFFSET + 1];
+  logic [1:0] line_entry [OFFSET + 1];
   logic [2:0] line_step [OFFSET + 1];
   logic [1:0] line_pass [OFFSET + 1];
   logic [7:0] line_base [OFFSET + 1];
@@ -138,7 +138,7 @@ module scatter_tile (
 
   for (genvar stage = 1; stage <= OFFSET; stage++) begin : g_line
     logic       pair_held;
-    logic       entry_held;
+    logic [1:0] entry_held;
     logic [2:0] step_held;
     logic [1:0] pass_held;
     logic [7:0] base_held;

@@ -9,11 +9,11 @@ module tile_lane
   input  logic [FMA_ADDEND_CYCLE:0]     first,
   input  logic [FMA_LATENCY + 1:0]      last_pass,
   input  logic                          pair,
-  input  logic                          entry,
+  input  logic [1:0]                    entry,
   input  logic [2:0]                    row,
   input  logic [7:0]                    base,
   input  logic [1:0]                    pass,
-  input  logic [191:0]                  beats [2][6],
+  input  logic [191:0]                  beats [OPERAND_ENTRIES][6],
   input  logic [63:0]                   read_data [3],
   output logic [2:0]                    mem_ce,
   output logic [2:0]                    mem_we,
@@ -40,22 +40,34 @@ module tile_lane
   assign a_beat = pair ? {pass, 1'b0} : row;
   assign a_word = pair ? row : element;
 
+  // the item's entry, by an explicit select since the index has a code with no entry
+  logic [191:0] item_beats [6];
+
+  always_comb begin
+    item_beats = beats[0];
+    for (int e = 1; e < OPERAND_ENTRIES; e++) begin
+      if (entry == 2'(e)) begin
+        item_beats = beats[e];
+      end
+    end
+  end
+
   always_comb begin
     case (a_beat)
-      3'd0: a_row = beats[entry][0];
-      3'd1: a_row = beats[entry][1];
-      3'd2: a_row = beats[entry][2];
-      3'd3: a_row = beats[entry][3];
-      3'd4: a_row = beats[entry][4];
-      default: a_row = beats[entry][5];
+      3'd0: a_row = item_beats[0];
+      3'd1: a_row = item_beats[1];
+      3'd2: a_row = item_beats[2];
+      3'd3: a_row = item_beats[3];
+      3'd4: a_row = item_beats[4];
+      default: a_row = item_beats[5];
     endcase
   end
 
   always_comb begin
     case (pass)
-      2'd0: b_row = beats[entry][1];
-      2'd1: b_row = beats[entry][3];
-      default: b_row = beats[entry][5];
+      2'd0: b_row = item_beats[1];
+      2'd1: b_row = item_beats[3];
+      default: b_row = item_beats[5];
     endcase
   end
 

@@ -1,13 +1,15 @@
-module tile_operand_buffer (
-  input  logic         clk,
-  input  logic         scan_en,
-  input  logic [11:0]  load,
-  input  logic [191:0] data,
-  output logic [191:0] beats [2][6]
+module tile_operand_buffer
+  import scu_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           scan_en,
+  input  logic [6 * OPERAND_ENTRIES-1:0] load,
+  input  logic [191:0]                   data,
+  output logic [191:0]                   beats [OPERAND_ENTRIES][6]
 );
 
-  // two entries of six beats, each beat behind its own gate
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+  // entries of six beats, each beat behind its own gate
+  for (genvar entry = 0; entry < OPERAND_ENTRIES; entry++) begin : g_entry
     for (genvar beat = 0; beat < 6; beat++) begin : g_beat
       logic         beat_clk;
       logic [191:0] held;

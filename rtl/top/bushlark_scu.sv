@@ -260,6 +260,7 @@ module bushlark_scu (
     .answer_tile(answer_tile),
     .answer_op(answer_op),
     .answer_slot(answer_slot),
+    .tile_free(tile_link_ready),
     .answer_delivered(answer_delivered),
     .idle(scheduler_idle)
   );

@@ -23,6 +23,7 @@ module pair_scheduler (
   output logic [1:0]  answer_tile,
   output logic [1:0]  answer_op,
   output logic [5:0]  answer_slot,
+  input  logic [3:0]  tile_free,
   input  logic [3:0]  answer_delivered,
   output logic        idle
 );
@@ -112,22 +113,29 @@ module pair_scheduler (
 
   assign load_entry = entries[read_index];
 
-  // one answer a tile
-  // A tile's next item is requested only once the tile has taken the last beat of its answer before. Its link
-  // then holds the whole answer while the tile's operand entries are full, so a busy tile never stalls the shared
-  // link head and the answers to the other tiles.
+  // credit of each tile
+  // A tile's item is requested only while the tile shows a free operand entry and no answer of its own is on the
+  // way, so every answer beat passes the shared link head at once and a busy tile never stalls the others' answers.
+  // The free flag is registered, and the credit comes back one cycle after the tile takes the last beat, when the
+  // flag already shows the filled entry.
+  logic [TILES-1:0] tile_free_q;
+  logic [TILES-1:0] delivered_q;
   logic [TILES-1:0] delivering;
   logic [TILES-1:0] eligible;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tile_free_q <= '0;
+      delivered_q <= '0;
       delivering <= '0;
     end else begin
-      delivering <= item_take | (delivering & ~answer_delivered);
+      tile_free_q <= tile_free;
+      delivered_q <= answer_delivered;
+      delivering <= item_take | (delivering & ~delivered_q);
     end
   end
 
-  assign eligible = item_valid & ~delivering;
+  assign eligible = item_valid & tile_free_q & ~delivering;
 
   // operand requests, round robin over the tiles
   logic request_valid;
