@@ -15,10 +15,13 @@ LATE_VT_CELLS = $(if $(GRADE),*_ASAP7_75t_SL)
 # ECO 1 changes the final revision's top by patches, which make applies to a copy of the RTL and the
 # testbenches. Its top is built from that copy with the final revision's package, and takes the final
 # point engine.
-# ECO 2 patches ECO 1's copy in a folder of its own, and is made on the 1.0 GHz grade's routed top with the
-# grade's partitions.
+# ECO 2 patches ECO 1's copy in a folder of its own, and its top is laid out at 1.000 ns with the grade's
+# partitions and settings.
 # The low-power revision (lp) takes ECO 2's copy with a power patch of its own, and ECO 2's benches. Every
 # level of it is laid out anew at 1.000 ns, as the grade's are.
+# ECO 1 and ECO 2 were first made on the signed-off tops of the final revision and of the grade, by the edit
+# scripts in eco/ (eco1.tcl, eco2.tcl) with flow/eco.tcl and flow/eco_metal.tcl; their tops are now laid out
+# anew like any other, and those scripts run at commit dbc0c94.
 ECO_NAME = $(if $(filter eco2 lp,$(REVISION)),$(REVISION),eco1)
 ECO_SOURCES = build/$(ECO_NAME)/src
 ECO_RTL_PATCH = eco/eco1_rtl.patch $(if $(filter eco2 lp,$(REVISION)),eco/eco2_rtl.patch) $(if $(filter lp,$(REVISION)),eco/lp_rtl.patch)
@@ -134,48 +137,7 @@ $(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/repair.tcl 
   $(if $(GRADE),flow/macro_clock.tcl flow/register_lead.tcl tools/trial.tcl)
 $(RESULTS)/route/route.odb: $(RESULTS)/cts/cts.odb flow/route.tcl flow/repair.tcl
 $(RESULTS)/recover/recover.odb: $(RESULTS)/route/route.odb flow/recover.tcl flow/corners.tcl $(LEVEL_SETTINGS)
-ifeq ($(REVISION),eco1)
-# ECO 1 starts from the final revision's routed top and runs as a stage of its own, which writes the final
-# database; the patched RTL is synthesized beside it for the sign-off's equivalence.
-ECO_START = build/$(LEVEL)/final/final
-$(RESULTS)/final/final.odb: $(ECO_START)/final.odb $(RESULTS)/synth/netlist.v flow/eco.tcl eco/eco1.tcl $(LEVEL_SETTINGS)
-	@mkdir -p $(@D)
-	ECO_START=$(ECO_START) ECO_SCRIPT=eco/eco1.tcl $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-$(ECO_START)/final.odb:
-	$(MAKE) final LEVEL=$(LEVEL) REVISION=final
-else ifeq ($(REVISION),eco2)
-# ECO 2 starts from the grade's routed top and changes its metal alone: the edits, the touched nets routed in
-# a session that holds every other wire, their wires spliced into the patched DEF, and the spliced design read
-# back, checked and timed. Its DEF may then differ from the start's only in the touched nets, and only on M1
-# to M5 and V1 to V4. The patched RTL is synthesized beside it for the sign-off's equivalence.
-ECO_START = build/$(LEVEL)/1ghz/final
-ECO_STEPS = ECO_START=$(ECO_START) ECO_SCRIPT=eco/eco2.tcl
-ECO_LAYERS = M1 M2 M3 M4 M5 V1 V2 V3 V4
-TECH_LEF = $(firstword $(KIT_LEFS))
-$(RESULTS)/final/final.odb: $(ECO_START)/final.odb $(RESULTS)/synth/netlist.v flow/eco_metal.tcl eco/eco2.tcl \
-  scripts/def_splice.py scripts/def_layers.py flow/corners.tcl flow/report.tcl $(LEVEL_SETTINGS)
-	@mkdir -p $(@D) $(RESULTS)/eco
-	@for step in patch route; do \
-	  $(ECO_STEPS) ECO_STEP=$$step $(LAYOUT) flow/eco_metal.tcl > $(RESULTS)/eco/$$step.log 2>&1 || \
-	    { tail -20 $(RESULTS)/eco/$$step.log; exit 1; }; \
-	  grep -E '^eco' $(RESULTS)/eco/$$step.log; \
-	done
-	$(PYTHON_EXE) scripts/def_splice.py $(RESULTS)/eco/patched.def $(RESULTS)/eco/scratch.def \
-	  $(RESULTS)/eco/touched.txt --lef $(TECH_LEF) -o $(RESULTS)/eco/eco.def
-	@for step in load final; do \
-	  $(ECO_STEPS) ECO_STEP=$$step $(LAYOUT) flow/eco_metal.tcl > $(RESULTS)/eco/$$step.log 2>&1 || \
-	    { tail -20 $(RESULTS)/eco/$$step.log; exit 1; }; \
-	  grep -E '^eco' $(RESULTS)/eco/$$step.log; \
-	done
-	$(PYTHON_EXE) scripts/def_layers.py $(ECO_START)/final.def $(@D)/final.def --lef $(TECH_LEF) \
-	  --nets $(RESULTS)/eco/touched.txt $(RESULTS)/eco/removed_nets.txt --layers $(ECO_LAYERS) | tee $(RESULTS)/eco/layers.rpt; \
-	  test $${PIPESTATUS[0]} -eq 0
-$(ECO_START)/final.odb:
-	$(MAKE) final LEVEL=$(LEVEL) REVISION=1ghz
-else
 $(RESULTS)/final/final.odb: $(FINAL_INPUT) flow/final.tcl
-endif
 # The GDS takes every cell's drawing from the kit and the partitions. Macros without one stay empty cells.
 $(RESULTS)/final/final.gds: $(RESULTS)/final/final.odb flow/gds.py $(VIEW_GDS)
 	$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(RESULTS)/final/final.def --top $(TOP) \
@@ -201,30 +163,23 @@ $(RESULTS)/%.odb:
 # a picture of the final layout, drawn from its GDS by KLayout
 # The straps drawn are those of M8 and M9 at the top and of M5 in a partition, as GDS layer and datatype.
 PICTURE_LAYERS = $(if $(filter bushlark_scu,$(LEVEL)),80/0 90/0,50/0)
-# The grade's pictures mark its spare cells instead, and carry the revision in their names. ECO 2's marks the
-# spares that it took in a colour of their own.
+# The grade's pictures mark its spare cells instead, and carry the revision in their names.
 PICTURE_MARK = $(if $(GRADE),'spare_c',$(if $(filter bushlark_scu,$(LEVEL)),'u_map_pipe\.'))
-PICTURE_TAKEN = $(if $(filter eco2,$(REVISION)),$(RESULTS)/eco/spares_used.rpt)
 picture: $(RESULTS)/final/final.gds flow/picture.py
 	@mkdir -p doc/images
 	$(PYTHON_EXE) flow/picture.py $< doc/images/$(TOP)$(if $(GRADE),_$(REVISION)).png \
 	  --width $(if $(filter bushlark_scu,$(LEVEL)),720,400) \
-	  --macro-lefs $(PLATFORM_DIR)/lef --straps $(PICTURE_LAYERS) $(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) \
-	  $(if $(PICTURE_TAKEN),--taken $(PICTURE_TAKEN))
+	  --macro-lefs $(PLATFORM_DIR)/lef --straps $(PICTURE_LAYERS) $(if $(PICTURE_MARK),--mark $(PICTURE_MARK))
 
 # a trial global route of the placed design, for congestion
 congestion: $(RESULTS)/place/place.odb
 	$(LAYOUT) flow/congestion.tcl 2>&1 | tee $(RESULTS)/place/congestion.log; test $${PIPESTATUS[0]} -eq 0
 
 # own checks on the placed design
-# ECO 1 has no placement of its own: its final layout is held to the Vt mix and the partitions' places, and
-# its utilization is the final revision's with the cells that runs/eco1.rst lists.
 # The 1.0 GHz grade's SLVT cells come in the repairs after placement, so its Vt mix is counted on the final layout.
-# The grade's spare cells are counted on its final layout, and ECO 2, which has none of its own placement
-# either, is held to the same checks as ECO 1 and to the spares that it leaves free.
-CHECKS_DB = $(if $(filter eco1 eco2,$(REVISION)),$(RESULTS)/final/final.odb,$(RESULTS)/place/place.odb)
-CHECKS = $(if $(filter eco1 eco2,$(REVISION)),vt_mix floorplan_targets,utilization vt_mix floorplan_targets) \
-  $(if $(GRADE),spares)
+# The grade's spare cells are counted on its final layout.
+CHECKS_DB = $(RESULTS)/place/place.odb
+CHECKS = utilization vt_mix floorplan_targets $(if $(GRADE),spares)
 check_db = $(if $(and $(GRADE),$(filter vt_mix spares,$(1))),$(RESULTS)/final/final.odb,$(CHECKS_DB))
 checks: $(CHECKS_DB) $(if $(GRADE),$(RESULTS)/final/final.odb)
 	@status=0; $(foreach check,$(CHECKS),\
@@ -508,7 +463,8 @@ signoff:
 signoff-revision:
 	@$(if $(SOURCE_ROOT),$(MAKE) eco-sources || exit 1;) \
 	status=0; for level in $(REVISION_LEVELS); do \
-	  $(MAKE) final views checks LEVEL=$$level || exit 1; \
+	  $(MAKE) final views LEVEL=$$level || exit 1; \
+	  $(MAKE) checks LEVEL=$$level || status=1; \
 	  signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$${level}$(SIGNOFF_SUFFIX).toml || status=1; \
 	  if grep -q '^\[\[retimed\]\]' signoff/$${level}$(SIGNOFF_SUFFIX).toml; then \
 	    $(MAKE) equivalence LEVEL=$$level EQUIV_STAGE=final || status=1; \

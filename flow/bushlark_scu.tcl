@@ -58,7 +58,7 @@ set place_density 0.60
 set scan_chains 4
 
 # revisions laid out at 1.000 ns
-set grade [expr {$::env(REVISION) in {1ghz lp}}]
+set grade [expr {$::env(REVISION) in {1ghz eco2 lp}}]
 
 # spare cells
 # Only the revisions at 1.000 ns have spares: a cluster for every 200 registers of a module, and more wherever a cell

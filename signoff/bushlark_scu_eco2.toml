@@ -3,7 +3,6 @@ name = "bushlark_scu-$variant"
 design = "designs/bushlark_scu_eco2.json"
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# ECO 2 is made in metal alone on the 1.0 GHz grade's routed top, from its spare cells
 [vars]
 variant = "eco2"
 
@@ -13,32 +12,9 @@ def = "build/bushlark_scu/$variant/final/final.def"
 gds = "build/bushlark_scu/$variant/final/final.gds"
 
 [frozen]
-start = "build/bushlark_scu/1ghz/final/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 2 is a metal-only change of the grade's routed top: every cell, fill included, keeps its place, the pins and the outline stay, and only M1 to M5 and the vias V1 to V4 change, so that a re-spin re-makes those masks alone"
-
-# The ECO's own targets: no cell added, removed, moved or resized, and twice the plan's estimate (ECO 2) of
-# nets routed again.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 160
+start = "build/bushlark_scu/base/final/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "ECO 2 keeps the base revision's outline and every pin's shape, layer and place"
 
 # faults in the new logic, planted in the patched copy of the RTL after make eco-sources has written it
 # The bench cannot reach the counter's maximum, so the counter's faults are caught by the proof of the
