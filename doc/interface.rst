@@ -676,3 +676,7 @@ consecutive beats (op 1) with one slot, in the order of the point engine's answe
 one beat, whose slot and data are ignored; it writes +0 to all 204 rows. A read (op 3) is one beat; the tile sends the six
 rows of the slot's block on ``rdo_`` in row order and writes +0 to each row once it is sent. Every operation takes effect in
 the order its first beat was accepted, and a read returns every update accepted before it.
+
+The tile holds up to three operations. ``link_ready`` is high while the entry that the next operation goes to is free,
+and stays high until that operation's last beat has been accepted, so a sender that starts an operation only while
+``link_ready`` is high is never stalled within it.

@@ -225,7 +225,7 @@ Units
    * - tile link
      - top, four
      - ``tile_link``
-     - register stages of the 192-bit link to a tile, and the path of clear and read operations
+     - the register stage of the 192-bit link to a tile, and the path of clear and read operations
    * - readout
      - top
      - ``readout``
@@ -459,10 +459,15 @@ Pair scheduler
 
 The scheduler keeps the descriptors of up to eight landmarks in flight. Each tile has its own pointer that walks the
 landmarks in order and, within each, the camera terms and then the pairs in the order given under Arithmetic, skipping the
-items that other tiles own. A pointer has at most two requests outstanding, because a camera term's round trip (U formed on the lanes) is longer
-than the 18 cycles that the tile spends on it. The answer beats pass through the tile's link,
-whose registers and the tile's own double operand buffer let the next item arrive while the tile computes. When all four
-pointers have passed a landmark, its slots are released.
+items that other tiles own. A tile's next item is requested only while the tile shows a free operand entry
+(``link_ready``) and none of its answers is on the way, so each tile has one request outstanding at most. The answer
+beats then pass the link head, which all four tiles share, and the tile's link register into the free entry without a
+stall, and a busy tile never holds up the answers to the others. The credit returns one cycle after the tile takes the
+answer's last beat, which the head and the link carry as a flag, when the registered free flag already shows the filled
+entry. Each tile has three operand entries, so that it holds the item after next while it computes one. A camera term's
+round trip (U formed on the lanes) is longer than the 18 cycles that the tile spends on it, and with two entries that
+item would be requested only when the tile started the next one. When all four pointers have passed a landmark, its
+slots are released.
 
 Block ownership is a fixed table of 136 entries (tile, slot) with 34 blocks in each tile, written by ``model/ownership.py``
 into ``rtl/top/block_owner.sv``. The script searches for a table in which, for every set of one to six keyframes repeated without
@@ -483,6 +488,12 @@ row comes back to its lane at least 12 cycles after its previous operation start
 reached the SRAM, so a row read never meets the same row in flight. An assertion in the lane (``stale_read``) checks this,
 and no forwarding path across row operations is built. A pair costs
 108 FMAs, 54 cycles on two lanes, and a camera term 18.
+
+The link fills three operand entries of six beats (``tile_operand_buffer``, each beat behind its own clock gate), in
+turn, and an entry is freed once the last lane has issued the item's last element. The third entry costs 1,152
+flip-flops a tile and puts the tile's utilization over its target (Floorplan). A queue of one answer in each tile link at
+the top instead would have added about 6,700 cells to the channels, which every link and readout wire already crosses,
+and its layouts did not route (``runs/rate.rst``).
 
 Throughput
 ~~~~~~~~~~
@@ -759,6 +770,11 @@ stage). Its 6,005 um2 of cells give 56.04%, which the script prints as 56.0%, on
 checked by the same script (``make checks``), which fails when it lies more than 2 points from the revision's target.
 Each outline adds a 0.54 um margin on every side for the partition's rails and pins.
 
+The tile's third operand entry (Pair scheduler) brings its cells to 3,583 um2 over the 5,635 um2 of its core less its
+macros, 63.6% (``make checks`` on the placed base tile at commit 0c27827), which misses the 54% target.
+The tile's outline cannot grow, since the block's outline, the point engine's and the channels are fixed, so the miss
+stays open (``signoff/pending``).
+
 .. list-table::
    :header-rows: 1
 
@@ -821,41 +837,18 @@ their drops add, with 2.5 mW counted for every SRAM macro.
 ECO 1
 -----
 
-ECO 1 adds counter clears to the final revision (interface manual, Counter clears) and is made on the final revision's
-routed top, so the partitions, the outline, every pin, every placed cell and the clock tree stay as signed off. Its RTL is
-the final revision's with a patch (``eco/eco1_rtl.patch``) that sets ``REVISION`` to 2 in the revision package and adds
-two registers to ``control_regs``, ``obs_count_clear`` and ``frame_errors_clear``. Each is set for one ``ctrl_clk`` cycle
-by an accepted write with any byte enabled to its counter's address, and ``obs_input`` loads its counter with zero in both
-``clk`` cycles of that one. The path from these registers to the counters is an ordinary path from ``ctrl_clk`` to
-``core_clk`` with one ``clk`` period, like every other control output.
+ECO 1 adds counter clears to the final revision (interface manual, Counter clears). Its RTL is the final revision's with
+a patch (``eco/eco1_rtl.patch``) that sets ``REVISION`` to 2 in the revision package and adds two registers to
+``control_regs``, ``obs_count_clear`` and ``frame_errors_clear``. Each is set for one ``ctrl_clk`` cycle by an accepted
+write with any byte enabled to its counter's address, and ``obs_input`` loads its counter with zero in both ``clk`` cycles
+of that one. The path from these registers to the counters is an ordinary path from ``ctrl_clk`` to ``core_clk`` with one
+``clk`` period, like every other control output.
 
-The layout change is written by hand from the patched RTL, because every changed register keeps its name and its
-next-state function changes in one term:
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - edit of the routed top
-     - new cells
-   * - the two clear registers
-     - scan flip-flops on the control clock's leaf nearest to them, stitched into the top chain ahead of the nearest
-       control register; each next state is the write strobe, its address decode, any byte enable and the control reset
-     - 2 flip-flops and 10 gates
-   * - counters loaded with zero
-     - each of the 48 counter bits' next state is ANDed with the clear register's inverted output
-     - 48 gates
-   * - REVISION reads 2
-     - read data bit 0 is ANDed with the inverse, and bit 1 ORed with, a read accepted at address 0x024
-     - 8 gates
-   * - repair
-     - buffers on the clears' fan-out and hold buffers on the new paths, found by timing after routing
-     - about 10
-
-The estimate is therefore about 80 new logic cells and 90 cells with the fillers that close the rows around them,
-about 200 fillers taken out where the new cells land, and about 180 nets routed again (the 96 nets of the split counter
-inputs, about 30 input and decode nets, the clear and scan nets, and the nets of the repair buffers). The ECO's sign-off
-takes twice these as its goals: at most 180 cells added and 360 nets rerouted, and no cell moved.
+ECO 1's top is laid out from its RTL with the final revision's settings and partitions, and keeps the base revision's
+outline and pins. It was first made as an edit of the final revision's routed top, about 80 logic cells written by hand
+from the patched RTL, which ``eco/eco1.tcl`` and ``flow/eco.tcl`` hold and which run at commit dbc0c94
+(``runs/eco1.rst``). The tile's third operand entry and the top's credit changed the final top, whose cells that edit
+names, so the top is now built whole.
 
 1.0 GHz grade
 -------------
@@ -1229,11 +1222,8 @@ locks.
 ECO 2
 -----
 
-ECO 2 makes OBS_COUNT stop at 0xFFFFFFFF and sets REVISION to 3 (interface manual, Saturating OBS_COUNT). It is made on
-the grade's routed top in metal alone: the spare cells are wired into the logic where they stand, no cell is added,
-removed, moved or resized, and the wires go on M1 to M5 with the vias V1 to V4, so that a re-spin re-makes only those
-masks. The partitions are the grade's. The RTL patch (``eco/eco2_rtl.patch``, applied to ECO 1's copy) has the structure
-that the spares build, so that the layout can be proved equal to it:
+ECO 2 makes OBS_COUNT stop at 0xFFFFFFFF and sets REVISION to 3 (interface manual, Saturating OBS_COUNT). The RTL patch
+(``eco/eco2_rtl.patch``, applied to ECO 1's copy) has the structure that the grade's spare cells could build in metal:
 
 * A register ``obs_count_full`` samples the AND of the counter's 32 bits at every edge of ``clk``, without a reset, and
   the counter counts an event only while it is low. The flag is one edge late, which is correct because events are at
@@ -1245,63 +1235,11 @@ that the spares build, so that the layout can be proved equal to it:
 * REVISION is a constant of the read multiplexer, so bit 0 of the read data register is ORed with a read accepted at
   address 0x024.
 
-A combinational detect in series with the increment's enable would add three gate levels and their spare wires to the
-counter's next state, whose worst path at 1.000 ns was -39.0 ps in the grade's starting point and which the increment
-from ``obs_count[0]`` to ``obs_count[30]`` leads. Registered, the detect has a whole period from the counter's QN pins
-to the flag's D pin, and the counter's own paths gain only one gate on the commit term and one spare input on each QN
-net. The edits, found by query on the routed database (``eco/eco2.tcl``), are these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - spares, each the nearest free one of its kind
-     - nets routed again
-   * - detect: the OR of the 32 QN outputs, in 8 ``OR4x1`` of four bits each, 2 ``OR4x1`` and an ``OR2x2``, into a spare
-       ``SDFHx1`` of the counter's clock, whose QN is then the flag
-     - 11 gates and 1 register
-     - 32 QN nets, 10 inside the tree, the flag's D and QN
-   * - gating: the hold term (the AND gate where the commit term meets the reset and clear term) and the AND of the
-       flag with the reset and clear term (a spare ``AND2x2``) meet in two spare ``NOR2x1``. One drives the buffer
-       of the inverted hold term alone, in place of the hold term's inverter, whose other loads move to that buffer's
-       output; the other drives the hold term's inverter, which then gives the gated hold term to every other load
-     - 3 gates
-     - the hold term, the inverted hold term and its buffer's output, the inverter's input and output, the reset and
-       clear term and the AND's output
-   * - REVISION: a read accepted at 0x024 (``axi_arvalid`` and ``axi_arready``, address bits 2 and 5 high and 3, 4 and
-       6 to 11 low, in 2 ``OR4x1``, a ``NOR2x1``, an ``AND2x2`` and an ``AND4x1``; bits 2 to 5 taken inverted, behind
-       the read multiplexer's own inverters) is ORed into bit 0 of ``axi_rdata``'s next state by an ``OR2x2``
-     - 6 gates
-     - 10 address nets, 2 handshake nets, 5 inside, the register's old and new D
-   * - tie-offs: every used spare input leaves its cluster's tie net
-     - none
-     - about 14 tie nets
-
-The estimate is therefore 21 gates and one register from the spares, with two hold buffers, and about 80 nets routed again; the sign-off's goals
-take twice that, at most 160 nets, and no cell added, removed, moved or resized.
-
-A net whose wires reach M6 or M7 cannot be routed again below M6, so the ECO taps none. The commit term's buffered net
-runs on M6 and M7 between its four loads, which is why the gate goes after the hold term's AND gate, whose output stays on
-M1 to M3, and address bits 2 to 5 (on M6 and M7 from the ports) are taken from the inverters beside the read
-multiplexer. The stage stops on any touched net with wires above M5.
-
-Timing before the first ECO run comes from the grade top's routed database with spares (the flow's extraction, func mode).
-The increment's worst path, to ``obs_count[31]``, has +101.2 ps at SS (``scripts/eco2_paths.tcl``, propagated clocks). The commit term, from ``obs_data[225]`` through
-the hold term, is the top's worst path at +36.2 ps, and any gate in series with it costs the gate and its two wires: an
-``OR2x2`` a few um away about 45 ps, more than the path has. The gating therefore takes the place of a cell already on
-the path (a NOR in place of the hold term's inverter on one branch, and a NOR ahead of that inverter on the other), the
-hold term's AND gate drives two spare inputs, and each spare on the path drives one load. Each QN net gains a spare input and its wire; behind a flip-flop at about 4 ps per um at 5 um, a
-level-one ``OR4x1`` within 20 um costs the increment path under 40 ps of its 101 ps. The detect itself has about 400 ps
-of logic and wire against 967 ps, and the read address reaches ``axi_rdata`` with +216.9 ps at SS in a 2 ns control
-period. Hold at FF has 52.8 ps or more on every counter input and 34.5 ps on the read data. The read address reaches ``axi_rdata[0]`` through the four
-new gates 1 ps after its hold time at FF, against about 20 ps more through the old multiplexer, so the read term passes
-two spare ``BUFx2`` (the runs are in ``runs/eco2.rst``).
-
-The routing holds every wire that the ECO does not touch. The touched nets' old wires are taken out, and in a session of
-its own the design is read from the patched DEF with every other net made special, its shapes as special wires, so that
-the router treats them as fixed; the touched nets are routed on M2 to M5 and their wires spliced into the patched DEF
-(``flow/eco_metal.tcl``). The sign-off's frozen table then holds the cells (base_layers), the pins, the outline and the
-layers V5 to M9 against the grade's final DEF.
+ECO 2's top is laid out from its RTL at 1.000 ns with the grade's settings, spares and partitions, and keeps the base
+revision's outline and pins. It was first made on the grade's routed top in metal alone, 21 spare gates and a spare
+register wired into the logic with 87 nets routed again on M1 to M5, which ``eco/eco2.tcl``, ``flow/eco_metal.tcl``,
+``scripts/def_splice.py`` and ``scripts/def_layers.py`` hold and which run at commit dbc0c94 (``runs/eco2.rst``). The
+tile's third operand entry and the top's credit changed the grade's top, so a metal change of it no longer applies.
 
 Low-power revision
 ------------------

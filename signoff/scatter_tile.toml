@@ -51,4 +51,4 @@ reason = "the partition carries test_mode for the top's test logic, and nothing 
 
 [[retimed]]
 registers = ["g_lane[0].u_lane.u_fma.product_2[46]", "g_lane[0].u_lane.u_fma.product_2[47]", "g_lane[0].u_lane.u_fma.product_3[46]", "g_lane[0].u_lane.u_fma.product_3[47]", "g_lane[1].u_lane.u_fma.product_2[46]", "g_lane[1].u_lane.u_fma.product_2[47]"]
-reason = "synthesis finds bit 46 of lane 0's last partial-product row constant and drops it, and bits 47:46 of the product registers then take next states that differ from the RTL's only in register states that are never reached, which this comparison cannot pair; make signoff proves the final netlist equal to the RTL with the flow's equivalence check"
+reason = "synthesis finds bit 46 of the lanes' last partial-product row constant and drops it, and bits 47:46 of the product registers that follow it then take next states that differ from the RTL's only in register states that are never reached, which this comparison cannot pair (with fewer of these six bits listed it fails on the others); make signoff proves the final netlist equal to the RTL with the flow's equivalence check"
