@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import itertools
 import os
 import re
@@ -67,6 +68,9 @@ def source_root(commit, revisions, build):
 
     sha = git("rev-parse", "--verify", f"{commit}^{{commit}}")
     tree = build / "source" / sha
+    (build / "source").mkdir(exist_ok=True)
+    lock = open(build / "source" / f"{sha}.lock", "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
     if not (tree / "exported").exists():
         shutil.rmtree(tree, ignore_errors=True)
         tree.mkdir(parents=True)
@@ -78,6 +82,7 @@ def source_root(commit, revisions, build):
         status = run(["make", "eco-sources", "REVISION=eco2"], tree / "eco2_sources.log", cwd=tree)
         if status != 0:
             raise SearchError(f"make eco-sources REVISION=eco2 failed at {sha[:7]} (exit {status}, see {tree / 'eco2_sources.log'})")
+    lock.close()
     return tree, f"commit {sha[:7]}"
 
 
@@ -220,14 +225,21 @@ def run_chunk(binary, folder, name, chunk, phase, args):
 
 # one revision
 
+# Each run compiles into a folder of its own tag, which it holds locked, so that no other run can replace its
+# simulator halfway through the list.
 def measure(revision, root, note, sets, args):
-    folder = Path(args.build) / revision
+    folder = Path(args.build) / revision / args.tag
     folder.mkdir(parents=True, exist_ok=True)
+    lock = open(folder.parent / f"{args.tag}.lock", "w")
+    try:
+        fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+    except BlockingIOError:
+        raise SearchError(f"{revision}: another run holds {folder}; give this one another --tag")
     binary, compile_seconds = compile_bench(root, revision, folder, args.threads)
     print(f"{revision}: sources from the {note}; compiled in {compile_seconds:.1f} s", flush=True)
 
     chunks = make_chunks(sets, args.chunks or 4 * args.processes)
-    logs = folder / f"{args.tag}_chunks"
+    logs = folder / "chunks"
     shutil.rmtree(logs, ignore_errors=True)
     logs.mkdir()
     rates = {cameras: {} for cameras in sets}
@@ -255,6 +267,7 @@ def measure(revision, root, note, sets, args):
     runs = len(sets) * len(args.phases)
     print(f"{revision}: {runs} runs of a set in {wall:.0f} s on {args.processes} processes, "
           f"{busy / runs:.3f} s of one process a set", flush=True)
+    lock.close()
     return rates
 
 
@@ -311,7 +324,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--top", type=int, default=10, help="slowest sets to print")
     parser.add_argument("--build", default=str(ROOT / "build" / "rate"))
-    parser.add_argument("--tag", default="rates", help="name of the TSV in each revision's folder")
+    parser.add_argument("--tag", default="rates", help="name of the run: its TSV and build folder in each revision's folder")
     args = parser.parse_args()
 
     revisions = list(dict.fromkeys(args.revision or ["base"]))
