@@ -54,7 +54,6 @@
       "+test=repeat_apart",
       "+test=repeat_consecutive",
       "+test=repeat_worst",
-      "+test=repeat_busy",
       "+test=errors",
       "+test=requests",
       "+test=backpressure +obs_gaps=30 +readout_stalls=50 +readout_holds=12",

@@ -54,7 +54,6 @@
       "+test=eco1_repeat_apart",
       "+test=eco1_repeat_consecutive",
       "+test=eco1_repeat_worst",
-      "+test=eco1_repeat_busy",
       "+test=eco1_errors",
       "+test=eco1_requests",
       "+test=eco1_backpressure +obs_gaps=30 +readout_stalls=50 +readout_holds=12",

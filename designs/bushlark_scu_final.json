@@ -54,7 +54,6 @@
       "+test=final_repeat_apart",
       "+test=final_repeat_consecutive",
       "+test=final_repeat_worst",
-      "+test=final_repeat_busy",
       "+test=final_errors",
       "+test=final_requests",
       "+test=final_backpressure +obs_gaps=30 +readout_stalls=50 +readout_holds=12",

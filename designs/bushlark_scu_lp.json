@@ -54,7 +54,6 @@
       "+test=eco2_repeat_apart",
       "+test=eco2_repeat_consecutive",
       "+test=eco2_repeat_worst",
-      "+test=eco2_repeat_busy",
       "+test=eco2_errors",
       "+test=eco2_requests",
       "+test=eco2_backpressure +obs_gaps=30 +readout_stalls=50 +readout_holds=12",

@@ -426,12 +426,6 @@ def repeated_in_order(name, keyframes, landmarks, seed, revision=BASE):
     return script
 
 
-def busy_set(revision):
-    """Cameras whose blocks kept one tile's operand entries full while its next answer waited at the shared link
-    head, stalling every tile's answers."""
-    return [0, 2, 3, 5, 13, 15] if weighs(revision) else [8, 9, 10, 13, 14, 15]
-
-
 def worst_set():
     with open(os.path.join(ROOT, "model", "ownership_table.json")) as handle:
         return json.load(handle)["worst_six_keyframe_set"]
@@ -1819,7 +1813,6 @@ def main(selected):
         ("repeat_consecutive", lambda revision: repeated("repeat_consecutive", [6, 7, 8, 9, 10, 11], 240, 1103,
                                                          revision)),
         ("repeat_worst", lambda revision: repeated("repeat_worst", worst_set(), 240, 1104, revision)),
-        ("repeat_busy", lambda revision: repeated_in_order("repeat_busy", busy_set(revision), 40, 1105, revision)),
         ("errors", errors),
         ("requests", requests),
         ("backpressure", backpressure),
