@@ -4,9 +4,9 @@ Bushlark-SCU integration notes
 Bushlark-SCU is delivered as a hard macro of 360.828 x 172.53 um in three revisions, a faster speed grade with its
 ECO, and a low-power revision of that grade. The final revision adds the Huber weighting stage to the point engine and
 keeps the base revision's outline, every block pin and the outlines and places of the partitions. ECO 1 changes the final
-revision's top on its routed layout, so that a write clears OBS_COUNT and FRAME_ERRORS, and keeps the same outline and
-pins. The 1.0 GHz grade is ECO 1's function laid out anew for a 1.000 ns core clock, with the same outline and pins, and
-ECO 2 changes it in metal alone. The low-power revision is ECO 2's function laid out anew at 1.000 ns with its FMA lanes'
+revision's top so that a write clears OBS_COUNT and FRAME_ERRORS, and keeps the same outline and pins. The 1.0 GHz grade
+is ECO 1's function laid out for a 1.000 ns core clock, with the same outline and pins, and ECO 2 changes its top so
+that OBS_COUNT saturates. The low-power revision is ECO 2's function laid out anew at 1.000 ns with its FMA lanes'
 stages behind clock gates; it misses two of its own targets (the power target and the clock targets, listed under
 Low-power revision). Each drops into the same place in the chip. This page gives
 what the chip must provide at the block's boundary and what it receives. Where the revisions differ, both are given, and
@@ -497,18 +497,15 @@ The grade's hand-off views are in ``build/handoff/1ghz/``.
 ECO 2
 -----
 
-ECO 2 changes the grade in metal alone: OBS_COUNT stops at 0xFFFFFFFF and REVISION reads 3 (interface manual,
-Saturating OBS_COUNT); every other register, port and cycle is the grade's. For the chip:
+ECO 2 has the grade's function but for two changes: OBS_COUNT stops at 0xFFFFFFFF and REVISION reads 3 (interface
+manual, Saturating OBS_COUNT); every other register, port and cycle is the grade's. Its top is laid out from its own RTL
+with the grade's partitions and settings. For the chip:
 
-* The LEF view is the grade's and the base's in outline and pins (``make handoff`` compares it), and no cell is added,
-  removed, moved or resized, so the chip's floorplan, routing and power connection stay as they are.
-* A re-spin of a chip with the grade re-makes the M1 to M5 and V1 to V4 masks of the block; V5 to V8, M6 to M9 and every
-  base layer stay. The block's top routes no signal above M7, and its M8 and M9 mesh is unchanged.
-* The Liberty views, the netlist and the SPEF are ECO 2's own (``build/handoff/eco2/``) and must replace the grade's in
-  the chip's timing: the block's paths from ``obs_data`` and ``obs_valid`` to the counter have less setup slack, and the
-  read data path has one more stage of delay. The constraints are the grade's (``func_1ghz.sdc``, ``shift.sdc``).
-* 25 of the top's 748 spare cells are used, and 655 spare gates and registers stay free at the top for a later change,
-  beside those of the partitions.
+* The LEF view is the grade's and the base's in outline and pins (``make handoff`` compares it), so the chip's floorplan,
+  routing and power connection stay as they are.
+* The GDS, Liberty views, netlist and SPEF are ECO 2's own (``build/handoff/eco2/``) and replace the grade's. The
+  constraints are the grade's (``func_1ghz.sdc``, ``shift.sdc``).
+* Its top carries the grade's spare cells, free for a later change.
 
 Low-power revision
 ------------------

@@ -308,7 +308,7 @@ observation (or a truncating first beat) arrives, and all its observations are s
 Counter clears (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 1 is a change of the final revision, made on its signed-off layout. Every register, port, pin and behaviour is that
+ECO 1 is a change of the final revision. Every register, port, pin and behaviour is that
 of the final revision except the following, which the base and final revisions do not have:
 
 * A write to OBS_COUNT (0x014) clears OBS_COUNT, and a write to FRAME_ERRORS (0x020) clears FRAME_ERRORS. This counter

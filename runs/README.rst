@@ -421,6 +421,66 @@ standard-cell area, without fill and taps.
      - 0
      - 3,737
      - PASS; flat +18.0 / +4.9 ps; every sink 46.4 ps at FF (45), open
+   * - 40
+     - bushlark_scu (base, six-beat tile link queue, a769fcc)
+     - GDS
+     - +19.4 (flow)
+     - 0
+     - +7.0 (flow)
+     - 0
+     - -
+     - -
+     - not run; the flow's own timing
+   * - 41
+     - bushlark_scu (base, queue read by select, e37ef9b)
+     - route, stopped
+     - -16,374 (flow)
+     - -
+     - -
+     - 3,854
+     - -
+     - -
+     - not run; 75,722 slew buffers after global routing
+   * - 42
+     - bushlark_scu (grade, e37ef9b)
+     - GDS
+     - -51.0 (flow)
+     - -
+     - +1.7 (flow)
+     - -
+     - -
+     - -
+     - not run
+   * - 43
+     - bushlark_scu (low-power, e37ef9b)
+     - route, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not run
+   * - 44
+     - bushlark_scu (base, queues in the east strip)
+     - place
+     - -
+     - -
+     - -
+     - 52,208 (trial route)
+     - -
+     - -
+     - not run
+   * - 45
+     - bushlark_scu (base, three operand entries a tile, 0c27827)
+     - GDS
+     - +39.7 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0
+     - -
+     - -
+     - see the release run
 
 The records of the runs that decided something:
 
@@ -434,3 +494,5 @@ The records of the runs that decided something:
   with spares.
 * ``eco2.rst``: ECO 2, the metal-only change of the grade's routed top from its spares.
 * ``lp.rst``: the power of the released revisions measured in the sustained workload, and the low-power revision.
+* ``rate.rst``: the rate on repeated keyframe sets, the mends tried and the layouts of the top with a queue in each tile
+  link.
