@@ -54,6 +54,16 @@ Caught in this revision
      - ``u_sequencer.phase`` inverted at its output
      - the parity sweep at the end of case ``forward`` (runs ``+case=forward`` and ``+case=forward +link_gaps=50
        +rdo_stalls=50 +seed=3``)
+   * - scatter_tile
+     - 25
+     - ``u_sequencer.entry_full[1]`` stuck at 0 in the logic of ``after_full`` (``tile_sequencer.sv:73``)
+     - the credit bench ``tests/tile/tile_credit_tb.sv`` (run ``+round_trip=30 +operations=120 +seed=1``, and the two
+       mixed runs with round trips of 30 and 12 to 18 cycles)
+   * - scatter_tile
+     - 95
+     - bit 0 of the constant in ``write_entry == 2'(e)`` inverted in the logic of ``write_full``
+       (``tile_sequencer.sv:67``)
+     - the credit bench, in all four of its runs
 
 The mutation inverts the register's output wherever it is read, and the register's next value is the inverse of that
 output, so ``phase`` holds its reset value of 0 and the mutated ``phase`` reads 1 in every cycle. The rule that a new
@@ -77,6 +87,59 @@ values of magnitude below 2^4, about 3% of them +0. The holds are written by ``t
 ``scatter_tile_CASE.holds.hex`` beside each tile case, and the bench offers a held beat no earlier than its hold after
 the beat before it was taken. On the mutant, both ``forward`` runs fail at the reads of the sweep (rows 4 and 5 of the
 first slot read as +0); on the RTL both pass. The other tile cases are unchanged, apart from an empty holds file each.
+
+Tile 25 and 95 are from the draw of the tile with three operand entries (``signoff run -j 2 signoff/scatter_tile.toml
+--only lock,design,bench,coverage,mutants``), where both survived the case bench. Neither changes a result. With 25 an
+item in entry 1 does not follow the item ahead of it directly but waits for the next even cycle, two cycles later. With
+95 ``link_ready`` shows the full flag of entry 1 while the write entry is 0 and that of entry 0 while it is 1, so it
+stays low with the write entry free until an older entry is released as well.
+
+The credit bench drives the tile as the top does. It requests an operation only while ``link_ready`` is high and none
+of its own is on the way, offers the six beats back to back a round trip after the request (``+round_trip``, plus up to
+``+jitter`` cycles), and takes the credit back in the cycle after the last beat. From the ports alone it bounds the cycle
+in which each entry is free again. An operation of lane cost L (54 cycles for a pair, 18 for a camera term) whose last
+beat is taken in cycle a frees its entry no earlier than max(a + L + 4, F + L) and no later than max(a + L + 5, F + L),
+where F is the same bound for the operation before. The 4 or 5 cycles are one to mark the entry full, one or two to
+start on an even cycle, and the last lane's two cycles behind lane 0 before the release registers. ``status_idle`` rises
+10 cycles after the last release. A run fails when ``link_ready`` is low with fewer than three operations held (4
+cycles, ``+margin``, past the latest bound for the operation that holds the next entry), high before the earliest bound,
+or low within an operation, and when ``status_idle`` rises outside the bounds. A stream of pairs whose round trip is at
+most 48 cycles keeps the lanes busy, so it must also end within 54 cycles a pair plus 20 and the margin, counted from the
+first beat to ``status_idle``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (first beat to ``status_idle``)
+     - RTL
+     - mutant 25
+     - mutant 95
+   * - 120 pairs, round trip 30
+     - 6,500 cycles (54 x 120 + 20), every release at the latest bound
+     - 6,580, ``link_ready`` still low at cycle 485, four cycles past the bound for operation 7
+     - 8,100, ``link_ready`` low with one operation held at cycle 45
+   * - 150 operations, 40% camera terms, round trip 30
+     - 6,142 (bound 6,142)
+     - fails at cycle 449
+     - fails at cycle 45
+   * - 150 operations, 30% camera terms, round trip 12 to 18
+     - 6,500 (bound 6,500)
+     - fails at cycle 399
+     - fails at cycle 31
+   * - 90 operations, 20% camera terms, round trip 60 to 69
+     - 6,357 (bound 6,357)
+     - passes, since the sender sets the rate
+     - fails at cycle 84
+
+The mutants were applied by hand to copies of the RTL outside the repository, and the bench was run on them in Verilator
+and in the four-state simulator with the same failures. The mutant figures of the first row are from runs with the checks
+relaxed. In 990 further runs of the RTL, with round trips of 1 to 80 cycles, 0 to 100% camera terms, jitter and other
+seeds, and no margin, every run passed and each release fell on the latest bound or one cycle before it. The sign-off
+run (``--out build/signoff/fn_tile_credit``) then caught both in the first credit run, 29 of 30 over all modules and 20
+of 20 in control logic, with 12 (``command_busy`` stuck at 0) the only survivor. The low-power tile's draw places the
+same two changes at 23 and 95 (``signoff run -j 2 signoff/scatter_tile_lp.toml --only
+lock,design,bench,coverage,mutants``), and the credit bench catches both there as well, as it does 25 and 95 of the
+1.0 GHz grade's tile.
 
 Survivors
 ---------

@@ -52,3 +52,13 @@ reason = "the partition carries test_mode for the top's test logic, and nothing 
 [[retimed]]
 registers = ["g_lane[0].u_lane.u_fma.product_2[46]", "g_lane[0].u_lane.u_fma.product_2[47]", "g_lane[0].u_lane.u_fma.product_3[46]", "g_lane[0].u_lane.u_fma.product_3[47]", "g_lane[1].u_lane.u_fma.product_2[46]", "g_lane[1].u_lane.u_fma.product_2[47]"]
 reason = "synthesis finds bit 46 of the lanes' last partial-product row constant and drops it, and bits 47:46 of the product registers that follow it then take next states that differ from the RTL's only in register states that are never reached, which this comparison cannot pair (with fewer of these six bits listed it fails on the others); make signoff proves the final netlist equal to the RTL with the flow's equivalence check"
+
+[[extra_bench]]
+top = "tile_credit_tb"
+files = ["tests/tile/tile_credit_tb.sv"]
+plusargs = [
+  "+round_trip=30 +operations=120 +seed=1",
+  "+camera_percent=40 +round_trip=30 +operations=150 +seed=2",
+  "+camera_percent=30 +round_trip=12 +jitter=6 +operations=150 +seed=3",
+  "+camera_percent=20 +round_trip=60 +jitter=9 +operations=90 +seed=4"
+]

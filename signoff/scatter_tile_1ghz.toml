@@ -55,3 +55,12 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition carries test_mode for the top's test logic, and nothing inside it depends on the mode"
 
+[[extra_bench]]
+top = "tile_credit_tb"
+files = ["tests/tile/tile_credit_tb.sv"]
+plusargs = [
+  "+round_trip=30 +operations=120 +seed=1",
+  "+camera_percent=40 +round_trip=30 +operations=150 +seed=2",
+  "+camera_percent=30 +round_trip=12 +jitter=6 +operations=150 +seed=3",
+  "+camera_percent=20 +round_trip=60 +jitter=9 +operations=90 +seed=4"
+]
