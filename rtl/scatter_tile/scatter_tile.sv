@@ -10,6 +10,7 @@ module scatter_tile (
   input  logic [1:0]   link_op,
   input  logic [5:0]   link_slot,
   input  logic [191:0] link_data,
+  output logic         link_release,
   output logic         rdo_valid,
   input  logic         rdo_ready,
   output logic [191:0] rdo_data,
@@ -168,9 +169,10 @@ module scatter_tile (
     assign line_last[stage] = last_held;
   end
 
-  // the last lane frees the entry
+  // the last lane frees the entry, which the top counts as a credit
   assign release_valid = line_last[OFFSET];
   assign release_entry = line_entry[OFFSET];
+  assign link_release = release_valid;
 
   // lanes
   logic [63:0] read_data [3];

@@ -230,10 +230,7 @@ module bushlark_scu (
   logic [1:0] answer_op;
   logic [5:0] answer_slot;
   logic scheduler_idle;
-  logic [3:0] tile_link_valid;
-  logic [3:0] tile_link_ready;
-  logic [3:0] tile_link_last;
-  logic [3:0] answer_delivered;
+  logic [3:0] tile_release;
 
   pair_scheduler u_pair_scheduler (
     .clk(clk),
@@ -260,8 +257,7 @@ module bushlark_scu (
     .answer_tile(answer_tile),
     .answer_op(answer_op),
     .answer_slot(answer_slot),
-    .tile_free(tile_link_ready),
-    .answer_delivered(answer_delivered),
+    .tile_release(tile_release),
     .idle(scheduler_idle)
   );
 
@@ -322,7 +318,6 @@ module bushlark_scu (
   logic [1:0] head_op;
   logic [5:0] head_slot;
   logic [191:0] head_data;
-  logic head_last;
   logic head_occupied;
   logic [3:0] tile_ready;
   logic [3:0] tile_empty;
@@ -337,7 +332,6 @@ module bushlark_scu (
     .answer_op(answer_op),
     .answer_slot(answer_slot),
     .answer_data(opr_data),
-    .answer_last(opr_last),
     .readout_owns(links_owned),
     .readout_valid(readout_link_valid),
     .readout_ready(readout_link_ready),
@@ -350,7 +344,6 @@ module bushlark_scu (
     .out_op(head_op),
     .out_slot(head_slot),
     .out_data(head_data),
-    .out_last(head_last),
     .occupied(head_occupied)
   );
 
@@ -358,12 +351,11 @@ module bushlark_scu (
   assign links_empty = ~head_occupied & (&tile_empty);
 
   // tile links and scatter tiles
+  logic [3:0] tile_link_valid;
+  logic [3:0] tile_link_ready;
   logic [1:0] tile_link_op [TILES];
   logic [5:0] tile_link_slot [TILES];
   logic [191:0] tile_link_data [TILES];
-
-  // the last beat of an answer taken by its tile returns the tile's credit to the scheduler
-  assign answer_delivered = tile_link_valid & tile_link_ready & tile_link_last;
 
   tile_link u_tile_link0 (
     .clk(clk),
@@ -376,13 +368,11 @@ module bushlark_scu (
     .head_op(head_op),
     .head_slot(head_slot),
     .head_data(head_data),
-    .head_last(head_last),
     .link_valid(tile_link_valid[0]),
     .link_ready(tile_link_ready[0]),
     .link_op(tile_link_op[0]),
     .link_slot(tile_link_slot[0]),
     .link_data(tile_link_data[0]),
-    .link_last(tile_link_last[0]),
     .empty(tile_empty[0])
   );
 
@@ -397,13 +387,11 @@ module bushlark_scu (
     .head_op(head_op),
     .head_slot(head_slot),
     .head_data(head_data),
-    .head_last(head_last),
     .link_valid(tile_link_valid[1]),
     .link_ready(tile_link_ready[1]),
     .link_op(tile_link_op[1]),
     .link_slot(tile_link_slot[1]),
     .link_data(tile_link_data[1]),
-    .link_last(tile_link_last[1]),
     .empty(tile_empty[1])
   );
 
@@ -418,13 +406,11 @@ module bushlark_scu (
     .head_op(head_op),
     .head_slot(head_slot),
     .head_data(head_data),
-    .head_last(head_last),
     .link_valid(tile_link_valid[2]),
     .link_ready(tile_link_ready[2]),
     .link_op(tile_link_op[2]),
     .link_slot(tile_link_slot[2]),
     .link_data(tile_link_data[2]),
-    .link_last(tile_link_last[2]),
     .empty(tile_empty[2])
   );
 
@@ -439,13 +425,11 @@ module bushlark_scu (
     .head_op(head_op),
     .head_slot(head_slot),
     .head_data(head_data),
-    .head_last(head_last),
     .link_valid(tile_link_valid[3]),
     .link_ready(tile_link_ready[3]),
     .link_op(tile_link_op[3]),
     .link_slot(tile_link_slot[3]),
     .link_data(tile_link_data[3]),
-    .link_last(tile_link_last[3]),
     .empty(tile_empty[3])
   );
 
@@ -461,6 +445,7 @@ module bushlark_scu (
     .link_op(tile_link_op[0]),
     .link_slot(tile_link_slot[0]),
     .link_data(tile_link_data[0]),
+    .link_release(tile_release[0]),
     .rdo_valid(rdo_valid[0]),
     .rdo_ready(rdo_ready[0]),
     .rdo_data(rdo_data[191:0]),
@@ -479,6 +464,7 @@ module bushlark_scu (
     .link_op(tile_link_op[1]),
     .link_slot(tile_link_slot[1]),
     .link_data(tile_link_data[1]),
+    .link_release(tile_release[1]),
     .rdo_valid(rdo_valid[1]),
     .rdo_ready(rdo_ready[1]),
     .rdo_data(rdo_data[383:192]),
@@ -497,6 +483,7 @@ module bushlark_scu (
     .link_op(tile_link_op[2]),
     .link_slot(tile_link_slot[2]),
     .link_data(tile_link_data[2]),
+    .link_release(tile_release[2]),
     .rdo_valid(rdo_valid[2]),
     .rdo_ready(rdo_ready[2]),
     .rdo_data(rdo_data[575:384]),
@@ -515,6 +502,7 @@ module bushlark_scu (
     .link_op(tile_link_op[3]),
     .link_slot(tile_link_slot[3]),
     .link_data(tile_link_data[3]),
+    .link_release(tile_release[3]),
     .rdo_valid(rdo_valid[3]),
     .rdo_ready(rdo_ready[3]),
     .rdo_data(rdo_data[767:576]),

@@ -8,7 +8,6 @@ module link_head (
   input  logic [1:0]   answer_op,
   input  logic [5:0]   answer_slot,
   input  logic [191:0] answer_data,
-  input  logic         answer_last,
   input  logic         readout_owns,
   input  logic         readout_valid,
   output logic         readout_ready,
@@ -21,21 +20,19 @@ module link_head (
   output logic [1:0]   out_op,
   output logic [5:0]   out_slot,
   output logic [191:0] out_data,
-  output logic         out_last,
   output logic         occupied
 );
 
   // only tile, op and slot are switched, as clear and read operations carry no data
   logic in_valid;
   logic in_ready;
-  logic [202:0] in_beat;
+  logic [201:0] in_beat;
 
   assign in_valid = readout_owns ? readout_valid : answer_valid;
   assign in_beat[201:200] = readout_owns ? readout_tile : answer_tile;
   assign in_beat[199:198] = readout_owns ? readout_op : answer_op;
   assign in_beat[197:192] = readout_owns ? readout_slot : answer_slot;
   assign in_beat[191:0] = answer_data;
-  assign in_beat[202] = ~readout_owns & answer_last;
   assign answer_ready = ~readout_owns & in_ready;
   assign readout_ready = readout_owns & in_ready;
 
@@ -66,8 +63,8 @@ module link_head (
   // beat registers
   logic main_clk;
   logic skid_clk;
-  logic [202:0] main_beat;
-  logic [202:0] skid_beat;
+  logic [201:0] main_beat;
+  logic [201:0] skid_beat;
 
   clock_gate u_main_gate (
     .clk(clk),
@@ -96,7 +93,6 @@ module link_head (
   assign out_op = main_beat[199:198];
   assign out_slot = main_beat[197:192];
   assign out_data = main_beat[191:0];
-  assign out_last = main_beat[202];
   assign occupied = main_valid;
 
 endmodule

@@ -23,8 +23,7 @@ module pair_scheduler (
   output logic [1:0]  answer_tile,
   output logic [1:0]  answer_op,
   output logic [5:0]  answer_slot,
-  input  logic [3:0]  tile_free,
-  input  logic [3:0]  answer_delivered,
+  input  logic [3:0]  tile_release,
   output logic        idle
 );
 
@@ -113,29 +112,25 @@ module pair_scheduler (
 
   assign load_entry = entries[read_index];
 
-  // credit of each tile
-  // A tile's item is requested only while the tile shows a free operand entry and no answer of its own is on the
-  // way, so every answer beat passes the shared link head at once and a busy tile never stalls the others' answers.
-  // The free flag is registered, and the credit comes back one cycle after the tile takes the last beat, when the
-  // flag already shows the filled entry.
-  logic [TILES-1:0] tile_free_q;
-  logic [TILES-1:0] delivered_q;
-  logic [TILES-1:0] delivering;
+  // credits of each tile
+  // A tile holds OPERAND_ENTRIES items, and a credit is one of its entries that no request has claimed. An item is
+  // requested only against a credit, and the tile returns the credit when it frees the entry, so every answer finds
+  // its entry free and its beats leave the shared link head at once: a busy tile never stalls the other tiles'
+  // answers. Clears and reads take entries only while no update is in flight.
+  logic [1:0] credits [TILES];
   logic [TILES-1:0] eligible;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_free_q <= '0;
-      delivered_q <= '0;
-      delivering <= '0;
-    end else begin
-      tile_free_q <= tile_free;
-      delivered_q <= answer_delivered;
-      delivering <= item_take | (delivering & ~delivered_q);
+  for (genvar t = 0; t < TILES; t++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[t] <= 2'(OPERAND_ENTRIES);
+      end else begin
+        credits[t] <= credits[t] - 2'(item_take[t]) + 2'(tile_release[t]);
+      end
     end
-  end
 
-  assign eligible = item_valid & tile_free_q & ~delivering;
+    assign eligible[t] = item_valid[t] & (credits[t] != 2'd0);
+  end
 
   // operand requests, round robin over the tiles
   logic request_valid;

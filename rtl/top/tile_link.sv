@@ -9,13 +9,11 @@ module tile_link (
   input  logic [1:0]   head_op,
   input  logic [5:0]   head_slot,
   input  logic [191:0] head_data,
-  input  logic         head_last,
   output logic         link_valid,
   input  logic         link_ready,
   output logic [1:0]   link_op,
   output logic [5:0]   link_slot,
   output logic [191:0] link_data,
-  output logic         link_last,
   output logic         empty
 );
 
@@ -48,7 +46,6 @@ module tile_link (
     link_op <= head_op;
     link_slot <= head_slot;
     link_data <= head_data;
-    link_last <= head_last;
   end
 
   assign empty = ~link_valid;
