@@ -662,6 +662,10 @@ and not released.
      - 192
      - in
      - operand beat
+   * - ``link_release``
+     - 1
+     - out
+     - high for one cycle when the tile frees the entry of an update (camera term or pair)
    * - ``rdo_valid``, ``rdo_ready``, ``rdo_data``
      - 1, 1, 192
      - out, in, out
@@ -678,5 +682,6 @@ rows of the slot's block on ``rdo_`` in row order and writes +0 to each row once
 the order its first beat was accepted, and a read returns every update accepted before it.
 
 The tile holds up to three operations. ``link_ready`` is high while the entry that the next operation goes to is free,
-and stays high until that operation's last beat has been accepted, so a sender that starts an operation only while
-``link_ready`` is high is never stalled within it.
+and stays high until that operation's last beat has been accepted. An update's entry is freed, with a pulse on
+``link_release``, once the last lane has issued its last element; a clear's or a read's when the operation ends. A
+sender that starts no more updates than the tile has free entries is therefore never stalled.

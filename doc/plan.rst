@@ -459,15 +459,14 @@ Pair scheduler
 
 The scheduler keeps the descriptors of up to eight landmarks in flight. Each tile has its own pointer that walks the
 landmarks in order and, within each, the camera terms and then the pairs in the order given under Arithmetic, skipping the
-items that other tiles own. A tile's next item is requested only while the tile shows a free operand entry
-(``link_ready``) and none of its answers is on the way, so each tile has one request outstanding at most. The answer
-beats then pass the link head, which all four tiles share, and the tile's link register into the free entry without a
-stall, and a busy tile never holds up the answers to the others. The credit returns one cycle after the tile takes the
-answer's last beat, which the head and the link carry as a flag, when the registered free flag already shows the filled
-entry. Each tile has three operand entries, so that it holds the item after next while it computes one. A camera term's
-round trip (U formed on the lanes) is longer than the 18 cycles that the tile spends on it, and with two entries that
-item would be requested only when the tile started the next one. When all four pointers have passed a landmark, its
-slots are released.
+items that other tiles own. Each tile holds three items in its operand entries, and the scheduler keeps three credits
+for it: a request claims one, and the tile returns it with a pulse on ``link_release`` when it frees the entry. Every
+answer therefore finds its entry free, and its beats pass the link head, which all four tiles share, and the tile's link
+register without a stall, so a busy tile never holds up the answers to the others. Up to three of a tile's items are on
+the way at once, and the tile holds the item after next while it computes one. A camera term's round trip (U formed on
+the lanes) is longer than the 18 cycles that the tile spends on it, so with two entries, or with one request on the way,
+camera terms left a tile waiting. Clears and reads take entries only while the block is quiet, so they need no credit.
+When all four pointers have passed a landmark, its slots are released.
 
 Block ownership is a fixed table of 136 entries (tile, slot) with 34 blocks in each tile, written by ``model/ownership.py``
 into ``rtl/top/block_owner.sv``. The script searches for a table in which, for every set of one to six keyframes repeated without

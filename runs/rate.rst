@@ -40,8 +40,14 @@ Mends tried
        tile starts the next one, and a camera term's 18 cycles cannot hide the point engine's round trip
    * - 780e8bb, 0c27827
      - the same credit with three operand entries in each tile
-     - bench: ``repeat_busy`` 85.32 (base), 84.75 (ECO 2); sustained 83.67 and 87.15. Base tile 63.5% utilization
-       against 54%
+     - bench: ``repeat_busy`` 85.32 (base), 84.75 (ECO 2); sustained 83.67 and 87.15. Base tile 63.6% utilization
+       against 54%. With one request on the way a tile takes one item a round trip, which camera terms outrun: 40
+       landmarks of {0, 6, 7, 14, 15} gave 96.84 in the bench (94.40 in the harness's steady state), against 92.68
+       before the mend
+   * - ac03a2e
+     - three operand entries, and three credits a tile at the top: a request claims one, and the tile returns it with a
+       pulse on a new output, ``link_release``, when it frees the entry
+     - bench: {0, 6, 7, 14, 15} 89.63, {3, 4, 5, 11, 12} 88.78, {3, 7, 8, 9, 11, 12} 81.71, sustained 83.64
 
 Layouts of the top with the queue at the top (flow figures, func mode, no sign-off run):
 
@@ -70,3 +76,8 @@ the channel between the tile rows meets the channel between the tile columns, wh
 gathered. Nothing of the top crosses a partition, so every link and readout wire runs in the 10 um channels, and the
 wires to the east tiles already fill the channel between the tile rows. Held in the east strip, the queues only added
 their own wires to that channel. The storage therefore went into the tiles, which costs their utilization target.
+
+The harness's figures and the bench's differ: the harness counts the steady state from landmark 21 to landmark 40, and
+the bench counts from the first beat to the readout's first beat, so it adds the last landmark's latency and the fill.
+A set therefore reads up to about 2.5 cycles per observation more in the bench, and the bench's limit of 96 holds for
+that figure.
