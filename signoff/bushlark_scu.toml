@@ -11,6 +11,14 @@ synth = "build/bushlark_scu/$variant/synth/netlist.v"
 def = "build/bushlark_scu/$variant/final/final.def"
 gds = "build/bushlark_scu/$variant/final/final.gds"
 
+# The set that ran slowest before each tile held three items and returned credits to the top, when one busy tile
+# stalled every tile's answers at the shared link head. The top bench takes twelve runs at most, so this one is an
+# extra run of the same bench.
+[[extra_bench]]
+top = "bushlark_scu_tb"
+files = ["tb/bushlark_scu_tb.sv"]
+plusargs = ["+test=repeat_stall"]
+
 [[macro]]
 name = "point_engine"
 lef = "build/point_engine/$variant/views/point_engine.lef"

@@ -64,6 +64,14 @@ build = "make eco-sources && patch -d build/eco1/src -p1 --forward --batch < eco
 fails = "bench"
 
 # ECO 1 changes only the top, which takes the final point engine and the base tile as signed off.
+# The set that ran slowest before each tile held three items and returned credits to the top, when one busy tile
+# stalled every tile's answers at the shared link head. The top bench takes twelve runs at most, so this one is an
+# extra run of the same bench.
+[[extra_bench]]
+top = "bushlark_scu_tb"
+files = ["build/eco1/src/tb/bushlark_scu_tb.sv"]
+plusargs = ["+test=eco1_repeat_stall"]
+
 [[macro]]
 name = "point_engine"
 lef = "build/point_engine/final/views/point_engine.lef"

@@ -49,6 +49,14 @@ build = "make eco-sources REVISION=eco2 && patch -d build/eco2/src -p1 --forward
 fails = "bench"
 
 # the grade's partitions as signed off
+# The set that ran slowest before each tile held three items and returned credits to the top, when one busy tile
+# stalled every tile's answers at the shared link head. The top bench takes twelve runs at most, so this one is an
+# extra run of the same bench.
+[[extra_bench]]
+top = "bushlark_scu_tb"
+files = ["build/eco2/src/tb/bushlark_scu_tb.sv"]
+plusargs = ["+test=eco2_repeat_stall"]
+
 [[macro]]
 name = "point_engine"
 lef = "build/point_engine/1ghz/views/point_engine.lef"

@@ -426,9 +426,14 @@ def repeated_in_order(name, keyframes, landmarks, seed, revision=BASE):
     return script
 
 
-def worst_set():
-    with open(os.path.join(ROOT, "model", "ownership_table.json")) as handle:
-        return json.load(handle)["worst_six_keyframe_set"]
+# The slowest keyframe set measured on the RTL by scripts/rate_search.py over every set of one to six cameras, 40
+# landmarks each in the steady state, from both phases of ctrl_clk (commit ac03a2e): a single keyframe in each line,
+# tied with three others in the base and one in the final revision's line, measured on ECO 2's RTL.
+SLOWEST_SET = {False: [1], True: [9]}
+# The slowest sets of the same search on the RTL before each tile held three items and returned credits to the top,
+# when one busy tile stalled every tile's answers at the shared link head, among those as slow from either phase
+# (commit 54b0871, 123.98 in the base and 123.54 on ECO 2's RTL).
+STALLED_SET = {False: [3, 5, 6, 8, 9, 12], True: [3, 4, 5, 6, 8, 12]}
 
 
 def errors(revision=BASE):
@@ -1812,7 +1817,9 @@ def main(selected):
         ("repeat_apart", lambda revision: repeated("repeat_apart", [3, 11], 240, 1102, revision)),
         ("repeat_consecutive", lambda revision: repeated("repeat_consecutive", [6, 7, 8, 9, 10, 11], 240, 1103,
                                                          revision)),
-        ("repeat_worst", lambda revision: repeated("repeat_worst", worst_set(), 240, 1104, revision)),
+        ("repeat_worst", lambda revision: repeated("repeat_worst", SLOWEST_SET[weighs(revision)], 240, 1104, revision)),
+        ("repeat_stall", lambda revision: repeated_in_order("repeat_stall", STALLED_SET[weighs(revision)], 40, 1105,
+                                                            revision)),
         ("errors", errors),
         ("requests", requests),
         ("backpressure", backpressure),
