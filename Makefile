@@ -388,7 +388,7 @@ POWER_SCOPE = bushlark_scu_tb.dut
 # beat, as the bench prints them. The simulation stops at the window's end, so the readout that follows is
 # not checked here.
 POWER_WINDOW_FIRST = 327
-POWER_WINDOW_LAST = 87077
+POWER_WINDOW_LAST = 87881
 POWER_MODELS = $(ECO2_NETSIM_MODELS)
 POWER_START_OPTIONS = $(if $(filter random,$(POWER_START)),$(call SIMULATE_RANDOM_START,$(POWER_SEED),bushlark_scu))
 # The bench's half period is rounded to the simulator's 1 ps, upward for 1.111 ns (556 ps), so the window is

@@ -432,9 +432,9 @@ base tile's.
        landmark's first.
      - as final
    * - sustained workload (cycles per observation, target 96)
-     - 83.57
-     - 86.40
-     - 86.40
+     - 83.64
+     - 87.21
+     - 87.21
    * - point engine utilization, placed (target)
      - 47.3% (47%)
      - 56.1% (56%)

@@ -498,8 +498,14 @@ Throughput
 ~~~~~~~~~~
 
 The target is one observation per 96 cycles for landmarks seen by one to six keyframes. For six keyframes the point engine
-needs about 74 cycles per observation and the busiest tile at most 90 (the ownership table). One-observation landmarks need
-86 cycles of point-engine lane time per observation.
+needs about 74 cycles per observation, and the ownership table keeps the busiest tile's own work at 90 or fewer for every
+set repeated without end. One-observation landmarks need 86 cycles of point-engine lane time per observation. Neither
+count holds the links and the round trips between the point engine and the tiles, so the rate on a repeated set is
+measured on the RTL: ``scripts/rate_search.py`` runs ``tests/rate/rate_tb.sv`` in Verilator over every set of one to six of
+the 16 cameras, 40 landmarks of the set in a fixed order, and counts the cycles from the first beat of landmark 21 to that
+of landmark 40, once for each phase of ``ctrl_clk`` at which the stream can start. At commit ac03a2e no set exceeds 90.26
+cycles per observation in the base ({1}, {2}, {5} and {13}) or 92.11 in ECO 2 ({8} and {9}), and none of two or more
+cameras exceeds 87.12 ({3, 4, 11, 12}) or 88.83 ({3, 4, 8, 9, 11, 15}).
 
 In the final revision the weighting stage lies ahead of the lanes and has a lane of its own, so the work above is
 unchanged. A landmark of n observations takes 72n + 14 cycles on the lanes and 69n + 12 in the stage, which is faster by
@@ -513,10 +519,15 @@ for one keyframe, with the stage's own figure beside each.
 The estimate takes the stage and the lanes as overlapping perfectly. They do not quite, because nothing buffers between
 the stage and the landmark checks. An observation that the stage finishes while the observation registers are still full
 waits in the input registers, and the next one cannot enter the stage meanwhile. The final revision's rate against the
-base's therefore depends on the landmarks. In the bench runs of the table below it takes 0.5 to 3.7 cycles per
-observation more than the base on the same beats, within the target. The figures below are those
-that the top-level testbench prints as ``FIGURE cycles_per_observation`` in each revision's bench. The final revision's
-tests carry the prefix ``final_`` and differ from the base's only by a threshold of 1.0 written before the first beat.
+base's therefore depends on the landmarks. In the four bench runs of the table below whose beats are the same in both
+(``workload`` and the first three repeated sets) it takes 0.5 to 6.4 cycles per observation more than the base, within
+the target. The figures below are those that the top-level
+testbench prints as ``FIGURE cycles_per_observation`` in each revision's bench, on the RTL at commit 7c8d670. They count
+from the first beat to the readout's first beat, and so hold the fill and the last landmark's latency as well. The final
+revision's tests carry the prefix ``final_`` and differ from the base's only by a threshold of 1.0 written before the
+first beat, and ``repeat_worst`` takes each line's slowest set ({1} and {9}). ``repeat_stall`` (an extra run of the same
+bench) takes a set that ran at about 124 before each tile held three items: {3, 5, 6, 8, 9, 12} in the base and
+{3, 4, 5, 6, 8, 12} in the final revision's line, which gave 123.24 and 122.31 in the bench at commit 54b0871.
 
 .. list-table::
    :header-rows: 1
@@ -525,29 +536,32 @@ tests carry the prefix ``final_`` and differ from the base's only by a threshold
      - base (cycles per observation)
      - final
    * - ``workload``, sustained
-     - 83.57
-     - 86.40
+     - 83.64
+     - 87.21
    * - ``repeat_one``
      - 91.62
      - 92.09
    * - ``repeat_apart``
-     - 84.33
+     - 86.24
      - 88.06
    * - ``repeat_consecutive``
-     - 81.17
-     - 84.00
+     - 80.55
+     - 86.90
    * - ``repeat_worst``
-     - 92.11
-     - 93.08
+     - 91.62
+     - 93.21
+   * - ``repeat_stall``
+     - 83.67
+     - 85.78
 
 Size
 ~~~~
 
 Each tile has two FMA lanes (``TILE_LANES`` = 2). One lane cannot meet the rate: a landmark seen by six keyframes sends 21
 pairs of 108 FMAs and six camera terms of 36, 2,484 FMAs in all, which on four single-lane tiles take at least 621 cycles,
-or 103.5 cycles per observation, even with the work perfectly balanced. Two lanes per tile leave the busiest tile at 90
-cycles or fewer with the ownership table, and three lanes would add about 9,000 cells a tile, about 36,000 in all, for a
-rate that is already met. The tile synthesized to 10,885 cells with one lane, 17,644 with two and 26,602 with three.
+or 103.5 cycles per observation, even with the work perfectly balanced. Two lanes per tile leave the busiest tile's own
+work at 90 cycles or fewer with the ownership table, and no repeated set slower than 92.11 on the RTL (Throughput), and
+three lanes would add about 9,000 cells a tile, about 36,000 in all, for a rate that is already met. The tile synthesized to 10,885 cells with one lane, 17,644 with two and 26,602 with three.
 
 The specification's estimate of about 117,000 placed cells rests on the synthesized logic. The layout adds hold buffers,
 setup repair, slew repair and port buffers, and the clock trees, so the planned placed size is about 139,000 cells
@@ -1207,8 +1221,7 @@ latest register came 3 ps later, which the top balances against.
 RTL
 ~~~
 
-The grade takes ECO 1's RTL as it is, so its bench figures are ECO 1's (86.40 cycles per observation sustained and 93.08
-at most, ``runs/signoff_release.rst``), and the tile keeps an element's dependent updates six cycles apart with the
+The grade takes ECO 1's RTL as it is, so its bench figures are ECO 1's (Throughput), and the tile keeps an element's dependent updates six cycles apart with the
 accumulate-and-forward loop in its six stages. The starting point gives no reason for a change, since the Vt trial closes
 its failures. The loop's six stages on the released tile have +530.2 ps (addend select), -22.6 (alignment), -24.6
 (addition), -2.1 (leading zeros), +73.9 (normalization) and -23.7 ps (rounding), together +531 ps, so a dependent update
@@ -1257,8 +1270,8 @@ Power
 Power is measured on the whole hierarchy in the sustained workload (``make power-run``). The top's bench runs
 ``eco2_workload`` (``eco1_workload`` for ECO 1 and the grade, whose case files are the same) on the routed netlists of
 the top, the point engine and the four tiles, linked together, in four states from an unknown start. Every net's toggles
-over the observations' window, the rising edges of cycles 327 to 87,077 (86,750 cycles, 1,004 observations at 86.40
-cycles each), are read into the power analysis of the flat design with each level's extracted parasitics, in func mode
+over the observations' window, the rising edges of cycles 327 to 87,881 (87,554 cycles, 1,004 observations at 87.21
+cycles each; 327 to 87,077 before the tiles held three items), are read into the power analysis of the flat design with each level's extracted parasitics, in func mode
 at SS, TT and FF, each corner in a session of its own. Every pin is annotated from the simulation; the pins on ungated
 clock nets take their clock's activity, which the script holds to the simulated toggles within 1%. Each SRAM counts as
 the specification's 2.5 mW and is left out of the cells' figure, since its Liberty view charges 1.345 pJ on every clock
