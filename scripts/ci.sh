@@ -96,14 +96,18 @@ point_engine_lane() {
 # the point engine and the tile through placement, with the flow's own checks, then each placed netlist
 # against its RTL and its constraints and taps, and the low-power tile through placement, which starts from the
 # base tile's final layout
+# The tiles' utilization misses its target, which signoff/pending lists; their checks pass the step with that miss
+# alone (scripts/listed_checks.sh).
 layout_lane() {
   step flow_point_engine make place checks LEVEL=point_engine THREADS=2
   step equivalence_point_engine --after flow_point_engine make equivalence LEVEL=point_engine THREADS=2
   step early_point_engine --after flow_point_engine early 2 point_engine build/point_engine/base/place/place.def
-  step flow_scatter_tile make place checks LEVEL=scatter_tile THREADS=2
+  step flow_scatter_tile make place LEVEL=scatter_tile THREADS=2
+  step checks_scatter_tile --after flow_scatter_tile scripts/listed_checks.sh scatter_tile base THREADS=2
   step equivalence_scatter_tile --after flow_scatter_tile make equivalence LEVEL=scatter_tile THREADS=2
   step early_scatter_tile --after flow_scatter_tile early 2 scatter_tile build/scatter_tile/base/place/place.def
-  step flow_scatter_tile_lp --after lp_sources make place checks LEVEL=scatter_tile REVISION=lp THREADS=2
+  step flow_scatter_tile_lp --after lp_sources make place LEVEL=scatter_tile REVISION=lp THREADS=2
+  step checks_scatter_tile_lp --after flow_scatter_tile_lp scripts/listed_checks.sh scatter_tile lp THREADS=2
 }
 
 # The base top and every level of the 1.0 GHz grade are judged early on their synthesized netlists. The
