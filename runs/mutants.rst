@@ -627,3 +627,22 @@ top's 6, 9, 91, 98, 100 and 109. The top's survivor 14 is new: ``b_q[22:0] != 23
 ``fp32_fma`` (line 39), which swaps an infinite and a NaN multiplier. The top's workload carries no infinite or NaN
 operand, so no top bench run reaches it; the point engine's bench has special operands in its ``final_special`` case,
 but whether that case catches this mutant was not run. The survivor is listed, not argued.
+
+Three operand entries and the tile credits
+------------------------------------------
+
+The tile of three operand entries and the top's credits (commit ac03a2e) change the draws of the tile and the top. The
+release run of 7c8d670 (``build/signoff/LEVEL-base/mutants/mutants.csv``) gave the base tile 96.7% (29 of 30, controls
+20 of 20) and the base top 90.0% (27 of 30, controls 17 of 20). The tile's two survivors of a run at 0c27827 in the new
+ring logic, 25 (``after_full`` of entry 1 stuck at 0) and 95 (``write_full`` reading the wrong entry), change only when
+an entry is taken or freed; the credit bench (``tests/tile/tile_credit_tb.sv``, above) catches both, and the tile's only
+survivor is again ``command_busy`` stuck at 0 (now 12), argued above.
+
+The top's survivors are 6, 9, 95 (``product_element`` stuck at 1 in the enable of ``g_product[5]``, as 98 above), 97
+(``camera_start[0]`` inverted, as 100 above), 107 (``writes_determinant``, as 109 above) and a new one, 5:
+``item_landmark[3]`` of tile 0's issue pointer stuck at 0 (``issue_pointer.sv:192``). It corrupts the wrap bit of the
+landmark that the pointer holds or has requested, so the pointer can read as past the oldest landmark while it still
+waits for one of that landmark's items, and the landmark's slots can be released early. Twelve repeated sets on which
+tile 0 has the most work (432 cycles a landmark against at most 216 on another tile, 40 landmarks each in the base bench)
+passed on the mutated RTL with the same figures as the unmutated one, so no early release reached a slot that a later
+observation had taken. The survivor is listed, not argued, and no case that catches it was found.
