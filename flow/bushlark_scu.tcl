@@ -78,15 +78,16 @@ set clock_buffers {
   BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L
 }
-# In the final revision the tree is bounded to 20 ps of skew: unbounded, the top's own registers spread over 30.0 ps at
-# FF on the routed layout, over the plan's 30 ps, and bounded over 14.4 ps. ECO 1 keeps the final revision's tree.
-# The 1.0 GHz grade's tree is bounded to 20 ps as well, and its own registers are then brought 30 ps ahead on the
-# tree's estimate (flow/register_lead.tcl): the builder puts them at the partitions' latest register or after it, and
-# with the spares they came up to 13.8 ps over the plan's insertion delay at SS (runs/grade_1ghz.rst, the clock
+# Every revision's tree is bounded to 20 ps of skew, and the top's own registers are then brought ahead on the tree's
+# estimate (flow/register_lead.tcl), since the builder puts them at the partitions' latest register or after it. With
+# the tiles of three entries the base's unbounded tree clocked tiles 0 and 2 53 ps before tiles 1 and 3 (every sink
+# within 70.9 ps at SS against 55), and the final revision's bounded tree without a lead put the top's registers at up
+# to 241.2 ps at FF against 240 (runs/rate.rst). The 900 MHz tops lead by 20 ps. The 1.0 GHz grade leads by 30: with
+# the spares its registers came up to 13.8 ps over the plan's insertion delay at SS (runs/grade_1ghz.rst, the clock
 # targets with spares, trials T9-1 to T9-8).
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
-  {*}[dict get {base {} final {-max_skew 20} eco1 {-max_skew 20} 1ghz {-max_skew 20} eco2 {-max_skew 20} lp {-max_skew 20}} $::env(REVISION)]]
-set register_lead [expr {$grade ? 30.0 : 0}]
+  -max_skew 20]
+set register_lead [expr {$grade ? 30.0 : 20.0}]
 set register_lead_tolerance 5.0
 set lead_clock_ports {clk}
 # The grade's clock gates are held in place while the tree is built: with the spares, the builder moved two of the
