@@ -81,3 +81,47 @@ The harness's figures and the bench's differ: the harness counts the steady stat
 the bench counts from the first beat to the readout's first beat, so it adds the last landmark's latency and the fill.
 A set therefore reads up to about 2.5 cycles per observation more in the bench, and the bench's limit of 96 holds for
 that figure.
+
+Clock targets of the new tops
+-----------------------------
+
+In the release run of 7c8d670 every level of the base and final revisions gave SIGNOFF PASS, but ``make clock-tree``
+failed on both. The base top's tree, which was not bounded, reached the clock pins of tiles 0 and 2 at 139.0 ps and
+those of tiles 1 and 3 at 192.4 ps at SS, so the tiles' registers spread from 310.8 to 381.7 ps and every ``core_clk``
+sink lay within 70.9 ps at SS (55) and 49.2 ps at FF (45). The final top's tree, bounded to 20 ps, put its own registers
+at up to 241.2 ps at FF (240), since the builder balances them to the partitions' latest register. Commit cee9edf bounds
+every top's tree and brings the 900 MHz tops' own registers 20 ps ahead on the tree's estimate, as the grade's are by 30.
+The trials below were laid out in the working build and timed by ``scripts/clock_tree.tcl`` on the flow's own extraction
+of the top, with the partitions' runs of the release run; none of these tops has a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - settings
+     - every sink, SS / FF (55 / 45)
+     - top's registers at SS (380)
+   * - base, release run (sign-off parasitics)
+     - unbounded, no lead
+     - 70.9 / 49.2 ps
+     - 345.7 to 376.6 ps
+   * - base, release run's layout (flow extraction)
+     - unbounded, no lead
+     - 68.0 / 46.9 ps
+     - 346.3 to 373.4 ps
+   * - base
+     - bounded to 20 ps, no lead
+     - 48.2 / 34.7 ps
+     - 368.2 to 390.2 ps, and up to 247.2 ps at FF (240)
+   * - base
+     - bounded to 20 ps, 20 ps lead
+     - 33.7 / 30.4 ps
+     - 346.9 to 369.5 ps; flow setup +37.6 ps, hold +11.4 ps
+   * - final, release run (sign-off parasitics)
+     - bounded to 20 ps, no lead
+     - 31.0 / 25.3 ps
+     - 357.1 to 378.1 ps, and up to 241.2 ps at FF (240)
+   * - final
+     - bounded to 20 ps, 20 ps lead
+     - 45.8 / 32.9 ps
+     - 323.3 to 345.6 ps, 200.3 to 216.3 ps at FF
