@@ -355,16 +355,16 @@ Chain inputs and outputs are numbered in the interface manual.
      - base
      - final
      - ECO 1
-   * - 2:0
+   * - 0, 2
      - top
-     - 1,131
-     - 1,155
-     - 1,155
-   * - 3
-     - top
-     - 1,131
-     - 1,155
+     - 1,133
      - 1,157
+     - 1,157
+   * - 1, 3
+     - top
+     - 1,133
+     - 1,157
+     - 1,158
    * - 4, 6
      - point engine
      - 2,054
@@ -375,15 +375,20 @@ Chain inputs and outputs are numbered in the interface manual.
      - 2,055
      - 2,289
      - 2,289
-   * - 11:8, 15:12, 19:16, 23:20
+   * - 8, 12, 16, 20
      - tiles 0 to 3
-     - 1,126
-     - 1,126
-     - 1,126
+     - 1,417
+     - 1,417
+     - 1,417
+   * - 11:9, 15:13, 19:17, 23:21
+     - tiles 0 to 3
+     - 1,418
+     - 1,418
+     - 1,418
 
 The lengths are those that ``make scan-check`` traced through each level's routed netlist, from ``scan_in`` to
-``scan_out``, before it shifted a pattern through every chain. ECO 1 adds its two clear registers to top chain 3. The
-longest chain sets the shift, so loading every chain at the 100 MHz scan clock takes 2,055 cycles (20.55 us) in the base
+``scan_out``, before it shifted a pattern through every chain, in the release run of commit 7c8d670. ECO 1 adds its two
+clear registers to the top's chains. The longest chain sets the shift, so loading every chain at the 100 MHz scan clock takes 2,055 cycles (20.55 us) in the base
 revision and 2,289 cycles (22.89 us) in the final revision and ECO 1.
 
 Revisions

@@ -783,10 +783,10 @@ stage). Its 6,005 um2 of cells give 56.04%, which the script prints as 56.0%, on
 checked by the same script (``make checks``), which fails when it lies more than 2 points from the revision's target.
 Each outline adds a 0.54 um margin on every side for the partition's rails and pins.
 
-The tile's third operand entry (Pair scheduler) brings its cells to 3,583 um2 over the 5,635 um2 of its core less its
-macros, 63.6% (``make checks`` on the placed base tile at commit 0c27827), which misses the 54% target.
-The tile's outline cannot grow, since the block's outline, the point engine's and the channels are fixed, so the miss
-stays open (``signoff/pending``).
+The tile's third operand entry (Pair scheduler) brings its cells to 3,579 um2 over the 5,635 um2 of its core less its
+macros, 63.5% (``make checks`` on the placed base tile in the release run of commit 7c8d670; 63.6% in the grade), which
+misses the 54% target. The tile's outline cannot grow, since the block's outline, the point engine's and the channels are
+fixed, so the miss stays open (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1

@@ -40,7 +40,7 @@ Mends tried
        tile starts the next one, and a camera term's 18 cycles cannot hide the point engine's round trip
    * - 780e8bb, 0c27827
      - the same credit with three operand entries in each tile
-     - bench: ``repeat_busy`` 85.32 (base), 84.75 (ECO 2); sustained 83.67 and 87.15. Base tile 63.6% utilization
+     - bench: ``repeat_busy`` 85.32 (base), 84.75 (ECO 2); sustained 83.67 and 87.15. Base tile 63.6% utilization (63.5% at ac03a2e)
        against 54%. With one request on the way a tile takes one item a round trip, which camera terms outrun: 40
        landmarks of {0, 6, 7, 14, 15} gave 96.84 in the bench (94.40 in the harness's steady state), against 92.68
        before the mend
