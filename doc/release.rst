@@ -17,20 +17,19 @@ at which ``make cell-kinds`` fails. The base, final and ECO 1 revisions came out
 ECO 2; the grade's clock-tree stage now takes the three steps of the plan's section Clock trees with spares, and this
 run meets them. Release 1.2's grade, without spares, stays buildable from its commit e1cc785.
 
-Release 1.4, not complete
--------------------------
+Release 1.4, not made
+---------------------
 
-Release 1.4 is to add the low-power revision (``REVISION=lp``): ECO 2's function with the FMA lanes' pipeline stages
-behind clock gates, laid out anew at 1.000 ns (plan, Low-power revision). Its three levels gave SIGNOFF PASS in the
-working build at commit e03beca and in a release run of that commit; its own checks passed (scan shift, four-state
-reset, flat timing, ECO 2's proof and bench wrapper, spares, cell kinds) but the clock targets, which the release run
-misses widely (every sink within 69.3 ps at SS against 55); its power target is missed (37.25 mW of cells at TT, 83.8%
-of the grade's against 80%). Both stand in ``signoff/pending`` (``runs/lp.rst``). The
-power of ECO 1, the grade and ECO 2 measured in the sustained workload (``make power-run``) replaces the propagated
-figures of ``make power-corners``. The release run of e03beca on a fresh clone with an empty build folder gave SIGNOFF PASS
-at all 16 levels and every own check of the five earlier revisions with release 1.3's figures, and exited 2 on the
-low-power revision's clock targets (``runs/signoff_release.rst``); ``make handoff`` with the low-power views has not
-been run on it, so release 1.4 names no commit yet.
+Release 1.4 is to carry the low-power revision (``REVISION=lp``) and the mend of the rate on repeated keyframe sets in
+every revision: each tile holds three items and returns a credit to the top when it frees an entry, so that one busy
+tile no longer stalls every tile's answers at the shared link head (plan, Pair scheduler; ``runs/rate.rst``). The mend
+changes the tile and the top of every revision, so every level was laid out again, ECO 1 and ECO 2 from their own RTL
+rather than by edits of the earlier tops. The release run of commit 7c8d670 on a fresh clone with an empty build
+folder (``runs/signoff_release.rst``) gave SIGNOFF PASS at every level of the base, final and ECO 1 revisions, whose
+scan, reset and flat-timing checks passed, but their clock targets failed, and the tiles' utilization misses its target
+in every revision (63.5% against 54%). Commit cee9edf changes the tops' tree settings after trials that met the base's
+and the final's clock targets, and has no sign-off run. The low-power revision's power target stays missed. These stand
+in ``signoff/pending``, so release 1.4 names no commit.
 
 Delivered
 ---------

@@ -1,32 +1,32 @@
 name,figure,value
-bushlark_scu-base,bench_cycles_per_observation,83.57
-bushlark_scu-base,cell_area_um2,3587.74
+bushlark_scu-base,bench_cycles_per_observation,83.64
+bushlark_scu-base,cell_area_um2,3652.95
 bushlark_scu-base,core_area_um2,61678.8
 bushlark_scu-base,die_area_um2,62253.7
 bushlark_scu-base,excepted_endpoints,8
 bushlark_scu-base,exceptions,8
-bushlark_scu-base,hold_slack_ns,0.011134
+bushlark_scu-base,hold_slack_ns,0.009406
 bushlark_scu-base,max_delays_ns,1.111
 bushlark_scu-base,period_ns,1.111
-bushlark_scu-base,power_mw,115.931
-bushlark_scu-base,setup_slack_ns,0.059971
-bushlark_scu-base,synth_cells,13079
-bushlark_scu-base,timed_endpoints,21418
-bushlark_scu-base,wire_length_um,309748
-bushlark_scu-eco1,bench_cycles_per_observation,86.4
-bushlark_scu-eco1,cell_area_um2,3764.09
+bushlark_scu-base,power_mw,115.874
+bushlark_scu-base,setup_slack_ns,0.071633
+bushlark_scu-base,synth_cells,12934
+bushlark_scu-base,timed_endpoints,21450
+bushlark_scu-base,wire_length_um,319397
+bushlark_scu-eco1,bench_cycles_per_observation,87.21
+bushlark_scu-eco1,cell_area_um2,3916.03
 bushlark_scu-eco1,core_area_um2,61678.8
 bushlark_scu-eco1,die_area_um2,62253.7
 bushlark_scu-eco1,excepted_endpoints,8
 bushlark_scu-eco1,exceptions,8
-bushlark_scu-eco1,hold_slack_ns,0.010447
+bushlark_scu-eco1,hold_slack_ns,0.010293
 bushlark_scu-eco1,max_delays_ns,1.111
 bushlark_scu-eco1,period_ns,1.111
-bushlark_scu-eco1,power_mw,117.91
-bushlark_scu-eco1,setup_slack_ns,0.072122
-bushlark_scu-eco1,synth_cells,13611
-bushlark_scu-eco1,timed_endpoints,21934
-bushlark_scu-eco1,wire_length_um,329838
+bushlark_scu-eco1,power_mw,117.902
+bushlark_scu-eco1,setup_slack_ns,0.073147
+bushlark_scu-eco1,synth_cells,13209
+bushlark_scu-eco1,timed_endpoints,21966
+bushlark_scu-eco1,wire_length_um,342190
 bushlark_scu-eco2,bench_cycles_per_observation,86.4
 bushlark_scu-eco2,cell_area_um2,3907.78
 bushlark_scu-eco2,core_area_um2,61678.8
@@ -41,20 +41,20 @@ bushlark_scu-eco2,setup_slack_ns,0.037943
 bushlark_scu-eco2,synth_cells,13231
 bushlark_scu-eco2,timed_endpoints,22072
 bushlark_scu-eco2,wire_length_um,319699
-bushlark_scu-final,bench_cycles_per_observation,86.4
-bushlark_scu-final,cell_area_um2,3755.34
+bushlark_scu-final,bench_cycles_per_observation,87.21
+bushlark_scu-final,cell_area_um2,3822.19
 bushlark_scu-final,core_area_um2,61678.8
 bushlark_scu-final,die_area_um2,62253.7
 bushlark_scu-final,excepted_endpoints,8
 bushlark_scu-final,exceptions,8
-bushlark_scu-final,hold_slack_ns,0.010447
+bushlark_scu-final,hold_slack_ns,0.010904
 bushlark_scu-final,max_delays_ns,1.111
 bushlark_scu-final,period_ns,1.111
-bushlark_scu-final,power_mw,117.908
-bushlark_scu-final,setup_slack_ns,0.086333
-bushlark_scu-final,synth_cells,13274
-bushlark_scu-final,timed_endpoints,21926
-bushlark_scu-final,wire_length_um,328658
+bushlark_scu-final,power_mw,117.854
+bushlark_scu-final,setup_slack_ns,0.076861
+bushlark_scu-final,synth_cells,13507
+bushlark_scu-final,timed_endpoints,21958
+bushlark_scu-final,wire_length_um,338234
 bushlark_scu_1ghz,bench_cycles_per_observation,86.4
 bushlark_scu_1ghz,cell_area_um2,3907.78
 bushlark_scu_1ghz,core_area_um2,61678.8
@@ -133,18 +133,18 @@ point_engine_lp,setup_slack_ns,0.027283
 point_engine_lp,synth_cells,33812
 point_engine_lp,timed_endpoints,39122
 point_engine_lp,wire_length_um,318218
-scatter_tile-base,cell_area_um2,3351.66
+scatter_tile-base,cell_area_um2,3851.38
 scatter_tile-base,core_area_um2,7742.07
 scatter_tile-base,die_area_um2,7935.28
 scatter_tile-base,excepted_endpoints,0
 scatter_tile-base,exceptions,4
-scatter_tile-base,hold_slack_ns,0.009571
+scatter_tile-base,hold_slack_ns,0.007176
 scatter_tile-base,period_ns,1.111
-scatter_tile-base,power_mw,21.1826
-scatter_tile-base,setup_slack_ns,0.086495
-scatter_tile-base,synth_cells,17391
-scatter_tile-base,timed_endpoints,18660
-scatter_tile-base,wire_length_um,142213
+scatter_tile-base,power_mw,21.1077
+scatter_tile-base,setup_slack_ns,0.088219
+scatter_tile-base,synth_cells,18829
+scatter_tile-base,timed_endpoints,23342
+scatter_tile-base,wire_length_um,156552
 scatter_tile_1ghz,cell_area_um2,3358.44
 scatter_tile_1ghz,core_area_um2,7742.07
 scatter_tile_1ghz,die_area_um2,7935.28

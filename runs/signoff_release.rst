@@ -349,3 +349,44 @@ tile step on a start layout that the base revision's call could not make from an
    SIGNOFF PASS point_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bushlark_scu_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
    FAIL clock func SS: core_clk top, core_clk u_point_engine, core_clk u_tile1, core_clk u_tile3, core_clk all over the limits
+
+Release 1.4: run of 7c8d670
+---------------------------
+
+The tiles of three operand entries, the top's credits and ECO 1 and ECO 2 laid out from their RTL change every level. A
+fresh clone of commit ac03a2e with an empty build folder and the lock beside it built every level's layout at four
+threads (``make final views`` for each level, three chains side by side, the base's partitions first); the layouts came
+out byte for byte as the working build's at the same commit. The clone then moved to commit 7c8d670, whose changes are
+the bench cases, the top's extra bench run, the tiles' credit bench and documents, so that nothing was laid out again,
+and ran::
+
+    make signoff THREADS=4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS point_engine-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco1: 31 passed; not applicable: antenna, rebuilt, record
+
+The base tile's final netlist is EQUIVALENT to the RTL by the flow's equivalence check, as its six retimed bits ask.
+The own checks of the base, final and ECO 1 revisions: scan shift through all 24 chains (SCAN PASS at every level),
+four-state reset on the RTL, the synthesized and the final netlists (12 runs each, RESET PASS), flat timing (base +46.7
+ps setup at SS and +8.9 ps hold at FF, final and ECO 1 +60.2 and +8.8 ps) passed. ``make checks`` failed on the tiles'
+utilization, 63.5% against 54% (listed in ``signoff/pending``). The clock targets failed:
+
+.. code-block:: text
+
+   base  clock func SS core_clk all: 35348 sinks, latency 310.8 to 381.7 ps, skew 70.9 ps (limits 400.0 and 55.0 ps) FAIL
+   base  clock func SS core_clk pin u_tile0/clk: arrival 139.0 ps
+   base  clock func SS core_clk pin u_tile1/clk: arrival 192.4 ps
+   final clock func FF core_clk top: 4527 sinks, latency 225.3 to 241.2 ps, skew 15.8 ps (limits 240.0 and 30.0 ps) FAIL
+   eco1  clock func SS core_clk top: 4527 sinks, latency 375.4 to 404.6 ps, skew 29.1 ps (limits 380.0 and 35.0 ps) FAIL
+   eco1  clock func SS ctrl_clk top: 107 sinks, latency 436.6 to 439.9 ps, skew 3.2 ps (limits 410.0 and 15.0 ps) FAIL
+
+Their causes and the trials of commit cee9edf's tree settings are in ``runs/rate.rst``. ``--record`` rewrote the rows of
+``runs/signoff.csv`` for every level that it signed off. CI on a fresh clone of ef76a64 with an empty HOME
+(``.ci/run``), beside the release run, passed 37 steps, 0 failed, in 2,247 s; the first CI run, of 7c8d670, failed its
+tile step on the utilization miss, which scripts/listed_checks.sh now passes as the listed miss alone.
