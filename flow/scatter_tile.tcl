@@ -67,7 +67,9 @@ set macro_clock_balance $grade
 # buffered wires changed by -4.8 to +8.1 ps, so the SRAM pins aim 12 ps after the estimated mean.
 set macro_clock_offset 12.0
 set macro_clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set design_repair_options {}
+# The grade's tiles repair slew with 20% in hand, as the point engine's do: with the third operand entry the scan enable
+# of the grade's tile reached 342 ps at SS at a clock gate's SE pin against 320 (release run of 7c8d670).
+set design_repair_options [expr {$grade ? "-slew_margin 20" : ""}]
 set repair_after_hold 0
 set clock_balance {}
 set setup_margin 20
