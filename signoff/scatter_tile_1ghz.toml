@@ -64,3 +64,7 @@ plusargs = [
   "+camera_percent=30 +round_trip=12 +jitter=6 +operations=150 +seed=3",
   "+camera_percent=20 +round_trip=60 +jitter=9 +operations=90 +seed=4"
 ]
+
+[[retimed]]
+registers = ["g_lane[0].u_lane.u_fma.product_2[46]", "g_lane[0].u_lane.u_fma.product_2[47]", "g_lane[1].u_lane.u_fma.product_2[46]", "g_lane[1].u_lane.u_fma.product_2[47]"]
+reason = "synthesis finds bit 46 of the lanes' last partial-product row constant and drops it, and bits 47:46 of the product registers that follow it then take next states that differ from the RTL's only in register states that are never reached, which this comparison cannot pair; make signoff proves the final netlist equal to the RTL with the flow's equivalence check"
