@@ -378,7 +378,7 @@ With ``test_mode`` high the control domain runs on ``clk``, and the counter clea
 Saturating OBS_COUNT (ECO 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 2 is a change of the 1.0 GHz grade, made in metal alone on its routed layout. Its behaviour is that of ECO 1 except
+ECO 2 is a change of the 1.0 GHz grade. Its behaviour is that of ECO 1 except
 the following:
 
 * OBS_COUNT stops at 0xFFFFFFFF, as FRAME_ERRORS stops at 65535 and each ERRORS field at 255. An event at an edge where
