@@ -390,3 +390,16 @@ Their causes and the trials of commit cee9edf's tree settings are in ``runs/rate
 ``runs/signoff.csv`` for every level that it signed off. CI on a fresh clone of ef76a64 with an empty HOME
 (``.ci/run``), beside the release run, passed 37 steps, 0 failed, in 2,247 s; the first CI run, of 7c8d670, failed its
 tile step on the utilization miss, which scripts/listed_checks.sh now passes as the listed miss alone.
+
+The grade's tile then failed at 7c8d670 (``SIGNOFF FAIL scatter_tile_1ghz``): the scan enable reached 342 ps at SS at a
+clock gate's SE pin (20 pins over 320 ps, ``electrical``), since the tile has a quarter more registers, and its final
+netlist failed the rtl comparison on product_2[47:46] of both lanes, which the grade tile's sign-off file had stopped
+listing when a netlist of 0c27827 passed without them. The run was stopped there. Commit ef3a9ab repairs the grade
+tiles' slew with 20% in hand, as the point engine's, and 0810bae lists the four bits. The clone moved to 0810bae, whose other changes since 7c8d670 are the tops' tree settings (cee9edf, which leave
+the grade's, ECO 2's and the low-power tops' arguments as they were) and documents; the grade's and the low-power tiles
+and the tops of the three revisions that follow were laid out again there, and::
+
+    make signoff THREADS=4 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record SIGNOFF_REVISIONS="1ghz eco2 lp"
+
+signed them off in turn.
+
