@@ -403,3 +403,19 @@ and the tops of the three revisions that follow were laid out again there, and::
 
 signed them off in turn.
 
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The grade tile's final netlist is EQUIVALENT to the RTL by the flow's equivalence check. The grade's scan shift, reset
+(12 runs) and flat timing (+38.9 ps setup at SS, +7.7 ps hold at FF) passed; its clock targets were met at FF but
+missed at SS, where each tile's registers spread over 24.0 ps (20) and every sink over 55.7 ps (55):
+
+.. code-block:: text
+
+   clock func SS core_clk u_tile0: 5718 sinks, latency 344.1 to 368.1 ps, skew 24.0 ps (limits 400.0 and 20.0 ps) FAIL
+   clock func SS core_clk all: 36702 sinks, latency 330.7 to 386.4 ps, skew 55.7 ps (limits 400.0 and 55.0 ps) FAIL
+   clock func FF core_clk all: 36702 sinks, latency 205.2 to 243.6 ps, skew 38.4 ps (limits 255.0 and 45.0 ps) PASS
