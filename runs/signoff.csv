@@ -27,20 +27,20 @@ bushlark_scu-eco1,setup_slack_ns,0.073147
 bushlark_scu-eco1,synth_cells,13209
 bushlark_scu-eco1,timed_endpoints,21966
 bushlark_scu-eco1,wire_length_um,342190
-bushlark_scu-eco2,bench_cycles_per_observation,86.4
-bushlark_scu-eco2,cell_area_um2,3907.78
+bushlark_scu-eco2,bench_cycles_per_observation,87.21
+bushlark_scu-eco2,cell_area_um2,3832.8
 bushlark_scu-eco2,core_area_um2,61678.8
 bushlark_scu-eco2,die_area_um2,62253.7
 bushlark_scu-eco2,excepted_endpoints,8
 bushlark_scu-eco2,exceptions,8
-bushlark_scu-eco2,hold_slack_ns,0.008654
+bushlark_scu-eco2,hold_slack_ns,0.009436
 bushlark_scu-eco2,max_delays_ns,1
 bushlark_scu-eco2,period_ns,1
-bushlark_scu-eco2,power_mw,127.027
-bushlark_scu-eco2,setup_slack_ns,0.037943
-bushlark_scu-eco2,synth_cells,13231
-bushlark_scu-eco2,timed_endpoints,22072
-bushlark_scu-eco2,wire_length_um,319699
+bushlark_scu-eco2,power_mw,128.434
+bushlark_scu-eco2,setup_slack_ns,0.055386
+bushlark_scu-eco2,synth_cells,13219
+bushlark_scu-eco2,timed_endpoints,22094
+bushlark_scu-eco2,wire_length_um,321756
 bushlark_scu-final,bench_cycles_per_observation,87.21
 bushlark_scu-final,cell_area_um2,3822.19
 bushlark_scu-final,core_area_um2,61678.8
@@ -55,35 +55,35 @@ bushlark_scu-final,setup_slack_ns,0.076861
 bushlark_scu-final,synth_cells,13507
 bushlark_scu-final,timed_endpoints,21958
 bushlark_scu-final,wire_length_um,338234
-bushlark_scu_1ghz,bench_cycles_per_observation,86.4
-bushlark_scu_1ghz,cell_area_um2,3907.78
+bushlark_scu_1ghz,bench_cycles_per_observation,87.21
+bushlark_scu_1ghz,cell_area_um2,4024.36
 bushlark_scu_1ghz,core_area_um2,61678.8
 bushlark_scu_1ghz,die_area_um2,62253.7
 bushlark_scu_1ghz,excepted_endpoints,8
 bushlark_scu_1ghz,exceptions,8
-bushlark_scu_1ghz,hold_slack_ns,0.008654
+bushlark_scu_1ghz,hold_slack_ns,0.008883
 bushlark_scu_1ghz,max_delays_ns,1
 bushlark_scu_1ghz,period_ns,1
-bushlark_scu_1ghz,power_mw,127.026
-bushlark_scu_1ghz,setup_slack_ns,0.050505
-bushlark_scu_1ghz,synth_cells,13255
-bushlark_scu_1ghz,timed_endpoints,22070
-bushlark_scu_1ghz,wire_length_um,319011
-bushlark_scu_lp,bench_cycles_per_observation,86.4
-bushlark_scu_lp,cell_area_um2,3788.7
-bushlark_scu_lp,cells_power_mw,7.26911
+bushlark_scu_1ghz,power_mw,128.351
+bushlark_scu_1ghz,setup_slack_ns,0.060397
+bushlark_scu_1ghz,synth_cells,13188
+bushlark_scu_1ghz,timed_endpoints,22130
+bushlark_scu_1ghz,wire_length_um,332105
+bushlark_scu_lp,bench_cycles_per_observation,87.21
+bushlark_scu_lp,cell_area_um2,3735.47
+bushlark_scu_lp,cells_power_mw,7.24058
 bushlark_scu_lp,core_area_um2,61678.8
 bushlark_scu_lp,die_area_um2,62253.7
 bushlark_scu_lp,excepted_endpoints,8
 bushlark_scu_lp,exceptions,8
-bushlark_scu_lp,hold_slack_ns,0.005921
+bushlark_scu_lp,hold_slack_ns,0.009379
 bushlark_scu_lp,max_delays_ns,1
 bushlark_scu_lp,period_ns,1
-bushlark_scu_lp,power_mw,120.785
-bushlark_scu_lp,setup_slack_ns,0.036988
-bushlark_scu_lp,synth_cells,13231
-bushlark_scu_lp,timed_endpoints,22070
-bushlark_scu_lp,wire_length_um,316764
+bushlark_scu_lp,power_mw,122.92
+bushlark_scu_lp,setup_slack_ns,0.014088
+bushlark_scu_lp,synth_cells,13219
+bushlark_scu_lp,timed_endpoints,22102
+bushlark_scu_lp,wire_length_um,322518
 point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9
@@ -145,28 +145,28 @@ scatter_tile-base,setup_slack_ns,0.088219
 scatter_tile-base,synth_cells,18829
 scatter_tile-base,timed_endpoints,23342
 scatter_tile-base,wire_length_um,156552
-scatter_tile_1ghz,cell_area_um2,3358.44
+scatter_tile_1ghz,cell_area_um2,3945.92
 scatter_tile_1ghz,core_area_um2,7742.07
 scatter_tile_1ghz,die_area_um2,7935.28
 scatter_tile_1ghz,excepted_endpoints,0
 scatter_tile_1ghz,exceptions,4
-scatter_tile_1ghz,hold_slack_ns,0.010104
+scatter_tile_1ghz,hold_slack_ns,0.009728
 scatter_tile_1ghz,period_ns,1
-scatter_tile_1ghz,power_mw,22.4633
-scatter_tile_1ghz,setup_slack_ns,0.073244
-scatter_tile_1ghz,synth_cells,17460
-scatter_tile_1ghz,timed_endpoints,18724
-scatter_tile_1ghz,wire_length_um,144876
-scatter_tile_lp,cell_area_um2,3378.3
-scatter_tile_lp,cells_power_mw,5.25455
+scatter_tile_1ghz,power_mw,22.8711
+scatter_tile_1ghz,setup_slack_ns,0.070164
+scatter_tile_1ghz,synth_cells,18962
+scatter_tile_1ghz,timed_endpoints,23430
+scatter_tile_1ghz,wire_length_um,165632
+scatter_tile_lp,cell_area_um2,3936.75
+scatter_tile_lp,cells_power_mw,5.78832
 scatter_tile_lp,core_area_um2,7742.07
 scatter_tile_lp,die_area_um2,7935.28
 scatter_tile_lp,excepted_endpoints,0
 scatter_tile_lp,exceptions,4
-scatter_tile_lp,hold_slack_ns,0.009637
+scatter_tile_lp,hold_slack_ns,0.009374
 scatter_tile_lp,period_ns,1
-scatter_tile_lp,power_mw,21.2705
-scatter_tile_lp,setup_slack_ns,0.02694
-scatter_tile_lp,synth_cells,17211
-scatter_tile_lp,timed_endpoints,18768
-scatter_tile_lp,wire_length_um,143050
+scatter_tile_lp,power_mw,21.8113
+scatter_tile_lp,setup_slack_ns,0.028347
+scatter_tile_lp,synth_cells,18653
+scatter_tile_lp,timed_endpoints,23466
+scatter_tile_lp,wire_length_um,165733

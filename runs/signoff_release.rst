@@ -419,3 +419,8 @@ missed at SS, where each tile's registers spread over 24.0 ps (20) and every sin
    clock func SS core_clk u_tile0: 5718 sinks, latency 344.1 to 368.1 ps, skew 24.0 ps (limits 400.0 and 20.0 ps) FAIL
    clock func SS core_clk all: 36702 sinks, latency 330.7 to 386.4 ps, skew 55.7 ps (limits 400.0 and 55.0 ps) FAIL
    clock func FF core_clk all: 36702 sinks, latency 205.2 to 243.6 ps, skew 38.4 ps (limits 255.0 and 45.0 ps) PASS
+
+``SIGNOFF PASS bushlark_scu-eco2: 31 passed; not applicable: antenna, rebuilt, record``, with its five planted faults
+caught. ECO 2's scan shift, reset (12 runs), flat timing (+37.3 ps setup at SS, +7.7 ps hold at FF), proof (FORMAL PASS)
+and bench wrapper at the counter's maximum on the RTL, the synthesized and the final netlists (SATURATION PASS on each)
+passed; its clock targets were missed at SS as the grade's, and at FF every sink spread over 46.2 ps (45).
