@@ -424,3 +424,7 @@ missed at SS, where each tile's registers spread over 24.0 ps (20) and every sin
 caught. ECO 2's scan shift, reset (12 runs), flat timing (+37.3 ps setup at SS, +7.7 ps hold at FF), proof (FORMAL PASS)
 and bench wrapper at the counter's maximum on the RTL, the synthesized and the final netlists (SATURATION PASS on each)
 passed; its clock targets were missed at SS as the grade's, and at FF every sink spread over 46.2 ps (45).
+
+CI on a fresh clone of 601092b with an empty HOME (``.ci/run``), beside the second part of the run, passed 37 steps, 0
+failed, in 1,673 s.
+
