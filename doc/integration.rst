@@ -521,19 +521,22 @@ their pipeline stages through clock gates only while a stage holds an operation.
 
 * The LEF view equals the base's in outline and pins (``make handoff``), so the floorplan and the chip's routing are
   unchanged; the GDS, netlist, Liberty and SPEF are its own (``build/handoff/lp/``) and replace the grade's.
-* Its func power at TT in the sustained workload is 74.75 mW with the SRAMs (37.25 mW in cells), against the
-  grade's 81.97 mW; the table under Power gives every corner.
+* Its func power at TT in the sustained workload was 74.75 mW with the SRAMs (37.25 mW in cells) on the layouts of
+  commit e03beca, before the tiles held three items, against the grade's 81.97 mW; the table under Power gives every
+  corner. It was not measured again on the current layouts.
+* In func mode ``scan_out[15]`` and ``scan_out[23]`` come up to 9.0 ps after their 500 ps output budget at SS (flat
+  timing of the release run of 0810bae, listed open); they carry no function in that mode.
 * The current steps more than the grade's between idle and busy: the tiles' gated lanes draw about 11 mW of the cells'
   power while they run about half the cycles, so when all eight lanes start from idle the block's current rises by up to
   about 20 mW (about 5 mW a tile) within the eight cycles that a lane takes to fill; the grade's lanes draw much of that
   while idle. This is an estimate from the measurement's figures, not a simulation with delays.
-* Clock insertion delay at SS, as the release run built it: the top's ``core_clk`` registers 332.2 to 368.3 ps, the
-  point engine's 361.3 to 397.7 ps, the tiles' 374.0 to 401.4 ps, ``ctrl_clk`` 342.2 to 345.9 ps; at FF every
-  ``core_clk`` sink lies within 209.2 to 263.3 ps. These miss the plan's targets (every sink within 55 ps at SS and 45 ps
-  at FF, the partitions' latest at 390 and 400 ps), which is listed open; the chip's clock must allow for them.
-* Vt mix: SLVT on 153 of the top's 26,420 cells (0.6%) and none in the partitions; hold at FF is +4.9 ps inside the
+* Clock insertion delay at SS, as the release run of 0810bae built it: the top's ``core_clk`` registers 332.5 to 344.5
+  ps, the point engine's 334.2 to 370.5 ps, the tiles' 331.3 to 380.1 ps, ``ctrl_clk`` 344.0 to 350.6 ps; at FF every
+  ``core_clk`` sink lies within 201.8 to 248.7 ps. Each tile's registers spread over 33.9 ps at SS against the plan's 20,
+  and every sink over 46.8 ps at FF against 45, which is listed open; the chip's clock must allow for them.
+* Vt mix: SLVT on 667 of the top's 26,315 cells (2.5%) and none in the partitions; hold at FF is +4.9 ps inside the
   point engine, flat as alone.
-* Static IR drop: 1.46% at the top, 0.19% in the point engine and 0.15% in a tile at the sign-off's power.
+* Static IR drop: 1.46% at the top, 0.19% in the point engine and 0.12% in a tile at the sign-off's power.
 
 Views
 -----

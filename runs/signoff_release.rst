@@ -428,3 +428,23 @@ passed; its clock targets were missed at SS as the grade's, and at FF every sink
 CI on a fresh clone of 601092b with an empty HOME (``.ci/run``), beside the second part of the run, passed 37 steps, 0
 failed, in 1,673 s.
 
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS point_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The low-power revision's scan shift, reset (12 runs), proof (FORMAL PASS) and bench wrapper (SATURATION PASS on the
+RTL, the synthesized and the final netlists) passed. Flat timing missed setup at SS on two paths in func mode, from the
+last scan register of tiles 1 and 3, whose clocks come at 393.9 ps, to their ``scan_out`` ports:
+
+.. code-block:: text
+
+   scan_out[15] (output)                 806.66  815.65   -8.99 (VIOLATED)
+   scan_out[23] (output)                 806.66  812.40   -5.74 (VIOLATED)
+
+with hold at FF +4.9 ps and shift mode met. The clock targets were missed: each tile's registers spread over 33.9 ps at
+SS and 25.3 ps at FF (20), every sink over 46.8 ps at FF (45); at SS every sink lay within 48.7 ps (55), the point
+engine's latest register at 370.5 ps (390) and the tiles' at 380.1 ps (400). ``make signoff`` exited 2 after 6,065 s.
+The top's mutants were 86.7% (controls 85%), its survivors 5, 6, 9, 14, 95, 97 and 107 (``runs/mutants.rst``).
