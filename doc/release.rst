@@ -24,12 +24,14 @@ Release 1.4 is to carry the low-power revision (``REVISION=lp``) and the mend of
 every revision: each tile holds three items and returns a credit to the top when it frees an entry, so that one busy
 tile no longer stalls every tile's answers at the shared link head (plan, Pair scheduler; ``runs/rate.rst``). The mend
 changes the tile and the top of every revision, so every level was laid out again, ECO 1 and ECO 2 from their own RTL
-rather than by edits of the earlier tops. The release run of commit 7c8d670 on a fresh clone with an empty build
-folder (``runs/signoff_release.rst``) gave SIGNOFF PASS at every level of the base, final and ECO 1 revisions, whose
-scan, reset and flat-timing checks passed, but their clock targets failed, and the tiles' utilization misses its target
-in every revision (63.5% against 54%). Commit cee9edf changes the tops' tree settings after trials that met the base's
-and the final's clock targets, and has no sign-off run. The low-power revision's power target stays missed. These stand
-in ``signoff/pending``, so release 1.4 names no commit.
+rather than by edits of the earlier tops. The release run on a fresh clone with an empty build folder
+(``runs/signoff_release.rst``), of commit 7c8d670 for the base, final and ECO 1 revisions and of 0810bae for the grade,
+ECO 2 and the low-power revision, gave SIGNOFF PASS at all 16 levels, and every revision's scan shift and four-state
+reset passed, with ECO 2's and the low-power revision's proof and bench wrapper. The clock targets failed in every
+revision, the low-power revision's flat setup at SS by 9.0 ps into two ``scan_out`` ports in func mode, and the tiles'
+utilization misses its target in every revision (63.5% against 54%). Commit cee9edf changes the 900 MHz tops' tree
+settings after trials that met the base's and the final's clock targets, and has no sign-off run. The low-power
+revision's power target stays missed. These stand in ``signoff/pending``, so release 1.4 names no commit.
 
 Delivered
 ---------
