@@ -41,13 +41,48 @@ proc macro_clock_point {x y} {
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The SRAMs' new clock nets are not in the timer's clock network, so the estimate gives them the signal wires'
+# values, which made a 42 um wire up a channel 9 to 13 ps slower than extracted. While the SRAM buffers are chosen,
+# signal wires therefore take the clock's M5 values as well.
+set_wire_rc -signal -layer M5
 estimate_parasitics -placement
 
-# every tree buffer's output arrival as built
+# a register clock pin behind a tree buffer, through buffers and clock gates, or the buffer's own output
+proc macro_clock_probe {inst} {
+  set net [[$inst findITerm Y] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach term [$net getITerms] {
+      set load [$term getInst]
+      set master [$load getMaster]
+      if {[$term isOutputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[string match ICG* [$master getName]]} {
+        set output [[$load findITerm GCLK] getNet]
+      } elseif {[$master isSequential]} {
+        return [$load getName]/[[$term getMTerm] getName]
+      } else {
+        set output [[$load findITerm Y] getNet]
+      }
+      if {$next eq "NULL"} {
+        set next $output
+      }
+    }
+    set net $next
+  }
+  return [$inst getName]/Y
+}
+
+# every tree buffer's arrival as built, at a register behind it
+# The register's arrival takes in the slew that the buffer passes on, which its own output arrival leaves out: a
+# buffer sized by its output alone put the leaves behind it 10 ps late.
 set tree_arrivals {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
-    dict set tree_arrivals [$inst getName] [macro_clock_arrival [$inst getName]/Y]
+    set probe [macro_clock_probe $inst]
+    dict set tree_arrivals [$inst getName] [list $probe [macro_clock_arrival $probe]]
   }
 }
 
@@ -69,6 +104,7 @@ puts [format "macro clock: %d registers, arrival %.1f to %.1f ps, mean %.1f ps, 
   [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals] $mean $aim]
 
 set macro_count 0
+set macro_buffers {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -113,7 +149,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     lappend candidates [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
   }
   # A net behind a clock gate would stop the SRAM's clock with the gate's registers, so it is never a feed.
-  set candidates [lmap candidate [lrange [lsort -integer -index 0 $candidates] 0 11] {
+  set candidates [lmap candidate [lrange [lsort -integer -index 0 $candidates] 0 23] {
     if {![macro_clock_ungated [lindex $candidate 1]]} {
       continue
     }
@@ -152,6 +188,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   $buffer swapMaster [[ord::get_db] findMaster $cell]
   puts [format "macro clock: %s clock pin %.1f -> %.1f ps (aim %.1f), %s fed from %s, at %.1f %.1f um" $name $before \
     $arrival $aim $cell [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend macro_buffers $buffer $name
   incr macro_count
 }
 
@@ -179,16 +216,17 @@ while {$found} {
 puts "macro clock: $macro_count SRAM clock pins on buffers of their own, $removed tree buffers removed"
 
 # tree buffers whose load changed: a buffer that lost the macro tree or drives an SRAM's buffer now takes the size
-# that brings its output arrival back nearest to the tree as built, so that the registers beside it keep theirs
+# that brings the arrival behind it back nearest to the tree as built, so that the registers beside it keep theirs
 estimate_parasitics -placement
 set resized 0
 foreach round {1 2} {
-  dict for {name before} $tree_arrivals {
+  dict for {name built} $tree_arrivals {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       continue
     }
-    set now [macro_clock_arrival $name/Y]
+    lassign $built probe before
+    set now [macro_clock_arrival $probe]
     if {abs($now - $before) < 1.0} {
       continue
     }
@@ -200,7 +238,7 @@ foreach round {1 2} {
       }
       $inst swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
-      set arrival [macro_clock_arrival $name/Y]
+      set arrival [macro_clock_arrival $probe]
       if {abs($arrival - $before) < [lindex $best 0]} {
         set best [list [expr {abs($arrival - $before)}] $cell $arrival]
       }
@@ -208,15 +246,34 @@ foreach round {1 2} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
     estimate_parasitics -placement
     if {[lindex $best 1] ne $master} {
-      puts [format "macro clock: %s %s -> %s, output %.1f -> %.1f ps (as built %.1f)" $name $master [lindex $best 1] \
-        $now [lindex $best 2] $before]
+      puts [format "macro clock: %s %s -> %s, %s %.1f -> %.1f ps (as built %.1f)" $name $master [lindex $best 1] \
+        $probe $now [lindex $best 2] $before]
       incr resized
     }
   }
 }
+puts "macro clock: $resized tree buffers resized"
+
+# the SRAM buffers sized again, since the resized tree buffers move their feeds
+foreach {buffer name} $macro_buffers {
+  set best {}
+  foreach cell $macro_clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set arrival [macro_clock_arrival $name/clk]
+    if {![llength $best] || abs($arrival - $aim) < abs([lindex $best 0] - $aim)} {
+      set best [list $arrival $cell]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    puts [format "macro clock: %s clock pin %.1f ps" [$inst getName] [macro_clock_arrival [$inst getName]/clk]]
+    puts [format "macro clock: %s clock pin %.1f ps (aim %.1f)" [$inst getName] [macro_clock_arrival [$inst getName]/clk] $aim]
   }
 }
-puts "macro clock: $resized tree buffers resized"
+
+# signal wires back to the flow's values
+source $::env(FLOW_DIR)/rc.tcl
+set_wire_rc -clock -layer M5

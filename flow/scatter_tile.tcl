@@ -60,13 +60,18 @@ set clock_buffers {
   BUFx24_ASAP7_75t_L
 }
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr half]
+# The low-power tile bounds its tree to 20 ps of skew, since its gated lane branches otherwise come up to 18 ps after
+# the registers' mean. The same bound added a level and 36 ps of latency to the grade's tree, which stays unbounded.
+if {$::env(REVISION) eq "lp"} {
+  lappend cts_options -max_skew 20
+}
 # In the 1.0 GHz grade, whose spares moved the placement, the macro tree brought one SRAM's clock pin 46 ps after
 # the registers (runs/grade_1ghz.rst), so each SRAM clock pin gets a buffer of its own (flow/macro_clock.tcl).
 set macro_clock_balance $grade
-# The registers' mean arrival rose 12.5 ps from the tree stage's estimate to the routed tile, and the SRAM pins'
-# buffered wires changed by -4.8 to +8.1 ps, so the SRAM pins aim 12 ps after the estimated mean.
-set macro_clock_offset 12.0
-set macro_clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Once routed, the SRAM pins came 4 to 6 ps before the place that this estimate gives them among the registers, so
+# they aim 5 ps after the registers' estimated mean.
+set macro_clock_offset 5.0
+set macro_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # The grade's tiles repair slew with 20% in hand, as the point engine's do: with the third operand entry the scan enable
 # of the grade's tile reached 342 ps at SS at a clock gate's SE pin against 320 (release run of 7c8d670).
 set design_repair_options [expr {$grade ? "-slew_margin 20" : ""}]

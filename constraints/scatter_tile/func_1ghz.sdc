@@ -29,3 +29,8 @@ set_input_delay {*}$outside -max 400 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan outputs
+# A scan output runs to a port of the top through about 140 ps of buffered wire and no register, against the port's
+# 500 ps outside, so it keeps 270 ps of the period after the registers' mean arrival.
+set_output_delay {*}$outside -max 700 [get_ports scan_out*]
