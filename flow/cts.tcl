@@ -98,7 +98,7 @@ if {[info exists keep_clock_gates] && $keep_clock_gates} {
   }
 }
 estimate_parasitics -placement
-repair_design {*}$design_repair_options
+repair_design_free $design_repair_options
 repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -22,3 +22,18 @@ proc repair_setup {margin} {
   set_dont_use $late
   puts "repair: setup slack [format %.1f [worst_slack -max]] after the second round"
 }
+
+# design repair with the test inputs free
+# The constraints hold scan_en and test_mode by case analysis in both modes, so the timer gives the nets behind them no
+# slew, while the sign-off reads slew at every pin. Where a level names free_test_ports, design repair sees those
+# ports free in the func mode, and the case analysis is set again after it.
+proc repair_design_free {options} {
+  if {![info exists ::free_test_ports] || ![llength $::free_test_ports]} {
+    repair_design {*}$options
+    return
+  }
+  set_mode func
+  unset_case_analysis [get_ports $::free_test_ports]
+  repair_design {*}$options
+  set_case_analysis 0 [get_ports $::free_test_ports]
+}

@@ -15,11 +15,11 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 
 # repair on the global routes
 estimate_parasitics -global_routing
-repair_design {*}$design_repair_options
+repair_design_free $design_repair_options
 repair_setup $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 if {$repair_after_hold} {
-  repair_design {*}$design_repair_options
+  repair_design_free $design_repair_options
 }
 global_route -start_incremental
 detailed_placement

@@ -75,6 +75,9 @@ set macro_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # The grade's tiles repair slew with 20% in hand, as the point engine's do: with the third operand entry the scan enable
 # of the grade's tile reached 342 ps at SS at a clock gate's SE pin against 320 (release run of 7c8d670).
 set design_repair_options [expr {$grade ? "-slew_margin 20" : ""}]
+# At 1.000 ns the scan enable's nets are repaired as any other (flow/repair.tcl): with them held constant, the grade
+# tile's readout gate saw 334.7 ps at its SE pin at SS in the sign-off, against 320.
+set free_test_ports [expr {$grade ? {scan_en test_mode} : {}}]
 set repair_after_hold 0
 set clock_balance {}
 set setup_margin 20
