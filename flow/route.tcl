@@ -25,6 +25,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# design repair on the final global routes
+# Where a level sets repair_on_routes, nets that the hold buffers, legalization and the incremental routes took over a
+# limit are repaired once more, then hold, and legalized before the detailed route.
+if {[info exists repair_on_routes] && $repair_on_routes} {
+  global_route -start_incremental
+  repair_design_free $design_repair_options
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 source $::env(FLOW_DIR)/report.tcl
 
 # detailed route

@@ -79,6 +79,9 @@ set design_repair_options [expr {$grade ? "-slew_margin 20" : ""}]
 # tile's readout gate saw 334.7 ps at its SE pin at SS in the sign-off, against 320.
 set free_test_ports [expr {$grade ? {scan_en test_mode} : {}}]
 set repair_after_hold 0
+# In the low-power tile three SRAM write-data nets came out of the route stage at up to 379 ps of slew (320), after the
+# hold buffers and legalization had lengthened their routes.
+set repair_on_routes [expr {$::env(REVISION) eq "lp"}]
 set clock_balance {}
 set setup_margin 20
 # The low-power revision repairs to 15 ps of setup after global routing, on estimated wires scaled to the
