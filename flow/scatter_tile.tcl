@@ -62,8 +62,10 @@ set clock_buffers {
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr half]
 # The low-power tile bounds its tree to 20 ps of skew, since its gated lane branches otherwise come up to 18 ps after
 # the registers' mean. The same bound added a level and 36 ps of latency to the grade's tree, which stays unbounded.
+# Bounded, the tree drove a gated lane branch's 32 registers from one buffer, 65.8 ps of clock slew at TT against the
+# sign-off's 60, so the low-power tile also limits the slew at the registers.
 if {$::env(REVISION) eq "lp"} {
-  lappend cts_options -max_skew 20
+  lappend cts_options -max_skew 20 -max_sink_slew 50
 }
 # In the 1.0 GHz grade, whose spares moved the placement, the macro tree brought one SRAM's clock pin 46 ps after
 # the registers (runs/grade_1ghz.rst), so each SRAM clock pin gets a buffer of its own (flow/macro_clock.tcl).
