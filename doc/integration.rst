@@ -486,9 +486,11 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
      - per revision
      - the grade's own, from its routed layout; the chip's timing must read these, not ECO 1's
    * - clock insertion delay, mean at the registers, SS / FF
-     - ECO 1: ``core_clk`` 354.4 / 222.4 ps, ``ctrl_clk`` 394.3 / 206.7 ps
-     - ``core_clk`` 370.9 / 230.1 ps, ``ctrl_clk`` 358.4 / 201.3 ps (every register and macro pin of the hierarchy,
-       ``make clock-tree``; the top's own registers 353.0 / 215.6 ps, ahead of the partitions'; the own targets are met)
+     - ECO 1: ``core_clk`` 389.3 / 245.6 ps, ``ctrl_clk`` 413.6 / 216.2 ps (top at commit 0e92224; ECO 1's own
+       latency targets are missed, ``runs/clock_targets.rst``)
+     - ``core_clk`` 361.3 / 224.4 ps, ``ctrl_clk`` 364.8 / 188.6 ps (every register and macro pin of the hierarchy,
+       ``make clock-tree`` on the layouts of commit 38bd56a; the top's own registers 341.8 / 207.5 ps, ahead of the
+       partitions', spread over 40.7 ps at SS against the plan's 35)
    * - Vt mix
      - LVT and RVT
      - LVT and RVT, with SLVT on 486 of the top's 28,478 cells (1.7%), 422 of the point engine's 40,029 (1.1%) and none
@@ -511,6 +513,10 @@ with the grade's partitions and settings. For the chip:
 * The GDS, Liberty views, netlist and SPEF are ECO 2's own (``build/handoff/eco2/``) and replace the grade's. The
   constraints are the grade's (``func_1ghz.sdc``, ``shift.sdc``).
 * Its top carries the grade's spare cells, free for a later change.
+* Its clock tree comes about 20 ps later than the grade's: every ``core_clk`` register at 363.0 to 405.5 ps at SS and
+  232.0 to 265.6 ps at FF, ``ctrl_clk`` 381.9 to 387.0 ps at SS (layouts of commit 38bd56a). Its own latency targets are
+  missed, and a port path misses flat setup by 5.8 ps at SS (``obs_data[225]``), both listed open; the chip's clock and
+  input timing must allow for them.
 
 Low-power revision
 ------------------
@@ -524,19 +530,17 @@ their pipeline stages through clock gates only while a stage holds an operation.
 * Its func power at TT in the sustained workload was 74.75 mW with the SRAMs (37.25 mW in cells) on the layouts of
   commit e03beca, before the tiles held three items, against the grade's 81.97 mW; the table under Power gives every
   corner. It was not measured again on the current layouts.
-* In func mode ``scan_out[15]`` and ``scan_out[23]`` come up to 9.0 ps after their 500 ps output budget at SS (flat
-  timing of the release run of 0810bae, listed open); they carry no function in that mode.
 * The current steps more than the grade's between idle and busy: the tiles' gated lanes draw about 11 mW of the cells'
   power while they run about half the cycles, so when all eight lanes start from idle the block's current rises by up to
   about 20 mW (about 5 mW a tile) within the eight cycles that a lane takes to fill; the grade's lanes draw much of that
   while idle. This is an estimate from the measurement's figures, not a simulation with delays.
-* Clock insertion delay at SS, as the release run of 0810bae built it: the top's ``core_clk`` registers 332.5 to 344.5
-  ps, the point engine's 334.2 to 370.5 ps, the tiles' 331.3 to 380.1 ps, ``ctrl_clk`` 344.0 to 350.6 ps; at FF every
-  ``core_clk`` sink lies within 201.8 to 248.7 ps. Each tile's registers spread over 33.9 ps at SS against the plan's 20,
-  and every sink over 46.8 ps at FF against 45, which is listed open; the chip's clock must allow for them.
-* Vt mix: SLVT on 667 of the top's 26,315 cells (2.5%) and none in the partitions; hold at FF is +4.9 ps inside the
+* Clock insertion delay at SS on the layouts of commit 4f38a25: the top's ``core_clk`` registers 348.8 to 398.0 ps, the
+  point engine's 371.2 to 407.6 ps, the tiles' 392.0 to 422.1 ps, ``ctrl_clk`` 359.6 to 362.5 ps; at FF every
+  ``core_clk`` sink lies within 215.3 to 274.8 ps. The latencies and the top's spread miss the plan's targets, which is
+  listed open; the chip's clock must allow for them.
+* Vt mix: SLVT on 195 of the top's 26,877 cells (0.7%) and none in the partitions; hold at FF is +4.9 ps inside the
   point engine, flat as alone.
-* Static IR drop: 1.46% at the top, 0.19% in the point engine and 0.12% in a tile at the sign-off's power.
+* Static IR drop: 1.46% at the top, 0.19% in the point engine and 0.13% in a tile at the sign-off's power.
 
 Views
 -----

@@ -685,13 +685,21 @@ saved again at the top.
      - M4, M5
      - as the tile
    * - top
-     - as the tile; in the final revision the tree is bounded to 20 ps of skew
+     - as the tile, the tree bounded to 20 ps of skew
      - M4 to M7
      - double spacing on every level above the registers' own nets
 
-The final revision's top bounds its tree's skew because, unbounded, its own registers spread over 30.0 ps at FF on the
-routed layout, just over the target below; bounded, they spread over 14.4 ps, for about 20 ps more insertion delay. The
-base revision's tree is built without the bound.
+Every top bounds its tree's skew. Unbounded, the final revision's own registers spread over 30.0 ps at FF on the routed
+layout, just over the target below, and with the tiles of three operand entries the base's tree reached tiles 0 and 2
+53 ps before tiles 1 and 3 (every register within 70.9 ps at SS against 55). Bounded, the tree costs about 20 ps more
+insertion delay. The builder then puts the top's own registers at the partitions' latest register or after it, so the
+flow brings them ahead by 20 ps in the 900 MHz revisions and by 30 ps in the revisions at 1.000 ns
+(``flow/register_lead.tcl``, described under Clock trees with spares).
+
+The tiles at 1.000 ns hang each SRAM clock pin on a buffer of its own (``flow/macro_clock.tcl``, same section), and the
+low-power tile bounds its tree to 20 ps, since its gated lane branches otherwise come up to 18 ps after the registers'
+mean. The same bound on the grade's tile added a level and 36 ps of insertion delay in a trial, so that tree stays
+unbounded.
 
 The targets below hold at every register clock pin of the hierarchy, measured flat on the signed-off layouts of all levels
 with their parasitics, midway between the early and late arrivals, and including the port's driving cell (about 18 ps at
@@ -1017,7 +1025,7 @@ The trial leaves the tile and the top unchanged at FF. In the point engine the w
 path from ``opr_req_kind`` to ``opr_req_ready``, whose port buffers became SLVT, and 7 endpoints lie under the 10 ps hold
 margin against 6 before, which hold repair meets after the setup rounds.
 
-The trees are built as under Clock trees, the top's bounded to 20 ps of skew as in the final revision, and the grade
+The trees are built as under Clock trees, the top's bounded to 20 ps of skew as in every revision, and the grade
 keeps the targets of ``scripts/clock_targets.tcl``. Insertion delay and skew follow from the outlines, the registers'
 places and the buffers, which the grade keeps, and not from the period. The port delays count from the registers' mean
 clock arrival, so insertion delay takes nothing from the port budgets. The release measured every ``core_clk``
@@ -1059,8 +1067,17 @@ its enable, and the func constraints give them the share that the specification 
 its own (half the period, 500 ps outside at 1.000 ns), as the sign-off's constraint check requires. A path from a test
 port at the top's south edge to a tile's ``scan_in`` then has what is left after the 500 ps outside and the tile's own
 400 ps port budget, which is where the grade top's SLVT buffers went (``scan_in[12]`` to ``u_tile1/scan_in[0]``,
-``u_tile1/scan_out[3]`` to ``scan_out[15]``). A false path would need a proof that the enable is at 0 in every func
-cycle and a written reason for each port, and the constraints are not changed for the grade.
+``u_tile1/scan_out[3]`` to ``scan_out[15]``). A tile's ``scan_out`` runs to its port at the top without a register,
+through about 140 ps of buffered wire, so the tiles at 1.000 ns give their scan outputs 700 ps outside, where the other
+outputs have 400 ps. With 400 ps the low-power tile's power recovery slowed the last scan register's output, and the
+top's ``scan_out[15]`` and ``scan_out[23]`` missed flat setup by 9.0 ps at SS. A false path would need a proof that the
+enable is at 0 in every func cycle and a written reason for each port.
+
+Both modes hold ``scan_en`` and ``test_mode`` constant, so the timer gives the nets behind them no slew, while the
+sign-off reads slew at every pin. In the tiles at 1.000 ns design repair therefore runs with their case analysis lifted
+in the func mode (``repair_design_free`` in ``flow/repair.tcl``), since the grade tile's sign-off read 334.7 ps at a clock
+gate's SE pin against 320. The low-power tile repairs once more, with hold, on the final global routes before the
+detailed route, where the hold buffers and legalization had taken three SRAM write-data nets to 378.9 ps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1194,23 +1211,27 @@ causes, read on that layout and on trials (runs/grade_1ghz.rst, Clock targets wi
   targets put them 10 to 20 ps before (380 against 390 and 400 ps). The control clock, a chain of ``BUFx2`` balanced
   to the core clock's mean on the same estimate, comes about 40 ps after the top's core registers for the same reason.
 
-The grade's clock-tree stage therefore takes three steps after the tree is built, all in the grade only, so that base,
-final and ECO 1 keep their trees:
+The clock-tree stage therefore takes three steps after the tree is built. The first is taken in the tiles at
+1.000 ns, the second in every top (with a lead of 20 ps in the 900 MHz revisions), the third in the tops at 1.000 ns:
 
 * Tile, ``flow/macro_clock.tcl``: each SRAM clock pin leaves the macro tree for a clock buffer of its own on the row
   nearest the pin along a way that no SRAM blocks (beside the pin across the channel where rows stand there, else below
   the channel's mouth). Its feed, from the tree's nets, and its size are those that bring the pin's estimated arrival
-  closest to the registers' mean plus 12 ps, since the registers' arrival rose 12.5 ps from this estimate to the routed
-  tile where the buffered SRAM wires kept theirs. The macro tree's buffers that then drive nothing go, and the tree
-  buffers whose load changed take the size that keeps their output arrival as built, so that the registers beside them
-  keep theirs.
+  closest to the registers' mean plus 5 ps, since once routed the pins came 4 to 6 ps before their estimated place among
+  the registers. The SRAMs' new clock nets are outside the timer's clock network and would be estimated as signal wires,
+  9 to 13 ps slow on a 42 um wire up a channel, so while they are chosen every wire is estimated with the clock's M5
+  values. The macro tree's buffers that then drive nothing go, and each tree buffer whose load changed takes the size
+  that keeps the arrival at a register behind it as built, so that the registers keep theirs; sized by its own output
+  arrival, a buffer passed a slower slew on and left its leaves 10 ps late. The SRAM buffers are then sized again
+  against the same aim, since the resized tree buffers move their feeds.
 * Top, ``flow/register_lead.tcl``: in each subtree of the tree that reaches top registers and no partition, a buffer that
   all of its registers lie behind and that is its driver's only load is taken out, or the subtree's root is fed from an
   earlier ungated net of the tree, whichever brings the subtree's registers nearest 30 ps earlier on the estimate; a
   subtree still more than 5 ps short gets one more round. Registers that share a leaf net with a partition's clock pin get
   a leaf buffer of their own. A subtree behind a clock gate is never fed from outside it. The partitions' pins keep their
   arrival, since nothing on their way changes. The tree is bounded to 20 ps of skew before the lead, so that the top's own
-  registers stay within their 35 ps once the subtrees have moved by slightly different amounts.
+  registers stay within their 35 ps once the subtrees have moved by slightly different amounts. The 900 MHz tops lead by
+  20 ps: without a lead the final revision's registers came to 241.2 ps at FF (240) in the release run of 7c8d670.
 * Top: the control clock's balance aims 20 ps before the core clock's mean on the estimate, one ``BUFx2`` (22.8 ps) less.
 
 The clock gates of the grade's top are held in place while the tree is built: on a trial the builder moved two of the
@@ -1455,7 +1476,8 @@ Cost
 The gates add 22 clock gates to each tile and 26 to the point engine, and the valid pipes 23 registers. Synthesized, the
 tile has 17,214 cells and 4,792 um2 against the grade's 17,463 and 4,808 um2, and the point engine 33,815 cells and
 9,937 um2 against 33,850 and 9,919 um2, since the hold multiplexers of the registers that had an enable go behind the gates.
-The gated branches of each tree start at a gate that the tree builder balances against the free branches, within the
+The gated branches of each tree start at a gate that the tree builder balances against the free branches. Unbounded,
+the tile's gated lane branches came up to 18 ps after its registers' mean, so the low-power tile's tree is bounded to the
 tile's 20 ps of skew. Each enable is a register output or a few gates after one, and must reach the gate before the
 gate's clock edge, which comes earlier than the registers' by the gated branch's buffers; the sign-off times that as a
 gating check, and hold at the gates only grows. Test loses nothing: every gate is transparent in shift, every register stays on a chain

@@ -481,6 +481,86 @@ standard-cell area, without fill and taps.
      - -
      - -
      - see the release run
+   * - 46
+     - bushlark_scu (base, tree bounded and registers led, 0e92224)
+     - GDS
+     - +95.3
+     - 0
+     - +10.7
+     - -
+     - 0
+     - 3,658
+     - PASS; clock targets met
+   * - 47
+     - bushlark_scu (final, 0e92224)
+     - GDS
+     - +81.6
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 3,808
+     - PASS; clock targets met
+   * - 48
+     - bushlark_scu (ECO 1, 0e92224)
+     - GDS
+     - +92.9
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 3,852
+     - PASS; clock targets missed
+   * - 49
+     - scatter_tile (grade, SRAM clock and scan enable repair, 38bd56a)
+     - GDS
+     - +52.8
+     - 0
+     - +9.9
+     - -
+     - 0
+     - 3,958
+     - PASS (at 2540422: FAIL, electrical)
+   * - 50
+     - bushlark_scu (grade, 38bd56a)
+     - GDS
+     - +55.1
+     - 0
+     - +9.3
+     - -
+     - 0
+     - 3,982
+     - PASS; the top's registers' skew missed
+   * - 51
+     - bushlark_scu (ECO 2, 38bd56a)
+     - GDS
+     - +15.7
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 3,913
+     - PASS; latency targets and flat setup missed
+   * - 52
+     - scatter_tile (low-power, tree bounded with a slew limit, 4f38a25)
+     - GDS
+     - +26.4
+     - 0
+     - +10.8
+     - -
+     - 0
+     - 4,027
+     - PASS (at 4cc1d96: FAIL, clocks)
+   * - 53
+     - bushlark_scu (low-power, 4f38a25)
+     - GDS
+     - +67.0
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 3,777
+     - PASS; clock targets missed, flat timing met
 
 The records of the runs that decided something:
 
@@ -496,3 +576,5 @@ The records of the runs that decided something:
 * ``lp.rst``: the power of the released revisions measured in the sustained workload, and the low-power revision.
 * ``rate.rst``: the rate on repeated keyframe sets, the mends tried and the layouts of the top with a queue in each tile
   link.
+* ``clock_targets.rst``: the clock targets of the three-entry layouts, the tiles' clock and slew changes at 1.000 ns,
+  and the sign-off runs of the changed levels.

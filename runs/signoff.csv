@@ -1,89 +1,89 @@
 name,figure,value
 bushlark_scu-base,bench_cycles_per_observation,83.64
-bushlark_scu-base,cell_area_um2,3652.95
+bushlark_scu-base,cell_area_um2,3658.05
 bushlark_scu-base,core_area_um2,61678.8
 bushlark_scu-base,die_area_um2,62253.7
 bushlark_scu-base,excepted_endpoints,8
 bushlark_scu-base,exceptions,8
-bushlark_scu-base,hold_slack_ns,0.009406
+bushlark_scu-base,hold_slack_ns,0.010736
 bushlark_scu-base,max_delays_ns,1.111
 bushlark_scu-base,period_ns,1.111
-bushlark_scu-base,power_mw,115.874
-bushlark_scu-base,setup_slack_ns,0.071633
+bushlark_scu-base,power_mw,116.006
+bushlark_scu-base,setup_slack_ns,0.095291
 bushlark_scu-base,synth_cells,12934
 bushlark_scu-base,timed_endpoints,21450
-bushlark_scu-base,wire_length_um,319397
+bushlark_scu-base,wire_length_um,317977
 bushlark_scu-eco1,bench_cycles_per_observation,87.21
-bushlark_scu-eco1,cell_area_um2,3916.03
+bushlark_scu-eco1,cell_area_um2,3852.27
 bushlark_scu-eco1,core_area_um2,61678.8
 bushlark_scu-eco1,die_area_um2,62253.7
 bushlark_scu-eco1,excepted_endpoints,8
 bushlark_scu-eco1,exceptions,8
-bushlark_scu-eco1,hold_slack_ns,0.010293
+bushlark_scu-eco1,hold_slack_ns,0.009635
 bushlark_scu-eco1,max_delays_ns,1.111
 bushlark_scu-eco1,period_ns,1.111
-bushlark_scu-eco1,power_mw,117.902
-bushlark_scu-eco1,setup_slack_ns,0.073147
+bushlark_scu-eco1,power_mw,117.788
+bushlark_scu-eco1,setup_slack_ns,0.092903
 bushlark_scu-eco1,synth_cells,13209
 bushlark_scu-eco1,timed_endpoints,21966
-bushlark_scu-eco1,wire_length_um,342190
+bushlark_scu-eco1,wire_length_um,341950
 bushlark_scu-eco2,bench_cycles_per_observation,87.21
-bushlark_scu-eco2,cell_area_um2,3832.8
+bushlark_scu-eco2,cell_area_um2,3913.42
 bushlark_scu-eco2,core_area_um2,61678.8
 bushlark_scu-eco2,die_area_um2,62253.7
 bushlark_scu-eco2,excepted_endpoints,8
 bushlark_scu-eco2,exceptions,8
-bushlark_scu-eco2,hold_slack_ns,0.009436
+bushlark_scu-eco2,hold_slack_ns,0.006419
 bushlark_scu-eco2,max_delays_ns,1
 bushlark_scu-eco2,period_ns,1
-bushlark_scu-eco2,power_mw,128.434
-bushlark_scu-eco2,setup_slack_ns,0.055386
+bushlark_scu-eco2,power_mw,128.784
+bushlark_scu-eco2,setup_slack_ns,0.015665
 bushlark_scu-eco2,synth_cells,13219
-bushlark_scu-eco2,timed_endpoints,22094
-bushlark_scu-eco2,wire_length_um,321756
+bushlark_scu-eco2,timed_endpoints,22106
+bushlark_scu-eco2,wire_length_um,324097
 bushlark_scu-final,bench_cycles_per_observation,87.21
-bushlark_scu-final,cell_area_um2,3822.19
+bushlark_scu-final,cell_area_um2,3808.28
 bushlark_scu-final,core_area_um2,61678.8
 bushlark_scu-final,die_area_um2,62253.7
 bushlark_scu-final,excepted_endpoints,8
 bushlark_scu-final,exceptions,8
-bushlark_scu-final,hold_slack_ns,0.010904
+bushlark_scu-final,hold_slack_ns,0.010478
 bushlark_scu-final,max_delays_ns,1.111
 bushlark_scu-final,period_ns,1.111
-bushlark_scu-final,power_mw,117.854
-bushlark_scu-final,setup_slack_ns,0.076861
+bushlark_scu-final,power_mw,117.868
+bushlark_scu-final,setup_slack_ns,0.081553
 bushlark_scu-final,synth_cells,13507
 bushlark_scu-final,timed_endpoints,21958
-bushlark_scu-final,wire_length_um,338234
+bushlark_scu-final,wire_length_um,339130
 bushlark_scu_1ghz,bench_cycles_per_observation,87.21
-bushlark_scu_1ghz,cell_area_um2,4024.36
+bushlark_scu_1ghz,cell_area_um2,3981.93
 bushlark_scu_1ghz,core_area_um2,61678.8
 bushlark_scu_1ghz,die_area_um2,62253.7
 bushlark_scu_1ghz,excepted_endpoints,8
 bushlark_scu_1ghz,exceptions,8
-bushlark_scu_1ghz,hold_slack_ns,0.008883
+bushlark_scu_1ghz,hold_slack_ns,0.009283
 bushlark_scu_1ghz,max_delays_ns,1
 bushlark_scu_1ghz,period_ns,1
-bushlark_scu_1ghz,power_mw,128.351
-bushlark_scu_1ghz,setup_slack_ns,0.060397
+bushlark_scu_1ghz,power_mw,128.354
+bushlark_scu_1ghz,setup_slack_ns,0.055066
 bushlark_scu_1ghz,synth_cells,13188
 bushlark_scu_1ghz,timed_endpoints,22130
-bushlark_scu_1ghz,wire_length_um,332105
+bushlark_scu_1ghz,wire_length_um,332057
 bushlark_scu_lp,bench_cycles_per_observation,87.21
-bushlark_scu_lp,cell_area_um2,3735.47
-bushlark_scu_lp,cells_power_mw,7.24058
+bushlark_scu_lp,cell_area_um2,3776.51
+bushlark_scu_lp,cells_power_mw,7.19284
 bushlark_scu_lp,core_area_um2,61678.8
 bushlark_scu_lp,die_area_um2,62253.7
 bushlark_scu_lp,excepted_endpoints,8
 bushlark_scu_lp,exceptions,8
-bushlark_scu_lp,hold_slack_ns,0.009379
+bushlark_scu_lp,hold_slack_ns,0.010529
 bushlark_scu_lp,max_delays_ns,1
 bushlark_scu_lp,period_ns,1
-bushlark_scu_lp,power_mw,122.92
-bushlark_scu_lp,setup_slack_ns,0.014088
+bushlark_scu_lp,power_mw,123.893
+bushlark_scu_lp,setup_slack_ns,0.067001
 bushlark_scu_lp,synth_cells,13219
-bushlark_scu_lp,timed_endpoints,22102
-bushlark_scu_lp,wire_length_um,322518
+bushlark_scu_lp,timed_endpoints,22110
+bushlark_scu_lp,wire_length_um,321872
 point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9
@@ -145,28 +145,28 @@ scatter_tile-base,setup_slack_ns,0.088219
 scatter_tile-base,synth_cells,18829
 scatter_tile-base,timed_endpoints,23342
 scatter_tile-base,wire_length_um,156552
-scatter_tile_1ghz,cell_area_um2,3945.92
+scatter_tile_1ghz,cell_area_um2,3957.87
 scatter_tile_1ghz,core_area_um2,7742.07
 scatter_tile_1ghz,die_area_um2,7935.28
 scatter_tile_1ghz,excepted_endpoints,0
 scatter_tile_1ghz,exceptions,4
-scatter_tile_1ghz,hold_slack_ns,0.009728
+scatter_tile_1ghz,hold_slack_ns,0.009943
 scatter_tile_1ghz,period_ns,1
-scatter_tile_1ghz,power_mw,22.8711
-scatter_tile_1ghz,setup_slack_ns,0.070164
+scatter_tile_1ghz,power_mw,22.8869
+scatter_tile_1ghz,setup_slack_ns,0.052836
 scatter_tile_1ghz,synth_cells,18962
 scatter_tile_1ghz,timed_endpoints,23430
-scatter_tile_1ghz,wire_length_um,165632
-scatter_tile_lp,cell_area_um2,3936.75
-scatter_tile_lp,cells_power_mw,5.78832
+scatter_tile_1ghz,wire_length_um,165913
+scatter_tile_lp,cell_area_um2,4027.35
+scatter_tile_lp,cells_power_mw,6.04365
 scatter_tile_lp,core_area_um2,7742.07
 scatter_tile_lp,die_area_um2,7935.28
 scatter_tile_lp,excepted_endpoints,0
 scatter_tile_lp,exceptions,4
-scatter_tile_lp,hold_slack_ns,0.009374
+scatter_tile_lp,hold_slack_ns,0.010805
 scatter_tile_lp,period_ns,1
-scatter_tile_lp,power_mw,21.8113
-scatter_tile_lp,setup_slack_ns,0.028347
+scatter_tile_lp,power_mw,22.0665
+scatter_tile_lp,setup_slack_ns,0.026357
 scatter_tile_lp,synth_cells,18653
 scatter_tile_lp,timed_endpoints,23466
-scatter_tile_lp,wire_length_um,165733
+scatter_tile_lp,wire_length_um,164413

@@ -1,0 +1,228 @@
+Clock targets of the three-entry layouts
+========================================
+
+The release run of 7c8d670 and 0810bae (``signoff_release.rst``) signed off every level, but ``make clock-tree`` failed
+in all six revisions, and the low-power revision missed flat setup by 9.0 ps. This record holds the causes, the changes
+and the runs that followed. Sign-off runs were made on the release run's clone (``/var/cache`` build folder, THREADS=4,
+``signoff run -j 11`` or ``-j 12 --record``), one at a time; trials were laid out in the working build at THREADS=4 and
+timed on the flow's own extraction, which read the release run's grade tile within 1.2 ps of the sign-off's.
+
+Base, final and ECO 1 tops with the bounded tree
+------------------------------------------------
+
+Commit cee9edf bounds every top's tree to 20 ps of skew and brings the 900 MHz tops' own registers 20 ps ahead
+(``rate.rst``, Clock targets of the new tops). The three tops were laid out again at commit 0e92224 (2 minutes each) on
+the partitions of the release run of 7c8d670, whose inputs are unchanged, and signed off with their own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS bushlark_scu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco1: 31 passed; not applicable: antenna, rebuilt, record
+   clock func SS core_clk all: 35348 sinks, latency 346.6 to 382.1 ps, mean 367.0 ps, skew 35.5 ps (limits 400.0 and 55.0 ps) PASS
+   clock func FF core_clk top: 4527 sinks, latency 205.2 to 222.6 ps, mean 212.4 ps, skew 17.4 ps (limits 240.0 and 30.0 ps) PASS
+   clock func SS core_clk top: 4527 sinks, latency 358.3 to 394.7 ps, mean 377.8 ps, skew 36.5 ps (limits 380.0 and 35.0 ps) FAIL
+
+The first two clock lines are the base's and the final revision's, the third ECO 1's. Scan shift through all 24 chains,
+four-state reset (12 runs) and flat timing passed in all three revisions, and every clock target of the base and final
+revisions was met.
+
+.. list-table:: Clock figures at SS / FF (ps), limits in brackets
+   :header-rows: 1
+
+   * - group
+     - base
+     - final
+     - ECO 1
+   * - top's registers, latest (380 / 240)
+     - 372.1 / 237.6
+     - 352.6 / 222.6
+     - 394.7 / 248.7
+   * - top's registers, skew (35 / 30)
+     - 25.5 / 25.1
+     - 21.7 / 17.4
+     - 36.5 / 23.2
+   * - each tile, latest (400 / 255)
+     - 382.1 / 245.2
+     - 367.3 / 237.7
+     - 410.9 / 263.8
+   * - every ``core_clk`` register, skew (55 / 45)
+     - 35.5 / 32.8
+     - 43.0 / 32.5
+     - 52.6 / 38.8
+   * - control registers, latest (410 / 225)
+     - 383.4 / 210.6
+     - 370.8 / 195.6
+     - 415.4 / 218.0
+   * - flat setup at SS, hold at FF
+     - +46.7 / +8.9
+     - +60.2 / +8.8
+     - +60.2 / +8.8
+
+ECO 1's whole tree came about 35 ps later than the final revision's, although both take the same partitions and
+floorplan. On the tree stage's estimate, the path to tile 1's clock pin passes the same five buffers in both, but reaches
+the pin at 255.3 ps against 199.4: the builder gave the trunk smaller cells (``clkbuf_1_0_0_clk`` BUFx10 against
+BUFx12f) and hung the tiles' branch on ``clkbuf_3_2__f_clk`` together with two far branches of top registers, 33.4 fF of
+wire against 4.4 fF. The tree is balanced to its latest sink, so the top's registers and the control clock followed.
+The register lead then moved ECO 1's subtrees by -18.2 to -32.9 ps where it aimed at -20, which spread the top's
+registers over 36.5 ps.
+
+A trial sized the buffers on the way to the partitions' pins for the earliest latest pin after the register lead
+(working build, tree stage's estimate): tile 1's pin came 16 ps earlier (239.3 ps) and the top's registers' mean 17 ps
+earlier (394.4 ps), still about 30 ps after the final revision's, and their spread grew to 38.7 ps. It would likely
+have met the latency targets but not the top's skew, so it was not taken, and ECO 1's clock targets stay open
+(``signoff/pending``).
+
+Tiles at 1.000 ns
+-----------------
+
+The grade tile's registers spread over 24.0 ps at SS in the release run of 0810bae, and the low-power tile's over 33.9
+ps (20). Read on the release run's tiles with the sign-off's parasitics:
+
+* In the grade tile the SRAM clock pins were the extremes: +13.8, -3.7 and -13.4 ps from the registers' mean, while the
+  registers spread over 16.5 ps. ``flow/macro_clock.tcl`` estimated the SRAMs' new clock nets with the signal wires'
+  values, since the timer does not count them in its clock network: on the final database that estimate read the two
+  42 um wires up the channels 9 to 13 ps slower than the extraction, and with the clock's M5 values it read within 3 ps.
+  The tree buffers that the script resized afterwards moved the SRAMs' feeds again, and a buffer sized by its own output
+  arrival passed a slower slew on: the leaves behind ``clkbuf_3_1_0_clk`` (BUFx24 to BUFx6f) came 10 ps late.
+* In the low-power tile the gated lane branches came up to 18 ps after the registers' mean (``u_odd_gate``: an extra
+  buffer level over 4 to 7 registers a leaf) and the light leaves by the SRAMs 16 ps before it.
+
+Commit 2540422: the SRAM buffers are chosen with every wire at the clock's M5 values and sized again after the tree
+buffers; a resized tree buffer keeps the arrival at a register behind it; the SRAM pins aim 5 ps after the registers'
+mean, since routed they came 4 to 6 ps before their estimated place; the low-power tile's tree is bounded to 20 ps.
+
+.. list-table:: Trials, spread of the registers and SRAM pins on the flow's extraction (ps)
+   :header-rows: 1
+
+   * - trial
+     - grade tile
+     - low-power tile
+   * - release run's layouts
+     - 28.5 (registers 17.2)
+     - 38.1 (registers 33.3)
+   * - clock values for the SRAM nets, aim at the mean
+     - 15.7
+     - 38.1
+   * - and the low-power tree bounded to 20 ps
+     - 
+     - 21.3, mean latency +3 ps
+   * - bounded to 15 ps
+     - 
+     - 47.6, mean latency +27 ps
+   * - grade tree bounded to 20 ps
+     - 11.7, mean latency +36 ps
+     - 
+   * - aim 5 ps after the mean, more feeds and sizes, tree buffers sized by a register behind them (2540422)
+     - 15.4
+     - 19.3
+
+The same commit gives the tiles' ``scan_out`` ports 700 ps outside at 1.000 ns. The tile had given them the 400 ps of a
+registered link, but they run without a register to the top's ports, whose 500 ps outside and about 140 ps of wire
+leave less, and the low-power tile's power recovery slowed its last scan register's output: the top's
+``scan_out[15]`` and ``[23]`` missed flat setup by 9.0 ps at SS, which the low-power top's own flow had read as
+-22.8 ps.
+
+Scan enable and SRAM data slew
+------------------------------
+
+The first sign-off of the grade tile after 2540422 failed its electrical check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 87 s
+           fail slew/func/SS: 1 pins over; worst u_readout.u_gate.u_icg/SE 0.3347 ns (at most 0.32)
+
+Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so the timer gives their nets no slew and design repair
+never sees them, while the sign-off reads slew at every pin. Commit 38bd56a lifts the case analysis in the func mode
+around design repair in the grade tile's tree and route stages (``repair_design_free``); the trial passed the electrical
+check alone (``signoff run --only electrical``, 13 of 13) and the grade tile then signed off
+(``SIGNOFF PASS scatter_tile_1ghz: 29 passed``). ``repair_design -case_ports`` left the layout unchanged.
+
+The low-power tile of 2540422 failed the same check on eight pins of the scan enable's buffers (up to 347.4 ps). With
+the case analysis lifted there as well, three SRAM write-data nets left the route stage at up to 378.9 ps: design repair
+on the global routes had met every limit, and the hold buffers, legalization and incremental routes that follow took
+them over. Lifted in the tree stage alone, 28 spare registers' SE pins read up to 416.1 ps.
+
+Grade and ECO 2 at 38bd56a
+--------------------------
+
+The grade tile, the grade top and ECO 2's top were laid out again at 38bd56a on the clone, the grade point engine being
+the release run's (its inputs are unchanged), and signed off one at a time with their own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bushlark_scu-eco2: 31 passed; not applicable: antenna, rebuilt, record
+   clock func SS core_clk top: 4607 sinks, latency 324.1 to 364.8 ps, mean 341.8 ps, skew 40.7 ps (limits 380.0 and 35.0 ps) FAIL
+   clock func SS core_clk u_tile1: 5718 sinks, latency 391.6 to 405.5 ps, mean 398.8 ps, skew 13.9 ps (limits 400.0 and 20.0 ps) FAIL
+   flat func SS setup: worst slack -5.8 ps, total negative slack -5.8 ps, groups asynchronous core_clk ctrl_clk
+
+The first clock line is the grade's, the second and the flat line ECO 2's. The grade tile's equivalence run on its final
+netlist (four retimed bits) gave EQUIVALENT. Scan shift, four-state reset, ECO 2's proof and its bench wrapper at the
+counter's maximum passed; flat timing passed for the grade and failed for ECO 2.
+
+.. list-table:: Clock figures at SS / FF (ps), limits in brackets
+   :header-rows: 1
+
+   * - group
+     - grade
+     - ECO 2
+   * - top's registers, latest (380 / 240)
+     - 364.8 / 224.1
+     - 382.8 / 247.4
+   * - top's registers, skew (35 / 30)
+     - 40.7 / 26.0
+     - 19.8 / 15.4
+   * - point engine, latest (390 / 250)
+     - 374.3 / 237.0
+     - 400.3 / 260.3
+   * - each tile, latest (400 / 255), skew (20 / 20)
+     - 375.0 / 240.7, 13.9 / 15.3
+     - 405.5 / 265.6, 13.9 / 15.3
+   * - every ``core_clk`` register, skew (55 / 45)
+     - 52.1 / 43.6
+     - 42.6 / 33.6
+   * - flat setup at SS, hold at FF
+     - +36.8 / +7.7
+     - -5.8 / +6.4
+
+The tiles now meet their skew in both. The grade top's own registers spread over 40.7 ps: on the tree stage's estimate
+the register lead took ``clkbuf_5_0__f_clk`` out of the subtree under ``clkbuf_4_0_0_clk`` and then fed that subtree from
+an earlier net through a BUFx4f, after which its registers lay from 358 to 388 ps, where the other subtree's came to
+about 360. A lead of 20 ps in place of 30 (trial, tree stage's estimate) spread them from 350.8 to 411.0 ps, and a
+candidate score that also counts the spread a move adds left every choice as it was; neither is taken. ECO 2's tree came
+about 20 ps after the grade's everywhere, as ECO 1's after the final revision's, so its skews meet their targets and its
+latencies do not. Its flat setup miss is a port path, ``obs_data[225]`` to ``u_obs_input.ready``, whose input delay counts
+from a register of the late tree: 415.3 ps at launch against 345.1 ps at capture with the 5% derates.
+
+Low-power revision at 4cc1d96 and 4f38a25
+-----------------------------------------
+
+The low-power tile laid out at 4cc1d96 failed its sign-off on the clock slew at the registers, and its top on the
+``levels`` check that follows from it:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 275 s
+           fail slew/func/TT: 65.83 ps (at most 60), g_lane[0].u_lane.even_result[31]$_DFF_P_/CLK; 9 of 5711 pins over
+
+Bounded to 20 ps, the tree drove the 32 registers behind ``g_lane[0].u_lane.u_even_gate`` from one BUFx24. Commit
+4f38a25 limits the slew at the tile's registers to 50 ps (the builder aims at four fifths of it); a trial passed the
+clock and electrical checks alone, and the tile's mean insertion delay rose from 228.8 to 247.8 ps on the flow's
+extraction. The tile and the top were laid out again at 4f38a25 on the release run's point engine.
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_tile_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bushlark_scu_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+   flat func SS setup: worst slack 25.4 ps, total negative slack 0.0 ps, groups asynchronous core_clk ctrl_clk
+   clock func SS core_clk u_tile1: 5714 sinks, latency 405.3 to 422.1 ps, mean 411.5 ps, skew 16.8 ps (limits 400.0 and 20.0 ps) FAIL
+   clock func SS core_clk top: 4594 sinks, latency 348.8 to 398.0 ps, mean 372.5 ps, skew 49.2 ps (limits 380.0 and 35.0 ps) FAIL
+
+Scan shift, four-state reset, ECO 2's proof and its bench wrapper passed, and flat timing passed in both modes (hold
++4.9 ps at FF, inside the point engine as alone). The scan outputs that missed by 9.0 ps now meet with the tiles' 700 ps
+budget. The clock targets are missed further than before: the tiles' registers come about 20 ps later, the top's tree
+reaches tiles 1 and 3 13 ps after tiles 0 and 2 (187.1 against 173.9 ps), and the register lead left the top's own
+registers over 49.2 ps. Every sink lies within 73.5 ps at SS and 59.4 ps at FF (55 and 45).
