@@ -134,7 +134,7 @@ $(RESULTS)/pdn/pdn.odb: $(RESULTS)/floorplan/floorplan.odb flow/pdn.tcl
 $(RESULTS)/place/place.odb: $(RESULTS)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FUNC) \
   $(if $(GRADE),flow/spares.tcl)
 $(RESULTS)/cts/cts.odb: $(RESULTS)/place/place.odb flow/cts.tcl flow/repair.tcl flow/corners.tcl flow/report.tcl $(SDC_SHIFT) $(LEVEL_SETTINGS) \
-  $(if $(GRADE),flow/macro_clock.tcl) $(if $(or $(GRADE),$(filter bushlark_scu,$(LEVEL))),flow/register_lead.tcl tools/trial.tcl)
+  $(if $(GRADE),flow/macro_clock.tcl) $(if $(or $(GRADE),$(filter bushlark_scu,$(LEVEL))),flow/register_lead.tcl flow/trunk_sizing.tcl tools/trial.tcl)
 $(RESULTS)/route/route.odb: $(RESULTS)/cts/cts.odb flow/route.tcl flow/repair.tcl
 $(RESULTS)/recover/recover.odb: $(RESULTS)/route/route.odb flow/recover.tcl flow/corners.tcl $(LEVEL_SETTINGS)
 $(RESULTS)/final/final.odb: $(FINAL_INPUT) flow/final.tcl

@@ -29,9 +29,12 @@ rather than by edits of the earlier tops. The release run on a fresh clone with 
 ECO 2 and the low-power revision, gave SIGNOFF PASS at all 16 levels, and every revision's scan shift and four-state
 reset passed, with ECO 2's and the low-power revision's proof and bench wrapper. The clock targets failed in every
 revision, the low-power revision's flat setup at SS by 9.0 ps into two ``scan_out`` ports in func mode, and the tiles'
-utilization misses its target in every revision (63.5% against 54%). Commit cee9edf changes the 900 MHz tops' tree
-settings after trials that met the base's and the final's clock targets, and has no sign-off run. The low-power
-revision's power target stays missed. These stand in ``signoff/pending``, so release 1.4 names no commit.
+utilization misses its target in every revision (63.5% against 54%). The tops' and the tiles' clock settings were then
+changed and the changed levels signed off one at a time on the same clone (``runs/clock_targets.rst``): the base and
+final revisions now meet every own check, and the low-power revision its flat timing, but the clock targets of ECO 1, the
+grade, ECO 2 and the low-power revision, ECO 2's flat setup, the tiles' utilization and the low-power revision's power
+stay missed. These stand in ``signoff/pending``, and no single commit has a release run of all six revisions, so release
+1.4 names no commit.
 
 Delivered
 ---------

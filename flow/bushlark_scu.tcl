@@ -88,6 +88,12 @@ set clock_buffers {
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
   -max_skew 20]
 set register_lead [expr {$grade ? 30.0 : 20.0}]
+# The ECO tops' trees came 35 ps (ECO 1) and 20 ps (ECO 2) after those of the final revision and the grade on the same
+# partitions and floorplans: the builder gave the way to the partitions smaller buffers and hung the tiles' branch on a
+# net that also runs to far top registers. Their buffers on the way to the partitions' pins are therefore sized for the
+# earliest latest pin once the lead is made (flow/trunk_sizing.tcl), which brought ECO 2's latest pin from 247.4 to
+# 219.3 ps on the tree's estimate.
+set trunk_sizing [expr {$::env(REVISION) in {eco1 eco2}}]
 set register_lead_tolerance 5.0
 set lead_clock_ports {clk}
 # The grade's clock gates are held in place while the tree is built: with the spares, the builder moved two of the

@@ -62,6 +62,9 @@ if {[info exists macro_clock_balance] && $macro_clock_balance} {
 if {[info exists register_lead] && $register_lead} {
   source $::env(FLOW_DIR)/register_lead.tcl
 }
+if {[info exists trunk_sizing] && $trunk_sizing} {
+  source $::env(FLOW_DIR)/trunk_sizing.tcl
+}
 
 # constraints against the tree
 # Port delays count from the mean arrival at the registers, which the constraints find once the tree

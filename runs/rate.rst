@@ -92,7 +92,8 @@ sink lay within 70.9 ps at SS (55) and 49.2 ps at FF (45). The final top's tree,
 at up to 241.2 ps at FF (240), since the builder balances them to the partitions' latest register. Commit cee9edf bounds
 every top's tree and brings the 900 MHz tops' own registers 20 ps ahead on the tree's estimate, as the grade's are by 30.
 The trials below were laid out in the working build and timed by ``scripts/clock_tree.tcl`` on the flow's own extraction
-of the top, with the partitions' runs of the release run; none of these tops has a sign-off run.
+of the top, with the partitions' runs of the release run. Their sign-off runs, at commit 0e92224, are in
+``clock_targets.rst``.
 
 .. list-table::
    :header-rows: 1
