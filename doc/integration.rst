@@ -486,8 +486,8 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
      - per revision
      - the grade's own, from its routed layout; the chip's timing must read these, not ECO 1's
    * - clock insertion delay, mean at the registers, SS / FF
-     - ECO 1: ``core_clk`` 389.3 / 245.6 ps, ``ctrl_clk`` 413.6 / 216.2 ps (top at commit 0e92224; ECO 1's own
-       latency targets are missed, ``runs/clock_targets.rst``)
+     - ECO 1: ``core_clk`` 375.9 / 235.4 ps, ``ctrl_clk`` 413.1 / 216.1 ps (top at commit 38e5ecb; the top's
+       registers' skew and the control registers' latency miss their own targets, ``runs/clock_targets.rst``)
      - ``core_clk`` 361.3 / 224.4 ps, ``ctrl_clk`` 364.8 / 188.6 ps (every register and macro pin of the hierarchy,
        ``make clock-tree`` on the layouts of commit 38bd56a; the top's own registers 341.8 / 207.5 ps, ahead of the
        partitions', spread over 40.7 ps at SS against the plan's 35)
@@ -513,10 +513,8 @@ with the grade's partitions and settings. For the chip:
 * The GDS, Liberty views, netlist and SPEF are ECO 2's own (``build/handoff/eco2/``) and replace the grade's. The
   constraints are the grade's (``func_1ghz.sdc``, ``shift.sdc``).
 * Its top carries the grade's spare cells, free for a later change.
-* Its clock tree comes about 20 ps later than the grade's: every ``core_clk`` register at 363.0 to 405.5 ps at SS and
-  232.0 to 265.6 ps at FF, ``ctrl_clk`` 381.9 to 387.0 ps at SS (layouts of commit 38bd56a). Its own latency targets are
-  missed, and a port path misses flat setup by 5.8 ps at SS (``obs_data[225]``), both listed open; the chip's clock and
-  input timing must allow for them.
+* Its clock tree, as laid out at commit 38e5ecb: every ``core_clk`` register at 343.7 to 380.6 ps at SS and 215.2 to
+  243.0 ps at FF, ``ctrl_clk`` 380.6 to 385.8 ps at SS; the own clock targets and flat timing are met.
 
 Low-power revision
 ------------------

@@ -1211,8 +1211,9 @@ causes, read on that layout and on trials (runs/grade_1ghz.rst, Clock targets wi
   targets put them 10 to 20 ps before (380 against 390 and 400 ps). The control clock, a chain of ``BUFx2`` balanced
   to the core clock's mean on the same estimate, comes about 40 ps after the top's core registers for the same reason.
 
-The clock-tree stage therefore takes three steps after the tree is built. The first is taken in the tiles at
-1.000 ns, the second in every top (with a lead of 20 ps in the 900 MHz revisions), the third in the tops at 1.000 ns:
+The clock-tree stage therefore takes up to four steps after the tree is built. The first is taken in the tiles at
+1.000 ns, the second in every top (with a lead of 20 ps in the 900 MHz revisions), the third in the tops at 1.000 ns,
+the fourth in the ECO tops:
 
 * Tile, ``flow/macro_clock.tcl``: each SRAM clock pin leaves the macro tree for a clock buffer of its own on the row
   nearest the pin along a way that no SRAM blocks (beside the pin across the channel where rows stand there, else below
@@ -1233,6 +1234,11 @@ The clock-tree stage therefore takes three steps after the tree is built. The fi
   registers stay within their 35 ps once the subtrees have moved by slightly different amounts. The 900 MHz tops lead by
   20 ps: without a lead the final revision's registers came to 241.2 ps at FF (240) in the release run of 7c8d670.
 * Top: the control clock's balance aims 20 ps before the core clock's mean on the estimate, one ``BUFx2`` (22.8 ps) less.
+* ECO tops, ``flow/trunk_sizing.tcl``: after the lead, each tree buffer on the way from the clock port to a partition's
+  pin takes the size that brings the partitions' latest pin earliest on the estimate, in two rounds. The tree builder
+  gave ECO 1's and ECO 2's tops trees about 35 and 20 ps later than those of the final revision and the grade on the
+  same partitions and floorplans: the same buffers on the way to tile 1, but in smaller cells, and the tiles' branch on
+  a net with 33.4 fF of wire to far top registers where the final revision's had 4.4 fF.
 
 The clock gates of the grade's top are held in place while the tree is built: on a trial the builder moved two of the
 readout's gates 70 to 86 um east of their registers, out of the spares' reach, which the spare check then failed. The

@@ -561,6 +561,26 @@ standard-cell area, without fill and taps.
      - 0
      - 3,777
      - PASS; clock targets missed, flat timing met
+   * - 54
+     - bushlark_scu (ECO 1, partition paths sized, 38e5ecb)
+     - GDS
+     - +88.7
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 3,848
+     - PASS; two clock targets missed
+   * - 55
+     - bushlark_scu (ECO 2, partition paths sized, 38e5ecb)
+     - GDS
+     - +24.4
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 3,937
+     - PASS; every own check met
 
 The records of the runs that decided something:
 

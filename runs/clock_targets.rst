@@ -226,3 +226,72 @@ Scan shift, four-state reset, ECO 2's proof and its bench wrapper passed, and fl
 budget. The clock targets are missed further than before: the tiles' registers come about 20 ps later, the top's tree
 reaches tiles 1 and 3 13 ps after tiles 0 and 2 (187.1 against 173.9 ps), and the register lead left the top's own
 registers over 49.2 ps. Every sink lies within 73.5 ps at SS and 59.4 ps at FF (55 and 45).
+
+ECO tops at 38e5ecb
+-------------------
+
+Commit 38e5ecb sizes the ECO tops' tree buffers on the way to the partitions' pins for the earliest latest pin, after the
+register lead (plan, Clock trees with spares). On the tree stage's estimate it brought ECO 1's latest partition pin from
+255.4 to 239.4 ps and ECO 2's from 247.4 to 219.3 ps. Both tops were laid out again on the clone and signed off, with
+their own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS bushlark_scu-eco1: 31 passed; not applicable: antenna, rebuilt, record
+   clock func SS core_clk top: 4527 sinks, latency 342.1 to 378.3 ps, mean 361.8 ps, skew 36.2 ps (limits 380.0 and 35.0 ps) FAIL
+   clock func SS ctrl_clk top: 107 sinks, latency 411.9 to 414.7 ps, mean 413.1 ps, skew 2.8 ps (limits 410.0 and 15.0 ps) FAIL
+
+ECO 1's tiles now reach 395.4 ps at SS and 253.1 ps at FF (400 and 255), every sink lies within 53.4 and 39.3 ps, and
+scan, reset and flat timing (+60.2 ps at SS, +8.8 ps at FF) pass. Two targets stay missed: the top's own registers spread
+over 36.2 ps, as before the change, and the control registers come to 414.7 ps. The control clock's chain of BUFx2 cells
+ended 10.7 ps after the core clock's mean on the estimate (11 cells of 22.8 ps), and the extraction put it 37 ps after
+the mean of every core register.
+
+.. code-block:: text
+
+   SIGNOFF PASS bushlark_scu-eco2: 31 passed; not applicable: antenna, rebuilt, record
+   clock func SS core_clk all: 36687 sinks, latency 343.7 to 380.6 ps, mean 363.9 ps, skew 36.9 ps (limits 400.0 and 55.0 ps) PASS
+   flat func SS setup: worst slack 14.1 ps, total negative slack 0.0 ps, groups asynchronous core_clk ctrl_clk
+
+ECO 2 meets every clock target in both modes at both corners, and its flat timing passes (+14.1 ps at SS, +7.7 ps at
+FF), with scan, reset, its proof and its bench wrapper. The top's own registers lie from 343.7 to 366.6 ps at SS (22.9 ps
+of skew), the point engine's to 380.6 ps and the tiles' to 376.1 ps.
+
+.. list-table:: ECO tops at 38e5ecb against their runs at 0e92224 and 38bd56a, SS / FF (ps)
+   :header-rows: 1
+
+   * - group
+     - ECO 1 before
+     - ECO 1 at 38e5ecb
+     - ECO 2 before
+     - ECO 2 at 38e5ecb
+   * - top's registers, latest (380 / 240)
+     - 394.7 / 248.7
+     - 378.3 / 237.4
+     - 382.8 / 247.4
+     - 366.6 / 232.6
+   * - top's registers, skew (35 / 30)
+     - 36.5 / 23.2
+     - 36.2 / 23.4
+     - 19.8 / 15.4
+     - 22.9 / 17.4
+   * - point engine, latest (390 / 250)
+     - 386.6 / 249.4
+     - 379.3 / 240.9
+     - 400.3 / 260.3
+     - 380.6 / 242.4
+   * - tiles, latest (400 / 255)
+     - 410.9 / 263.8
+     - 395.4 / 253.1
+     - 405.5 / 265.6
+     - 376.1 / 243.0
+   * - control registers, latest (410 / 225)
+     - 415.4 / 218.0
+     - 414.7 / 217.5
+     - 387.0 / 214.5
+     - 385.8 / 213.2
+   * - flat setup at SS, hold at FF
+     - +60.2 / +8.8
+     - +60.2 / +8.8
+     - -5.8 / +6.4
+     - +14.1 / +7.7

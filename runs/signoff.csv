@@ -14,33 +14,33 @@ bushlark_scu-base,synth_cells,12934
 bushlark_scu-base,timed_endpoints,21450
 bushlark_scu-base,wire_length_um,317977
 bushlark_scu-eco1,bench_cycles_per_observation,87.21
-bushlark_scu-eco1,cell_area_um2,3852.27
+bushlark_scu-eco1,cell_area_um2,3848.07
 bushlark_scu-eco1,core_area_um2,61678.8
 bushlark_scu-eco1,die_area_um2,62253.7
 bushlark_scu-eco1,excepted_endpoints,8
 bushlark_scu-eco1,exceptions,8
-bushlark_scu-eco1,hold_slack_ns,0.009635
+bushlark_scu-eco1,hold_slack_ns,0.009628
 bushlark_scu-eco1,max_delays_ns,1.111
 bushlark_scu-eco1,period_ns,1.111
-bushlark_scu-eco1,power_mw,117.788
-bushlark_scu-eco1,setup_slack_ns,0.092903
+bushlark_scu-eco1,power_mw,117.781
+bushlark_scu-eco1,setup_slack_ns,0.08868
 bushlark_scu-eco1,synth_cells,13209
 bushlark_scu-eco1,timed_endpoints,21966
-bushlark_scu-eco1,wire_length_um,341950
+bushlark_scu-eco1,wire_length_um,341869
 bushlark_scu-eco2,bench_cycles_per_observation,87.21
-bushlark_scu-eco2,cell_area_um2,3913.42
+bushlark_scu-eco2,cell_area_um2,3936.73
 bushlark_scu-eco2,core_area_um2,61678.8
 bushlark_scu-eco2,die_area_um2,62253.7
 bushlark_scu-eco2,excepted_endpoints,8
 bushlark_scu-eco2,exceptions,8
-bushlark_scu-eco2,hold_slack_ns,0.006419
+bushlark_scu-eco2,hold_slack_ns,0.010499
 bushlark_scu-eco2,max_delays_ns,1
 bushlark_scu-eco2,period_ns,1
-bushlark_scu-eco2,power_mw,128.784
-bushlark_scu-eco2,setup_slack_ns,0.015665
+bushlark_scu-eco2,power_mw,128.806
+bushlark_scu-eco2,setup_slack_ns,0.024416
 bushlark_scu-eco2,synth_cells,13219
 bushlark_scu-eco2,timed_endpoints,22106
-bushlark_scu-eco2,wire_length_um,324097
+bushlark_scu-eco2,wire_length_um,323711
 bushlark_scu-final,bench_cycles_per_observation,87.21
 bushlark_scu-final,cell_area_um2,3808.28
 bushlark_scu-final,core_area_um2,61678.8
