@@ -107,8 +107,10 @@ set balance_step 10
 # In the grade the control clock aims 20 ps before the core clock's mean on the estimate: the core tree's long wires
 # come about 30 ps earlier once extracted and the control clock's chain of cells does not, so that on a routed trial
 # the control registers came 40 ps after the top's core registers and 1.1 ps over their insertion delay at SS. One
-# BUFx2 of the chain is 22.8 ps there.
-set balance_offset [expr {$grade ? 20 : 0}]
+# BUFx2 of the chain is 22.8 ps there. ECO 1's top, whose tree's way to the partitions is sized after the lead, aims
+# the same: its chain ended 10.7 ps after the core clock's mean on the estimate, and its control registers came to
+# 414.7 ps at SS against 410.
+set balance_offset [expr {$grade || $::env(REVISION) eq "eco1" ? 20 : 0}]
 set setup_margin 20
 # The low-power revision repairs to 15 ps of setup after global routing, on estimated wires scaled to the
 # extraction (wire_rc_scale, flow/rc.tcl), as its partitions do. With the grade's estimate and margins at the top, its
