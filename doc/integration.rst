@@ -486,8 +486,8 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
      - per revision
      - the grade's own, from its routed layout; the chip's timing must read these, not ECO 1's
    * - clock insertion delay, mean at the registers, SS / FF
-     - ECO 1: ``core_clk`` 375.9 / 235.4 ps, ``ctrl_clk`` 413.1 / 216.1 ps (top at commit 38e5ecb; the top's
-       registers' skew and the control registers' latency miss their own targets, ``runs/clock_targets.rst``)
+     - ECO 1: ``core_clk`` 376.1 / 235.5 ps, ``ctrl_clk`` 392.7 / 205.6 ps (top at commit 285de9a; the top's
+       registers' skew misses its own target by 0.7 ps, ``runs/clock_targets.rst``)
      - ``core_clk`` 361.3 / 224.4 ps, ``ctrl_clk`` 364.8 / 188.6 ps (every register and macro pin of the hierarchy,
        ``make clock-tree`` on the layouts of commit 38bd56a; the top's own registers 341.8 / 207.5 ps, ahead of the
        partitions', spread over 40.7 ps at SS against the plan's 35)

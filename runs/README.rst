@@ -581,6 +581,16 @@ standard-cell area, without fill and taps.
      - 0
      - 3,937
      - PASS; every own check met
+   * - 56
+     - bushlark_scu (ECO 1, control clock aimed 20 ps early, 285de9a)
+     - GDS
+     - +95.3
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 3,849
+     - PASS; the top's registers' skew missed by 0.7 ps
 
 The records of the runs that decided something:
 

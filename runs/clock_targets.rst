@@ -295,3 +295,20 @@ of skew), the point engine's to 380.6 ps and the tiles' to 376.1 ps.
      - +60.2 / +8.8
      - -5.8 / +6.4
      - +14.1 / +7.7
+
+ECO 1 at 285de9a
+----------------
+
+ECO 1's control clock now aims 20 ps before the core clock's mean, as the grade's does: the chain took 10 BUFx2 in
+place of 11 and ended 12.1 ps before the mean on the estimate.
+
+.. code-block:: text
+
+   SIGNOFF PASS bushlark_scu-eco1: 31 passed; not applicable: antenna, rebuilt, record
+   clock func SS core_clk top: 4527 sinks, latency 341.2 to 376.9 ps, mean 362.2 ps, skew 35.7 ps (limits 380.0 and 35.0 ps) FAIL
+   clock func SS ctrl_clk top: 107 sinks, latency 390.7 to 394.2 ps, mean 392.7 ps, skew 3.6 ps (limits 410.0 and 15.0 ps) PASS
+
+The control registers meet their latency, and scan, reset and flat timing (+60.2 ps at SS, +8.8 ps at FF, hold between
+the clocks +18.4 ps at SS) pass. The top's own registers still spread over 35.7 ps against 35: on the tree stage's
+estimate the lead moved ECO 1's subtrees by -16.4 to -20.3 ps, and the sizing of the way to the partitions moved those
+that share its buffers again, so they lay from 376 to 406 ps. This stays open.

@@ -14,19 +14,19 @@ bushlark_scu-base,synth_cells,12934
 bushlark_scu-base,timed_endpoints,21450
 bushlark_scu-base,wire_length_um,317977
 bushlark_scu-eco1,bench_cycles_per_observation,87.21
-bushlark_scu-eco1,cell_area_um2,3848.07
+bushlark_scu-eco1,cell_area_um2,3849.15
 bushlark_scu-eco1,core_area_um2,61678.8
 bushlark_scu-eco1,die_area_um2,62253.7
 bushlark_scu-eco1,excepted_endpoints,8
 bushlark_scu-eco1,exceptions,8
-bushlark_scu-eco1,hold_slack_ns,0.009628
+bushlark_scu-eco1,hold_slack_ns,0.009715
 bushlark_scu-eco1,max_delays_ns,1.111
 bushlark_scu-eco1,period_ns,1.111
-bushlark_scu-eco1,power_mw,117.781
-bushlark_scu-eco1,setup_slack_ns,0.08868
+bushlark_scu-eco1,power_mw,117.783
+bushlark_scu-eco1,setup_slack_ns,0.095294
 bushlark_scu-eco1,synth_cells,13209
 bushlark_scu-eco1,timed_endpoints,21966
-bushlark_scu-eco1,wire_length_um,341869
+bushlark_scu-eco1,wire_length_um,341328
 bushlark_scu-eco2,bench_cycles_per_observation,87.21
 bushlark_scu-eco2,cell_area_um2,3936.73
 bushlark_scu-eco2,core_area_um2,61678.8
