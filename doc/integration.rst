@@ -207,7 +207,7 @@ Power
 
 The power in func mode is measured on the whole block in the sustained workload (``make power-run``): the top's bench
 runs its workload on the routed netlists of the top, the point engine and the four tiles, and the toggles of every net
-over the 86,750 cycles of the observations are read into the power analysis with each level's extracted parasitics,
+over the 87,554 cycles from the stream's first beat to the readout's are read into the power analysis with each level's extracted parasitics,
 each corner in a session of its own. Every SRAM macro counts as the specification's 2.5 mW in all, leakage included, in
 place of the power in its Liberty view. That view is a single one for every corner, and its power figures cannot be
 relied on. The 15 macros therefore add 37.5 mW at every corner and in both modes. The activity is that of a zero-delay
@@ -225,58 +225,79 @@ Liberty alone (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C).
      - total
    * - ECO 1, 900 MHz (the final revision's partitions)
      - SS
-     - 31.36
-     - 0.459
+     - 30.46
+     - 0.474
      - 37.50
-     - 69.32
+     - 68.44
    * - ECO 1
      - TT
-     - 39.67
-     - 0.038
-     - 37.50
-     - 77.21
-   * - ECO 1
-     - FF
-     - 51.36
-     - 0.024
-     - 37.50
-     - 88.88
-   * - 1.0 GHz grade and ECO 2
-     - SS
-     - 35.21
-     - 0.619
-     - 37.50
-     - 73.32
-   * - 1.0 GHz grade and ECO 2
-     - TT
-     - 44.41
-     - 0.060
-     - 37.50
-     - 81.97
-   * - 1.0 GHz grade and ECO 2
-     - FF
-     - 57.47
-     - 0.036
-     - 37.50
-     - 95.01
-   * - low-power revision
-     - SS
-     - 29.47
-     - 0.466
-     - 37.50
-     - 67.43
-   * - low-power revision
-     - TT
-     - 37.21
+     - 38.58
      - 0.039
      - 37.50
-     - 74.75
+     - 76.12
+   * - ECO 1
+     - FF
+     - 49.86
+     - 0.024
+     - 37.50
+     - 87.38
+   * - 1.0 GHz grade
+     - SS
+     - 35.30
+     - 0.680
+     - 37.50
+     - 73.48
+   * - 1.0 GHz grade
+     - TT
+     - 44.46
+     - 0.062
+     - 37.50
+     - 82.02
+   * - 1.0 GHz grade
+     - FF
+     - 57.56
+     - 0.037
+     - 37.50
+     - 95.10
+   * - ECO 2
+     - SS
+     - 35.66
+     - 0.697
+     - 37.50
+     - 73.86
+   * - ECO 2
+     - TT
+     - 44.91
+     - 0.064
+     - 37.50
+     - 82.48
+   * - ECO 2
+     - FF
+     - 58.16
+     - 0.038
+     - 37.50
+     - 95.70
+   * - low-power revision
+     - SS
+     - 30.45
+     - 0.538
+     - 37.50
+     - 68.49
+   * - low-power revision
+     - TT
+     - 38.42
+     - 0.046
+     - 37.50
+     - 75.97
    * - low-power revision
      - FF
-     - 48.24
-     - 0.025
+     - 49.87
+     - 0.028
      - 37.50
-     - 85.76
+     - 87.39
+
+The layouts are those of ``runs/clock_targets.rst``: ECO 1's top at commit 285de9a, the grade's tile and top at 38bd56a,
+ECO 2's top at 38e5ecb and the low-power revision's tile and top at 4f38a25, each with the partitions that it takes.
 
 The base and final revisions were not measured this way, since the measurement runs ECO 1's or ECO 2's bench. The final
 revision's cells are ECO 1's but for the 90 cells of ECO 1's counter clears, so ECO 1's figures are a close bound for it;
@@ -493,11 +514,11 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
        partitions', spread over 40.7 ps at SS against the plan's 35)
    * - Vt mix
      - LVT and RVT
-     - LVT and RVT, with SLVT on 486 of the top's 28,478 cells (1.7%), 422 of the point engine's 40,029 (1.1%) and none
+     - LVT and RVT, with SLVT on 199 of the top's 29,472 cells (0.7%), 422 of the point engine's 40,029 (1.1%) and none
        in the tile; spare clusters of RVT cells at every level
    * - power in func mode at TT, measured in the sustained workload
-     - ECO 1: 77.21 mW, 39.71 mW of it in cells
-     - 81.97 mW, 44.47 mW of it in cells; 73.32 mW at SS and 95.01 mW at FF
+     - ECO 1: 76.12 mW, 38.62 mW of it in cells
+     - 82.02 mW, 44.52 mW of it in cells; 73.48 mW at SS and 95.10 mW at FF
 
 The grade's hand-off views are in ``build/handoff/1ghz/``.
 
@@ -525,9 +546,8 @@ their pipeline stages through clock gates only while a stage holds an operation.
 
 * The LEF view equals the base's in outline and pins (``make handoff``), so the floorplan and the chip's routing are
   unchanged; the GDS, netlist, Liberty and SPEF are its own (``build/handoff/lp/``) and replace the grade's.
-* Its func power at TT in the sustained workload was 74.75 mW with the SRAMs (37.25 mW in cells) on the layouts of
-  commit e03beca, before the tiles held three items, against the grade's 81.97 mW; the table under Power gives every
-  corner. It was not measured again on the current layouts.
+* Its func power at TT in the sustained workload is 75.97 mW with the SRAMs (38.47 mW in cells) on the layouts of
+  commit 4f38a25, against the grade's 82.02 mW; the table under Power gives every corner.
 * The current steps more than the grade's between idle and busy: the tiles' gated lanes draw about 11 mW of the cells'
   power while they run about half the cycles, so when all eight lanes start from idle the block's current rises by up to
   about 20 mW (about 5 mW a tile) within the eight cycles that a lane takes to fill; the grade's lanes draw much of that

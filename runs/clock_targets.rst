@@ -105,14 +105,14 @@ mean, since routed they came 4 to 6 ps before their estimated place; the low-pow
      - 15.7
      - 38.1
    * - and the low-power tree bounded to 20 ps
-     - 
+     - -
      - 21.3, mean latency +3 ps
    * - bounded to 15 ps
-     - 
+     - -
      - 47.6, mean latency +27 ps
    * - grade tree bounded to 20 ps
      - 11.7, mean latency +36 ps
-     - 
+     - -
    * - aim 5 ps after the mean, more feeds and sizes, tree buffers sized by a register behind them (2540422)
      - 15.4
      - 19.3
@@ -312,3 +312,49 @@ The control registers meet their latency, and scan, reset and flat timing (+60.2
 the clocks +18.4 ps at SS) pass. The top's own registers still spread over 35.7 ps against 35: on the tree stage's
 estimate the lead moved ECO 1's subtrees by -16.4 to -20.3 ps, and the sizing of the way to the partitions moved those
 that share its buffers again, so they lay from 376 to 406 ps. This stays open.
+
+Power on the new layouts
+------------------------
+
+``make power-run`` was run on the clone for each revision once its levels were signed off, the simulation at two to six
+threads (about 40 minutes at two) and each corner in a session of its own. ECO 1's and the grade's figures replace those
+of the layouts of e03beca.
+
+.. list-table:: Cells' power in the sustained workload at TT (mW), SRAMs apart
+   :header-rows: 1
+
+   * - revision
+     - layouts
+     - cells
+     - of which the clock tree
+     - tiles, each
+     - point engine
+   * - ECO 1, 900 MHz
+     - top 285de9a
+     - 38.62
+     - -
+     - -
+     - -
+   * - 1.0 GHz grade
+     - tile and top 38bd56a
+     - 44.52
+     - 9.05 (2,418 cells)
+     - 5.83 to 6.00
+     - 13.67
+   * - ECO 2
+     - top 38e5ecb
+     - 44.98
+     - -
+     - -
+     - -
+   * - low-power revision
+     - tile and top 4f38a25
+     - 38.47 (86.4%)
+     - 9.01 (3,586 cells)
+     - 4.55 to 4.83
+     - 12.54
+
+The low-power revision's gated lanes keep their saving in the tiles (21%) and the point engine (8%), but its tiles'
+trees, bounded to 20 ps with the slew at the registers limited for the sign-off's clock slew, now hold 1,168 more clock
+cells across the hierarchy than the grade's, and the whole tree draws as much as the grade's. On the layouts of e03beca
+the revision drew 83.8% of the grade's; it now draws 86.4% against the target of 80%.
