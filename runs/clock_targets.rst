@@ -358,3 +358,9 @@ The low-power revision's gated lanes keep their saving in the tiles (21%) and th
 trees, bounded to 20 ps with the slew at the registers limited for the sign-off's clock slew, now hold 1,168 more clock
 cells across the hierarchy than the grade's, and the whole tree draws as much as the grade's. On the layouts of e03beca
 the revision drew 83.8% of the grade's; it now draws 86.4% against the target of 80%.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 7d1ff44 with an empty HOME: 37 passed, 0 failed in 1,168 s. The later commits
+change the pending rows' text alone.
