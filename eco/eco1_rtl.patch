@@ -30,7 +30,7 @@ diff -ruN a/rtl/top/bushlark_scu.sv b/rtl/top/bushlark_scu.sv
      .clear_ack(clear_ack),
      .readout_ack(readout_ack),
      .s_valid(s_valid),
-@@ -162,6 +166,8 @@
+@@ -166,6 +170,8 @@
      .close_request(close_request),
      .input_closed(input_closed),
      .idle(obs_idle),

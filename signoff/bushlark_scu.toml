@@ -11,13 +11,14 @@ synth = "build/bushlark_scu/$variant/synth/netlist.v"
 def = "build/bushlark_scu/$variant/final/final.def"
 gds = "build/bushlark_scu/$variant/final/final.gds"
 
-# The set that ran slowest before each tile held three items and returned credits to the top, when one busy tile
-# stalled every tile's answers at the shared link head. The top bench takes twelve runs at most, so this one is an
-# extra run of the same bench.
+# The top bench takes twelve runs at most, so two more are extra runs of the same bench: the set that ran slowest
+# before each tile held three items and returned credits to the top, when one busy tile stalled every tile's answers
+# at the shared link head, and core resets raced against a readout's last beat, which the readout and the
+# observation input counted as taken while the ports' reset gating hid the transfer.
 [[extra_bench]]
 top = "bushlark_scu_tb"
 files = ["tb/bushlark_scu_tb.sv"]
-plusargs = ["+test=repeat_stall"]
+plusargs = ["+test=repeat_stall", "+test=last_beat_reset"]
 
 [[macro]]
 name = "point_engine"

@@ -49,13 +49,14 @@ build = "make eco-sources REVISION=eco2 && patch -d build/eco2/src -p1 --forward
 fails = "bench"
 
 # the grade's partitions as signed off
-# The set that ran slowest before each tile held three items and returned credits to the top, when one busy tile
-# stalled every tile's answers at the shared link head. The top bench takes twelve runs at most, so this one is an
-# extra run of the same bench.
+# The top bench takes twelve runs at most, so two more are extra runs of the same bench: the set that ran slowest
+# before each tile held three items and returned credits to the top, when one busy tile stalled every tile's answers
+# at the shared link head, and core resets raced against a readout's last beat, which the readout and the
+# observation input counted as taken while the ports' reset gating hid the transfer.
 [[extra_bench]]
 top = "bushlark_scu_tb"
 files = ["build/eco2/src/tb/bushlark_scu_tb.sv"]
-plusargs = ["+test=eco2_repeat_stall"]
+plusargs = ["+test=eco2_repeat_stall", "+test=eco2_last_beat_reset"]
 
 [[macro]]
 name = "point_engine"

@@ -16,13 +16,14 @@ start = "build/bushlark_scu/base/final/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the final revision keeps the base revision's outline and every pin's shape, layer and place; the partitions' places are held by the floorplan check"
 
-# The set that ran slowest before each tile held three items and returned credits to the top, when one busy tile
-# stalled every tile's answers at the shared link head. The top bench takes twelve runs at most, so this one is an
-# extra run of the same bench.
+# The top bench takes twelve runs at most, so two more are extra runs of the same bench: the set that ran slowest
+# before each tile held three items and returned credits to the top, when one busy tile stalled every tile's answers
+# at the shared link head, and core resets raced against a readout's last beat, which the readout and the
+# observation input counted as taken while the ports' reset gating hid the transfer.
 [[extra_bench]]
 top = "bushlark_scu_tb"
 files = ["tb/bushlark_scu_tb.sv"]
-plusargs = ["+test=final_repeat_stall"]
+plusargs = ["+test=final_repeat_stall", "+test=final_last_beat_reset"]
 
 [[macro]]
 name = "point_engine"

@@ -930,6 +930,39 @@ def core_reset(revision=BASE):
     return script
 
 
+# Rising edges of clk waited after the one at which the bench has counted the readout's 815th beat; the core reset
+# falls at the next falling edge. With readout_ready high the last beat is offered two edges after the 815th is
+# taken, so a wait of 1 puts rst_n low at the edge that would take it, 0 one cycle earlier, and 2 half a cycle after
+# the edge that took it (the bench runs of runs/last_beat_reset.rst show the cut after 815 beats).
+LAST_BEAT_WAITS = ((0, True), (1, True), (2, False))
+
+
+def last_beat_reset(revision=BASE):
+    """Core resets raced against a readout's last beat with readout_ready high. When rst_n is low at the edge that would
+    take the last beat, the port takes none and the readout starts again from its first beat after the reset; when it
+    falls in the cycle after the edge that took it, no readout starts."""
+    script = Script("last_beat_reset", random.Random(6106), revision)
+    script.final_start()
+    for wait, resumes in LAST_BEAT_WAITS:
+        script.send_random([1, 8, 14])
+        script.idle()
+        script.write(model.ADDRESS_CTRL, CTRL_READOUT, pause=0)
+        script.action(AT_READOUT_BEAT, argument=model.READOUT_BEATS - 1)
+        if wait:
+            script.action(WAIT, argument=wait)
+        script.action(CORE_RESET, flags=READOUT_RESUMES if resumes else 0, argument=8)
+        script.model.core_reset()
+        if resumes:
+            script.model.request_readout()
+        script.action(READOUT_DONE)
+        script.settle()
+        script.clear()
+    script.send_random([3, 5, 12])
+    script.settle()
+    script.readout()
+    return script
+
+
 def control_reset(revision=BASE):
     script = Script("control_reset", random.Random(7007), revision)
     rng = script.rng
@@ -1825,6 +1858,7 @@ def main(selected):
         ("backpressure", backpressure),
         ("registers", registers),
         ("core_reset", core_reset),
+        ("last_beat_reset", last_beat_reset),
         ("control_reset", control_reset),
         ("cold", cold),
     ]

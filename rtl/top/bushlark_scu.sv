@@ -136,6 +136,10 @@ module bushlark_scu (
   );
 
   // observation input
+  // The units behind the ports run on the registered core reset, one edge after the synchronizer's output, which
+  // already holds obs_ready and readout_valid low. So that a unit takes a beat only where the port hands one over,
+  // each takes the other side of its port's handshake through the same gate.
+  logic input_valid;
   logic input_ready;
   logic pe_obs_valid;
   logic pe_obs_ready;
@@ -149,7 +153,7 @@ module bushlark_scu (
     .clk(clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .obs_valid(obs_valid),
+    .obs_valid(input_valid),
     .obs_ready(input_ready),
     .obs_data(obs_data),
     .pe_valid(pe_obs_valid),
@@ -168,6 +172,7 @@ module bushlark_scu (
 
   // the synchronizer output falls with rst_n, ahead of the registered core reset
   assign obs_ready = input_ready & core_reset_sync_n;
+  assign input_valid = obs_valid & core_reset_sync_n;
 
   // point engine
   logic lmk_valid;
@@ -275,6 +280,7 @@ module bushlark_scu (
   logic [767:0] rdo_data;
   logic output_valid;
   logic output_last;
+  logic output_ready;
 
   readout u_readout (
     .clk(clk),
@@ -301,7 +307,7 @@ module bushlark_scu (
     .rdo_ready(rdo_ready),
     .rdo_data(rdo_data),
     .readout_valid(output_valid),
-    .readout_ready(readout_ready),
+    .readout_ready(output_ready),
     .readout_data(readout_data),
     .readout_last(output_last),
     .s_valid(s_valid),
@@ -310,6 +316,7 @@ module bushlark_scu (
 
   assign readout_valid = output_valid & core_reset_sync_n;
   assign readout_last = output_last & core_reset_sync_n;
+  assign output_ready = readout_ready & core_reset_sync_n;
 
   // one link head serves all four tiles, as the point engine's answers are already a single stream
   logic head_valid;
