@@ -31,10 +31,10 @@ reset passed, with ECO 2's and the low-power revision's proof and bench wrapper.
 revision, the low-power revision's flat setup at SS by 9.0 ps into two ``scan_out`` ports in func mode, and the tiles'
 utilization misses its target in every revision (63.5% against 54%). The tops' and the tiles' clock settings were then
 changed and the changed levels signed off one at a time on the same clone (``runs/clock_targets.rst``): the base and
-final revisions now meet every own check, and the low-power revision its flat timing, but the clock targets of ECO 1, the
-grade, ECO 2 and the low-power revision, ECO 2's flat setup, the tiles' utilization and the low-power revision's power
-stay missed. These stand in ``signoff/pending``, and no single commit has a release run of all six revisions, so release
-1.4 names no commit.
+final revisions and ECO 2 (its top laid out at 38e5ecb) now meet every own check but the tiles' utilization, which fails
+in every revision, and the low-power revision meets its flat timing, while the clock targets of ECO 1 and the grade (the
+top's own registers' skew) and of the low-power revision, and the low-power revision's power, stay missed. These stand
+in ``signoff/pending``, and no single commit has a release run of all six revisions, so release 1.4 names no commit.
 
 Delivered
 ---------
