@@ -87,13 +87,19 @@ set clock_buffers {
 # targets with spares, trials T9-1 to T9-8).
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr full \
   -max_skew 20]
-set register_lead [expr {$grade ? 30.0 : 20.0}]
 # The ECO tops' trees came 35 ps (ECO 1) and 20 ps (ECO 2) after those of the final revision and the grade on the same
-# partitions and floorplans: the builder gave the way to the partitions smaller buffers and hung the tiles' branch on a
-# net that also runs to far top registers. Their buffers on the way to the partitions' pins are therefore sized for the
-# earliest latest pin once the lead is made (flow/trunk_sizing.tcl), which brought ECO 2's latest pin from 247.4 to
-# 219.3 ps on the tree's estimate.
-set trunk_sizing [expr {$::env(REVISION) in {eco1 eco2}}]
+# partitions and floorplans, and the final revision's about 30 ps after its earlier layout once the top's ports took
+# their handshakes through the reset gate (runs/last_beat_reset.rst): the builder gave the way to the partitions smaller
+# buffers and hung the tiles' branch on a net that also runs to far top registers. Their buffers on the way to the
+# partitions' pins are therefore sized for the earliest latest pin once the lead is made (flow/trunk_sizing.tcl), which
+# brought ECO 2's latest pin from 247.4 to 219.3 ps on the tree's estimate.
+set trunk_sizing [expr {$::env(REVISION) in {final eco1 eco2}}]
+# The ECO tops take no lead: on their layouts of 8cdecba the lead fed their registers' subtrees from nets 148 and 203
+# um away, which the estimate reads slow, so that routed they came up to 57 ps ahead of the partitions' registers
+# (ECO 2's top's registers at 300 to 323 ps at SS on the flow's extraction, the partitions' at 356 to 386 ps). Without
+# a lead, and with their way to the partitions sized, ECO 1's came to 344 to 367 ps and ECO 2's to 336 to 354 ps, beside
+# the partitions' 331 to 367 ps.
+set register_lead [expr {$::env(REVISION) in {eco1 eco2} ? 0.0 : $grade ? 30.0 : 20.0}]
 set register_lead_tolerance 5.0
 set lead_clock_ports {clk}
 # The grade's clock gates are held in place while the tree is built: with the spares, the builder moved two of the
@@ -109,8 +115,9 @@ set balance_step 10
 # the control registers came 40 ps after the top's core registers and 1.1 ps over their insertion delay at SS. One
 # BUFx2 of the chain is 22.8 ps there. ECO 1's top, whose tree's way to the partitions is sized after the lead, aims
 # the same: its chain ended 10.7 ps after the core clock's mean on the estimate, and its control registers came to
-# 414.7 ps at SS against 410.
-set balance_offset [expr {$grade || $::env(REVISION) eq "eco1" ? 20 : 0}]
+# 414.7 ps at SS against 410. So does the final revision's, whose control registers came to 422.7 ps at SS on its
+# layout of 8cdecba (8cdecba's sign-off run), where the chain ended 11 ps after the core clock's mean on the estimate.
+set balance_offset [expr {$grade || $::env(REVISION) in {final eco1} ? 20 : 0}]
 set setup_margin 20
 # The low-power revision repairs to 15 ps of setup after global routing, on estimated wires scaled to the
 # extraction (wire_rc_scale, flow/rc.tcl), as its partitions do. With the grade's estimate and margins at the top, its

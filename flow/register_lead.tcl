@@ -289,12 +289,18 @@ proc lead_subtree {root_name {aim {}} {depth 0}} {
       }
     }
   }
+  # a change is kept only if it brings the registers nearer the lead than they stand: a feed that loads a net already
+  # led can move them away from it
+  if {[llength $best] && abs([lindex $best 1] + $aim) >= abs($aim)} {
+    set best {}
+  }
   set within [expr {[llength $best] && abs([lindex $best 1] + $aim) <= $register_lead_tolerance}]
   set result {}
   if {!$within} {
     set result [lead_refeed $root_name]
   }
-  if {[llength $result] && (![llength $best] || abs([lindex $result 2] + $aim) < abs([lindex $best 1] + $aim))} {
+  if {[llength $result] && abs([lindex $result 2] + $aim) < abs($aim) &&
+      (![llength $best] || abs([lindex $result 2] + $aim) < abs([lindex $best 1] + $aim))} {
     lead_refeed_log $root_name $result
     lead_again $root_name $aim [lindex $result 2] $depth
     return
@@ -305,6 +311,10 @@ proc lead_subtree {root_name {aim {}} {depth 0}} {
     $term connect [$block findNet [lindex $result 0]]
     [$block findInst $root_name] swapMaster [[ord::get_db] findMaster [lindex $result 4]]
     estimate_parasitics -placement
+    if {![llength $best]} {
+      puts [format "register lead: %s fed from %s would move its registers %.1f ps, no nearer the lead of %.1f; kept as it was" \
+        $root_name [lindex $result 1] [lindex $result 2] $aim]
+    }
   }
   if {![llength $best]} {
     if {$depth > 0} {
