@@ -93,9 +93,7 @@ set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -app
 # buffers and hung the tiles' branch on a net that also runs to far top registers. Their buffers on the way to the
 # partitions' pins are therefore sized for the earliest latest pin once the lead is made (flow/trunk_sizing.tcl), which
 # brought ECO 2's latest pin from 247.4 to 219.3 ps on the tree's estimate.
-# The low-power top's tree reached tiles 1 and 3 15 ps after tiles 0 and 2 at 8cdecba, so that their registers came to
-# 403.7 ps at SS against 400; with its way sized they came to 395.3 ps on a trial (runs/last_beat_reset.rst).
-set trunk_sizing [expr {$::env(REVISION) in {final eco1 eco2 lp}}]
+set trunk_sizing [expr {$::env(REVISION) in {final eco1 eco2}}]
 # The ECO tops take no lead: on their layouts of 8cdecba the lead fed their registers' subtrees from nets 148 and 203
 # um away, which the estimate reads slow, so that routed they came up to 57 ps ahead of the partitions' registers
 # (ECO 2's top's registers at 300 to 323 ps at SS on the flow's extraction, the partitions' at 356 to 386 ps). Without
