@@ -54,7 +54,9 @@ Either reset may be applied alone. A core reset leaves S undefined for software,
 The core reset gates ``obs_ready``, ``readout_valid`` and ``readout_last`` low, and the control reset gates
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``. When its reset is asserted, each of
 these outputs falls at once, not at a clock edge; a receiver that keeps running through the block's reset must take that
-fall as asynchronous.
+fall as asynchronous. The block counts a beat only at an edge at which its port shows the transfer, so a readout whose
+last beat has not been taken when ``rst_n`` falls starts again from its first beat after the core reset, and one whose
+last beat has been taken starts no other (interface manual, Requests that meet).
 
 Port timing
 -----------
@@ -225,79 +227,80 @@ Liberty alone (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C).
      - total
    * - ECO 1, 900 MHz (the final revision's partitions)
      - SS
-     - 30.46
-     - 0.474
+     - 30.57
+     - 0.482
      - 37.50
-     - 68.44
+     - 68.55
    * - ECO 1
      - TT
-     - 38.58
+     - 38.71
+     - 0.040
+     - 37.50
+     - 76.25
+   * - ECO 1
+     - FF
+     - 50.03
+     - 0.025
+     - 37.50
+     - 87.56
+   * - 1.0 GHz grade
+     - SS
+     - 35.43
+     - 0.698
+     - 37.50
+     - 73.63
+   * - 1.0 GHz grade
+     - TT
+     - 44.62
+     - 0.065
+     - 37.50
+     - 82.18
+   * - 1.0 GHz grade
+     - FF
+     - 57.76
      - 0.039
      - 37.50
-     - 76.12
-   * - ECO 1
-     - FF
-     - 49.86
-     - 0.024
-     - 37.50
-     - 87.38
-   * - 1.0 GHz grade
-     - SS
-     - 35.30
-     - 0.680
-     - 37.50
-     - 73.48
-   * - 1.0 GHz grade
-     - TT
-     - 44.46
-     - 0.062
-     - 37.50
-     - 82.02
-   * - 1.0 GHz grade
-     - FF
-     - 57.56
-     - 0.037
-     - 37.50
-     - 95.10
+     - 95.30
    * - ECO 2
      - SS
-     - 35.66
-     - 0.697
+     - 35.23
+     - 0.758
      - 37.50
-     - 73.86
+     - 73.49
    * - ECO 2
      - TT
-     - 44.91
-     - 0.064
+     - 44.35
+     - 0.076
      - 37.50
-     - 82.48
+     - 81.93
    * - ECO 2
      - FF
-     - 58.16
-     - 0.038
-     - 37.50
-     - 95.70
-   * - low-power revision
-     - SS
-     - 30.45
-     - 0.538
-     - 37.50
-     - 68.49
-   * - low-power revision
-     - TT
-     - 38.42
+     - 57.41
      - 0.046
      - 37.50
-     - 75.97
+     - 94.96
+   * - low-power revision
+     - SS
+     - 30.34
+     - 0.519
+     - 37.50
+     - 68.36
+   * - low-power revision
+     - TT
+     - 38.28
+     - 0.043
+     - 37.50
+     - 75.82
    * - low-power revision
      - FF
-     - 49.87
-     - 0.028
+     - 49.68
+     - 0.026
      - 37.50
-     - 87.39
+     - 87.21
 
-The layouts are those of ``runs/clock_targets.rst``: ECO 1's top at commit 285de9a, the grade's tile and top at 38bd56a,
-ECO 2's top at 38e5ecb and the low-power revision's tile and top at 4f38a25, each with the partitions that it takes.
+The layouts are the signed-off ones of ``runs/last_beat_reset.rst``: ECO 1's and ECO 2's tops at commit 31fabdd, the
+grade's and the low-power revision's tops at 8cdecba, with the grade's tile of 38bd56a and the low-power tile of 4f38a25
+and the point engines of the release run, each with the partitions that it takes.
 
 The base and final revisions were not measured this way, since the measurement runs ECO 1's or ECO 2's bench. The final
 revision's cells are ECO 1's but for the 90 cells of ECO 1's counter clears, so ECO 1's figures are a close bound for it;
@@ -507,18 +510,18 @@ pins (``make handoff``), so the chip's floorplan and routing are unchanged.
      - per revision
      - the grade's own, from its routed layout; the chip's timing must read these, not ECO 1's
    * - clock insertion delay, mean at the registers, SS / FF
-     - ECO 1: ``core_clk`` 376.1 / 235.5 ps, ``ctrl_clk`` 392.7 / 205.6 ps (top at commit 285de9a; the top's
-       registers' skew misses its own target by 0.7 ps, ``runs/clock_targets.rst``)
-     - ``core_clk`` 361.3 / 224.4 ps, ``ctrl_clk`` 364.8 / 188.6 ps (every register and macro pin of the hierarchy,
-       ``make clock-tree`` on the layouts of commit 38bd56a; the top's own registers 341.8 / 207.5 ps, ahead of the
-       partitions', spread over 40.7 ps at SS against the plan's 35)
+     - ECO 1: ``core_clk`` 356.4 / 221.4 ps, ``ctrl_clk`` 388.0 / 211.2 ps (top at commit 31fabdd,
+       ``runs/last_beat_reset.rst``)
+     - ``core_clk`` 354.6 / 220.4 ps, ``ctrl_clk`` 338.8 / 190.6 ps (every register and macro pin of the hierarchy,
+       ``make clock-tree`` on the top of commit 8cdecba; the top's own registers 337.7 / 209.6 ps, ahead of the
+       partitions', spread over 17.5 ps at SS)
    * - Vt mix
      - LVT and RVT
-     - LVT and RVT, with SLVT on 199 of the top's 29,472 cells (0.7%), 422 of the point engine's 40,029 (1.1%) and none
+     - LVT and RVT, with SLVT on 370 of the top's 27,517 cells (1.3%), 422 of the point engine's 40,029 (1.1%) and none
        in the tile; spare clusters of RVT cells at every level
    * - power in func mode at TT, measured in the sustained workload
-     - ECO 1: 76.12 mW, 38.62 mW of it in cells
-     - 82.02 mW, 44.52 mW of it in cells; 73.48 mW at SS and 95.10 mW at FF
+     - ECO 1: 76.25 mW, 38.75 mW of it in cells
+     - 82.18 mW, 44.68 mW of it in cells; 73.63 mW at SS and 95.30 mW at FF
 
 The grade's hand-off views are in ``build/handoff/1ghz/``.
 
@@ -534,8 +537,9 @@ with the grade's partitions and settings. For the chip:
 * The GDS, Liberty views, netlist and SPEF are ECO 2's own (``build/handoff/eco2/``) and replace the grade's. The
   constraints are the grade's (``func_1ghz.sdc``, ``shift.sdc``).
 * Its top carries the grade's spare cells, free for a later change.
-* Its clock tree, as laid out at commit 38e5ecb: every ``core_clk`` register at 343.7 to 380.6 ps at SS and 215.2 to
-  243.0 ps at FF, ``ctrl_clk`` 380.6 to 385.8 ps at SS; the own clock targets and flat timing are met.
+* Its clock tree, as laid out at commit 31fabdd: every ``core_clk`` register at 340.9 to 370.9 ps at SS and 212.0 to
+  235.4 ps at FF, ``ctrl_clk`` 363.1 to 367.9 ps at SS; the own clock targets and flat timing are met. Its top has SLVT
+  on 1,119 of its 28,056 cells (4.0%).
 
 Low-power revision
 ------------------
@@ -546,18 +550,18 @@ their pipeline stages through clock gates only while a stage holds an operation.
 
 * The LEF view equals the base's in outline and pins (``make handoff``), so the floorplan and the chip's routing are
   unchanged; the GDS, netlist, Liberty and SPEF are its own (``build/handoff/lp/``) and replace the grade's.
-* Its func power at TT in the sustained workload is 75.97 mW with the SRAMs (38.47 mW in cells) on the layouts of
-  commit 4f38a25, against the grade's 82.02 mW; the table under Power gives every corner.
+* Its func power at TT in the sustained workload is 75.82 mW with the SRAMs (38.32 mW in cells) with its top of commit
+  8cdecba and its partitions of 4f38a25, against the grade's 82.18 mW; the table under Power gives every corner.
 * The current steps more than the grade's between idle and busy: the tiles' gated lanes draw about 11 mW of the cells'
   power while they run about half the cycles, so when all eight lanes start from idle the block's current rises by up to
   about 20 mW (about 5 mW a tile) within the eight cycles that a lane takes to fill; the grade's lanes draw much of that
   while idle. This is an estimate from the measurement's figures, not a simulation with delays.
-* Clock insertion delay at SS on the layouts of commit 4f38a25: the top's ``core_clk`` registers 348.8 to 398.0 ps, the
-  point engine's 371.2 to 407.6 ps, the tiles' 392.0 to 422.1 ps, ``ctrl_clk`` 359.6 to 362.5 ps; at FF every
-  ``core_clk`` sink lies within 215.3 to 274.8 ps. The latencies and the top's spread miss the plan's targets, which is
-  listed open; the chip's clock must allow for them.
-* Vt mix: SLVT on 195 of the top's 26,877 cells (0.7%) and none in the partitions; hold at FF is +4.9 ps inside the
-  point engine, flat as alone.
+* Clock insertion delay at SS with its top of commit 8cdecba: the top's ``core_clk`` registers 353.7 to 374.6 ps, the
+  point engine's 356.0 to 392.3 ps, the tiles' 371.7 to 403.7 ps (tiles 1 and 3 about 15 ps after tiles 0 and 2),
+  ``ctrl_clk`` 357.5 to 361.7 ps; at FF every ``core_clk`` sink lies within 216.2 to 261.1 ps. The tiles' and the
+  point engine's latencies miss the plan's targets, which is listed open; the chip's clock must allow for them.
+* Vt mix: no SLVT in the top (26,921 cells) or the partitions; hold at FF is +4.9 ps inside the point engine, flat as
+  alone.
 * Static IR drop: 1.46% at the top, 0.19% in the point engine and 0.13% in a tile at the sign-off's power.
 
 Views

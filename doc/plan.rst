@@ -653,6 +653,13 @@ minimum length of 8 ``clk`` cycles covers the synchronizer (2 cycles), the two d
 at every register. The control reset of 4 ``ctrl_clk`` cycles covers its synchronizer and the slave's registers. The
 synchronizers are the only registers with an asynchronous reset, and they are not scanned.
 
+The top gates ``obs_ready``, ``readout_valid`` and ``readout_last`` with the core synchronizer's output, which falls with
+``rst_n``, ahead of the registered core reset that the observation input and the readout run on. Each of those units
+takes the other side of its port's handshake through the same gate (``obs_valid`` and ``readout_ready`` ANDed with the
+synchronizer's output), so it takes a beat exactly where its port hands one over: a readout whose last beat the port
+has not handed over when ``rst_n`` falls is still running, and its request stays pending in CTRL and starts it again
+after the core reset.
+
 The modes are ``func`` and ``shift``. Full scan uses the ASAP7 scan flip-flop SDFH, whose output is QN, so the chains
 invert at each stage. Each partition has four chains and the top four, 24 in all (``scan_in[23:0]``, ``scan_out[23:0]``),
 stitched by placement, and no chain ends on a synchronizer's first stage. The point engine's chains hold up to about
@@ -693,8 +700,9 @@ Every top bounds its tree's skew. Unbounded, the final revision's own registers 
 layout, just over the target below, and with the tiles of three operand entries the base's tree reached tiles 0 and 2
 53 ps before tiles 1 and 3 (every register within 70.9 ps at SS against 55). Bounded, the tree costs about 20 ps more
 insertion delay. The builder then puts the top's own registers at the partitions' latest register or after it, so the
-flow brings them ahead by 20 ps in the 900 MHz revisions and by 30 ps in the revisions at 1.000 ns
-(``flow/register_lead.tcl``, described under Clock trees with spares).
+flow brings them ahead by 20 ps in the base and final revisions and by 30 ps in the grade and the low-power revision
+(``flow/register_lead.tcl``, described under Clock trees with spares). The ECO tops take no lead, since their way to the
+partitions is sized instead (same section).
 
 The tiles at 1.000 ns hang each SRAM clock pin on a buffer of its own (``flow/macro_clock.tcl``, same section), and the
 low-power tile bounds its tree to 20 ps, since its gated lane branches otherwise come up to 18 ps after the registers'
@@ -1212,8 +1220,8 @@ causes, read on that layout and on trials (runs/grade_1ghz.rst, Clock targets wi
   to the core clock's mean on the same estimate, comes about 40 ps after the top's core registers for the same reason.
 
 The clock-tree stage therefore takes up to four steps after the tree is built. The first is taken in the tiles at
-1.000 ns, the second in every top (with a lead of 20 ps in the 900 MHz revisions), the third in the tops at 1.000 ns,
-the fourth in the ECO tops:
+1.000 ns, the second in the tops of the base and final revisions (a lead of 20 ps), the grade and the low-power revision
+(30 ps), the third in every top but the base's, the fourth in the tops of the final revision, ECO 1 and ECO 2:
 
 * Tile, ``flow/macro_clock.tcl``: each SRAM clock pin leaves the macro tree for a clock buffer of its own on the row
   nearest the pin along a way that no SRAM blocks (beside the pin across the channel where rows stand there, else below
@@ -1230,15 +1238,23 @@ the fourth in the ECO tops:
   earlier ungated net of the tree, whichever brings the subtree's registers nearest 30 ps earlier on the estimate; a
   subtree still more than 5 ps short gets one more round. Registers that share a leaf net with a partition's clock pin get
   a leaf buffer of their own. A subtree behind a clock gate is never fed from outside it. The partitions' pins keep their
-  arrival, since nothing on their way changes. The tree is bounded to 20 ps of skew before the lead, so that the top's own
-  registers stay within their 35 ps once the subtrees have moved by slightly different amounts. The 900 MHz tops lead by
-  20 ps: without a lead the final revision's registers came to 241.2 ps at FF (240) in the release run of 7c8d670.
+  arrival, since nothing on their way changes. A change is kept only if it brings the subtree nearer the lead than it
+  stands: in a second round a feed from a net that the first round had led moved 1,652 of ECO 1's registers 61.6 ps
+  later. The tree is bounded to 20 ps of skew before the lead, so that the top's own registers stay within their 35 ps
+  once the subtrees have moved by slightly different amounts. The 900 MHz tops lead by 20 ps: without a lead the final
+  revision's registers came to 241.2 ps at FF (240) in the release run of 7c8d670.
 * Top: the control clock's balance aims 20 ps before the core clock's mean on the estimate, one ``BUFx2`` (22.8 ps) less.
-* ECO tops, ``flow/trunk_sizing.tcl``: after the lead, each tree buffer on the way from the clock port to a partition's
-  pin takes the size that brings the partitions' latest pin earliest on the estimate, in two rounds. The tree builder
-  gave ECO 1's and ECO 2's tops trees about 35 and 20 ps later than those of the final revision and the grade on the
-  same partitions and floorplans: the same buffers on the way to tile 1, but in smaller cells, and the tiles' branch on
-  a net with 33.4 fF of wire to far top registers where the final revision's had 4.4 fF.
+* Final and ECO tops, ``flow/trunk_sizing.tcl``: after the lead, each tree buffer on the way from the clock port to a
+  partition's pin takes the size that brings the partitions' latest pin earliest on the estimate, in two rounds. The
+  tree builder gave ECO 1's and ECO 2's tops trees about 35 and 20 ps later than those of the final revision and the
+  grade on the same partitions and floorplans: the same buffers on the way to tile 1, but in smaller cells, and the
+  tiles' branch on a net with 33.4 fF of wire to far top registers where the final revision's had 4.4 fF. The final
+  revision's own tree came about 30 ps later once the top's ports took their handshakes through the reset gate (its
+  registers to 383.4 ps and its control registers to 422.7 ps at SS, against 380 and 410). The ECO tops take no lead:
+  on their layouts of that change the lead fed their registers' subtrees from nets 148 and 203 um away, which the
+  estimate reads slow, and routed the registers came up to 57 ps ahead of the partitions'. The low-power top does not
+  size its way: on a layout that did, its latencies were met, but the setup repair after the tree took out the buffer
+  behind one input port, which the sign-off does not allow.
 
 The clock gates of the grade's top are held in place while the tree is built: on a trial the builder moved two of the
 readout's gates 70 to 86 um east of their registers, out of the spares' reach, which the spare check then failed. The

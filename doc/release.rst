@@ -20,21 +20,21 @@ run meets them. Release 1.2's grade, without spares, stays buildable from its co
 Release 1.4, not made
 ---------------------
 
-Release 1.4 is to carry the low-power revision (``REVISION=lp``) and the mend of the rate on repeated keyframe sets in
-every revision: each tile holds three items and returns a credit to the top when it frees an entry, so that one busy
-tile no longer stalls every tile's answers at the shared link head (plan, Pair scheduler; ``runs/rate.rst``). The mend
-changes the tile and the top of every revision, so every level was laid out again, ECO 1 and ECO 2 from their own RTL
-rather than by edits of the earlier tops. The release run on a fresh clone with an empty build folder
-(``runs/signoff_release.rst``), of commit 7c8d670 for the base, final and ECO 1 revisions and of 0810bae for the grade,
-ECO 2 and the low-power revision, gave SIGNOFF PASS at all 16 levels, and every revision's scan shift and four-state
-reset passed, with ECO 2's and the low-power revision's proof and bench wrapper. The clock targets failed in every
-revision, the low-power revision's flat setup at SS by 9.0 ps into two ``scan_out`` ports in func mode, and the tiles'
-utilization misses its target in every revision (63.5% against 54%). The tops' and the tiles' clock settings were then
-changed and the changed levels signed off one at a time on the same clone (``runs/clock_targets.rst``): the base and
-final revisions and ECO 2 (its top laid out at 38e5ecb) now meet every own check but the tiles' utilization, which fails
-in every revision, and the low-power revision meets its flat timing, while the clock targets of ECO 1 and the grade (the
-top's own registers' skew) and of the low-power revision, and the low-power revision's power, stay missed. These stand
-in ``signoff/pending``, and no single commit has a release run of all six revisions, so release 1.4 names no commit.
+Release 1.4 is to carry the low-power revision (``REVISION=lp``), the mend of the rate on repeated keyframe sets in
+every revision (each tile holds three items and returns a credit to the top when it frees an entry, so that one busy
+tile no longer stalls every tile's answers at the shared link head; plan, Pair scheduler; ``runs/rate.rst``), and the
+mend of a core reset at a readout's last beat (the readout and the observation input take their ports' handshakes
+through the ports' reset gate, so that a readout whose last beat the port did not hand over starts again after the
+reset; ``runs/last_beat_reset.rst``). The rate's mend changes the tile and the top of every revision, so every level
+was laid out again and signed off in a release run on a fresh clone (``runs/signoff_release.rst``, commits 7c8d670 and
+0810bae); the clock settings of the tops and tiles were then changed and the changed levels signed off one at a time on
+the same clone (``runs/clock_targets.rst``). The reset mend changes every top, so each top was laid out again on the
+partitions of those runs and signed off with its own checks: the base's, the grade's and the low-power revision's tops
+at 8cdecba, the final revision's, ECO 1's and ECO 2's at 31fabdd. Every level gives SIGNOFF PASS; the base and final
+revisions, ECO 1, the grade and ECO 2 meet every own check but the tiles' utilization, which fails in every revision
+(63.5% against 54%), and the low-power revision meets its flat timing but misses its clock targets and its power. These
+stand in ``signoff/pending``, and no single commit has a release run of all six revisions, so release 1.4 names no
+commit.
 
 Delivered
 ---------

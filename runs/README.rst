@@ -591,6 +591,106 @@ standard-cell area, without fill and taps.
      - 0
      - 3,849
      - PASS; the top's registers' skew missed by 0.7 ps
+   * - 57
+     - bushlark_scu (base, ports' handshakes through the reset gate, 8cdecba)
+     - GDS
+     - +67.9
+     - 0
+     - +9.3
+     - -
+     - 0
+     - 3,652
+     - PASS; every own check passes
+   * - 58
+     - bushlark_scu (final, 8cdecba)
+     - GDS
+     - +84.8
+     - 0
+     - +11.2
+     - -
+     - 0
+     - 3,928
+     - PASS; the tree about 30 ps late: top and control registers over their insertion delay
+   * - 59
+     - bushlark_scu (ECO 1, 8cdecba)
+     - GDS
+     - +5.1
+     - 0
+     - +11.2
+     - -
+     - 0
+     - 3,965
+     - PASS; own checks not run, the top's registers over 61.5 ps on the flow's extraction
+   * - 60
+     - bushlark_scu (1.0 GHz grade, 8cdecba)
+     - GDS
+     - +70.3
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 3,821
+     - PASS; every own check passes
+   * - 61
+     - bushlark_scu (low-power, 8cdecba)
+     - GDS
+     - +55.8
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 3,760
+     - PASS; clock targets missed
+   * - 62
+     - bushlark_scu (final, way to the partitions sized, 31fabdd)
+     - GDS
+     - +50.6
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 3,895
+     - PASS; every own check passes
+   * - 63
+     - bushlark_scu (ECO 1, no lead, 31fabdd)
+     - GDS
+     - +67.1
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 3,735
+     - PASS; every own check passes
+   * - 64
+     - bushlark_scu (ECO 2, no lead, 31fabdd)
+     - GDS
+     - +70.5
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 3,867
+     - PASS; every own check passes
+   * - 65
+     - bushlark_scu (low-power, way to the partitions sized, 85f6df2)
+     - GDS
+     - +56.7
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 3,747
+     - FAIL (electrical: no buffer behind axi_araddr[3])
+   * - 66
+     - bushlark_scu (low-power, back at the settings of 8cdecba, 6d69634)
+     - GDS
+     - +55.8
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 3,760
+     - PASS; the layout of 8cdecba, byte for byte; clock targets missed
 
 The records of the runs that decided something:
 
@@ -608,3 +708,5 @@ The records of the runs that decided something:
   link.
 * ``clock_targets.rst``: the clock targets of the three-entry layouts, the tiles' clock and slew changes at 1.000 ns,
   and the sign-off runs of the changed levels.
+* ``last_beat_reset.rst``: the ports' handshakes through the reset gate, the case that catches the fault, and every
+  top laid out again, with the clock trials that the new trees called for.

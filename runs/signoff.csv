@@ -1,89 +1,89 @@
 name,figure,value
 bushlark_scu-base,bench_cycles_per_observation,83.64
-bushlark_scu-base,cell_area_um2,3658.05
+bushlark_scu-base,cell_area_um2,3651.79
 bushlark_scu-base,core_area_um2,61678.8
 bushlark_scu-base,die_area_um2,62253.7
 bushlark_scu-base,excepted_endpoints,8
 bushlark_scu-base,exceptions,8
-bushlark_scu-base,hold_slack_ns,0.010736
+bushlark_scu-base,hold_slack_ns,0.009262
 bushlark_scu-base,max_delays_ns,1.111
 bushlark_scu-base,period_ns,1.111
-bushlark_scu-base,power_mw,116.006
-bushlark_scu-base,setup_slack_ns,0.095291
-bushlark_scu-base,synth_cells,12934
+bushlark_scu-base,power_mw,115.865
+bushlark_scu-base,setup_slack_ns,0.067927
+bushlark_scu-base,synth_cells,12962
 bushlark_scu-base,timed_endpoints,21450
-bushlark_scu-base,wire_length_um,317977
+bushlark_scu-base,wire_length_um,310512
 bushlark_scu-eco1,bench_cycles_per_observation,87.21
-bushlark_scu-eco1,cell_area_um2,3849.15
+bushlark_scu-eco1,cell_area_um2,3734.68
 bushlark_scu-eco1,core_area_um2,61678.8
 bushlark_scu-eco1,die_area_um2,62253.7
 bushlark_scu-eco1,excepted_endpoints,8
 bushlark_scu-eco1,exceptions,8
-bushlark_scu-eco1,hold_slack_ns,0.009715
+bushlark_scu-eco1,hold_slack_ns,0.009389
 bushlark_scu-eco1,max_delays_ns,1.111
 bushlark_scu-eco1,period_ns,1.111
-bushlark_scu-eco1,power_mw,117.783
-bushlark_scu-eco1,setup_slack_ns,0.095294
-bushlark_scu-eco1,synth_cells,13209
+bushlark_scu-eco1,power_mw,117.925
+bushlark_scu-eco1,setup_slack_ns,0.067067
+bushlark_scu-eco1,synth_cells,13197
 bushlark_scu-eco1,timed_endpoints,21966
-bushlark_scu-eco1,wire_length_um,341328
+bushlark_scu-eco1,wire_length_um,323298
 bushlark_scu-eco2,bench_cycles_per_observation,87.21
-bushlark_scu-eco2,cell_area_um2,3936.73
+bushlark_scu-eco2,cell_area_um2,3866.95
 bushlark_scu-eco2,core_area_um2,61678.8
 bushlark_scu-eco2,die_area_um2,62253.7
 bushlark_scu-eco2,excepted_endpoints,8
 bushlark_scu-eco2,exceptions,8
-bushlark_scu-eco2,hold_slack_ns,0.010499
+bushlark_scu-eco2,hold_slack_ns,0.009981
 bushlark_scu-eco2,max_delays_ns,1
 bushlark_scu-eco2,period_ns,1
-bushlark_scu-eco2,power_mw,128.806
-bushlark_scu-eco2,setup_slack_ns,0.024416
-bushlark_scu-eco2,synth_cells,13219
+bushlark_scu-eco2,power_mw,128.254
+bushlark_scu-eco2,setup_slack_ns,0.070454
+bushlark_scu-eco2,synth_cells,13179
 bushlark_scu-eco2,timed_endpoints,22106
-bushlark_scu-eco2,wire_length_um,323711
+bushlark_scu-eco2,wire_length_um,321966
 bushlark_scu-final,bench_cycles_per_observation,87.21
-bushlark_scu-final,cell_area_um2,3808.28
+bushlark_scu-final,cell_area_um2,3894.61
 bushlark_scu-final,core_area_um2,61678.8
 bushlark_scu-final,die_area_um2,62253.7
 bushlark_scu-final,excepted_endpoints,8
 bushlark_scu-final,exceptions,8
-bushlark_scu-final,hold_slack_ns,0.010478
+bushlark_scu-final,hold_slack_ns,0.009682
 bushlark_scu-final,max_delays_ns,1.111
 bushlark_scu-final,period_ns,1.111
-bushlark_scu-final,power_mw,117.868
-bushlark_scu-final,setup_slack_ns,0.081553
-bushlark_scu-final,synth_cells,13507
+bushlark_scu-final,power_mw,117.973
+bushlark_scu-final,setup_slack_ns,0.050634
+bushlark_scu-final,synth_cells,13026
 bushlark_scu-final,timed_endpoints,21958
-bushlark_scu-final,wire_length_um,339130
+bushlark_scu-final,wire_length_um,327528
 bushlark_scu_1ghz,bench_cycles_per_observation,87.21
-bushlark_scu_1ghz,cell_area_um2,3981.93
+bushlark_scu_1ghz,cell_area_um2,3820.54
 bushlark_scu_1ghz,core_area_um2,61678.8
 bushlark_scu_1ghz,die_area_um2,62253.7
 bushlark_scu_1ghz,excepted_endpoints,8
 bushlark_scu_1ghz,exceptions,8
-bushlark_scu_1ghz,hold_slack_ns,0.009283
+bushlark_scu_1ghz,hold_slack_ns,0.009826
 bushlark_scu_1ghz,max_delays_ns,1
 bushlark_scu_1ghz,period_ns,1
-bushlark_scu_1ghz,power_mw,128.354
-bushlark_scu_1ghz,setup_slack_ns,0.055066
-bushlark_scu_1ghz,synth_cells,13188
-bushlark_scu_1ghz,timed_endpoints,22130
-bushlark_scu_1ghz,wire_length_um,332057
+bushlark_scu_1ghz,power_mw,128.509
+bushlark_scu_1ghz,setup_slack_ns,0.070304
+bushlark_scu_1ghz,synth_cells,13103
+bushlark_scu_1ghz,timed_endpoints,22090
+bushlark_scu_1ghz,wire_length_um,322643
 bushlark_scu_lp,bench_cycles_per_observation,87.21
-bushlark_scu_lp,cell_area_um2,3776.51
-bushlark_scu_lp,cells_power_mw,7.19284
+bushlark_scu_lp,cell_area_um2,3760.43
+bushlark_scu_lp,cells_power_mw,7.04669
 bushlark_scu_lp,core_area_um2,61678.8
 bushlark_scu_lp,die_area_um2,62253.7
 bushlark_scu_lp,excepted_endpoints,8
 bushlark_scu_lp,exceptions,8
-bushlark_scu_lp,hold_slack_ns,0.010529
+bushlark_scu_lp,hold_slack_ns,0.009959
 bushlark_scu_lp,max_delays_ns,1
 bushlark_scu_lp,period_ns,1
-bushlark_scu_lp,power_mw,123.893
-bushlark_scu_lp,setup_slack_ns,0.067001
-bushlark_scu_lp,synth_cells,13219
-bushlark_scu_lp,timed_endpoints,22110
-bushlark_scu_lp,wire_length_um,321872
+bushlark_scu_lp,power_mw,123.747
+bushlark_scu_lp,setup_slack_ns,0.055785
+bushlark_scu_lp,synth_cells,13179
+bushlark_scu_lp,timed_endpoints,22102
+bushlark_scu_lp,wire_length_um,326835
 point_engine-base,cell_area_um2,5578.99
 point_engine-base,core_area_um2,15383.6
 point_engine-base,die_area_um2,15662.9
