@@ -246,4 +246,5 @@ own cells move the totals by 0.6 mW at most against the layouts before the mend 
 CI
 ~~
 
-``.ci/run`` on a fresh clone of 6d69634 with an empty HOME: 37 passed, 0 failed in 1,400 s.
+``.ci/run`` on a fresh clone with an empty HOME: of 6d69634, 37 passed, 0 failed in 1,400 s; of d4c547c (the records
+and documents above), 37 passed, 0 failed in 1,291 s.
